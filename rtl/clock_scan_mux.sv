@@ -1,0 +1,16 @@
+// Clock root select between the functional clock and scan_clk
+module clock_scan_mux (
+  input  logic clk_functional,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_4 cell (
+    .A0 (clk_functional),
+    .A1 (clk_scan),
+    .S  (scan_mode),
+    .X  (clk_out)
+  );
+
+endmodule
