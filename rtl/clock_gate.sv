@@ -6,7 +6,7 @@ module clock_gate (
   output logic clk_out
 );
 
-  sky130_fd_sc_hd__sdlclkp_4 cell (
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
     .CLK  (clk_in),
     .GATE (enable),
     .SCE  (test_enable),

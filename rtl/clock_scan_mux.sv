@@ -6,7 +6,7 @@ module clock_scan_mux (
   output logic clk_out
 );
 
-  sky130_fd_sc_hd__mux2_4 cell (
+  sky130_fd_sc_hd__mux2_4 u_cell (
     .A0 (clk_functional),
     .A1 (clk_scan),
     .S  (scan_mode),

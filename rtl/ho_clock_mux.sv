@@ -1,0 +1,176 @@
+// Glitch-free select between the two HO clocks, driven by CONTROL.MODE.
+// A sequencer on sys_clk raises one leg's select only after the other leg
+// has been seen off or dead, and each leg synchronizes its select into its
+// own clock and changes its enable on that clock's falling edge. A leg whose
+// clock shows no change for 16 sys_clk cycles is dead, is cleared at once
+// and counts as off.
+module ho_clock_mux (
+  input  logic       clk_a,
+  input  logic       clk_b,
+  input  logic       sys_clk,
+  input  logic       sys_both_rst_n,
+  input  logic       both_rst_n,
+  input  logic       scan_mode,
+  input  logic       mode,
+  output logic       clk_out,
+  output logic [1:0] leg_on,
+  output logic [1:0] leg_dead
+);
+
+  logic [1:0] leg_clk;
+  logic [1:0] leg_enable;
+  logic [1:0] leg_live;
+  logic [1:0] leg_select;
+  logic [1:0] leg_settled;
+  logic [1:0] target;
+  logic [1:0] deselect;
+  logic       gated_a;
+  logic       gated_b;
+
+  assign leg_clk = {clk_b, clk_a};
+
+  // A dead leg counts as off for the other leg
+  assign leg_live = leg_enable & ~leg_dead;
+
+  for (genvar leg = 0; leg < 2; leg++) begin : gen_leg
+    logic       rst_n;
+    logic       clear_n;
+    logic       request;
+    logic       request_sync;
+    logic       enable;
+    logic       monitor_phase;
+    logic       monitor_toggle;
+    logic       monitor_sync;
+    logic       monitor_seen;
+    logic [3:0] quiet_count;
+    logic       dead;
+
+    // Leg reset on its own clock
+    reset_sync u_reset_sync (
+      .clk         (leg_clk[leg]),
+      .async_rst_n (both_rst_n),
+      .scan_mode   (scan_mode),
+      .rst_n       (rst_n)
+    );
+
+    // Clear a dead leg without an edge, as its clock may have stopped high
+    assign clear_n = rst_n & (~dead | scan_mode);
+
+    assign request = leg_select[leg] & ~leg_live[1 - leg];
+
+    sync_2ff u_request_sync (
+      .clk      (leg_clk[leg]),
+      .rst_n    (clear_n),
+      .async_in (request),
+      .sync_out (request_sync)
+    );
+
+    // Enable changes only while the leg's clock is low
+    always_ff @(negedge leg_clk[leg] or negedge clear_n) begin
+      if (!clear_n) begin
+        enable <= 1'b0;
+      end else begin
+        enable <= request_sync;
+      end
+    end
+
+    assign leg_enable[leg] = enable;
+
+    // Activity monitor on the leg clock
+    // The toggle changes every second edge, so each level lasts at least two
+    // sys_clk periods and a sample between its changes is always clean.
+    always_ff @(posedge leg_clk[leg] or negedge rst_n) begin
+      if (!rst_n) begin
+        monitor_phase <= 1'b0;
+        monitor_toggle <= 1'b0;
+      end else begin
+        monitor_phase <= ~monitor_phase;
+        if (monitor_phase) begin
+          monitor_toggle <= ~monitor_toggle;
+        end
+      end
+    end
+
+    sync_2ff u_monitor_sync (
+      .clk      (sys_clk),
+      .rst_n    (sys_both_rst_n),
+      .async_in (monitor_toggle),
+      .sync_out (monitor_sync)
+    );
+
+    // Dead detection on sys_clk
+    // A leg that is being deselected stays dead for that cycle, so it can't
+    // come back to life while its select still stands.
+    always_ff @(posedge sys_clk or negedge sys_both_rst_n) begin
+      if (!sys_both_rst_n) begin
+        monitor_seen <= 1'b0;
+        quiet_count <= '0;
+        dead <= 1'b0;
+      end else begin
+        monitor_seen <= monitor_sync;
+        if (monitor_sync != monitor_seen) begin
+          quiet_count <= '0;
+          if (!deselect[leg]) begin
+            dead <= 1'b0;
+          end
+        end else if (quiet_count == 4'd15) begin
+          dead <= 1'b1;
+        end else begin
+          quiet_count <= quiet_count + 4'd1;
+        end
+      end
+    end
+
+    assign leg_dead[leg] = dead;
+
+    sync_2ff u_on_sync (
+      .clk      (sys_clk),
+      .rst_n    (sys_both_rst_n),
+      .async_in (enable),
+      .sync_out (leg_on[leg])
+    );
+  end
+
+  // Select sequencer
+  // A leg has settled when its enable, seen on sys_clk, matches its select,
+  // or when it is dead. The old leg is deselected first and the new one
+  // selected only once both have settled, so at most one leg is on even
+  // when MODE changes again during a switch.
+  assign target = {mode, ~mode};
+
+  assign leg_settled = leg_dead | ~(leg_on ^ leg_select);
+
+  assign deselect = {2{&leg_settled}} & leg_select & ~target;
+
+  always_ff @(posedge sys_clk or negedge sys_both_rst_n) begin
+    if (!sys_both_rst_n) begin
+      leg_select <= '0;
+    end else if (&leg_settled) begin
+      if (|deselect) begin
+        leg_select <= leg_select & target;
+      end else begin
+        leg_select <= target;
+      end
+    end
+  end
+
+  // Clock path from fixed cells
+  sky130_fd_sc_hd__and2_4 u_gate_a (
+    .A (clk_a),
+    .B (leg_enable[0]),
+    .X (gated_a)
+  );
+
+  sky130_fd_sc_hd__and2_4 u_gate_b (
+    .A (clk_b),
+    .B (leg_enable[1]),
+    .X (gated_b)
+  );
+
+  sky130_fd_sc_hd__or2_4 u_merge (
+    .A (gated_a),
+    .B (gated_b),
+    .X (clk_out)
+  );
+
+endmodule
