@@ -196,7 +196,7 @@ To change the mode, software sets ``CH_RESET`` for every channel, writes ``CONTR
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers, so the logic leaves reset two clock edges after the pin rises. ``CH_RESET`` and the reset pins reach both sides of each store through synchronizers in both domains, and a side accepts nothing until the other side is also out of reset.
+Both resets are asserted asynchronously and released through synchronizers, so the logic leaves reset two clock edges after the pin rises. The AHB slave is the exception: its reset follows the pin two edges late in both directions, as described under AHB-Lite slave. ``CH_RESET`` and the reset pins reach both sides of each store through synchronizers in both domains, and a side accepts nothing until the other side is also out of reset.
 
 .. list-table::
    :header-rows: 1
