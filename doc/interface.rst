@@ -171,7 +171,7 @@ The fill of a channel is the number of bytes in its transmit store (both stores 
 
 For each frame that belongs to a slot of a started channel, the mapper takes the fill once before row 1 of that frame and decides the JC sent in it: 11 if the fill is below ``LOW``, 01 if it is above ``HIGH``, else 00. ``TX_PJ`` and ``TX_NJ`` count the decisions 11 and 01. A channel on two slots therefore has two opportunities in each multiframe of 8 frames, about 65.7 ppm of range.
 
-The framer gives ``ho_tx_fs`` for one cycle per frame with ``ho_tx_mfas``. If ``ho_tx_fs`` is sampled high at HO edge *n*, word 0 of row 1 is on ``ho_tx_data`` when it is sampled at edge *n* + 8. Between frame starts the block runs on with 956-cycle frames and counts the frame number on. An ``ho_tx_fs`` that comes 956 cycles after the last one sets ``STATUS.TX_LOCK``. One that comes elsewhere re-aligns the frame at once, clears ``TX_LOCK`` and, if it was set, sets ``STICKY.TX_FRAME``. Before the first frame start after an HO reset, ``ho_tx_data`` is zero.
+The framer gives ``ho_tx_fs`` for one cycle per frame with ``ho_tx_mfas``. If ``ho_tx_fs`` is sampled high at HO edge *n*, word 0 of row 1 is on ``ho_tx_data`` when it is sampled at edge *n* + 8. Between frame starts the block runs on with 956-cycle frames and counts the frame number on. An ``ho_tx_fs`` that comes on a frame boundary of the running count (a whole number of frames after the last one, so a missing frame start changes nothing) sets ``STATUS.TX_LOCK``. One that comes elsewhere re-aligns the frame at once, clears ``TX_LOCK`` and, if it was set, sets ``STICKY.TX_FRAME``. The first frame start after an HO reset aligns the frame without setting ``TX_LOCK``, which the second one sets. Before the first frame start after an HO reset, ``ho_tx_data`` is zero.
 
 Receive
 -------
