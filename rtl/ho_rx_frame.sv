@@ -1,8 +1,8 @@
 // Receive frame position. The frame start marks word 0 of row 1 in the input
 // register, and the position registers then describe the word held in the
 // extraction stage, running on with 956-word frames between frame starts.
-// A frame start 956 cycles after the previous one sets the lock, any other
-// one realigns the frame and clears it.
+// A frame start on a frame boundary of the running count sets the lock, any
+// other one realigns the frame and clears it.
 module ho_rx_frame (
   input  logic       clk,
   input  logic       rst_n,
@@ -23,7 +23,6 @@ module ho_rx_frame (
   logic       frame_start_q;
   logic [2:0] multiframe_q;
   logic [7:0] word_index;
-  logic       wrapped;
   logic       row_end;
   logic       expected_start;
 
@@ -40,8 +39,7 @@ module ho_rx_frame (
 
   assign row_end = word_index == LAST_WORD;
 
-  // Only the previous frame start counts, so a missed one breaks the lock
-  assign expected_start = in_frame && row_end && row == 2'd3 && !wrapped;
+  assign expected_start = in_frame && row_end && row == 2'd3;
 
   assign next_word_zero = frame_start_q || (in_frame && row_end);
 
@@ -52,20 +50,17 @@ module ho_rx_frame (
       word_index <= '0;
       row <= '0;
       frame_number <= '0;
-      wrapped <= 1'b0;
     end else if (frame_start_q) begin
       in_frame <= 1'b1;
       word_index <= '0;
       row <= '0;
       frame_number <= multiframe_q;
-      wrapped <= 1'b0;
     end else if (in_frame) begin
       if (row_end) begin
         word_index <= '0;
         row <= row + 2'd1;
         if (row == 2'd3) begin
           frame_number <= frame_number + 3'd1;
-          wrapped <= 1'b1;
         end
       end else begin
         word_index <= word_index + 8'd1;
