@@ -1,0 +1,813 @@
+// HO clock switchover and single-domain reset bench, four-state, on the HO clock root
+`timescale 1ps/1ps
+
+`ifndef HO_ROOT
+`define HO_ROOT dut.ho_root_clk
+`endif
+
+module switchover_tb;
+
+  localparam integer SYS_HALF = 6000;
+  localparam integer A_HALF = 6000;
+  localparam integer B_HALF = 24000;
+  localparam realtime MIN_PHASE = 6000.0;
+  localparam integer FRAME_CYCLES = 956;
+  localparam integer DRIVE_DELAY = 1000;
+
+  localparam [11:0] ADDR_ID = 12'h000;
+  localparam [11:0] ADDR_CONTROL = 12'h004;
+  localparam [11:0] ADDR_SLOT_MAP = 12'h008;
+  localparam [11:0] ADDR_STATUS = 12'h010;
+
+  localparam [31:0] SLOT_MAP_10G = 32'hBBAA_9988;
+  localparam [31:0] SLOT_MAP_2G5 = 32'h0000_00A8;
+
+  // Pins
+  reg          sys_clk;
+  reg          sys_rst_n;
+  reg          ho_clk_a;
+  reg          ho_clk_b;
+  reg          ho_rst_n;
+  reg  [127:0] lo_tx_data = 128'd0;
+  reg  [3:0]   lo_tx_valid = 4'd0;
+  wire [127:0] lo_rx_data;
+  wire [3:0]   lo_rx_valid;
+  wire         ho_tx_fs;
+  wire [7:0]   ho_tx_mfas;
+  wire [127:0] ho_tx_data;
+  wire [127:0] ho_rx_data;
+  wire         ho_rx_fs;
+  wire [7:0]   ho_rx_mfas;
+  reg          ahb_hsel;
+  reg  [11:0]  ahb_haddr;
+  reg  [1:0]   ahb_htrans;
+  reg          ahb_hwrite;
+  reg  [2:0]   ahb_hsize;
+  reg  [2:0]   ahb_hburst;
+  reg  [3:0]   ahb_hprot;
+  reg  [31:0]  ahb_hwdata;
+  wire         ahb_hready;
+  wire [31:0]  ahb_hrdata;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  reg          scan_clk;
+  reg          scan_en;
+  reg          scan_mode;
+  reg  [7:0]   scan_in;
+  wire [7:0]   scan_out;
+
+  odtu_slice dut (
+    .sys_clk       (sys_clk),
+    .sys_rst_n     (sys_rst_n),
+    .lo_tx_data    (lo_tx_data),
+    .lo_tx_valid   (lo_tx_valid),
+    .lo_rx_data    (lo_rx_data),
+    .lo_rx_valid   (lo_rx_valid),
+    .ho_clk_a      (ho_clk_a),
+    .ho_clk_b      (ho_clk_b),
+    .ho_rst_n      (ho_rst_n),
+    .ho_tx_fs      (ho_tx_fs),
+    .ho_tx_mfas    (ho_tx_mfas),
+    .ho_tx_data    (ho_tx_data),
+    .ho_rx_data    (ho_rx_data),
+    .ho_rx_fs      (ho_rx_fs),
+    .ho_rx_mfas    (ho_rx_mfas),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // Bench state
+  integer  errors = 0;
+  integer  scenario_errors;
+  string   scenario = "start";
+  reg      software_mode = 1'b0;
+  reg      monitor_on = 1'b0;
+  reg      exempt_next_edge = 1'b0;
+  integer  steady_limit = 0;
+
+  task automatic fail(input string message);
+    begin
+      errors = errors + 1;
+      $display("ERROR %0.0f ps [%s] %s", $realtime, scenario, message);
+      if (errors >= 100) begin
+        $display("ERROR stopped after 100 errors");
+        $display("SWITCHOVER FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // Clocks
+  reg run_a = 1'b1;
+  reg run_b = 1'b1;
+  reg stop_level_a = 1'b0;
+  reg stop_level_b = 1'b0;
+
+  initial begin
+    sys_clk = 1'b0;
+    #3137;
+    forever begin
+      #SYS_HALF;
+      sys_clk = ~sys_clk;
+    end
+  end
+
+  // A stopped source clock holds its level for whole half periods, so the
+  // pins never carry a short phase.
+  initial begin
+    ho_clk_a = 1'b0;
+    forever begin
+      #A_HALF;
+      if (run_a || ho_clk_a !== stop_level_a)
+        ho_clk_a = ~ho_clk_a;
+    end
+  end
+
+  initial begin
+    ho_clk_b = 1'b0;
+    #5123;
+    forever begin
+      #B_HALF;
+      if (run_b || ho_clk_b !== stop_level_b)
+        ho_clk_b = ~ho_clk_b;
+    end
+  end
+
+  task automatic stop_clock(input leg, input level);
+    begin
+      if (leg == 1'b0) begin
+        stop_level_a = level;
+        run_a = 1'b0;
+        wait (ho_clk_a === level);
+      end else begin
+        stop_level_b = level;
+        run_b = 1'b0;
+        wait (ho_clk_b === level);
+      end
+    end
+  endtask
+
+  task automatic start_clock(input leg);
+    begin
+      if (leg == 1'b0)
+        run_a = 1'b1;
+      else
+        run_b = 1'b1;
+    end
+  endtask
+
+  // Framers, one free-running on each HO clock
+  reg  [9:0] frame_cycle_a = 10'd0;
+  reg  [9:0] frame_cycle_b = 10'd0;
+  reg        fs_a = 1'b0;
+  reg        fs_b = 1'b0;
+  reg  [7:0] mfas_a = 8'd0;
+  reg  [7:0] mfas_b = 8'd0;
+  reg  [7:0] fs_delay_a = 8'd0;
+  reg  [7:0] fs_delay_b = 8'd0;
+  reg  [63:0] mfas_delay_a = 64'd0;
+  reg  [63:0] mfas_delay_b = 64'd0;
+
+  always @(posedge ho_clk_a) begin
+    frame_cycle_a <= (frame_cycle_a == FRAME_CYCLES - 1) ? 10'd0 : frame_cycle_a + 10'd1;
+    fs_a <= (frame_cycle_a == FRAME_CYCLES - 1);
+    if (fs_a)
+      mfas_a <= mfas_a + 8'd1;
+    fs_delay_a <= {fs_delay_a[6:0], fs_a};
+    mfas_delay_a <= {mfas_delay_a[55:0], mfas_a};
+  end
+
+  always @(posedge ho_clk_b) begin
+    frame_cycle_b <= (frame_cycle_b == FRAME_CYCLES - 1) ? 10'd0 : frame_cycle_b + 10'd1;
+    fs_b <= (frame_cycle_b == FRAME_CYCLES - 1);
+    if (fs_b)
+      mfas_b <= mfas_b + 8'd1;
+    fs_delay_b <= {fs_delay_b[6:0], fs_b};
+    mfas_delay_b <= {mfas_delay_b[55:0], mfas_b};
+  end
+
+  // HO pins follow the framer of the mode that software selected
+  assign #DRIVE_DELAY ho_tx_fs = software_mode ? fs_b : fs_a;
+  assign #DRIVE_DELAY ho_tx_mfas = software_mode ? mfas_b : mfas_a;
+  assign #DRIVE_DELAY ho_rx_fs = software_mode ? fs_delay_b[7] : fs_delay_a[7];
+  assign #DRIVE_DELAY ho_rx_mfas = software_mode ? mfas_delay_b[63:56] : mfas_delay_a[63:56];
+  assign #DRIVE_DELAY ho_rx_data = ho_tx_data;
+
+  // LO transmit traffic
+  reg [23:0] lo_count = 24'd0;
+
+  always @(posedge sys_clk) begin
+    lo_count <= lo_count + 24'd1;
+    lo_tx_valid <= #DRIVE_DELAY {4{lo_count[0]}};
+    lo_tx_data <= #DRIVE_DELAY {8'd3, lo_count, 8'd2, lo_count, 8'd1, lo_count, 8'd0, lo_count};
+  end
+
+  integer rx_words = 0;
+
+  always @(negedge sys_clk) begin
+    if (lo_rx_valid[0] === 1'b1)
+      rx_words = rx_words + 1;
+    if (lo_rx_valid[1] === 1'b1)
+      rx_words = rx_words + 1;
+    if (lo_rx_valid[2] === 1'b1)
+      rx_words = rx_words + 1;
+    if (lo_rx_valid[3] === 1'b1)
+      rx_words = rx_words + 1;
+  end
+
+  // HO clock root phases
+  wire     ho_root = `HO_ROOT;
+  realtime last_edge = 0.0;
+  reg      have_last_edge = 1'b0;
+  realtime phase;
+  realtime min_high;
+  realtime min_low;
+  realtime max_high;
+  realtime max_low;
+  integer  phase_count;
+
+  task automatic clear_phase_stats;
+    begin
+      min_high = 1.0e12;
+      min_low = 1.0e12;
+      max_high = 0.0;
+      max_low = 0.0;
+      phase_count = 0;
+    end
+  endtask
+
+  always @(ho_root) begin
+    if (monitor_on) begin
+      if (ho_root !== 1'b0 && ho_root !== 1'b1) begin
+        fail($sformatf("HO clock root is %b", ho_root));
+        have_last_edge = 1'b0;
+      end else begin
+        if (have_last_edge) begin
+          phase = $realtime - last_edge;
+          // Both resets turn the legs off at once, as the HO clock mux section of the
+          // interface allows, so the phase they end is reported but not judged.
+          if (exempt_next_edge) begin
+            $display("NOTE %0.0f ps [%s] %s phase of %0.0f ps ended by both resets", $realtime, scenario, level_name(!ho_root), phase);
+            exempt_next_edge = 1'b0;
+          end else begin
+            if (phase < MIN_PHASE)
+              fail($sformatf("%s phase of %0.0f ps on the HO clock root", level_name(!ho_root), phase));
+            if (steady_limit > 0 && phase > steady_limit)
+              fail($sformatf("%s phase of %0.0f ps, HO clock interrupted", level_name(!ho_root), phase));
+            if (ho_root) begin
+              if (phase < min_low)
+                min_low = phase;
+              if (phase > max_low)
+                max_low = phase;
+            end else begin
+              if (phase < min_high)
+                min_high = phase;
+              if (phase > max_high)
+                max_high = phase;
+            end
+            phase_count = phase_count + 1;
+          end
+        end
+        have_last_edge = 1'b1;
+      end
+    end
+    last_edge = $realtime;
+  end
+
+  task automatic arm_monitor;
+    begin
+      if (ho_root !== 1'b0 && ho_root !== 1'b1)
+        fail($sformatf("HO clock root is %b after reset", ho_root));
+      have_last_edge = 1'b0;
+      monitor_on = 1'b1;
+    end
+  endtask
+
+  task automatic wait_root_edge(input level);
+    reg seen;
+    begin
+      seen = 1'b0;
+      fork
+        begin
+          if (level)
+            @(posedge ho_root);
+          else
+            @(negedge ho_root);
+          seen = 1'b1;
+        end
+        begin
+          #(20 * B_HALF);
+        end
+      join_any
+      disable fork;
+      if (!seen)
+        fail("HO clock root stopped");
+    end
+  endtask
+
+  // AHB master, driven after the sys edge and sampled at the falling edge
+  task automatic wait_ready(input string phase_name);
+    integer waits;
+    begin
+      waits = 0;
+      @(negedge sys_clk);
+      while (ahb_hreadyout !== 1'b1 && waits < 2000) begin
+        waits = waits + 1;
+        @(negedge sys_clk);
+      end
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("hreadyout %b for 2000 cycles in the %s phase", ahb_hreadyout, phase_name));
+    end
+  endtask
+
+  task automatic ahb_transfer(input write, input [11:0] address, input [31:0] write_data, output [31:0] read_data);
+    begin
+      @(posedge sys_clk);
+      #DRIVE_DELAY;
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = write;
+      ahb_haddr = address;
+      ahb_hsize = 3'b010;
+      wait_ready("address");
+
+      @(posedge sys_clk);
+      #DRIVE_DELAY;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = write_data;
+      wait_ready("data");
+      read_data = ahb_hrdata;
+      if (ahb_hresp !== 1'b0)
+        fail($sformatf("hresp %b on a 32-bit transfer at 0x%03h", ahb_hresp, address));
+      @(posedge sys_clk);
+    end
+  endtask
+
+  task automatic ahb_write(input [11:0] address, input [31:0] data);
+    reg [31:0] unused;
+    begin
+      ahb_transfer(1'b1, address, data, unused);
+    end
+  endtask
+
+  task automatic ahb_read(input [11:0] address, output [31:0] data);
+    begin
+      ahb_transfer(1'b0, address, 32'd0, data);
+    end
+  endtask
+
+  task automatic read_status(output [31:0] status);
+    begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[1:0] === 2'b11)
+        fail("STATUS shows both legs on");
+    end
+  endtask
+
+  // Software sequence
+  function automatic [31:0] control_word(input mode, input [3:0] channel_reset);
+    begin
+      control_word = {20'd0, channel_reset, 4'hF, 3'd0, mode};
+    end
+  endfunction
+
+  function automatic [31:0] slot_map(input mode);
+    begin
+      slot_map = mode ? SLOT_MAP_2G5 : SLOT_MAP_10G;
+    end
+  endfunction
+
+  realtime leg_on_time;
+
+  task automatic wait_leg_on(input mode, input realtime start);
+    reg [31:0] status;
+    integer    reads;
+    begin
+      reads = 0;
+      read_status(status);
+      while ((status[mode] !== 1'b1 || status[!mode] !== 1'b0) && reads < 1000) begin
+        reads = reads + 1;
+        read_status(status);
+      end
+      if (status[mode] !== 1'b1 || status[!mode] !== 1'b0)
+        fail($sformatf("leg %s not on alone, STATUS 0x%08h", mode ? "B" : "A", status));
+      else
+        leg_on_time = $realtime - start;
+    end
+  endtask
+
+  task automatic switch_mode(input mode);
+    realtime start;
+    begin
+      ahb_write(ADDR_CONTROL, control_word(software_mode, 4'hF));
+      start = $realtime;
+      ahb_write(ADDR_CONTROL, control_word(mode, 4'hF));
+      software_mode = mode;
+      ahb_write(ADDR_SLOT_MAP, slot_map(mode));
+      wait_leg_on(mode, start);
+    end
+  endtask
+
+  // Lock within two frames, plus the reset and STATUS synchronizers
+  realtime lock_time;
+  realtime lock_limit;
+
+  task automatic check_lock(input realtime start);
+    reg [31:0] status;
+    realtime   frame;
+    realtime   deadline;
+    reg        locked;
+    begin
+      frame = FRAME_CYCLES * 2.0 * (software_mode ? B_HALF : A_HALF);
+      lock_limit = 2.0 * frame + 8.0 * 2.0 * (software_mode ? B_HALF : A_HALF) + 6.0 * 2.0 * SYS_HALF;
+      deadline = start + lock_limit;
+      lock_time = -1.0;
+      locked = 1'b0;
+      while ($realtime < deadline) begin
+        read_status(status);
+        if (status[5:4] === 2'b11) begin
+          if (!locked)
+            lock_time = $realtime - start;
+          locked = 1'b1;
+        end else begin
+          locked = 1'b0;
+        end
+      end
+      if (!locked)
+        fail($sformatf("TX_LOCK and RX_LOCK not both set %0.0f ns after the channel reset, STATUS 0x%08h", lock_limit / 1000.0, status));
+    end
+  endtask
+
+  task automatic release_channel_reset;
+    realtime start;
+    begin
+      ahb_write(ADDR_CONTROL, control_word(software_mode, 4'h0));
+      start = $realtime;
+      check_lock(start);
+    end
+  endtask
+
+  // Scenario names
+  function automatic string level_name(input level);
+    begin
+      if (level)
+        level_name = "high";
+      else
+        level_name = "low";
+    end
+  endfunction
+
+  function automatic string mode_name(input mode);
+    begin
+      if (mode)
+        mode_name = "2g5";
+      else
+        mode_name = "10g";
+    end
+  endfunction
+
+  function automatic string mode_change_name(input mode);
+    begin
+      if (mode)
+        mode_change_name = "10g_to_2g5";
+      else
+        mode_change_name = "2g5_to_10g";
+    end
+  endfunction
+
+  // Scenario bookkeeping
+  integer scenario_rx_words;
+  integer scenario_count = 0;
+  integer failed_scenarios = 0;
+
+  task automatic begin_scenario(input string name);
+    begin
+      scenario = name;
+      scenario_errors = errors;
+      scenario_rx_words = rx_words;
+      leg_on_time = -1.0;
+      lock_time = -1.0;
+      clear_phase_stats;
+    end
+  endtask
+
+  task automatic end_scenario;
+    string result;
+    string leg_on_text;
+    string lock_text;
+    begin
+      steady_limit = 0;
+      scenario_count = scenario_count + 1;
+      if (phase_count == 0)
+        fail("no HO clock phase measured");
+      result = (errors == scenario_errors) ? "PASS" : "FAIL";
+      if (errors != scenario_errors)
+        failed_scenarios = failed_scenarios + 1;
+        if (leg_on_time < 0.0)
+        leg_on_text = "-";
+      else
+        leg_on_text = $sformatf("%0.1f ns", leg_on_time / 1000.0);
+      if (lock_time < 0.0)
+        lock_text = "none";
+      else
+        lock_text = $sformatf("%0.1f ns", lock_time / 1000.0);
+      $display("SCENARIO %-36s %s  min_high %0.0f ps  min_low %0.0f ps  max_high %0.0f ps  max_low %0.0f ps  phases %0d  leg_on %s  lock %s (limit %0.1f ns)  rx_words %0d",
+               scenario, result, min_high, min_low, max_high, max_low, phase_count,
+               leg_on_text, lock_text, lock_limit / 1000.0, rx_words - scenario_rx_words);
+    end
+  endtask
+
+  task automatic wait_sys(input integer cycles);
+    begin
+      repeat (cycles) @(posedge sys_clk);
+    end
+  endtask
+
+  // Scenarios
+  task automatic switch_running(input mode);
+    begin
+      begin_scenario({"switch_", mode_change_name(mode), "_running"});
+      switch_mode(mode);
+      release_channel_reset;
+      end_scenario;
+    end
+  endtask
+
+  task automatic switch_old_stopped(input mode, input level);
+    reg [31:0] status;
+    begin
+      begin_scenario({"switch_", mode_change_name(mode), "_old_stopped_", level_name(level)});
+      stop_clock(!mode, level);
+      switch_mode(mode);
+      read_status(status);
+      if (status[2 + !mode] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h does not show the stopped leg dead", status));
+      start_clock(!mode);
+      wait_sys(40);
+      read_status(status);
+      if (status[3:2] !== 2'b00)
+        fail($sformatf("STATUS 0x%08h shows a dead leg after its clock restarted", status));
+      release_channel_reset;
+      end_scenario;
+    end
+  endtask
+
+  // MODE written again during a switch
+  task automatic switch_rewritten(input mode, input integer gap);
+    realtime start;
+    begin
+      begin_scenario({"switch_", mode_change_name(mode), "_rewritten_gap_", $sformatf("%0d", gap)});
+      ahb_write(ADDR_CONTROL, control_word(software_mode, 4'hF));
+      start = $realtime;
+      ahb_write(ADDR_CONTROL, control_word(mode, 4'hF));
+      wait_sys(gap);
+      ahb_write(ADDR_CONTROL, control_word(!mode, 4'hF));
+      wait_sys(gap);
+      ahb_write(ADDR_CONTROL, control_word(mode, 4'hF));
+      software_mode = mode;
+      ahb_write(ADDR_SLOT_MAP, slot_map(mode));
+      wait_leg_on(mode, start);
+      release_channel_reset;
+      end_scenario;
+    end
+  endtask
+
+  // Old clock stops while its leg is being turned off
+  task automatic switch_old_stops_during(input mode, input level);
+    reg [31:0] status;
+    realtime   start;
+    begin
+      begin_scenario({"switch_", mode_change_name(mode), "_old_stops_", level_name(level), "_during"});
+      ahb_write(ADDR_CONTROL, control_word(software_mode, 4'hF));
+      start = $realtime;
+      ahb_write(ADDR_CONTROL, control_word(mode, 4'hF));
+      software_mode = mode;
+      stop_clock(!mode, level);
+      ahb_write(ADDR_SLOT_MAP, slot_map(mode));
+      wait_leg_on(mode, start);
+      start_clock(!mode);
+      wait_sys(40);
+      read_status(status);
+      if (status[3:2] !== 2'b00)
+        fail($sformatf("STATUS 0x%08h shows a dead leg after its clock restarted", status));
+      release_channel_reset;
+      end_scenario;
+    end
+  endtask
+
+  // Selected clock stops, its leg dies, and comes back when the clock restarts
+  task automatic selected_clock_pause(input level);
+    reg [31:0] status;
+    realtime   start;
+    begin
+      begin_scenario({"selected_clock_pause_", mode_name(software_mode), "_", level_name(level)});
+      stop_clock(software_mode, level);
+      wait_sys(60);
+      read_status(status);
+      if (status[3:0] !== (software_mode ? 4'b1000 : 4'b0100))
+        fail($sformatf("STATUS 0x%08h with the selected clock stopped, expected its leg dead and off", status));
+      start_clock(software_mode);
+      start = $realtime;
+      wait_leg_on(software_mode, start);
+      read_status(status);
+      if (status[3:2] !== 2'b00)
+        fail($sformatf("STATUS 0x%08h shows a dead leg after its clock restarted", status));
+      check_lock(start);
+      end_scenario;
+    end
+  endtask
+
+  // Sys reset alone in 2.5G with ho_clk_a stopped
+  task automatic sys_reset_leg_a_stopped(input level);
+    reg [31:0] status;
+    reg [31:0] control;
+    realtime   release_time;
+    begin
+      begin_scenario({"sys_reset_2g5_a_stopped_", level_name(level)});
+      stop_clock(1'b0, level);
+      wait_sys(40);
+      read_status(status);
+      if (status[3:0] !== 4'b0110)
+        fail($sformatf("STATUS 0x%08h before the reset, expected leg B on and leg A dead", status));
+      wait_root_edge(1'b1);
+      steady_limit = B_HALF;
+      wait_sys(3);
+      #2345;
+      sys_rst_n = 1'b0;
+      wait_sys(20);
+      #1500;
+      sys_rst_n = 1'b1;
+      release_time = $realtime;
+      wait_sys(40);
+      ahb_read(ADDR_CONTROL, control);
+      if (control !== control_word(1'b1, 4'h0))
+        fail($sformatf("CONTROL 0x%08h after a sys reset, expected 0x%08h", control, control_word(1'b1, 4'h0)));
+      read_status(status);
+      if (status[3:0] !== 4'b0110)
+        fail($sformatf("STATUS 0x%08h after the reset, expected leg B on and leg A dead", status));
+      check_lock(release_time);
+      start_clock(1'b0);
+      wait_sys(40);
+      end_scenario;
+    end
+  endtask
+
+  // HO reset alone, asserted mid-phase
+  task automatic ho_reset_alone(input level);
+    realtime release_time;
+    begin
+      begin_scenario({"ho_reset_", mode_name(software_mode), "_clock_", level_name(level)});
+      wait_root_edge(1'b1);
+      steady_limit = software_mode ? B_HALF : A_HALF;
+      repeat (4) wait_root_edge(1'b1);
+      wait_root_edge(level);
+      #((software_mode ? B_HALF : A_HALF) / 2);
+      ho_rst_n = 1'b0;
+      wait_sys(30);
+      #700;
+      ho_rst_n = 1'b1;
+      release_time = $realtime;
+      check_lock(release_time);
+      end_scenario;
+    end
+  endtask
+
+  task automatic both_resets(input level);
+    reg [31:0] control;
+    reg [31:0] status;
+    reg [31:0] id;
+    realtime   start;
+    begin
+      begin_scenario({"both_resets_", mode_name(software_mode), "_clock_", level_name(level)});
+      repeat (4) wait_root_edge(1'b1);
+      wait_root_edge(level);
+      #((software_mode ? B_HALF : A_HALF) / 2);
+      exempt_next_edge = 1'b1;
+      sys_rst_n = 1'b0;
+      ho_rst_n = 1'b0;
+      software_mode = 1'b0;
+      wait_sys(20);
+      exempt_next_edge = 1'b0;
+      start = $realtime;
+      sys_rst_n = 1'b1;
+      ho_rst_n = 1'b1;
+      ahb_read(ADDR_ID, id);
+      if (id !== 32'h4F44_0100)
+        fail($sformatf("ID 0x%08h", id));
+      ahb_read(ADDR_CONTROL, control);
+      if (control !== 32'd0)
+        fail($sformatf("CONTROL 0x%08h after both resets", control));
+      wait_leg_on(1'b0, start);
+      ahb_write(ADDR_CONTROL, control_word(1'b0, 4'hF));
+      ahb_write(ADDR_SLOT_MAP, slot_map(1'b0));
+      release_channel_reset;
+      end_scenario;
+    end
+  endtask
+
+  task automatic first_reset;
+    reg [31:0] id;
+    realtime   start;
+    begin
+      begin_scenario("reset_and_program_10g");
+      wait_sys(20);
+      start = $realtime;
+      sys_rst_n = 1'b1;
+      ho_rst_n = 1'b1;
+      arm_monitor;
+      ahb_read(ADDR_ID, id);
+      if (id !== 32'h4F44_0100)
+        fail($sformatf("ID 0x%08h, expected 0x4f440100", id));
+      wait_leg_on(1'b0, start);
+      ahb_write(ADDR_CONTROL, control_word(1'b0, 4'hF));
+      ahb_write(ADDR_SLOT_MAP, slot_map(1'b0));
+      release_channel_reset;
+      end_scenario;
+    end
+  endtask
+
+  // Run
+  initial begin
+    sys_rst_n = 1'b0;
+    ho_rst_n = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'd0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = 32'd0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'd0;
+    clear_phase_stats;
+
+    first_reset;
+
+    switch_running(1'b1);
+    switch_running(1'b0);
+
+    switch_old_stopped(1'b1, 1'b1);
+    switch_old_stopped(1'b0, 1'b1);
+    switch_old_stopped(1'b1, 1'b0);
+    switch_old_stopped(1'b0, 1'b0);
+
+    switch_rewritten(1'b1, 0);
+    switch_rewritten(1'b0, 6);
+    switch_rewritten(1'b1, 12);
+    switch_old_stops_during(1'b0, 1'b1);
+    selected_clock_pause(1'b1);
+    switch_old_stops_during(1'b1, 1'b0);
+    selected_clock_pause(1'b0);
+
+    sys_reset_leg_a_stopped(1'b1);
+    sys_reset_leg_a_stopped(1'b0);
+
+    ho_reset_alone(1'b1);
+    ho_reset_alone(1'b0);
+    switch_running(1'b0);
+    ho_reset_alone(1'b1);
+    ho_reset_alone(1'b0);
+
+    both_resets(1'b0);
+    switch_running(1'b1);
+    both_resets(1'b1);
+
+    $display("SUMMARY %0d scenarios, %0d failed, %0d errors", scenario_count, failed_scenarios, errors);
+    if (errors == 0)
+      $display("SWITCHOVER PASS");
+    else
+      $display("SWITCHOVER FAIL");
+    $finish;
+  end
+
+  // Simulated time limit
+  initial begin
+    #(5.0e9);
+    $display("ERROR simulated time limit reached in scenario %s", scenario);
+    $display("SWITCHOVER FAIL");
+    $finish;
+  end
+
+endmodule
