@@ -1,8 +1,8 @@
 // Transmit frame position. A free-running counter of 956-cycle frames runs
 // four cycles ahead of the HO word register, so the channel units learn each
-// word's position in time to fill it. A frame start reloads the counter at
-// once. One that comes exactly 956 cycles after the previous one sets the
-// lock, any other clears it.
+// word's position in time to fill it. A frame start on a frame boundary of
+// the running count sets the lock. One anywhere else, or the first after
+// reset, reloads the counter at once and clears the lock.
 module ho_tx_frame (
   input  logic       clk,
   input  logic       rst_n,
@@ -31,7 +31,6 @@ module ho_tx_frame (
   logic [2:0] mfas_pin;
   logic       running;
   logic       frame_valid;
-  logic       first_pass;
   logic [7:0] word;
   logic [1:0] row;
   logic [2:0] frame;
@@ -57,24 +56,21 @@ module ho_tx_frame (
   assign frame_end = last_word && (row == LAST_ROW);
   assign check_point = (row == LAST_ROW) && (word == CHECK_WORD);
 
-  // The check point is where the counter stands one cycle before a reload
-  // would put it anyway. Only its first pass after a frame start counts, so
-  // a frame start after a missing one is taken as out of place.
-  assign in_place = first_pass && check_point;
+  // A frame start is in place when the counter stands where the reload
+  // would put it one cycle later.
+  assign in_place = running && check_point;
 
   // Frame counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       frame_valid <= 1'b0;
-      first_pass <= 1'b0;
       word <= '0;
       row <= '0;
       frame <= '0;
       next_frame <= '0;
     end else if (fs_pin) begin
       running <= 1'b1;
-      first_pass <= 1'b1;
       word <= LOAD_WORD;
       row <= LAST_ROW;
       next_frame <= mfas_pin;
@@ -90,10 +86,6 @@ module ho_tx_frame (
         frame_valid <= 1'b1;
         frame <= next_frame;
         next_frame <= next_frame + 3'd1;
-      end
-
-      if (check_point) begin
-        first_pass <= 1'b0;
       end
     end
   end

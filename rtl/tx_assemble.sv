@@ -16,6 +16,7 @@ module tx_assemble #(
   logic [1:0]   control_delay;
   logic [127:0] merged;
   logic [1:0]   jc;
+  logic [7:0]   control_byte;
 
   // Control word flag, aligned with the channels' lanes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,18 +36,16 @@ module tx_assemble #(
       merged = merged | channel_lanes[channel];
       jc = jc | channel_jc[channel];
     end
-
-    if (control_delay[1]) begin
-      merged[7:0] = merged[7:0] | {6'd0, jc};
-    end
   end
+
+  assign control_byte = control_delay[1] ? {6'd0, jc} : 8'h00;
 
   // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data <= '0;
     end else begin
-      data <= merged;
+      data <= merged | {120'd0, control_byte};
     end
   end
 

@@ -130,7 +130,9 @@ module tx_path (
 
     // Sys store clock
     // The gate stays on for two cycles after its user turns inactive, so
-    // the pin registers clear before the clock stops.
+    // the pin registers clear before the clock stops. It also runs while the
+    // store is in reset, so the pin registers, which have no reset, hold
+    // defined values before the user turns active.
     always_ff @(posedge sys_clk or negedge store_sys_rst_n[store]) begin
       if (!store_sys_rst_n[store]) begin
         sys_hold <= '0;
@@ -141,7 +143,7 @@ module tx_path (
 
     clock_gate u_sys_gate (
       .clk_in      (sys_clk),
-      .enable      (sys_user_active[store] || (sys_hold != 2'b00)),
+      .enable      (sys_user_active[store] || (sys_hold != 2'b00) || !store_sys_rst_n[store]),
       .test_enable (scan_en),
       .clk_out     (store_sys_clk[store])
     );

@@ -1,11 +1,9 @@
-// Byte realignment of one transmit channel. Store words enter a circular byte
-// buffer, and a byte pointer marks the next byte of the channel's stream. For
-// each HO word the buffer is rotated to the pointer and its first bytes go,
-// in ascending lane order, to the channel's data lanes of that word. A read
-// is requested whenever the buffer, counting the reads in flight, has room
-// for one more, which sustains a read in every cycle. The captured read is
-// usable in the cycle it is written into the buffer, so two reads in flight
-// and four reads of buffer cover any byte alignment.
+// Byte realignment of one transmit channel. Store reads enter a circular
+// byte buffer, and a byte pointer marks the channel's next byte. For each HO
+// word the buffer is rotated to the pointer and its first bytes go, in
+// ascending lane order, to the channel's data lanes. A read is requested
+// whenever the buffer, counting the reads in flight, has room for one more,
+// which sustains a read in every cycle.
 module tx_realign #(
   parameter logic [1:0] CHANNEL = 2'd0,
   parameter bit         WIDE = 1'b1
@@ -95,14 +93,27 @@ module tx_realign #(
   end
 
   // Rank of each own lane in a full payload word
-  always_comb begin
-    base_count_next = '0;
+  function automatic logic [15:0][RANK_BITS-1:0] ranks_of(logic [15:0] lane_mask);
+    logic [4:0] below;
+
+    below = '0;
 
     for (int lane = 0; lane < 16; lane++) begin
-      base_rank_next[lane] = base_count_next[RANK_BITS-1:0];
-      base_count_next = base_count_next + 5'(own_lanes[lane]);
+      ranks_of[lane] = RANK_BITS'(below);
+      below = below + 5'(lane_mask[lane]);
     end
-  end
+  endfunction
+
+  function automatic logic [4:0] count_of(logic [15:0] lane_mask);
+    count_of = '0;
+
+    for (int lane = 0; lane < 16; lane++) begin
+      count_of = count_of + 5'(lane_mask[lane]);
+    end
+  endfunction
+
+  assign base_rank_next = ranks_of(own_lanes);
+  assign base_count_next = count_of(own_lanes);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,7 +239,9 @@ module tx_realign #(
   end
 
   // Rotation to the byte pointer
-  // Taken from the buffer's next value, which holds the captured read.
+  // Taken from the buffer's next value, so a captured read is usable at once.
+  // With two reads in flight, a buffer of four reads then covers any byte
+  // alignment at the full read rate.
   assign rotated[0] = buffer_next;
 
   for (genvar stage = 0; stage < POINTER_BITS; stage++) begin : gen_rotate
