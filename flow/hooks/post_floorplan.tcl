@@ -1,0 +1,3 @@
+# Keep-out
+source $::env(FLOW_DIR)/floorplan.tcl
+shape_keepout

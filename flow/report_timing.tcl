@@ -1,0 +1,110 @@
+# Setup timing of a placed database at the slow corner, with the worst paths by unit
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set report [open $::env(REPORT_FILE) w]
+
+# Slack in ns
+proc slack_ns {path_end} {
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
+proc say {channel text} {
+  puts $channel $text
+  puts $text
+}
+
+# Slack summary
+# Path ends live only until the next search, so each search is read out
+# into plain lists at once.
+proc instance_of {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $pin]]
+}
+
+proc unit_of {pin_name} {
+  set parts [split $pin_name /]
+  if {[llength $parts] <= 2} {
+    return top
+  }
+  return [join [lrange $parts 0 end-2] /]
+}
+
+proc path_depth {path_end start end} {
+  set instances {}
+  foreach pin [[$path_end path] pins] {
+    set inst [instance_of $pin]
+    if {$inst ne "" && [lsearch -exact $instances $inst] < 0} {
+      lappend instances $inst
+    }
+  }
+  set depth [llength $instances]
+  if {[string first / $start] >= 0} {
+    incr depth -1
+  }
+  if {[string first / $end] >= 0} {
+    incr depth -1
+  }
+  return $depth
+}
+
+# Each pair of units is shown once, at its worst path. Logic depth counts
+# the cells between the launching and the capturing register or port.
+set tns 0.0
+set failing 0
+set data_failing 0
+set data_wns 0.0
+set shown {}
+set lines {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack -slack_max 0.0] {
+  set slack [slack_ns $path_end]
+  set role [$path_end check_role]
+  set tns [expr {$tns + $slack}]
+  incr failing
+  if {$role eq "setup"} {
+    incr data_failing
+    set data_wns [expr {min($data_wns, $slack)}]
+  }
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set key "[unit_of $start] [unit_of $end] $role"
+  if {[dict exists $shown $key] || [dict size $shown] >= 40} {
+    continue
+  }
+  dict set shown $key 1
+  set launch [get_name [get_property $path_end startpoint_clock]]
+  set capture [get_name [get_property $path_end endpoint_clock]]
+  lappend lines [format "%8.3f %5d %-9s %-10s %-10s %s -> %s, %s -> %s" $slack \
+    [path_depth $path_end $start $end] $role $launch $capture [unit_of $start] [unit_of $end] $start $end]
+}
+
+set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
+set wns [expr {[llength $worst] ? [slack_ns [lindex $worst 0]] : 0.0}]
+set hold [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
+set hold_wns [expr {[llength $hold] ? [slack_ns [lindex $hold 0]] : 0.0}]
+
+say $report [format "wns_ns %.3f" $wns]
+say $report [format "tns_ns %.3f" $tns]
+say $report [format "failing_endpoints %d" $failing]
+say $report [format "data_wns_ns %.3f (setup checks only, recovery left out)" $data_wns]
+say $report [format "data_failing_endpoints %d" $data_failing]
+say $report [format "hold_ns %.3f (fast corner, ideal clocks)" $hold_wns]
+say $report ""
+say $report [format "%8s %5s %-9s %-10s %-10s %s" slack depth check launch capture \
+  "start unit -> end unit, start -> end"]
+foreach line $lines {
+  say $report $line
+}
+
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout slew cap} \
+  -format full_clock_expanded >> $::env(REPORT_FILE)
