@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Builds the top-level bench with Verilator and runs it once per plusargs entry of design.json
+# Usage: scripts/run_bench.sh [TEST ...]   (no TEST runs every entry)
+set -euo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root"
+
+build="build/bench"
+jobs="${BENCH_JOBS:-4}"
+cells="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+mkdir -p "$build/logs"
+
+for tool in verilator python3; do
+  command -v "$tool" > /dev/null || { echo "run_bench: $tool not found"; exit 2; }
+done
+
+# Sources, bench and runs from design.json
+mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+top="$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')"
+period="$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')"
+
+for file in "${rtl[@]}" "${bench[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
+  [ -f "$file" ] || { echo "run_bench: missing $file"; exit 2; }
+done
+
+if [ "$#" -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=$name")
+  done
+fi
+
+# Build
+# The cell models compile in their functional form; UNIT_DELAY gives their flops a 1 ns clock-to-output.
+start=$(date +%s.%N)
+verilator --binary --timing -j "$jobs" --threads 1 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -DFUNCTIONAL -DUNIT_DELAY=#1 --timescale 1ns/1ps \
+  --top-module "$top" -Mdir "$build/obj" -o "$top" \
+  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${rtl[@]}" "${bench[@]}" \
+  > "$build/logs/build.log" 2>&1 || { tail -40 "$build/logs/build.log"; echo "run_bench: build failed"; exit 1; }
+printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
+
+# Runs
+failed=0
+total=0
+for plusargs in "${runs[@]}"; do
+  name="$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')"
+  log="$build/logs/$name.log"
+  begin=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/$top" $plusargs "+period_ns=$period" > "$log" 2>&1 || true
+  seconds="$(echo "$(date +%s.%N) - $begin" | bc)"
+  total="$(echo "$total + $seconds" | bc)"
+
+  last="$(grep -v '^- ' "$log" | tail -1)"
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
+    verdict="PASS"
+  else
+    verdict="FAIL"
+    failed=$((failed + 1))
+  fi
+  printf "%-16s %s %6.1f s  %s\n" "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  if [ "$verdict" = "FAIL" ]; then
+    grep -m 5 'ERROR\|BENCH FAIL\|%Error' "$log" | sed 's/^/    /'
+  fi
+done
+
+printf "runs together %.1f s\n" "$total"
+if [ "$failed" -ne 0 ]; then
+  echo "run_bench: $failed run(s) failed, logs in $build/logs"
+  exit 1
+fi
+echo "run_bench: all runs passed"
