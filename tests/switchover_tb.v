@@ -427,7 +427,9 @@ module switchover_tb;
     end
   endtask
 
-  // Lock within two frames, plus the reset and STATUS synchronizers
+  // Lock within two frames
+  // The allowance covers ho_rx_fs coming 8 HO cycles after ho_tx_fs, the pin
+  // and lock registers, and the STATUS synchronizer and read.
   realtime lock_time;
   realtime lock_limit;
 
@@ -438,7 +440,7 @@ module switchover_tb;
     reg        locked;
     begin
       frame = FRAME_CYCLES * 2.0 * (software_mode ? B_HALF : A_HALF);
-      lock_limit = 2.0 * frame + 8.0 * 2.0 * (software_mode ? B_HALF : A_HALF) + 6.0 * 2.0 * SYS_HALF;
+      lock_limit = 2.0 * frame + 12.0 * 2.0 * (software_mode ? B_HALF : A_HALF) + 6.0 * 2.0 * SYS_HALF;
       deadline = start + lock_limit;
       lock_time = -1.0;
       locked = 1'b0;
@@ -636,22 +638,20 @@ module switchover_tb;
     end
   endtask
 
-  // Sys reset alone in 2.5G with ho_clk_a stopped
-  task automatic sys_reset_leg_a_stopped(input level);
+  // Sys reset alone, asserted mid-phase
+  task automatic sys_reset_core(input level, input [3:0] legs);
     reg [31:0] status;
     reg [31:0] control;
     realtime   release_time;
     begin
-      begin_scenario({"sys_reset_2g5_a_stopped_", level_name(level)});
-      stop_clock(1'b0, level);
-      wait_sys(40);
       read_status(status);
-      if (status[3:0] !== 4'b0110)
-        fail($sformatf("STATUS 0x%08h before the reset, expected leg B on and leg A dead", status));
+      if (status[3:0] !== legs)
+        fail($sformatf("STATUS 0x%08h before the reset, expected legs %b", status, legs));
       wait_root_edge(1'b1);
-      steady_limit = B_HALF;
-      wait_sys(3);
-      #2345;
+      steady_limit = software_mode ? B_HALF : A_HALF;
+      repeat (4) wait_root_edge(1'b1);
+      wait_root_edge(level);
+      #((software_mode ? B_HALF : A_HALF) / 2);
       sys_rst_n = 1'b0;
       wait_sys(20);
       #1500;
@@ -659,12 +659,30 @@ module switchover_tb;
       release_time = $realtime;
       wait_sys(40);
       ahb_read(ADDR_CONTROL, control);
-      if (control !== control_word(1'b1, 4'h0))
-        fail($sformatf("CONTROL 0x%08h after a sys reset, expected 0x%08h", control, control_word(1'b1, 4'h0)));
+      if (control !== control_word(software_mode, 4'h0))
+        fail($sformatf("CONTROL 0x%08h after a sys reset, expected 0x%08h", control, control_word(software_mode, 4'h0)));
       read_status(status);
-      if (status[3:0] !== 4'b0110)
-        fail($sformatf("STATUS 0x%08h after the reset, expected leg B on and leg A dead", status));
+      if (status[3:0] !== legs)
+        fail($sformatf("STATUS 0x%08h after the reset, expected legs %b", status, legs));
       check_lock(release_time);
+    end
+  endtask
+
+  task automatic sys_reset_alone(input level);
+    begin
+      begin_scenario({"sys_reset_", mode_name(software_mode), "_clock_", level_name(level)});
+      sys_reset_core(level, software_mode ? 4'b0010 : 4'b0001);
+      end_scenario;
+    end
+  endtask
+
+  // Sys reset alone in 2.5G with ho_clk_a stopped
+  task automatic sys_reset_leg_a_stopped(input stopped_level, input level);
+    begin
+      begin_scenario({"sys_reset_2g5_a_stopped_", level_name(stopped_level), "_clock_", level_name(level)});
+      stop_clock(1'b0, stopped_level);
+      wait_sys(40);
+      sys_reset_core(level, 4'b0110);
       start_clock(1'b0);
       wait_sys(40);
       end_scenario;
@@ -781,14 +799,17 @@ module switchover_tb;
     switch_old_stops_during(1'b1, 1'b0);
     selected_clock_pause(1'b0);
 
-    sys_reset_leg_a_stopped(1'b1);
-    sys_reset_leg_a_stopped(1'b0);
+    sys_reset_leg_a_stopped(1'b1, 1'b1);
+    sys_reset_leg_a_stopped(1'b0, 1'b0);
+    sys_reset_alone(1'b1);
 
     ho_reset_alone(1'b1);
     ho_reset_alone(1'b0);
     switch_running(1'b0);
     ho_reset_alone(1'b1);
     ho_reset_alone(1'b0);
+    sys_reset_alone(1'b1);
+    sys_reset_alone(1'b0);
 
     both_resets(1'b0);
     switch_running(1'b1);
