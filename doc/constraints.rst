@@ -1,0 +1,134 @@
+ODTU slice timing constraints
+=============================
+
+The block is signed off in three modes on one routed database. Each mode has its own SDC under ``constraints/``, and each file stands alone, so that a flow which copies the file elsewhere still reads all of it. The layout flow reads ``mode10g.sdc``. The clocks, modes and port budgets come from *ODTU slice design plan*, sections Clocks and Scan clocking, and from the specification's locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Mode
+     - File
+     - What it times
+   * - ``mode10g``
+     - ``mode10g.sdc``
+     - The main mode. ``ho_clk_a`` through the HO clock mux, ``sys_clk``, and ``ho_clk_b`` on the registers of its own leg.
+   * - ``mode2g5``
+     - ``mode2g5.sdc``
+     - ``ho_clk_b`` through the HO clock mux, ``sys_clk``, and ``ho_clk_a`` on the registers of its own leg.
+   * - ``shift``
+     - ``shift.sdc``
+     - ``scan_clk`` at both clock roots. ``ho_clk_a`` and ``ho_clk_b`` still clock the leg registers of the HO clock mux, which sit ahead of the scan mux.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Modes
+   * - ``sys_clk``
+     - 12.0 ns
+     - 0.30 ns
+     - 0.05 ns
+     - all
+   * - ``ho_clk_a``
+     - 12.0 ns
+     - 0.30 ns
+     - 0.05 ns
+     - all
+   * - ``ho_clk_b``
+     - 48.0 ns
+     - 1.20 ns
+     - 0.05 ns
+     - all
+   * - ``scan_clk``
+     - 40.0 ns
+     - 1.00 ns
+     - 0.05 ns
+     - ``shift``
+
+Setup uncertainty is 2.5% of each period. No generated clock is created. The HO registers are timed by the master clock that the mux passes in the mode. ``sys_clk`` reaches no register in ``shift``. It is declared there so that its port is a clock source in every mode.
+
+Ports
+-----
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4``, clock ports included. Outputs carry 30 fF on the LO lanes, 15 fF on AHB and 10 fF elsewhere. Delays count from the mean clock arrival at the registers. Each file sources ``/opt/signoff/sdc.tcl`` after its clocks, case analysis and loads, and takes the clock argument from ``at_mean_arrival``. Before the clock tree is built that is the clock alone. Once the flow has set ``::clock_tree_built`` and reads the file again, it adds the reference pin of the register nearest the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - Clock
+     - Input (max)
+     - Output (max)
+   * - ``lo_*``
+     - ``sys_clk``
+     - 6.0 ns
+     - 6.0 ns
+   * - ``ahb_*``
+     - ``sys_clk``
+     - 5.5 ns
+     - 6.0 ns
+   * - ``ho_*`` in ``mode10g``
+     - ``ho_clk_a``
+     - 4.8 ns (40%)
+     - 5.4 ns (45%)
+   * - ``ho_*`` in ``mode2g5``
+     - ``ho_clk_b``
+     - 19.2 ns (40%)
+     - 21.6 ns (45%)
+   * - ``scan_*`` in functional modes
+     - ``sys_clk`` and the HO clock
+     - 40% of each
+     - 40% of each
+   * - every port in ``shift``
+     - ``scan_clk``
+     - 16.0 ns (40%)
+     - 16.0 ns (40%)
+
+Every minimum delay is 0.0 ns, so each port keeps its hold check. A scan chain runs on either tree, and a scan port is budgeted against both clocks in the functional modes. The reset pins have no port delay, as they are asynchronous (see below).
+
+Limits and variation
+--------------------
+
+Every pin is held to a slew of 0.75 ns. The SRAM's Liberty limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner. Those pins are listed in the sign-off configuration and held to the 0.75 ns design limit in place of their own, and the flow reads a copy of the SRAM's Liberty without the 0.04 ns limit.
+
+Cell and net delays are derated by 5% early and late. The SRAM has a typical view only, so its cell delays are derated by 10% each way in every corner.
+
+Exceptions
+----------
+
+Each exception in the files has its reason in a comment right above it. This section gives the reasons in full.
+
+HO clock mux leg enables (``mode10g``, ``mode2g5``)
+  Case analysis on the enable input (``B``) of the two AND gates in ``u_ho_clock_mux``. In ``mode10g`` leg A's gate is held at 1 and leg B's at 0, and in ``mode2g5`` the reverse. Only one clock then reaches the OR gate and the HO tree, and the HO registers are timed by ``ho_clk_a`` or ``ho_clk_b`` directly. The leg registers keep their own clocks. A software switch between the modes resets the channels, as *Interface of the ODTU slice*, section HO clock mux, requires, so no functional path spans a switch.
+
+``scan_mode`` held at 0 (``mode10g``, ``mode2g5``)
+  Selects the functional clock at both scan clock muxes and lets every internal reset act, as in functional use.
+
+``scan_en`` held at 0 (``mode10g``, ``mode2g5``, sign-off only)
+  Functional use keeps it low. The hold is applied only when sign-off reads the file (it sets ``SIGNOFF_MODE``). The layout flow leaves ``scan_en`` free with its port budget, so that the scan inputs and the test enables of the clock gates are repaired against the functional clocks, which are tighter than ``scan_clk``.
+
+``scan_mode`` and ``scan_en`` held at 1 (``shift``)
+  ``scan_mode`` selects ``scan_clk`` at both roots and holds every internal reset inactive behind its synchronizer. ``scan_en`` opens every clock gate and selects the scan input of every scan flop.
+
+Reset pins (every mode)
+  ``sys_rst_n`` and ``ho_rst_n`` are asserted asynchronously and released through reset synchronizers in each domain. Paths from them are bounded by ``set_max_delay 12.0 -ignore_clock_latency`` and their hold check is dropped by ``set_false_path -hold``, since the pins have no clock.
+
+Clock domain crossings (every mode)
+  ``sys_clk``, ``ho_clk_a`` and ``ho_clk_b`` are unrelated, and so are ``scan_clk`` and the two HO clocks in ``shift``. For each ordered pair of these clocks, ``set_max_delay 12.0 -ignore_clock_latency`` bounds every path and ``set_false_path -hold`` drops its hold check. The bound is the shorter period in every mode. A Gray pointer on ``sys_clk`` can step every 12 ns even when the HO clock runs at 48 ns, and each step must arrive before the next. The paths are Gray pointers of the stores, two-flop synchronizers of resets, store states and status levels, the request and acknowledge of the configuration handshake with its held transfer word, the event toggles, and the select, enable and activity signals of the HO clock mux. Clock groups and full false paths are not used, because they would leave these paths with no bound.
+
+Crossings
+---------
+
+The sign-off configuration lists each crossing with its scheme. The Gray pointers, event toggles, handshake toggles, store open levels, status levels and the mux's activity toggles are two-flop synchronizers. The configuration word is qualified by the synchronized request. The reset pins and the registered channel resets reach only reset synchronizers. A leg's select reaches its request synchronizer through logic that also takes the other leg's enable and the dead flag, and these are listed as the gating of that synchronizer. The asynchronous clear of a dead leg is listed as a scheme of its own, since its clock has stopped and no synchronizer can take it.
+
+In the functional modes the case analysis holds both leg enables, so the paths from a leg's enable to the sequencer and to the other leg's request are seen only in ``shift``. The crossings check does not search ``shift`` once the scan flops are in, and these paths have no entry. A netlist without scan flops shows them as unlisted in ``shift``.
+
+The leg registers of the HO clock mux run on ``ho_clk_a`` and ``ho_clk_b`` in every mode, also in ``scan_mode``. They must stay out of the scan chains, which run on ``scan_clk``.
