@@ -1,0 +1,68 @@
+# ORFS design configuration of odtu_slice on sky130hd
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+export DESIGN_NAME = odtu_slice
+export DESIGN_NICKNAME = odtu_slice
+export PLATFORM = sky130hd
+
+# Sources and constraints
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/mode10g.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 12000
+
+# SRAM views
+# The Liberty copy drops the 0.04 ns slew limit of the address and mask pins
+# (RSZ-0090 at the slow corner), and the LEF copy gives each input pin an
+# antenna gate area, so that the flow protects the nets into the macro.
+export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+export SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export MACRO_VIEW_DIR ?= $(PROJECT_DIR)/build/flow/macros
+export ADDITIONAL_LEFS = $(MACRO_VIEW_DIR)/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(MACRO_VIEW_DIR)/$(SRAM_NAME).lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# Corners
+export CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA ?= 1
+export ADDER_MAP_FILE ?=
+export SYNTH_ARGS ?= -noabc
+
+# Floorplan
+# PRE_FLOORPLAN sizes the die from the synthesized cell area and sets
+# DIE_AREA and CORE_AREA, so no utilization is given here.
+export TARGET_UTILIZATION = 0.45
+export DIE_ASPECT_RATIO = 1.4
+export PLACE_SITE = unithd
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/hooks/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/hooks/post_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met5
+
+# Placement
+export PLACE_DENSITY ?= 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/padding.tcl
+
+# Margins
+export HOLD_SLACK_MARGIN ?= 0.05
+export SETUP_SLACK_MARGIN ?= 0
