@@ -40,7 +40,7 @@
     "files": ["tb/sram_model.v", "tb/odtu_slice_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=odu0", "+test=ppm", "+test=jc10g", "+test=jc2g5", "+test=resets", "+test=store", "+test=ahb", "+test=mode", "+test=disable"]
   },

@@ -34,11 +34,14 @@ if [ "$#" -gt 0 ]; then
 fi
 
 # Build
-# The cell models compile in their functional form; UNIT_DELAY gives their flops a 1 ns clock-to-output.
+# The cell models compile in their functional form, and UNIT_DELAY gives their flops a 1 ns
+# clock-to-output. Unset variables start random, so the bench must not lean on zeros.
 start=$(date +%s.%N)
 verilator --binary --timing -j "$jobs" --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY=#1 --timescale 1ns/1ps \
+  --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module "$top" -Mdir "$build/obj" -o "$top" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${rtl[@]}" "${bench[@]}" \
   > "$build/logs/build.log" 2>&1 || { tail -40 "$build/logs/build.log"; echo "run_bench: build failed"; exit 1; }
@@ -52,7 +55,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/logs/$name.log"
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/$top" $plusargs "+period_ns=$period" > "$log" 2>&1 || true
+  "$build/obj/$top" +verilator+seed+"${BENCH_SEED:-1}" $plusargs "+period_ns=$period" > "$log" 2>&1 || true
   seconds="$(echo "$(date +%s.%N) - $begin" | bc)"
   total="$(echo "$total + $seconds" | bc)"
 

@@ -325,9 +325,8 @@ module odtu_slice_tb;
   logic        framer_on = 1'b1;
   int          framer_count = 40;
   logic [7:0]  framer_mfas = 8'hF5;
-  logic        fs_delay [12];
-  int          tx_latency = 8;
-  logic [7:0]  mfas_delay [12];
+  logic        fs_delay [8];
+  logic [7:0]  mfas_delay [8];
   logic        loopback = 1'b1;
   logic        vector_play = 1'b0;
   int          vector_index = 0;
@@ -523,7 +522,9 @@ module odtu_slice_tb;
     end
   endfunction
 
-  // One HO cycle, at the falling edge of the HO clock of the bench's mode
+  // One HO cycle, at the falling edge of the HO clock of the bench's mode. A frame start driven
+  // here is sampled at the next edge n, and the word sampled here eight steps later is the one
+  // the DUT presents for edge n + 8: word 0 of row 1. The loopback's ho_rx_fs rides with it.
   task automatic ho_step();
     logic [127:0] tx_word = ho_tx_data;
     logic fs_now = 1'b0;
@@ -533,8 +534,8 @@ module odtu_slice_tb;
 
     demap_valid[0] = 1'b1;
     demap_input[0] = tx_word;
-    demap_input_fs[0] = fs_delay[tx_latency - 1];
-    demap_input_mfas[0] = mfas_delay[tx_latency - 1];
+    demap_input_fs[0] = fs_delay[7];
+    demap_input_mfas[0] = mfas_delay[7];
     demap_valid[1] = 1'b0;
 
     if (framer_on) begin
@@ -552,8 +553,8 @@ module odtu_slice_tb;
 
     if (loopback) begin
       ho_rx_data = tx_word;
-      ho_rx_fs = fs_delay[tx_latency - 1];
-      ho_rx_mfas = fs_delay[tx_latency - 1] ? mfas_delay[tx_latency - 1] : ho_rx_mfas;
+      ho_rx_fs = fs_delay[7];
+      ho_rx_mfas = fs_delay[7] ? mfas_delay[7] : ho_rx_mfas;
     end else if (vector_play && vector_index < vector_length) begin
       logic [143:0] entry = vector_words[vector_index];
       ho_rx_data = entry[127:0];
@@ -577,7 +578,7 @@ module odtu_slice_tb;
       if (demap_valid[unit])
         demap_word(unit, demap_input[unit], demap_input_fs[unit], demap_input_mfas[unit]);
 
-    for (int index = 11; index > 0; index--) begin
+    for (int index = 7; index > 0; index--) begin
       fs_delay[index] = fs_delay[index - 1];
       mfas_delay[index] = mfas_delay[index - 1];
     end
@@ -744,8 +745,6 @@ module odtu_slice_tb;
     transfer_count++;
   endfunction
 
-  // Drives on falling edges. At each one, hreadyout tells whether the rising edge that follows ends
-  // the data phase in progress and takes the address phase on the bus.
   // One process runs every sequence, so its code exists once
   int ahb_requests = 0;
   int ahb_completed = 0;
@@ -763,6 +762,8 @@ module odtu_slice_tb;
     end
   end
 
+  // Drives on falling edges. At each one, hreadyout tells whether the rising edge that follows ends
+  // the data phase in progress and takes the address phase on the bus.
   task automatic queue_execute();
     int timeout_cycles = 2000;
     int next = 0;
@@ -1339,8 +1340,9 @@ module odtu_slice_tb;
     if (vector_length < 2 * FRAME_WORDS)
       report_error("receive vectors too short");
 
-    bring_up();
+    // No receive frame start at all before the vectors, so nothing may come out of lo_rx
     loopback = 1'b0;
+    bring_up();
     if (control[0])
       mode_change(1'b1, slot_map);
     sw_slot_map = slot_map;
@@ -1362,10 +1364,14 @@ module odtu_slice_tb;
         check_start(RX_STREAM + channel, channel, 1, 1'b1, longint'(vector_counts[2 + 5 * channel]));
       end
     end
-    ho_wait(40);
+    for (int channel = 0; channel < channel_count; channel++)
+      rx_must_be_quiet[channel] = 1'b1;
+    ho_wait(2 * FRAME_WORDS);
 
     vector_index = 0;
     vector_play = 1'b1;
+    for (int channel = 0; channel < channel_count; channel++)
+      rx_must_be_quiet[channel] = !active[channel];
     while (vector_index < vector_length)
       @(negedge sys_clk);
     ho_wait(FRAME_WORDS);
@@ -1620,6 +1626,24 @@ module odtu_slice_tb;
     ho_wait(2 * FRAME_WORDS);
     streams_final(4'hF, 2 * 3808);
     counters_expect_zero(4'hF, RX_JC_ERROR, "no JC error through the resets");
+
+    // Both resets: the configuration returns to its reset values and leg A comes on
+    note("both resets");
+    quiet_slots(all_slots);
+    streams_stop(4'hF, 1'b0);
+    #2.9 sys_rst_n = 1'b0;
+    #4.1 ho_rst_n = 1'b0;
+    demap_position[0] = -1;
+    sys_wait(20);
+    ho_rst_n = 1'b1;
+    sys_wait(3);
+    sys_rst_n = 1'b1;
+    sys_wait(4);
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after both resets");
+    reg_expect(REG_SLOT_MAP, 32'h0, 32'hFFFF_FFFF, "SLOT_MAP after both resets");
+    reg_expect(REG_TX_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF, "TX_THRESHOLD after both resets");
+    wait_status(32'h0000_0F0F, 32'h0000_0001, 200, "leg A on and no channel after both resets");
+    sticky_expect('0, 32'h0000_FFFF, "STICKY after both resets");
   endtask
 
   // Store overflow, underflow and a late source
@@ -1836,55 +1860,59 @@ module odtu_slice_tb;
     note("counters under continuous events");
     reg_write(REG_CONTROL, 32'h0000_0330);
     sys_wait(10);
-    source_restart(0, 1.0, 0);
-    source_restart(1, 1.0, 0);
-    sys_wait(40);
-
-    // Written counters ignore the write
-    reg_write(counter_address(0, LO_TX_DROP), 32'h0);
-    reg_write(counter_address(1, LO_TX_DROP), 32'h0000_FFFF);
-    queue_clear();
-    for (int index = 0; index < 24; index++)
-      queue_transfer(1'b0, counter_address(0, LO_TX_DROP), '0);
-    queue_run();
-    count = 0;
-    for (int index = 2; index < 24; index++) begin
-      if (transfer_rdata[index] != 32'h1)
-        count++;
-    end
-    if (count != 0)
-      report_error($sformatf("back-to-back reads of a counter that counts every cycle: %0d of 22 not 1", count));
-    if (transfer_rdata[0] < 40)
-      report_error($sformatf("counter that was written 0 reads %0d after 40 drops", transfer_rdata[0]));
-
-    // STICKY written 1 in the cycle the bit sets: the bit stays
-    queue_clear();
-    queue_transfer(1'b1, REG_STICKY, 32'h0000_0001);
-    queue_transfer(1'b0, REG_STICKY, '0);
-    queue_transfer(1'b1, REG_STICKY, 32'h0000_0000);
-    queue_transfer(1'b0, REG_STICKY, '0);
-    queue_run();
-    if (transfer_rdata[1][1:0] != 2'b11 || transfer_rdata[3][1:0] != 2'b11)
-      report_error($sformatf("STICKY under continuous drops reads %08h and %08h", transfer_rdata[1], transfer_rdata[3]));
-
-    // Stop the drops, check sums and clearing
     begin
-      longint sent_start = source_sent[0];
-      int total = 0;
+      longint sent_start [2];
+      longint total = 0;
+      int value;
+
+      for (int channel = 0; channel < 2; channel++) begin
+        sent_start[channel] = source_sent[channel];
+        source_restart(channel, 1.0, 0);
+      end
+      sys_wait(40);
+
+      // Written counters ignore the write
+      reg_write(counter_address(0, LO_TX_DROP), 32'h0);
+      reg_write(counter_address(1, LO_TX_DROP), 32'h0000_FFFF);
+
+      // Back-to-back reads: each one returns the event of the cycle before and keeps its own
       queue_clear();
-      queue_transfer(1'b0, counter_address(0, LO_TX_DROP), '0);
+      for (int index = 0; index < 24; index++)
+        queue_transfer(1'b0, counter_address(0, LO_TX_DROP), '0);
       queue_run();
-      sent_start = source_sent[0];
+      count = 0;
+      for (int index = 0; index < 24; index++) begin
+        total += transfer_rdata[index];
+        if (index >= 2 && transfer_rdata[index] != 32'h1)
+          count++;
+      end
+      if (count != 0)
+        report_error($sformatf("back-to-back reads of a counter that counts every cycle: %0d of 22 not 1", count));
+
+      // STICKY written 1 in the cycle the bit sets: the bit stays
+      queue_clear();
+      queue_transfer(1'b1, REG_STICKY, 32'h0000_0001);
+      queue_transfer(1'b0, REG_STICKY, '0);
+      queue_transfer(1'b1, REG_STICKY, 32'h0000_0000);
+      queue_transfer(1'b0, REG_STICKY, '0);
+      queue_run();
+      if (transfer_rdata[1][1:0] != 2'b11 || transfer_rdata[3][1:0] != 2'b11)
+        report_error($sformatf("STICKY under continuous drops reads %08h and %08h", transfer_rdata[1], transfer_rdata[3]));
+
+      // Every dropped word counted once
       source_on[0] = 1'b0;
       source_on[1] = 1'b0;
       sys_wait(20);
-      counter_read(0, LO_TX_DROP, total);
-      if (total > 6)
-        report_error($sformatf("counter read after the drops stopped holds %0d", total));
+      counter_read(0, LO_TX_DROP, value);
+      total += value;
+      if (total != source_sent[0] - sent_start[0])
+        report_error($sformatf("channel 0 counted %0d drops in all for %0d words dropped", total, source_sent[0] - sent_start[0]));
+      counter_read(1, LO_TX_DROP, value);
+      if (value != source_sent[1] - sent_start[1])
+        report_error($sformatf("channel 1 counted %0d drops for %0d words dropped", value, source_sent[1] - sent_start[1]));
     end
-    counter_read(1, LO_TX_DROP, count);
-    if (count < 60)
-      report_error($sformatf("counter written 0xFFFF holds %0d, not the drops", count));
+
+    // W1C clears only the bits written 1
     reg_write(REG_STICKY, 32'h0000_0001);
     sticky_expect(32'h0000_0002, 32'h0000_0003, "W1C of one bit leaves the other");
     reg_write(REG_STICKY, 32'h0000_0000);
@@ -2067,6 +2095,31 @@ module odtu_slice_tb;
     reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000F, "leg B alive again");
     ho_wait(FRAME_WORDS);
     streams_final(4'hF, 4 * 3808);
+
+    // Switches to and from a dead leg B, with the channels in reset and the bench framer on leg A
+    note("switches with a dead leg");
+    channels_reset(4'hF);
+    wait (ho_clk_b == 1'b0);
+    ho_clk_b_stopped = 1'b1;
+    sys_wait(40);
+    sw_control[0] = 1'b1;
+    reg_write(REG_CONTROL, sw_control);
+    sys_wait(40);
+    reg_expect(REG_STATUS, 32'h0000_0008, 32'h0000_000F, "switch to a dead leg B: leg A off, leg B off and dead");
+    ho_clk_b_stopped = 1'b0;
+    sys_wait(40);
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_000F, "leg B on once its clock runs");
+    wait (ho_clk_b == 1'b1);
+    ho_clk_b_stopped = 1'b1;
+    sys_wait(40);
+    reg_expect(REG_STATUS, 32'h0000_0008, 32'h0000_000F, "leg B stopped high while on: off and dead");
+    sw_control[0] = 1'b0;
+    reg_write(REG_CONTROL, sw_control);
+    sys_wait(40);
+    reg_expect(REG_STATUS, 32'h0000_0009, 32'h0000_000F, "switch from a dead leg B: leg A on");
+    ho_clk_b_stopped = 1'b0;
+    sys_wait(40);
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000F, "leg B alive and off");
   endtask
 
   // A channel disabled under traffic
@@ -2107,6 +2160,21 @@ module odtu_slice_tb;
     ho_wait(2 * FRAME_WORDS);
     streams_final(4'hF, 2 * 3808);
     flow_final(4'hF, 1200);
+
+    // A frame start out of place clears both locks, sets both framing sticky bits, and two more bring the locks back
+    note("frame start out of place");
+    reg_write(REG_STICKY, 32'hFFFF_FFFF);
+    quiet_slots(8'hFF);
+    for (int channel = 0; channel < channel_count; channel++) begin
+      check_stop(TX_STREAM + channel);
+      check_stop(RX_STREAM + channel);
+    end
+    wait_frame_position(500);
+    framer_count += 100;
+    ho_wait(FRAME_WORDS - 400 + 60);
+    reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0030, "locks cleared by a frame start out of place");
+    sticky_expect(32'h0003_0000, 32'h0003_0000, "framing sticky bits after a frame start out of place");
+    wait_status(32'h0000_0030, 32'h0000_0030, 2 * FRAME_WORDS, "locks back after two frame starts in place");
   endtask
 
   // Run
@@ -2136,7 +2204,7 @@ module odtu_slice_tb;
       read_rx_pj[channel] = 0;
       read_rx_nj[channel] = 0;
     end
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < 8; index++) begin
       fs_delay[index] = 1'b0;
       mfas_delay[index] = '0;
     end
@@ -2146,7 +2214,6 @@ module odtu_slice_tb;
     demap_on[1] = 1'b0;
 
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("tx_latency=%d", tx_latency));
     case (test_name)
       "ppm": watchdog_ns = 4_000_000;
       "jc2g5", "odu0", "mode": watchdog_ns = 8_000_000;
