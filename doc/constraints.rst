@@ -129,6 +129,6 @@ Crossings
 
 The sign-off configuration lists each crossing with its scheme. The Gray pointers, event toggles, handshake toggles, store open levels, status levels and the mux's activity toggles are two-flop synchronizers. The configuration word is qualified by the synchronized request. The reset pins and the registered channel resets reach only reset synchronizers. A leg's select reaches its request synchronizer through logic that also takes the other leg's enable and the dead flag, and these are listed as the gating of that synchronizer. The asynchronous clear of a dead leg is listed as a scheme of its own, since its clock has stopped and no synchronizer can take it.
 
-In the functional modes the case analysis holds both leg enables, so the paths from a leg's enable to the sequencer and to the other leg's request are seen only in ``shift``. The crossings check does not search ``shift`` once the scan flops are in, and these paths have no entry. A netlist without scan flops shows them as unlisted in ``shift``.
+In the functional modes the case analysis holds both leg enables, so the paths from a leg's enable to the sequencer and to the other leg's request are seen only in ``shift``. The crossings check does not search ``shift`` once the scan flops are in. The entry for the leg registers therefore names them by pattern, so that it matches the activity toggles in the functional modes, and the enables too in a netlist whose scan flops are not yet stitched.
 
 The leg registers of the HO clock mux run on ``ho_clk_a`` and ``ho_clk_b`` in every mode, also in ``scan_mode``. They must stay out of the scan chains, which run on ``scan_clk``.
