@@ -415,6 +415,14 @@ def self_test():
     if lanes_of_slot(2, MODE_2G5) != [1, 3, 5, 7, 9, 11, 13, 15]:
         failures.append("2.5G slot lanes")
 
+    # Lanes of a channel and packing into store words
+    if Config(MODE_10G, slot_map_value({1: 0, 5: 0}), 0x1).lanes_of_channel(0) != [0, 4, 8, 12]:
+        failures.append("lanes of a channel")
+    if pack_words(list(range(1, 14)), MODE_2G5) != [0x01020304, 0x05060708]:
+        failures.append("2.5G packing")
+    if pack_words(list(range(1, 14)), MODE_10G, 2) != [0x03040506, 0x0708090A]:
+        failures.append("10G packing")
+
     # Vote and decisions
     if vote((0b01, 0b00, 0b00)) != 0b00 or vote((0b10, 0b11, 0b11)) != 0b11 or vote((0b10, 0b10, 0b11)) != 0b10:
         failures.append("vote")
