@@ -22,10 +22,11 @@ module ho_tx_frame (
   localparam logic [7:0] LAST_WORD = 8'd238;
   localparam logic [1:0] LAST_ROW = 2'd3;
 
-  // A frame start sampled at edge n loads position 953 at edge n + 1, so
-  // word 0 of row 1 is in the counter at n + 4 and on ho_tx_data at n + 8.
-  localparam logic [7:0] LOAD_WORD = 8'd236;
-  localparam logic [7:0] CHECK_WORD = 8'd235;
+  // A frame start sampled at edge n loads position 954 at edge n + 1, so
+  // word 0 of row 1 is in the counter at n + 3, leaves the output register
+  // at edge n + 7 and is sampled by the framer at n + 8.
+  localparam logic [7:0] LOAD_WORD = 8'd237;
+  localparam logic [7:0] CHECK_WORD = 8'd236;
 
   logic       fs_pin;
   logic [2:0] mfas_pin;
