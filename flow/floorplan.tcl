@@ -212,11 +212,12 @@ proc obstruct_keepout {layers} {
 }
 
 # HO clock mux
-# Its cells move into a box at the east edge of the middle channel, between
-# the two HO clock pins, so that both clock legs stay short and alike. The
-# move follows global placement and keeps the cells' arrangement, and
-# detailed placement legalizes them there. A placement region instead made
-# the global placer diverge (GPL-0304).
+# Its clock path, the gates and the leg registers on the two HO clocks, moves
+# into a box at the east edge of the middle channel between the two HO clock
+# pins, so that both legs stay short and alike. Its registers on sys_clk stay
+# where global placement put them, near the AHB slave that reads them. The
+# move keeps the cells' arrangement, and detailed placement legalizes them.
+# A placement region instead made the global placer diverge (GPL-0304).
 proc clock_mux_box_um {} {
   set master [[ord::get_db] findMaster $::sram_master]
   set height [to_um [$master getHeight]]
@@ -226,12 +227,52 @@ proc clock_mux_box_um {} {
   return [list [expr {$x1 - 60.0}] [expr {$middle - 30.0}] [expr {$x1 - 5.0}] [expr {$middle + 30.0}]]
 }
 
-proc move_clock_mux {} {
-  set members {}
-  foreach inst [[db_block] getInsts] {
-    if {[string match u_ho_clock_mux/* [$inst getName]]} {
-      lappend members $inst
+proc clock_mux_members {} {
+  set names {}
+  foreach clock {ho_clk_a ho_clk_b} {
+    foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+      dict set names [get_full_name $cell] 1
     }
+  }
+  set root [get_pins -quiet u_ho_clock_root/*/A0]
+  if {[llength $root] != 1} {
+    error "clock_mux_members: no HO clock root mux input"
+  }
+  foreach cell [get_fanin -to $root -flat -only_cells -trace_arcs all] {
+    dict set names [get_full_name $cell] 1
+  }
+
+  # The logic that feeds those registers inside the mux goes with them
+  set inputs {}
+  foreach name [dict keys $names] {
+    if {[string match u_ho_clock_mux/* $name]} {
+      lappend inputs {*}[get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"]
+    }
+  }
+  set sys_registers {}
+  foreach cell [all_registers -cells -clock [get_clocks sys_clk]] {
+    dict set sys_registers [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to $inputs -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {![dict exists $sys_registers $name]} {
+      dict set names $name 1
+    }
+  }
+
+  set members {}
+  foreach name [dict keys $names] {
+    if {[string match u_ho_clock_mux/* $name]} {
+      lappend members [[db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+  }
+  return $members
+}
+
+proc move_clock_mux {} {
+  set members [clock_mux_members]
+  if {[lsearch $members NULL] >= 0} {
+    error "move_clock_mux: a clock mux cell is not in the database"
   }
   if {[llength $members] == 0} {
     error "move_clock_mux: no cells under u_ho_clock_mux"
@@ -256,6 +297,85 @@ proc move_clock_mux {} {
     $inst setLocation $new_x $new_y
   }
   puts [format "move_clock_mux: %d cells into %.1f %.1f %.1f %.1f" [llength $members] $bx0 $by0 $bx1 $by1]
+}
+
+# SRAM read capture registers
+# Read data is valid only from the falling edge of the read clock, so each
+# register that takes a dout1 pin moves, with any buffers that global
+# placement put between them, to the channel just outside that pin, and
+# detailed placement legalizes them there. Global placement would otherwise
+# pull the registers of the west column far into the east region.
+proc capture_chain {net sram} {
+  set chain {}
+  for {set hop 0} {$hop < 8} {incr hop} {
+    set next ""
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $sram || ![$load isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match *sdf* $master]} {
+        lappend chain $inst
+        return $chain
+      }
+      if {[regexp {__(buf|clkbuf)_} $master] && $next eq ""} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      return {}
+    }
+    lappend chain $next
+    set net ""
+    foreach iterm [$next getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc move_capture_registers {} {
+  set moved 0
+  set missing {}
+  set gap 4.0
+  foreach sram [sram_instances] {
+    set box [$sram getBBox]
+    set my0 [to_um [$box yMin]]
+    set my1 [to_um [$box yMax]]
+    foreach iterm [$sram getITerms] {
+      if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set chain [capture_chain [$iterm getNet] $sram]
+      if {[llength $chain] == 0} {
+        lappend missing "[$sram getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      set pin [$iterm getBBox]
+      set px [to_um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+      set py [to_um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+      foreach inst $chain {
+        set height [to_um [[$inst getMaster] getHeight]]
+        if {abs($py - $my0) < abs($py - $my1)} {
+          set y [expr {$my0 - $gap - $height}]
+        } else {
+          set y [expr {$my1 + $gap}]
+        }
+        $inst setLocation [to_dbu $px] [to_dbu $y]
+      }
+      incr moved
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "move_capture_registers: no register found for [llength $missing] pins: [lrange $missing 0 3]"
+  }
+  puts "move_capture_registers: $moved registers beside their dout1 pins"
 }
 
 # Pins

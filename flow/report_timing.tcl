@@ -56,22 +56,27 @@ proc path_depth {path_end start end} {
   return $depth
 }
 
-# Each pair of units is shown once, at its worst path. Logic depth counts
-# the cells between the launching and the capturing register or port.
+# Paths within 2 ns of failing are listed, each pair of units once at its
+# worst path. Logic depth counts the cells between the launching and the
+# capturing register or port.
 set tns 0.0
 set failing 0
 set data_failing 0
-set data_wns 0.0
+set data_wns 2.0
 set shown {}
 set lines {}
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
-    -endpoint_path_count 1 -sort_by_slack -slack_max 0.0] {
+    -endpoint_path_count 1 -sort_by_slack -slack_max 2.0] {
   set slack [slack_ns $path_end]
   set role [$path_end check_role]
-  set tns [expr {$tns + $slack}]
-  incr failing
+  if {$slack < 0.0} {
+    set tns [expr {$tns + $slack}]
+    incr failing
+    if {$role eq "setup"} {
+      incr data_failing
+    }
+  }
   if {$role eq "setup"} {
-    incr data_failing
     set data_wns [expr {min($data_wns, $slack)}]
   }
   set start [get_full_name [get_property $path_end startpoint]]
@@ -95,7 +100,7 @@ set hold_wns [expr {[llength $hold] ? [slack_ns [lindex $hold 0]] : 0.0}]
 say $report [format "wns_ns %.3f" $wns]
 say $report [format "tns_ns %.3f" $tns]
 say $report [format "failing_endpoints %d" $failing]
-say $report [format "data_wns_ns %.3f (setup checks only, recovery left out)" $data_wns]
+say $report [format "data_wns_ns %.3f (register and port setup checks only, capped at 2 ns)" $data_wns]
 say $report [format "data_failing_endpoints %d" $data_failing]
 say $report [format "hold_ns %.3f (fast corner, ideal clocks)" $hold_wns]
 say $report ""
