@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all macros synth floorplan place global-place cts route final \
-  timing flow-ci ci-checks check-floorplan check-floorplan-fault signoff clean
+  timing flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff image clean
 
 all: place
 
@@ -75,16 +75,32 @@ timing: place
 flow-ci: global-place
 	$(MAKE) --no-print-directory ci-checks STAGE_ODB=3_3_place_gp.odb
 
+# Both checks run, and either failing fails the target
 STAGE_ODB ?= 3_place.odb
 ci-checks:
+	@status=0; \
 	RESULTS_DIR=$(RESULTS) STAGE_ODB=$(STAGE_ODB) SDC_FILE=$(SDC) \
 	  REPORT_FILE=$(REPORTS)/ci_checks.rpt \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
-	@if [ -f $(SIGNOFF_CONFIG) ]; then \
-	  signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/$(STAGE_ODB); \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks || status=1; \
+	if [ -f $(SIGNOFF_CONFIG) ]; then \
+	  signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/$(STAGE_ODB) || status=1; \
 	else \
-	  echo "ci-checks: $(SIGNOFF_CONFIG) does not exist, early signoff not run"; \
+	  echo "ci-checks: $(SIGNOFF_CONFIG) does not exist, early sign-off not run"; \
+	fi; \
+	exit $$status
+
+# Passes only when the CI checks fail on a constraint that matches nothing
+ci-checks-fault:
+	sh tests/cases/make_ci_faults.sh
+	@if RESULTS_DIR=$(RESULTS) STAGE_ODB=$(STAGE_ODB) SDC_FILE=$(CURDIR)/tests/cases/ci_unmatched_pin.sdc \
+	    REPORT_FILE=$(REPORTS)/ci_checks_fault.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_fault \
+	    > $(REPORTS)/ci_checks_fault.log 2>&1; then \
+	  echo "ci-checks-fault: the checks passed a constraint that matches nothing"; exit 1; \
 	fi
+	@grep '^FAIL\|^PASS' $(REPORTS)/ci_checks_fault.rpt
+	@grep -q '^FAIL sdc_read' $(REPORTS)/ci_checks_fault.rpt
+	@echo "ci-checks-fault: the checks failed on the unmatched constraint, as they should"
 
 # Floorplan check of the placed design
 CHECK_SETTINGS ?= $(CURDIR)/flow/config.mk
@@ -110,6 +126,13 @@ check-floorplan-fault:
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# Picture of the placed design: cell density, SRAMs, keep-out and pins
+image:
+	mkdir -p $(REPORTS)
+	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_BOXES=$(REPORTS)/3_place_boxes.txt \
+	  openroad -no_init -no_splash -exit flow/layout_dump.tcl
+	python3 flow/layout_image.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
 
 clean:
 	rm -rf $(BUILD)

@@ -1,40 +1,70 @@
-# Small PNG of a placed DEF, for the run records
-#
-# klayout -zz -r flow/layout_image.py -rd layout_def=FILE -rd lefs=TECH,CELLS,... -rd image=FILE
+# Small PNG of a placed database from the boxes that flow/layout_dump.tcl writes
+import struct
+import sys
+import zlib
 
-import pya
+boxes_path, image_path = sys.argv[1], sys.argv[2]
+width = 900
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.read_lef_with_def = False
-config.lef_files = lefs.split(",")
-config.produce_cell_outlines = True
-config.produce_blockages = True
-config.produce_regions = False
-config.produce_via_geometry = False
-config.produce_routing = True
-config.produce_special_routing = True
-config.produce_pins = True
-options.lefdef_config = config
+boxes = []
+with open(boxes_path) as handle:
+    for line in handle:
+        kind, *numbers = line.split()
+        boxes.append((kind, [float(value) for value in numbers]))
+die = next(numbers for kind, numbers in boxes if kind == "die")
+scale = width / (die[2] - die[0])
+height = int((die[3] - die[1]) * scale) + 1
 
-view = pya.LayoutView()
-view.load_layout(layout_def, options, True)
-view.max_hier()
-view.zoom_fit()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+# Cell area per pixel, drawn from white (empty) to black (full)
+density = [[0.0] * width for _ in range(height)]
+for kind, (x0, y0, x1, y1) in boxes:
+    if kind != "cell":
+        continue
+    column = min(int((x0 + x1) / 2 * scale), width - 1)
+    row = min(int((y0 + y1) / 2 * scale), height - 1)
+    density[row][column] += (x1 - x0) * (y1 - y0) * scale * scale
 
-# Cell and macro outlines, blockages and pins, without the supply grid
-shown = ("OUTLINE", "PLACEMENT_BLK", "met4.BLK", "met2.PIN", "met3.PIN")
-layout = view.active_cellview().layout()
-for properties in view.each_layer():
-    name = layout.get_info(properties.layer_index()).name
-    properties.visible = name in shown
-    if name == "OUTLINE":
-        properties.frame_color = 0x404040
-    if name == "PLACEMENT_BLK":
-        properties.fill_color = 0xd04040
-        properties.frame_color = 0xd04040
+pixels = [[(255, 255, 255)] * width for _ in range(height)]
+for row in range(height):
+    for column in range(width):
+        fill = min(density[row][column], 1.0)
+        if fill > 0.0:
+            shade = int(235 - 200 * fill)
+            pixels[row][column] = (shade, shade, shade)
 
-view.save_image(image, 1000, 720)
+
+def paint(box, colour, outline_only=False):
+    x0, y0, x1, y1 = (int(value * scale) for value in box)
+    for row in range(max(y0, 0), min(y1 + 1, height)):
+        for column in range(max(x0, 0), min(x1 + 1, width)):
+            edge = row in (y0, y1) or column in (x0, x1)
+            if edge or not outline_only:
+                pixels[row][column] = colour
+
+
+for kind, box in boxes:
+    if kind == "macro":
+        paint(box, (70, 110, 200))
+    elif kind == "blockage":
+        paint(box, (210, 60, 60), outline_only=True)
+    elif kind == "core":
+        paint(box, (150, 150, 150), outline_only=True)
+for kind, (x0, y0, x1, y1) in boxes:
+    if kind == "pin":
+        middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+        paint((middle[0] - 1, middle[1] - 1, middle[0] + 1, middle[1] + 1), (0, 150, 0))
+
+# North up: PNG rows run from the top
+raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel)
+               for row in reversed(range(height)))
+
+
+def chunk(tag, data):
+    return struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data))
+
+
+with open(image_path, "wb") as handle:
+    handle.write(b"\x89PNG\r\n\x1a\n")
+    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    handle.write(chunk(b"IEND", b""))

@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,instances,note
+synth-stock,2026-12-20,dc68645,floorplan,-10.109,-8645.981,-0.008,,,275664,23453,"ABC_AREA=0, platform adder map; reg-to-reg -1.18 ns in tx realign, depth 30; see synth-settings.rst"
+synth-abc-area,2026-12-20,dc68645,floorplan,-1.043,-506.011,-0.008,,,282007,38214,"ABC_AREA=1, no adder map, -noabc; only reset fan-outs fail before placement; kept"
+place-1,2026-12-20,dc68645,place,-0.493,-1.018,0.043,0.0997,,384945,43730,"whole clock mux moved east; its sys_clk monitors cost 1.9 ns on ahb_hrdata; see place-clock-mux.rst"
+place-2,2026-12-20,dc68645,place,-0.102,-0.148,0.049,0.0997,,385143,43749,"only the clock path of the mux moved (33 cells), code committed in bdf462c"
+place-4,2026-12-20,bdf462c,place,-0.180,-0.195,0.042,0.0997,,381468,43115,"SRAM read capture registers beside dout1; read paths above 2 ns; misses only ahb_hrdata; see place-capture.rst"
