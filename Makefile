@@ -79,8 +79,7 @@ flow-ci: global-place
 STAGE_ODB ?= 3_place.odb
 ci-checks:
 	@status=0; \
-	RESULTS_DIR=$(RESULTS) STAGE_ODB=$(STAGE_ODB) SDC_FILE=$(SDC) \
-	  REPORT_FILE=$(REPORTS)/ci_checks.rpt \
+	CI_ODB=$(RESULTS)/$(STAGE_ODB) SDC_FILE=$(SDC) REPORT_FILE=$(REPORTS)/ci_checks.rpt \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks || status=1; \
 	if [ -f $(SIGNOFF_CONFIG) ]; then \
 	  signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/$(STAGE_ODB) || status=1; \
@@ -90,17 +89,26 @@ ci-checks:
 	exit $$status
 
 # Passes only when the CI checks fail on a constraint that matches nothing
+# and on an SRAM off the manufacturing grid in the wrong orientation
 ci-checks-fault:
-	sh tests/cases/make_ci_faults.sh
-	@if RESULTS_DIR=$(RESULTS) STAGE_ODB=$(STAGE_ODB) SDC_FILE=$(CURDIR)/tests/cases/ci_unmatched_pin.sdc \
-	    REPORT_FILE=$(REPORTS)/ci_checks_fault.rpt \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_fault \
-	    > $(REPORTS)/ci_checks_fault.log 2>&1; then \
+	sh tests/cases/make_ci_faults.sh $(RESULTS)/$(STAGE_ODB)
+	@if CI_ODB=$(RESULTS)/$(STAGE_ODB) SDC_FILE=$(CURDIR)/tests/cases/ci_unmatched_pin.sdc \
+	    REPORT_FILE=$(REPORTS)/ci_checks_fault_sdc.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_fault_sdc \
+	    > $(REPORTS)/ci_checks_fault_sdc.log 2>&1; then \
 	  echo "ci-checks-fault: the checks passed a constraint that matches nothing"; exit 1; \
 	fi
-	@grep '^FAIL\|^PASS' $(REPORTS)/ci_checks_fault.rpt
-	@grep -q '^FAIL sdc_read' $(REPORTS)/ci_checks_fault.rpt
-	@echo "ci-checks-fault: the checks failed on the unmatched constraint, as they should"
+	@grep '^FAIL' $(REPORTS)/ci_checks_fault_sdc.rpt
+	@grep -q '^FAIL sdc_read' $(REPORTS)/ci_checks_fault_sdc.rpt
+	@if CI_ODB=$(BUILD)/faults/sram_illegal.odb SDC_FILE=$(SDC) \
+	    REPORT_FILE=$(REPORTS)/ci_checks_fault_sram.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_fault_sram \
+	    > $(REPORTS)/ci_checks_fault_sram.log 2>&1; then \
+	  echo "ci-checks-fault: the checks passed an illegal SRAM"; exit 1; \
+	fi
+	@grep '^FAIL' $(REPORTS)/ci_checks_fault_sram.rpt
+	@grep -q '^FAIL sram_legal .*off the manufacturing grid, orientation R0' $(REPORTS)/ci_checks_fault_sram.rpt
+	@echo "ci-checks-fault: the checks failed on both bad inputs, as they should"
 
 # Floorplan check of the placed design
 CHECK_SETTINGS ?= $(CURDIR)/flow/config.mk

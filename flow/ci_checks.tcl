@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
+read_db $::env(CI_ODB)
 source $::env(FLOW_DIR)/setup.tcl
 
 set ::results {}
