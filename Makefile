@@ -9,7 +9,6 @@ export FLOW_HOME PDK_ROOT
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/sky130hd/odtu_slice/$(VARIANT)
 REPORTS := $(BUILD)/reports/sky130hd/odtu_slice/$(VARIANT)
-LOGS := $(BUILD)/logs/sky130hd/odtu_slice/$(VARIANT)
 SDC := $(CURDIR)/constraints/mode10g.sdc
 SIGNOFF_CONFIG := signoff/odtu_slice.toml
 
@@ -91,6 +90,7 @@ ci-checks:
 # Passes only when the CI checks fail on a constraint that matches nothing
 # and on an SRAM off the manufacturing grid in the wrong orientation
 ci-checks-fault:
+	mkdir -p $(REPORTS)
 	sh tests/cases/make_ci_faults.sh $(RESULTS)/$(STAGE_ODB)
 	@if CI_ODB=$(RESULTS)/$(STAGE_ODB) SDC_FILE=$(CURDIR)/tests/cases/ci_unmatched_pin.sdc \
 	    REPORT_FILE=$(REPORTS)/ci_checks_fault_sdc.rpt \
@@ -121,6 +121,7 @@ check-floorplan:
 # Passes only when the check fails on a settings file with met5 as the top
 # signal layer, and fails for that item alone
 check-floorplan-fault:
+	mkdir -p $(REPORTS)
 	sh tests/cases/make_floorplan_faults.sh
 	@if $(MAKE) --no-print-directory check-floorplan \
 	    CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_top_met5.mk > $(REPORTS)/check_floorplan_fault.log 2>&1; then \

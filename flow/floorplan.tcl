@@ -33,8 +33,17 @@ proc size_die {} {
   set b [expr {2.0 * $aspect * $::margin_y - 2.0 * $::margin_x}]
   set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $target)) / (2.0 * $a)}]
 
-  set row_height 2.72
-  set site_width 0.46
+  set site ""
+  foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+      set site [$lib findSite $::env(PLACE_SITE)]
+    }
+  }
+  if {$site eq ""} {
+    error "size_die: no site $::env(PLACE_SITE)"
+  }
+  set row_height [to_um [$site getHeight]]
+  set site_width [to_um [$site getWidth]]
   set core_height [expr {round($core_height / $row_height) * $row_height}]
   set die_height [expr {$core_height + 2.0 * $::margin_y}]
   set die_width [expr {$aspect * $die_height}]
@@ -86,7 +95,7 @@ proc sram_column_lefts {} {
   set width [to_um [$master getWidth]]
   lassign [core_box_um] x0 y0 x1 y1
   lassign [keepout_box_um] kx0 ky0 kx1 ky1
-  lassign [site_size_um] site_width row_height
+  set site_width [lindex [site_size_um] 0]
   set free_width [expr {$x1 - $x0 - 2.0 * $width - $::column_gap}]
   set free_area [expr {$free_width * ($y1 - $y0) - ($kx1 - $kx0) * ($ky1 - $ky0)}]
   set west_width [expr {$free_area * [sys_share] / ($y1 - $y0)}]
@@ -95,9 +104,11 @@ proc sram_column_lefts {} {
   return [list $west $east]
 }
 
+# Sys share
 # Sys cells are those in the fan-in of the registers that sys_clk captures
 # and of the sys outputs. The share is held between a fifth and a half, so
-# that the east region stays the larger.
+# that the east region is never the smaller. It is kept in the database, so
+# that the pins and the SRAMs, placed in separate steps, use the same value.
 proc sys_share {} {
   set property [odb::dbDoubleProperty_find [db_block] sys_share]
   if {$property ne "NULL"} {
@@ -157,7 +168,8 @@ proc place_srams {} {
     set x [lindex $lefts $column]
     set y [lindex $bottoms [expr {$row - 1}]]
     set orientation [row_orientation $row]
-    # dbInst places the origin of the oriented master at the given point
+    # The location is the oriented master's origin, so the instance is then
+    # shifted to put the lower left corner of its box at x y.
     $inst setOrient $orientation
     $inst setLocation [to_dbu $x] [to_dbu $y]
     set box [$inst getBBox]

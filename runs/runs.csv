@@ -4,3 +4,4 @@ synth-abc-area,2026-12-20,dc68645,floorplan,-1.043,-506.011,-0.008,,,282007,3821
 place-1,2026-12-20,dc68645,place,-0.493,-1.018,0.043,0.0997,,384945,43730,"whole clock mux moved east; its sys_clk monitors cost 1.9 ns on ahb_hrdata; see place-clock-mux.rst"
 place-2,2026-12-20,dc68645,place,-0.102,-0.148,0.049,0.0997,,385143,43749,"only the clock path of the mux moved (33 cells), code committed in bdf462c"
 place-4,2026-12-20,bdf462c,place,-0.180,-0.195,0.042,0.0997,,381468,43115,"SRAM read capture registers beside dout1; read paths above 2 ns; misses only ahb_hrdata; see place-capture.rst"
+ci-1,2026-12-20,bdf462c,global_place,,,,0.0996,,,,"flow-ci from empty build 8m09s plus 1m20s of checks (checks as in a2914eb); fails on sys_rst_n into u_slave_reset_sync, no input delay; early sign-off PARTIAL with 5 passed; see flow-ci.rst"
