@@ -320,6 +320,11 @@ module odtu_slice_tb;
     return check_state[stream] == CHECK_LOCKED;
   endfunction
 
+  // A channel whose stream has been on ho_tx_data for a whole frame took its last decision started
+  function automatic logic started_for_frame(int channel);
+    return check_locked(TX_STREAM + channel) && ho_cycles - check_lock_cycle[TX_STREAM + channel] > FRAME_WORDS;
+  endfunction
+
   // HO side: framer, transmit monitor, loopback and receive vectors
   logic        bench_mode = 1'b0;
   logic        framer_on = 1'b1;
@@ -355,6 +360,7 @@ module odtu_slice_tb;
   logic        demap_input_fs [2];
   logic [7:0]  demap_input_mfas [2];
   int          tx_nj_before_frame [CHANNELS];
+  logic        low_above_high = 1'b0;
 
   function automatic void demap_configure(int unit, logic mode, logic [31:0] slot_map, logic [3:0] active);
     demap_mode[unit] = mode;
@@ -447,6 +453,11 @@ module odtu_slice_tb;
             demap_pj[0][owner]++;
           if (value[1:0] == 2'b01)
             demap_nj[0][owner]++;
+
+          // With LOW above HIGH every fill is below LOW or above HIGH, so a started channel never sends 00
+          if (value[1:0] == 2'b00 && low_above_high && started_for_frame(owner))
+            report_error($sformatf("ho_tx_data JC 00 for slot %0d of started channel %0d with LOW above HIGH",
+                                   frame_slot, owner));
         end
         return;
       end
@@ -1271,10 +1282,10 @@ module odtu_slice_tb;
   endtask
 
   task automatic test_ppm();
-    // Channel 1 on slots 1 and 5 runs fast, channel 2 on slots 3 and 8 runs slow
+    // Channel 1 on slots 1 and 5 runs fast, channel 0 on slots 2 and 4 and channel 2 on slots 3 and 8 run slow
     logic [31:0] slot_map = slot_map_entry(1, 1) | slot_map_entry(5, 1) | slot_map_entry(3, 2) | slot_map_entry(8, 2)
-                          | slot_map_entry(2, 0) | slot_map_entry(7, 0) | slot_map_entry(4, 3) | slot_map_entry(6, 3);
-    real offsets [CHANNELS] = '{0.0, 60.0, -60.0, 0.0};
+                          | slot_map_entry(2, 0) | slot_map_entry(4, 0) | slot_map_entry(6, 3) | slot_map_entry(7, 3);
+    real offsets [CHANNELS] = '{-60.0, 60.0, -60.0, 0.0};
     logic [31:0] threshold = {3'b0, 13'd512, 3'b0, 13'd512};
 
     bring_up();
@@ -1284,14 +1295,23 @@ module odtu_slice_tb;
     // Settle, then measure over whole multiframes
     ho_wait(24 * FRAME_WORDS);
     justification_read(4'hF, 1'b1, "ppm settling");
+
+    // LOW one above HIGH leaves no fill for 00, and the fill of whole words settles just below the odd LOW
+    sw_threshold = {3'b0, 13'd512, 3'b0, 13'd513};
+    reg_write(REG_TX_THRESHOLD, sw_threshold);
+    ho_wait(40);
+    low_above_high = 1'b1;
     ho_wait(48 * FRAME_WORDS);
     justification_read(4'hF, 1'b1, "ppm measured");
+    low_above_high = 1'b0;
 
     if (!(counted_tx_nj[1] > counted_tx_pj[1]))
       report_error($sformatf("channel 1 at +60 ppm: TX_NJ %0d is not above TX_PJ %0d", counted_tx_nj[1], counted_tx_pj[1]));
-    if (!(counted_tx_pj[2] > counted_tx_nj[2]))
-      report_error($sformatf("channel 2 at -60 ppm: TX_PJ %0d is not above TX_NJ %0d", counted_tx_pj[2], counted_tx_nj[2]));
-    if (!(counted_rx_nj[1] > counted_rx_pj[1]) || !(counted_rx_pj[2] > counted_rx_nj[2]))
+    for (int channel = 0; channel < 3; channel += 2)
+      if (!(counted_tx_pj[channel] > counted_tx_nj[channel]))
+        report_error($sformatf("channel %0d at -60 ppm: TX_PJ %0d is not above TX_NJ %0d",
+                               channel, counted_tx_pj[channel], counted_tx_nj[channel]));
+    if (!(counted_rx_nj[1] > counted_rx_pj[1]) || !(counted_rx_pj[0] > counted_rx_nj[0]) || !(counted_rx_pj[2] > counted_rx_nj[2]))
       report_error("receive justification counters do not follow the source offsets");
 
     counters_expect_zero(4'hF, LO_TX_DROP, "no drop with offsets in range");
@@ -1507,6 +1527,14 @@ module odtu_slice_tb;
     wait_streams(4'hF, 4 * FRAME_WORDS, "reset test start");
     ho_wait(FRAME_WORDS / 2);
 
+    // Channel 2 runs dry once, so its underflow event toggle stays flipped into sys_rst_n
+    note("channel 2 underflow");
+    quiet_slots(slots_of(sw_slot_map, 4'b0100, 1'b0));
+    streams_stop(4'b0100, 1'b0);
+    ho_wait(600);
+    sticky_expect(32'h0000_0040, 32'h0003_FFFF, "TX_UNDERFLOW of channel 2 alone");
+    reg_expect(REG_STATUS, 32'h0000_0B00, 32'h0000_0F00, "channel 2 waits after its underflow");
+
     // sys_rst_n alone: words in it are dropped without a count
     note("sys_rst_n alone");
     quiet_slots(all_slots);
@@ -1543,7 +1571,7 @@ module odtu_slice_tb;
       if (drops > 8)
         report_error($sformatf("channel %0d counted %0d drops around sys_rst_n, which drops without a count", channel, drops));
     end
-    sticky_expect('0, 32'h0003_0000, "no framing event from sys_rst_n alone");
+    sticky_expect('0, 32'h0003_FFF0, "no event but drops after sys_rst_n alone");
     reg_write(REG_STICKY, 32'hFFFF_FFFF);
     ho_wait(FRAME_WORDS);
 
@@ -2175,6 +2203,16 @@ module odtu_slice_tb;
     reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0030, "locks cleared by a frame start out of place");
     sticky_expect(32'h0003_0000, 32'h0003_0000, "framing sticky bits after a frame start out of place");
     wait_status(32'h0000_0030, 32'h0000_0030, 2 * FRAME_WORDS, "locks back after two frame starts in place");
+
+    // One row early is on a row boundary of the running count, but not on a frame boundary
+    note("frame start one row early");
+    reg_write(REG_STICKY, 32'hFFFF_FFFF);
+    wait_frame_position(500);
+    framer_count -= ROW_WORDS;
+    ho_wait(FRAME_WORDS - 500 - ROW_WORDS + 60);
+    reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0030, "locks cleared by a frame start one row early");
+    sticky_expect(32'h0003_0000, 32'h0003_0000, "framing sticky bits after a frame start one row early");
+    wait_status(32'h0000_0030, 32'h0000_0030, 2 * FRAME_WORDS, "locks back after a frame start one row early");
   endtask
 
   // Run
