@@ -37,6 +37,7 @@ module odtu_slice_tb;
   logic ho_clk_a = 1'b0;
   logic ho_clk_b = 1'b0;
   logic scan_clk = 1'b0;
+  logic ho_clk_a_stopped = 1'b0;
   logic ho_clk_b_stopped = 1'b0;
 
   initial begin
@@ -49,12 +50,16 @@ module odtu_slice_tb;
     forever #(sys_half_ns) sys_clk = ~sys_clk;
   end
 
+  // A stopped leg holds its level and keeps its phase grid for the next edge
   initial begin
     #0.5;
-    forever #6.0 ho_clk_a = ~ho_clk_a;
+    forever begin
+      #6.0;
+      if (!ho_clk_a_stopped)
+        ho_clk_a = ~ho_clk_a;
+    end
   end
 
-  // A stopped leg B holds its level, so the dead-leg detector sees no edge
   initial begin
     #1.1;
     forever begin
@@ -712,6 +717,23 @@ module odtu_slice_tb;
   logic hready_follow = 1'b1;
 
   assign ahb_hready = hready_follow & !hready_held_low;
+
+  // Outputs in scan mode, where both clock roots take scan_clk
+  logic scan_watch = 1'b0;
+  int   scan_changes = 0;
+
+  always @(ho_tx_data) begin
+    if (scan_watch) begin
+      scan_changes++;
+      if (!scan_clk)
+        report_error("ho_tx_data changed while scan_clk was low in scan mode");
+    end
+  end
+
+  always @(lo_rx_data or lo_rx_valid) begin
+    if (scan_watch && !scan_clk)
+      report_error("lo_rx changed while scan_clk was low in scan mode");
+  end
 
   always @(negedge sys_clk) begin
     receive_step();
@@ -2215,6 +2237,52 @@ module odtu_slice_tb;
     wait_status(32'h0000_0030, 32'h0000_0030, 2 * FRAME_WORDS, "locks back after a frame start one row early");
   endtask
 
+  // Gaps in ho_clk_a, then scan mode
+  task automatic test_clocks();
+    int gap_words = 21;
+
+    bring_up();
+    workload_start(WORKLOAD_SLOT_MAP, 4'hF, THRESHOLD_RESET, nominal);
+    wait_streams(4'hF, 4 * FRAME_WORDS, "clock test start");
+    ho_wait(FRAME_WORDS);
+
+    // Each gap holds ho_clk_a high for eight sys_clk cycles, well below the dead time, so the
+    // store write of the last received word waits for the falling edge. Inside row 2 every
+    // channel writes one word a cycle, and gaps 21 cycles apart leave each write pointer at
+    // every value mod 4, where a read side that runs ahead of it reads a stale word.
+    note("gaps in ho_clk_a");
+    wait_frame_position(ROW_WORDS + 20);
+    for (int gap = 0; gap < 8; gap++) begin
+      repeat (gap == 0 ? 1 : gap_words) @(posedge ho_clk_a);
+      ho_clk_a_stopped = 1'b1;
+      sys_wait(8);
+      ho_clk_a_stopped = 1'b0;
+    end
+    ho_wait(2 * FRAME_WORDS);
+    reg_expect(REG_STATUS, 32'h0000_0F31, 32'h0000_0F3F, "leg A on and alive, locks and channels kept through the gaps");
+    sticky_expect('0, 32'hFFFF_FFFF, "no sticky event from gaps in ho_clk_a");
+    counters_expect_zero(4'hF, LO_TX_DROP, "no drop through the gaps");
+    streams_final(4'hF, 2 * 3808);
+    flow_final(4'hF, 1600);
+
+    // Scan mode with scan_en low runs the block from scan_clk, so the checkers stop and
+    // only the output edges are judged
+    note("scan mode");
+    for (int stream = 0; stream < stream_count; stream++)
+      check_stop(stream);
+    demap_on[0] = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    repeat (3) @(posedge scan_clk);
+    scan_changes = 0;
+    scan_watch = 1'b1;
+    repeat (50) @(posedge scan_clk);
+    scan_watch = 1'b0;
+    note($sformatf("scan mode: ho_tx_data changed %0d times in 50 scan_clk cycles", scan_changes));
+    if (scan_changes < 40)
+      report_error($sformatf("ho_tx_data changed only %0d times in 50 scan_clk cycles of scan mode", scan_changes));
+  endtask
+
   // Run
   initial begin
     longint watchdog_ns = 3_000_000;
@@ -2280,6 +2348,7 @@ module odtu_slice_tb;
       "ahb": test_ahb();
       "mode": test_mode();
       "disable": test_disable();
+      "clocks": test_clocks();
       default: report_error({"unknown test ", test_name});
     endcase
 
