@@ -1549,7 +1549,7 @@ module odtu_slice_tb;
     wait_streams(4'hF, 4 * FRAME_WORDS, "reset test start");
     ho_wait(FRAME_WORDS / 2);
 
-    // Channel 2 runs dry once, so its underflow event toggle stays flipped into sys_rst_n
+    // Channel 2 runs dry once before sys_rst_n alone, which must not bring that event back
     note("channel 2 underflow");
     quiet_slots(slots_of(sw_slot_map, 4'b0100, 1'b0));
     streams_stop(4'b0100, 1'b0);
