@@ -180,6 +180,23 @@ proc place_srams {} {
   }
 }
 
+# Column gap
+# A soft blockage keeps logic out of the gap between the SRAM columns, which
+# global routing needs for the pins that face it. Buffers may still go there.
+proc block_column_gap {} {
+  set master [[ord::get_db] findMaster $::sram_master]
+  set width [to_um [$master getWidth]]
+  set height [to_um [$master getHeight]]
+  lassign [sram_column_lefts] west east
+  set bottoms [sram_row_bottoms]
+  set x0 [expr {$west + $width}]
+  set y0 [lindex $bottoms 0]
+  set y1 [expr {[lindex $bottoms 3] + $height}]
+  set blockage [odb::dbBlockage_create [db_block] [to_dbu $x0] [to_dbu $y0] [to_dbu $east] [to_dbu $y1]]
+  $blockage setSoft
+  puts [format "block_column_gap: %.2f %.2f %.2f %.2f" $x0 $y0 $east $y1]
+}
+
 # Keep-out
 # Rows are cut back to its west edge and cells are kept out by a hard
 # blockage. Obstructions on met4 and met5 stop the power stripes at its edge,
