@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all macros synth floorplan place global-place cts route final \
-  timing flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff image clean
+  timing route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff image clean
 
 all: place
 
@@ -69,6 +69,10 @@ timing: place
 	RESULTS_DIR=$(RESULTS) STAGE_ODB=3_place.odb SDC_FILE=$(SDC) \
 	  REPORT_FILE=$(REPORTS)/3_timing_slow.rpt \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_slow
+
+# Global route trial at placement, for the congestion map
+route-trial: place
+	SDC_FILE=$(SDC) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trial.tcl RUN_LOG_NAME_STEM=3_route_trial
 
 # Continuous integration through global placement
 flow-ci: global-place

@@ -4,7 +4,7 @@ Column gap kept for routing, and a global route trial
 What ran
 --------
 
-A global route trial on ``3_place.odb`` before the clock tree (a session of
+A global route trial on ``3_place.odb`` before the clock tree (``make route-trial``, a session of
 its own: the platform's ``fastroute.tcl``, met1 to met4,
 ``global_route -allow_congestion``), first on the placement of
 place-capture.rst, then after a soft placement blockage over the 60 um gap

@@ -5,6 +5,6 @@ place-1,2026-12-20,dc68645,place,-0.493,-1.018,0.043,0.0997,,384945,43730,"whole
 place-2,2026-12-20,dc68645,place,-0.102,-0.148,0.049,0.0997,,385143,43749,"only the clock path of the mux moved (33 cells), code committed in bdf462c"
 place-4,2026-12-20,bdf462c,place,-0.180,-0.195,0.042,0.0997,,381468,43115,"SRAM read capture registers beside dout1; read paths above 2 ns; misses only ahb_hrdata; see place-capture.rst"
 ci-1,2026-12-20,bdf462c,global_place,,,,0.0996,,,,"flow-ci from empty build 8m09s plus 1m20s of checks (checks as in a2914eb); fails on sys_rst_n into u_slave_reset_sync, no input delay; early sign-off PARTIAL with 5 passed; see flow-ci.rst"
-grt-trial-1,2026-12-20,0a18d31,global_route_trial,,,,7395,,381468,43115,"place-4 database, platform adjustments, no clock tree; overflow mostly across SRAMs from the filled column gap; 18m44s"
+grt-trial-1,2026-12-20,0a18d31,global_route_trial,,,,7395,,381468,43115,"place-4 database, flow/route_trial.tcl as committed later, platform adjustments, no clock tree; overflow mostly across SRAMs from the filled column gap; 18m44s"
 place-5,2026-12-20,3d1f07b,place,-0.416,-0.802,0.030,0.0998,,387377,43848,"full run from synthesis on the RTL of 06:00 with a soft blockage over the column gap; misses only ahb_hrdata; see place-column-gap.rst"
 grt-trial-2,2026-12-20,3d1f07b,global_route_trial,,,,29,,387377,43848,"place-5 database; 12 overflowed tiles in the horizontal channels; 3m50s"
