@@ -38,8 +38,8 @@ export ADDER_MAP_FILE ?=
 export SYNTH_ARGS ?= -noabc
 
 # Floorplan
-# PRE_FLOORPLAN sizes the die from the synthesized cell area and sets
-# DIE_AREA and CORE_AREA, so no utilization is given here.
+# PRE_FLOORPLAN swaps in the scan flops, then sizes the die from the cell
+# area and sets DIE_AREA and CORE_AREA, so no utilization is given here.
 export TARGET_UTILIZATION = 0.45
 export DIE_ASPECT_RATIO = 1.4
 export PLACE_SITE = unithd
@@ -47,7 +47,6 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/hooks/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macro_place.tcl
-export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/hooks/post_pdn.tcl
 
