@@ -1,8 +1,8 @@
-// AHB-Lite register slave on sys_clk. The address phase is decoded into a
-// one-hot register select, so the read data in the data phase is one AND-OR
-// level over register outputs. A data phase that finds the slave in reset
-// waits with hreadyout low and is performed when the reset ends. Counters
-// are 16 bits, saturate and clear when read.
+// AHB-Lite register slave on sys_clk. A read selects its register word at
+// the end of the address phase and drives it from a register in the data
+// phase, so ahb_hrdata leaves a flip-flop. A data phase that finds the slave
+// in reset waits with hreadyout low and is performed when the reset ends.
+// Counters are 16 bits, saturate and clear when read.
 module ahb_regs #(
   parameter int CHANNELS = 4
 ) (
@@ -87,6 +87,9 @@ module ahb_regs #(
   logic                   transfer_done;
   logic [WORDS-1:0]       write_strobe;
   logic [WORDS-1:0]       read_strobe;
+  logic                   read_capture;
+  logic [31:0]            read_word;
+  logic [31:0]            read_data;
 
   logic [STICKY_BITS-1:0] sticky;
   logic [STICKY_BITS-1:0] sticky_set;
@@ -95,6 +98,7 @@ module ahb_regs #(
   logic [15:0]            counter [COUNTERS];
   logic [1:0]             counter_increment [COUNTERS];
   logic [31:0]            register_word [WORDS];
+  logic [31:0]            next_word [WORDS];
 
   // Address decode
   assign size_ok = ahb_hsize == 3'b010;
@@ -145,7 +149,12 @@ module ahb_regs #(
 
   assign write_strobe = data_select & {WORDS{transfer_done & data_write}};
 
-  assign read_strobe = data_select & {WORDS{transfer_done & ~data_write}};
+  // Read select
+  // A read is taken with its address phase, or again in every cycle in which
+  // its data phase waits for the reset to end. Counters clear on that edge.
+  assign read_capture = ahb_hready ? (address_taken & size_ok & ~ahb_hwrite) : (data_phase & in_reset & ~data_write);
+
+  assign read_strobe = (ahb_hready ? address_select : data_select) & {WORDS{read_capture}};
 
   assign ahb_hreadyout = ~(error_first | (data_phase & in_reset));
 
@@ -243,11 +252,43 @@ module ahb_regs #(
     end
   end
 
+  // Words as they stand after this edge's write, so a read right behind a
+  // write to the same register returns the written value
   always_comb begin
-    ahb_hrdata = '0;
     for (int index = 0; index < WORDS; index++) begin
-      ahb_hrdata = ahb_hrdata | (register_word[index] & {32{data_select[index]}});
+      next_word[index] = register_word[index];
+    end
+    if (write_strobe[CONTROL]) begin
+      next_word[CONTROL] = '0;
+      next_word[CONTROL][0] = ahb_hwdata[0];
+      next_word[CONTROL][4 +: CHANNELS] = ahb_hwdata[4 +: CHANNELS];
+      next_word[CONTROL][8 +: CHANNELS] = ahb_hwdata[8 +: CHANNELS];
+    end
+    if (write_strobe[SLOT_MAP]) begin
+      next_word[SLOT_MAP] = ahb_hwdata;
+    end
+    if (write_strobe[TX_THRESHOLD]) begin
+      next_word[TX_THRESHOLD] = {3'd0, ahb_hwdata[28:16], 3'd0, ahb_hwdata[12:0]};
+    end
+    next_word[STICKY] = '0;
+    next_word[STICKY][STICKY_BITS-1:0] = (sticky & ~sticky_clear) | sticky_set;
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int index = 0; index < WORDS; index++) begin
+      read_word = read_word | (next_word[index] & {32{read_strobe[index]}});
     end
   end
+
+  always_ff @(posedge clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      read_data <= '0;
+    end else if (read_capture) begin
+      read_data <= read_word;
+    end
+  end
+
+  assign ahb_hrdata = read_data;
 
 endmodule
