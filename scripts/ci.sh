@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# The project's test command: function sign-off, the flow through global
+# placement with its checks, and the project's own simulations
+set -uo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root"
+export TMPDIR=/tmp
+
+logs=build/ci
+mkdir -p "$logs"
+results=build/flow/results/sky130hd/odtu_slice/base
+placed_gp=3_3_place_gp.odb
+
+passed=0
+failed=0
+failures=""
+
+# Record one step from its exit code and log
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name (exit $status, log $logs/$name.log)"
+    tail -30 "$logs/$name.log"
+  fi
+}
+
+# Function sign-off and the own simulations, beside the flow
+# The flow takes 8 threads, sign-off 5 and each simulation one.
+signoff run signoff/odtu_slice.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out build/signoff/ci-function > "$logs/function.log" 2>&1 &
+function_pid=$!
+scripts/run_switchover.sh > "$logs/switchover.log" 2>&1 &
+switchover_pid=$!
+scripts/run_xcheck.sh > "$logs/xcheck.log" 2>&1 &
+xcheck_pid=$!
+
+make --no-print-directory flow-ci NUM_CORES=8 > "$logs/flow.log" 2>&1
+record flow $?
+
+make --no-print-directory check-floorplan CHECK_ODB="$root/$results/$placed_gp" > "$logs/check_floorplan.log" 2>&1
+record check_floorplan $?
+
+make --no-print-directory check-floorplan-fault > "$logs/check_floorplan_fault.log" 2>&1
+record check_floorplan_fault $?
+
+make --no-print-directory ci-checks-fault STAGE_ODB=$placed_gp > "$logs/ci_checks_fault.log" 2>&1
+record ci_checks_fault $?
+
+wait $function_pid
+status=$?
+if [ $status -eq 0 ] && ! tail -1 "$logs/function.log" | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)'; then
+  status=1
+fi
+record function $status
+
+wait $switchover_pid
+record switchover $?
+
+wait $xcheck_pid
+record xcheck $?
+
+if [ -n "$failures" ]; then
+  echo "failed steps:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
