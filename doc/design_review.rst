@@ -21,7 +21,7 @@ ODTU slice design review
      - The channel clock gates stopped stores 1 and 3 in 2.5G mode. Those are the upper halves of the gangs, so every odd word of both ODU0 channels was lost.
      - high
      - SRAM clock pins are never gated. The logic beside a store is gated by the store's user in the current mode.
-     - ``+test=gang``, insertion and skew script in ``mode2g5`` (all eight SRAM clock pins)
+     - ``+test=odu0``, insertion and skew script in ``mode2g5`` (all eight SRAM clock pins)
    * - R3
      - A voted JC of 10 was counted as an error and taken as no justification. In ODTU01 it is a double positive justification, so a 2.5G client gained two bytes.
      - medium
@@ -41,12 +41,12 @@ ODTU slice design review
      - ``ho_rst_n`` alone cleared an RX write pointer at 200 while the read pointer stayed at 190. Several Gray bits changed at once and the reader saw 834 words in a 512-word store. ``sys_rst_n`` alone did the same to the TX stores.
      - high
      - Both pointers of a store are cleared together. Every reset reaches both sides through synchronizers, and each side stays closed until the other is out of reset.
-     - ``+test=sysreset``, ``+test=horeset``, ``+test=chanreset`` (each with a transfer in the first cycle after the reset ends)
+     - ``+test=resets`` (``sys_rst_n`` alone, ``ho_rst_n`` alone and a channel reset, each with a transfer in the first cycle after the reset ends)
    * - R7
      - ``sys_rst_n`` alone returned the mode register to its reset value, so the HO clock moved under live 2.5G traffic. With ``ho_clk_a`` stopped the HO domain had no clock at all.
      - medium
      - The HO configuration is cleared only when both resets are asserted, and so are the mux leg registers, each through a synchronizer on its own clock (see R14).
-     - switchover simulation (sys reset in 2.5G with ``ho_clk_a`` stopped), ``+test=sysreset``
+     - switchover simulation (sys reset in 2.5G with ``ho_clk_a`` stopped), ``+test=resets``
    * - R8
      - In shift, a 0 shifted into the last stage of a reset synchronizer cleared every flop of its domain, so the chains unloaded zeros.
      - medium
@@ -71,12 +71,12 @@ ODTU slice design review
      - The mapper had no rule for starting on, or running out of, an empty TX store. A channel reset leaves the fill near zero, justification adds only a byte per opportunity, and a late fabric word then empties the store, so the slot byte goes out as client data.
      - high
      - A channel starts reading only when its fill reaches the start level, the mean of the two thresholds. Until then, and after an underflow, its slot bytes are 0x00 with JC 00. An underflow sets a sticky bit.
-     - ``+test=flow`` (late source words after a channel reset, underflow and overflow)
+     - ``+test=store`` (late source words after a channel reset, underflow and overflow)
    * - R13
      - Asserting ``sys_rst_n`` alone during an AHB write could corrupt the configuration that must survive it. The address and write-control registers were cleared asynchronously at an arbitrary time, and they feed the enables of registers that are not reset.
      - medium
      - The AHB slave's reset is a plain two-flop synchronized copy of ``sys_rst_n``, so configuration writes happen only on clock edges. The address-phase registers are cleared asynchronously only when both resets are asserted.
-     - ``+test=sysreset`` (configuration kept), and by reasoning, since RTL simulation has no asynchronous timing hazard to show
+     - ``+test=resets`` (configuration kept), and by reasoning, since RTL simulation has no asynchronous timing hazard to show
    * - R14
      - ``ho_rst_n`` alone cleared a clock mux leg enable while the clock was high, which cut an HO pulse to about 2 ns.
      - high
@@ -91,7 +91,7 @@ ODTU slice design review
      - An AHB access in the first cycle after ``sys_rst_n`` rose was acknowledged but lost.
      - medium
      - The address phase is taken even while the slave's synchronized reset is asserted. ``hreadyout`` stays low until the reset ends, and the transfer is then performed.
-     - ``+test=ahb``, ``+test=sysreset``
+     - ``+test=ahb``, ``+test=resets``
    * - R17
      - Column 15 of the OPU overhead, which holds the payload structure identifier in row 4, had no owner.
      - low

@@ -427,28 +427,26 @@ The reference model is a Python model of the mapper and demapper written from *O
      - Case
    * - ``+test=workload``
      - 10G, all four channels on two slots each, HO stream looped back, throughput figures and the activity for power
-   * - ``+test=gang``
-     - 2.5G traffic on channels 0 and 2 through the ganged stores, every word checked
+   * - ``+test=odu0``
+     - 2.5G traffic on channels 0 and 2 through the ganged stores, every word checked, channels 1 and 3 enabled but unusable
    * - ``+test=ppm``
-     - a channel on slots 1 and 5 with the source at least 50 ppm fast, and one at least 50 ppm slow, with the justification counters
+     - a channel on slots 1 and 5 with the source 60 ppm fast, and channels 60 ppm slow on slots 3 and 8 and on slots 2 and 4, with the justification counters and, once ``LOW`` is set above ``HIGH``, every JC decision
    * - ``+test=jc10g``
      - every JC value and single-bit JC errors in 10G mode from model streams, with the counters
    * - ``+test=jc2g5``
      - the same in 2.5G mode, with voted 10 as double positive justification
-   * - ``+test=sysreset``
-     - ``sys_rst_n`` alone in mid-traffic, then an access on every port in the first cycle after it ends, configuration kept
-   * - ``+test=horeset``
-     - ``ho_rst_n`` alone in mid-traffic, then the same first-cycle accesses
-   * - ``+test=chanreset``
-     - a channel reset in mid-traffic, data back within two frames
-   * - ``+test=flow``
-     - late source words after a channel reset, store underflow and overflow, sticky bits and counters
+   * - ``+test=resets``
+     - ``sys_rst_n`` alone, a channel reset and ``ho_rst_n`` alone in mid-traffic, then both, each followed by an access on every port in the first cycle after it ends, configuration kept, data back within two frames
+   * - ``+test=store``
+     - transmit overflow and underflow, receive overflow, late source words after a channel reset, sticky bits and counters
    * - ``+test=ahb``
-     - every register and reset value, the ERROR response, the colliding cases of the specification, an address phase in the first cycle after ``sys_rst_n`` rises
-   * - ``+test=modeswitch``
-     - 10G to 2.5G and back by the software sequence, data back within two frames of the channel reset
+     - every register and reset value, the ERROR response, the colliding cases of the specification, an address phase in and in the first cycle after ``sys_rst_n``
+   * - ``+test=mode``
+     - 10G to 2.5G and back by the software sequence, data back within two frames of the channel reset, switches to and from a stopped leg
    * - ``+test=disable``
-     - a channel disabled under traffic, ``lo_rx_valid`` low and staying low
+     - a channel disabled under traffic, ``lo_rx_valid`` low and staying low, a frame start one row early
+   * - ``+test=clocks``
+     - gaps in ``ho_clk_a`` shorter than the dead-leg time under traffic, and a phase in ``scan_mode`` that runs the block from ``scan_clk``
 
 The project's own scripts cover what sign-off does not measure:
 
