@@ -543,14 +543,25 @@ proc place_io_pins {} {
 # Scan flip-flops
 # Chains are stitched after global placement. Here each flop becomes its
 # scan twin ahead of the die size, so that sizing, placement and timing see
-# the final cells.
+# the final cells. The HO clock mux's leg registers run on ho_clk_a and
+# ho_clk_b ahead of the scan mux, so no chain can take them: scan_replace
+# skips them while they are marked dont_touch.
 proc swap_scan_flops {} {
+  source $::env(FLOW_DIR)/scan.tcl
   set_dft_config -max_chains 8 -clock_mixing clock_mix \
     -scan_enable_name_pattern scan_en \
     -scan_in_name_pattern "scan_in\[{}\]" \
     -scan_out_name_pattern "scan_out\[{}\]"
+  set legs [leg_registers]
+  foreach inst $legs {
+    $inst setDoNotTouch 1
+  }
   set before [lindex [netlist_areas] 0]
   scan_replace
   set after [lindex [netlist_areas] 0]
-  puts [format "swap_scan_flops: cells %.0f um2 before, %.0f um2 after" $before $after]
+  foreach inst $legs {
+    $inst setDoNotTouch 0
+  }
+  puts [format "swap_scan_flops: cells %.0f um2 before, %.0f um2 after, %d leg registers kept plain" \
+    $before $after [llength $legs]]
 }

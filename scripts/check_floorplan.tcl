@@ -379,39 +379,137 @@ item power_layers {
 }
 
 # Scan
-# Every flop is a scan flop from the floorplan on. A chain is stitched when
-# scan_in drives a flop's scan input, and stitched chains are expected once
-# CHAINS_EXPECTED is 1.
+# Every flop is a scan flop from the floorplan on, except the HO clock mux's
+# leg registers on ho_clk_a and ho_clk_b, which no scan clock reaches. Once
+# CHAINS_EXPECTED is 1, each scan_in is traced through buffers from flop to
+# flop to its scan_out: eight chains, each on one clock tree, that take
+# every scan flop once and do not end on a synchronizer's first stage.
+source $::env(FLOW_DIR)/scan.tcl
+
 item scan_flops {
-  set plain 0
+  set legs {}
+  foreach inst [leg_registers] {
+    dict set legs [$inst getId] 1
+  }
+  set plain {}
+  set scan_legs {}
   set scan 0
   foreach inst [$::block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__sdf} $name]} {
       incr scan
-    } elseif {[regexp {^sky130_fd_sc_hd__(df|edf)} $name]} {
-      incr plain
+      if {[dict exists $legs [$inst getId]]} {
+        lappend scan_legs [$inst getName]
+      }
+    } elseif {[regexp {^sky130_fd_sc_hd__(df|edf)} $name] && ![dict exists $legs [$inst getId]]} {
+      lappend plain [$inst getName]
     }
   }
-  record scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
+  record scan_flops [expr {[llength $plain] == 0 && [llength $scan_legs] == 0 && $scan > 0}] \
+    "$scan scan flops, [dict size $legs] leg registers of which [llength $scan_legs] scan, [llength $plain] other plain flops [lrange $plain 0 2]"
+}
+
+# The scan pins that a net reaches through buffers and delay cells, as
+# {pin_kind object} pairs: SCD iterms and scan_out bterms
+proc scan_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} {
+        lappend found port $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found flop $inst
+      } elseif {[clock_cell_kind [$inst getMaster]] eq "repeater"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
 }
 
 item scan_chains {
+  set domain_of {}
+  foreach {domain root} {sys u_sys_clock_root ho u_ho_clock_root} {
+    foreach inst [lindex [clock_tree_walk [root_output_net $root]] 0] {
+      dict set domain_of [$inst getId] $domain
+    }
+  }
+  set scan_flops 0
+  foreach inst [$::block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+
+  set problems {}
   set stitched 0
+  set taken {}
+  set lengths {}
   for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$::block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL"} {
       error "no port scan_in\[$chain\]"
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        incr stitched
+    set loads [scan_loads [$bterm getNet]]
+    set domains {}
+    set length 0
+    set last ""
+    while {[llength $loads] == 2 && [lindex $loads 0] eq "flop"} {
+      set inst [lindex $loads 1]
+      if {[dict exists $taken [$inst getId]]} {
+        lappend problems "chain $chain takes [$inst getName] again"
         break
       }
+      dict set taken [$inst getId] 1
+      dict set domains [expr {[dict exists $domain_of [$inst getId]] ? [dict get $domain_of [$inst getId]] : "none"}] 1
+      incr length
+      set last $inst
+      set q [$inst findITerm Q]
+      if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+        set loads {}
+        break
+      }
+      set loads [scan_loads [$q getNet]]
+    }
+    lappend lengths $length
+    if {$length == 0} {
+      continue
+    }
+    incr stitched
+    if {[llength $loads] != 2 || [lindex $loads 0] ne "port" || [[lindex $loads 1] getName] ne "scan_out\[$chain\]"} {
+      lappend problems "chain $chain ends after $length flops without reaching scan_out\[$chain\] alone"
+    }
+    if {[dict size $domains] != 1 || [dict exists $domains none]} {
+      lappend problems "chain $chain on trees [dict keys $domains]"
+    }
+    if {[synchronizer_first_stage $last]} {
+      lappend problems "chain $chain ends on [$last getName]"
     }
   }
   if {$::env(CHAINS_EXPECTED)} {
-    record scan_chains [expr {$stitched == 8}] "$stitched of 8 chains stitched"
+    if {$stitched == 8 && [dict size $taken] != $scan_flops} {
+      lappend problems "[dict size $taken] of $scan_flops scan flops in chains"
+    }
+    record scan_chains [expr {$stitched == 8 && [llength $problems] == 0}] \
+      "$stitched of 8 chains stitched, lengths $lengths, [join [lrange $problems 0 3] {; }]"
   } else {
     record scan_chains 1 "$stitched of 8 chains stitched, none expected yet"
   }
