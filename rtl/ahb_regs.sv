@@ -214,19 +214,23 @@ module ahb_regs #(
   // Counters
   // A read returns the value before this cycle's event, and the event is
   // kept in the cleared counter.
+  // The read select comes late from the address pins, so it picks between
+  // the finished sum and the bare increment at the register.
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
-    logic [15:0] base;
     logic [16:0] sum;
+    logic [15:0] counted;
 
-    assign base = read_strobe[GENERAL + index] ? 16'd0 : counter[index];
+    assign sum = {1'b0, counter[index]} + {15'd0, counter_increment[index]};
 
-    assign sum = {1'b0, base} + {15'd0, counter_increment[index]};
+    assign counted = sum[16] ? 16'hFFFF : sum[15:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[index] <= '0;
-      end else if (read_strobe[GENERAL + index] || counter_increment[index] != 2'd0) begin
-        counter[index] <= sum[16] ? 16'hFFFF : sum[15:0];
+      end else if (read_strobe[GENERAL + index]) begin
+        counter[index] <= {14'd0, counter_increment[index]};
+      end else if (counter_increment[index] != 2'd0) begin
+        counter[index] <= counted;
       end
     end
   end
