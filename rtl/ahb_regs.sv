@@ -88,6 +88,11 @@ module ahb_regs #(
   logic [WORDS-1:0]       write_strobe;
   logic [WORDS-1:0]       read_strobe;
   logic                   read_capture;
+  logic [11:2]            read_address;
+  logic                   read_general;
+  logic                   read_counter;
+  logic [31:0]            general_word;
+  logic [31:0]            channel_word [CHANNELS];
   logic [31:0]            read_word;
   logic [31:0]            read_data;
 
@@ -96,6 +101,7 @@ module ahb_regs #(
   logic [STICKY_BITS-1:0] sticky_clear;
 
   logic [15:0]            counter [COUNTERS];
+  logic [15:0]            counter_value [COUNTERS];
   logic [1:0]             counter_increment [COUNTERS];
   logic [31:0]            register_word [WORDS];
   logic [31:0]            next_word [WORDS];
@@ -150,11 +156,11 @@ module ahb_regs #(
   assign write_strobe = data_select & {WORDS{transfer_done & data_write}};
 
   // Read select
-  // A read is taken with its address phase, or again in every cycle in which
-  // its data phase waits for the reset to end. Counters clear on that edge.
-  assign read_capture = ahb_hready ? (address_taken & size_ok & ~ahb_hwrite) : (data_phase & in_reset & ~data_write);
+  // A read takes its word with the address phase, also while the slave is
+  // still in reset, and a counter clears on that edge.
+  assign read_capture = address_taken & size_ok & ~ahb_hwrite;
 
-  assign read_strobe = (ahb_hready ? address_select : data_select) & {WORDS{read_capture}};
+  assign read_strobe = address_select & {WORDS{read_capture}};
 
   assign ahb_hreadyout = ~(error_first | (data_phase & in_reset));
 
@@ -212,13 +218,15 @@ module ahb_regs #(
   end
 
   // Counters
-  // A read returns the value before this cycle's event, and the event is
-  // kept in the cleared counter.
-  // The read select comes late from the address pins, so it picks between
-  // the finished sum and the bare increment at the register.
+  // A read takes the value before this edge's event. The clear lands one
+  // edge later and keeps both edges' events, so the late read select only
+  // reaches two small registers. Until then the read value is the events
+  // kept so far, which a read right behind it returns.
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
     logic [16:0] sum;
     logic [15:0] counted;
+    logic        clear_pending;
+    logic [1:0]  carried;
 
     assign sum = {1'b0, counter[index]} + {15'd0, counter_increment[index]};
 
@@ -226,13 +234,25 @@ module ahb_regs #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        clear_pending <= 1'b0;
+        carried <= '0;
+      end else begin
+        clear_pending <= read_strobe[GENERAL + index];
+        carried <= counter_increment[index];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         counter[index] <= '0;
-      end else if (read_strobe[GENERAL + index]) begin
-        counter[index] <= {14'd0, counter_increment[index]};
+      end else if (clear_pending) begin
+        counter[index] <= {13'd0, {1'b0, carried} + {1'b0, counter_increment[index]}};
       end else if (counter_increment[index] != 2'd0) begin
         counter[index] <= counted;
       end
     end
+
+    assign counter_value[index] = clear_pending ? {14'd0, carried} : counter[index];
   end
 
   // Read data
@@ -252,7 +272,7 @@ module ahb_regs #(
     register_word[STATUS][8 +: CHANNELS] = tx_started;
     register_word[STICKY] = 32'(sticky);
     for (int index = 0; index < COUNTERS; index++) begin
-      register_word[GENERAL + index] = {16'd0, counter[index]};
+      register_word[GENERAL + index] = {16'd0, counter_value[index]};
     end
   end
 
@@ -278,10 +298,37 @@ module ahb_regs #(
     next_word[STICKY][STICKY_BITS-1:0] = (sticky & ~sticky_clear) | sticky_set;
   end
 
+  // Read word
+  // The address bits steer the muxes directly, so the late address pins
+  // pass no decode on their way to the read data register.
+  assign read_address = ahb_haddr[11:2];
+
+  assign read_general = read_address[11:5] == 7'd0;
+
+  assign read_counter = read_address[11:8] == 4'h1 && read_address[7:5] < 3'(CHANNELS);
+
+  always_comb begin
+    general_word = '0;
+    if (read_address[4:2] < 3'(GENERAL)) begin
+      general_word = next_word[int'(read_address[4:2])];
+    end
+  end
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_word[channel] = '0;
+      if (read_address[4:2] < 3'(PER_CHANNEL)) begin
+        channel_word[channel] = next_word[GENERAL + PER_CHANNEL * channel + int'(read_address[4:2])];
+      end
+    end
+  end
+
   always_comb begin
     read_word = '0;
-    for (int index = 0; index < WORDS; index++) begin
-      read_word = read_word | (next_word[index] & {32{read_strobe[index]}});
+    if (read_general) begin
+      read_word = general_word;
+    end else if (read_counter) begin
+      read_word = channel_word[read_address[6:5]];
     end
   end
 
