@@ -57,18 +57,41 @@ foreach inst [[db_block] getInsts] {
     }
   }
 }
+# OpenSTA lists an endpoint that only a set_max_delay from a port with no
+# input delay bounds (the reset pins into their synchronizers) as
+# unconstrained, while sign-off counts it as timed by that bound. Such an
+# endpoint passes when its worst path is a path delay check, and any other
+# fails.
+proc bounded_by_max_delay {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set path_ends [find_timing_paths -to $pin -path_delay max -group_path_count 1 -unconstrained]
+  if {[llength $path_ends] == 0} {
+    return 0
+  }
+  return [[lindex $path_ends 0] is_path_delay]
+}
+
 set lines [check_setup_lines -unconstrained_endpoints]
 set endpoints {}
+set bounded {}
 foreach line $lines {
   if {![regexp {^\s+(\S+)$} $line match name]} {
     continue
   }
-  if {![dict exists $open_scan_pins $name]} {
+  if {[dict exists $open_scan_pins $name]} {
+    continue
+  }
+  if {[bounded_by_max_delay $name]} {
+    lappend bounded $name
+  } else {
     lappend endpoints $name
   }
 }
 record unconstrained_endpoints [expr {[llength $endpoints] == 0}] \
-  "[llength $endpoints] outside unstitched scan inputs [lrange $endpoints 0 4]"
+  "[llength $endpoints] outside unstitched scan inputs [lrange $endpoints 0 4], [llength $bounded] bounded by set_max_delay alone [lrange $bounded 0 4]"
 
 foreach {item flag} {
   unclocked_registers -no_clock

@@ -9,6 +9,12 @@ cp constraints/mode10g.sdc tests/cases/ci_unmatched_pin.sdc
 printf '\n# No such pin\nset_false_path -to [get_pins u_no_such_unit/stage1/D]\n' \
   >> tests/cases/ci_unmatched_pin.sdc
 
+# The reset pins' bound left out, so the first stage of the slave's reset
+# synchronizer has no constraint at all
+grep -v 'set_max_delay 12.0 -ignore_clock_latency -from $reset_inputs' constraints/mode10g.sdc \
+  > tests/cases/ci_reset_unbounded.sdc
+! cmp -s constraints/mode10g.sdc tests/cases/ci_reset_unbounded.sdc
+
 # One SRAM turned to R0 in row 1 and moved off the manufacturing grid
 if [ -n "$1" ]; then
   mkdir -p build/flow/faults
