@@ -246,14 +246,15 @@ proc measure_mode {mode database} {
         set sram_high [expr {$sram_high eq "" ? $arrival : max($sram_high, $arrival)}]
       }
     }
-    foreach name {low high sram_low sram_high} {
+    set root [sink_arrival [get_pins [dict get $::tree_roots $domain]/X] rise $port]
+    foreach name {low high sram_low sram_high root} {
       if {[set $name] eq ""} {
         set $name -
       } else {
         set $name [format %.3f [set $name]]
       }
     }
-    puts "MEASURE $mode $domain $port $count $srams $missing $low $high $sram_low $sram_high $low_pin $high_pin"
+    puts "MEASURE $mode $domain $port $count $srams $missing $low $high $sram_low $sram_high $root $low_pin $high_pin"
   }
 }
 
@@ -347,8 +348,8 @@ proc judge_mode {mode database max_insertion max_skew} {
     if {![string match "MEASURE *" $line]} {
       continue
     }
-    if {![regexp {^MEASURE (\S+) (sys|ho) (\S+) (\d+) (\d+) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line \
-        match line_mode domain port count srams missing low high sram_low sram_high low_pin high_pin] \
+    if {![regexp {^MEASURE (\S+) (sys|ho) (\S+) (\d+) (\d+) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line \
+        match line_mode domain port count srams missing low high sram_low sram_high root low_pin high_pin] \
         || $line_mode ne $mode} {
       record 0 "$mode measure" "unparsed line: $line"
       continue
@@ -363,8 +364,8 @@ proc judge_mode {mode database max_insertion max_skew} {
       continue
     }
     record [expr {$high <= $max_insertion}] "$mode $domain insertion" \
-      [format "max %.3f ns at %s, min %.3f ns at %s, SRAM pins %s to %s ns, limit %.2f ns" \
-        $high $high_pin $low $low_pin $sram_low $sram_high $max_insertion]
+      [format "max %.3f ns at %s, min %.3f ns at %s, SRAM pins %s to %s ns, root mux output at %s ns, limit %.2f ns" \
+        $high $high_pin $low $low_pin $sram_low $sram_high $root $max_insertion]
     set skew [expr {$high - $low}]
     record [expr {$skew <= $max_skew}] "$mode $domain skew" \
       [format "%.3f ns (%.3f to %.3f ns, SRAM pins included), limit %.2f ns" $skew $low $high $max_skew]
