@@ -56,11 +56,34 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # Placement
+# Scan chains are stitched after global placement.
 export PLACE_DENSITY ?= 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/hooks/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/padding.tcl
+
+# Clock trees
+# The scan clock muxes move to their sinks' centroids first. clkbuf_16 drives
+# the trunks, so that stages can be long. Timing repair follows in the
+# post-tree hook, which reads the constraints again under a name of its own,
+# since the stage unsets SDC_FILE.
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE := $(SDC_FILE)
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Routing
+# The flow's own antenna repair runs after global routing, with a margin.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Reports
+# With the port budgets on a reference pin after the tree, the stock metrics
+# reports can run without end, so the flow writes its own timing reports.
+export SKIP_REPORT_METRICS = 1
 
 # Margins
 export HOLD_SLACK_MARGIN ?= 0.05

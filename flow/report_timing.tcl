@@ -1,11 +1,35 @@
-# Setup timing of a placed database at the slow corner, with the worst paths by unit
+# Setup timing of a stage's database at the slow corner, with the worst paths by unit
+# Before the tree the project's SDC is read with ideal clocks. From the tree
+# on, the stage's own SDC (port budgets on a reference pin) is read with
+# propagated clocks, and parasitics come from placement, global routes or
+# extraction of the routed wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
-read_sdc $::env(SDC_FILE)
+set stage_sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : ""}]
+if {$stage_sdc ne ""} {
+  read_sdc $::env(RESULTS_DIR)/$stage_sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC_FILE)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    estimate_parasitics -global_routing
+  }
+  extract {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+  default {
+    error "report_timing: unknown parasitics $parasitics"
+  }
+}
 
 set report [open $::env(REPORT_FILE) w]
 
@@ -96,13 +120,16 @@ set worst [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -s
 set wns [expr {[llength $worst] ? [slack_ns [lindex $worst 0]] : 0.0}]
 set hold [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -sort_by_slack]
 set hold_wns [expr {[llength $hold] ? [slack_ns [lindex $hold 0]] : 0.0}]
+set hold_failing [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0.0]]
 
 say $report [format "wns_ns %.3f" $wns]
 say $report [format "tns_ns %.3f" $tns]
 say $report [format "failing_endpoints %d" $failing]
 say $report [format "data_wns_ns %.3f (register and port setup checks only, capped at 2 ns)" $data_wns]
 say $report [format "data_failing_endpoints %d" $data_failing]
-say $report [format "hold_ns %.3f (fast corner, ideal clocks)" $hold_wns]
+say $report [format "hold_ns %.3f (fast corner, %s clocks)" $hold_wns [expr {$stage_sdc ne "" ? "propagated" : "ideal"}]]
+say $report [format "hold_failing_endpoints %d" $hold_failing]
 say $report ""
 say $report [format "%8s %5s %-9s %-10s %-10s %s" slack depth check launch capture \
   "start unit -> end unit, start -> end"]
