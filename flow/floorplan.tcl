@@ -197,6 +197,31 @@ proc block_column_gap {} {
   puts [format "block_column_gap: %.2f %.2f %.2f %.2f" $x0 $y0 $east $y1]
 }
 
+# Channels
+# Soft blockages over the SRAM columns' span of each horizontal channel keep
+# the sys and HO logic in the regions beside the columns. Without them the
+# AHB slave filled the channel between rows 3 and 4 and global routing
+# overflowed 22,717 times across the west column's RX stores. The read
+# capture registers and repair buffers still go into the channels.
+proc block_channels {} {
+  set master [[ord::get_db] findMaster $::sram_master]
+  set width [to_um [$master getWidth]]
+  set height [to_um [$master getHeight]]
+  lassign [core_box_um] cx0 cy0 cx1 cy1
+  lassign [sram_column_lefts] west east
+  set x1 [expr {$east + $width}]
+  set edges [list $cy0]
+  foreach bottom [sram_row_bottoms] {
+    lappend edges $bottom [expr {$bottom + $height}]
+  }
+  lappend edges $cy1
+  foreach {y0 y1} $edges {
+    set blockage [odb::dbBlockage_create [db_block] [to_dbu $west] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+    $blockage setSoft
+    puts [format "block_channels: %.2f %.2f %.2f %.2f" $west $y0 $x1 $y1]
+  }
+}
+
 # Keep-out
 # Rows are cut back to its west edge and cells are kept out by a hard
 # blockage. Obstructions on met4 and met5 stop the power stripes at its edge,

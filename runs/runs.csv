@@ -8,3 +8,8 @@ ci-1,2026-12-20,bdf462c,global_place,,,,0.0996,,,,"flow-ci from empty build 8m09
 grt-trial-1,2026-12-20,0a18d31,global_route_trial,,,,7395,,381468,43115,"place-4 database, flow/route_trial.tcl as committed later, platform adjustments, no clock tree; overflow mostly across SRAMs from the filled column gap; 18m44s"
 place-5,2026-12-20,3d1f07b,place,-0.416,-0.802,0.030,0.0998,,387377,43848,"full run from synthesis on the RTL of 06:00 with a soft blockage over the column gap; misses only ahb_hrdata; see place-column-gap.rst"
 grt-trial-2,2026-12-20,3d1f07b,global_route_trial,,,,29,,387377,43848,"place-5 database; 12 overflowed tiles in the horizontal channels; 3m50s"
+grt-trial-3,2026-12-20,3d1f07b,global_route_trial,,,,38,,387377,43848,"place-5 database with adjustments 0.45/0.35/0.1/0.1 on met1 to met4: overflow 38 (met2 28) in 10m19s against 29 in 3m50s at 0.2; 0.6/0.45/0.2/0.15 stopped after 7 min of extra iterations; see route.rst"
+place-6,2026-12-20,79bf0ea,place,-4.519,-9982.619,0.025,,,408171,,"RTL 6a0afe2 from synthesis with eight scan chains stitched after global placement; misses from scan_en (flow-only paths) and the AHB address decode (-1.63 ns); see scan-chains.rst"
+cts-1,2026-12-20,79bf0ea,cts,-0.510,-51.250,0.050,,,,,"same RTL, hooks as in 535ce6b but feeds by insert_buffer; 405 s of setup repair left 479 endpoints on the AHB input decode; insertion 5.7 to 7.6 ns, skew 1.1 ns; see cts-tree.rst"
+place-7,2026-12-20,535ce6b,place,-0.276,-0.276,0.024,,,,,"RTL cb84469 (AHB address decode reworked) from synthesis; one miss, ahb_haddr[3] into u_ahb_regs/ahb_hrdata[9]"
+cts-2,2026-12-20,f0f0839,cts,0.082,0.000,0.050,,,,,"same run; 38 s of repair, 631 hold buffers; insertion 5.5 to 7.4 ns and skew 1.22 ns against 3.5 and 0.6; see cts-tree.rst"

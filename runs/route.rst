@@ -1,0 +1,51 @@
+Global routing: layer capacity and the SRAM channels
+====================================================
+
+What ran
+--------
+
+Global route trials on the placement of place-5 (``make route-trial`` with
+the layer adjustment set in the script), then ``make grt`` after the tree of
+cts-2 with ``flow/hooks/pre_global_route.tcl`` (0.2, 0.15, 0.1 and 0.1 on
+met1 to met4), and the same database in a variant of its own with
+``-allow_congestion``, 20 congestion iterations and the clock nets'
+non-default rules taken off, to read the congestion map.
+
+Tool report
+-----------
+
+Layer adjustments at placement::
+
+   0.2 on every layer (platform)      overflow 29   (met1 1, met2 11, met3 17)   3m50s
+   0.45, 0.35, 0.1, 0.1               overflow 38   (met1 4, met2 28, met3 5, met4 1)   10m19s
+   0.6, 0.45, 0.2, 0.15               stopped after 7 minutes of extra iterations
+
+After the tree, on the RTL of cb84469::
+
+   met1  850535  220204  25.89%   8 /  1 /  7084
+   met2  761171  191575  25.17%   1 / 11 / 13431
+   met3  622233   83008  13.34%   6 /  1 /   781
+   met4  391745   22801   5.82%   1 /  4 /  1421
+   Total                          16 / 17 / 22717
+   Total wirelength: 4518340 um
+
+   12,402 of 12,579 congested tiles have no capacity: they lie over the
+   west column's RX stores (rows 3 and 4); u_ahb_regs nets make 10,350 of
+   the entries, for example u_ahb_regs/_2291_ from 747,1091 to 690,1531
+   across the row 3 store. AHB cells sat in the channel between rows 3 and 4
+   at x 424 to 1014 um and y 1525 to 1559 um; u_ahb_regs has 6,157 cells
+   from x 40 to 2236 um.
+
+What was learned
+----------------
+
+The platform's 0.2 on every layer beats the heavier adjustments that
+shorten detailed routing elsewhere: this block's channels are short of
+met2 and met3, so the flow gives met3 and met4 more room instead. The
+overflow after the tree is not a capacity matter: global placement put the
+AHB slave's logic into the channel between the RX rows and on both sides of
+the west column's RX stores, so its nets crossed the stores. Soft
+blockages now cover every horizontal channel over the columns' span
+(``block_channels``), as the column gap already was, so the logic stays in
+the regions beside the columns and only the capture registers, which move
+there after global placement, and repair buffers go into the channels.
