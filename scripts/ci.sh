@@ -47,7 +47,7 @@ record flow $?
 make --no-print-directory check-floorplan CHECK_ODB="$root/$results/$placed_gp" > "$logs/check_floorplan.log" 2>&1
 record check_floorplan $?
 
-make --no-print-directory check-floorplan-fault > "$logs/check_floorplan_fault.log" 2>&1
+make --no-print-directory check-floorplan-fault CHECK_ODB="$root/$results/$placed_gp" > "$logs/check_floorplan_fault.log" 2>&1
 record check_floorplan_fault $?
 
 make --no-print-directory ci-checks-fault STAGE_ODB=$placed_gp > "$logs/ci_checks_fault.log" 2>&1
