@@ -26,6 +26,9 @@ proc warnings_in {text} {
 # Constraints
 # Every object that the SDC names must exist, so a warning while it is read
 # fails the check.
+# The SDC is read as sign-off reads its main mode, with scan_en held low, so
+# the stitched scan enables are no endpoints here either.
+set ::SIGNOFF_MODE mode10g
 utl::teeStringBegin
 set code [catch {read_sdc $::env(SDC_FILE)} message]
 set text [utl::teeStringEnd]
