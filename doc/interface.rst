@@ -218,7 +218,7 @@ When a channel becomes inactive (``CH_ENABLE`` cleared or a mode in which it is 
 AHB-Lite slave
 --------------
 
-Transfers are 32 bits wide (``hsize`` = 010) and zero wait state, with read data in the data phase. A read returns its register as it stands at the end of the address phase, including a write completed in that cycle, and a counter is cleared at that edge. ``haddr[1:0]``, ``hburst`` and ``hprot`` are ignored. A transfer of another size gets a two-cycle ERROR response and has no effect. An unmapped address reads as zero and ignores writes. ``htrans`` BUSY is treated as IDLE.
+Transfers are 32 bits wide (``hsize`` = 010). A write takes no wait state. A read takes exactly one: in the first cycle of its data phase ``hreadyout`` is low while the register word is taken, and the data is on ``hrdata`` in the second, so ``hrdata`` comes straight from a register. A read returns its register as it stands at the end of that first cycle, after any write before it, and a counter is cleared at that edge. ``haddr[1:0]``, ``hburst`` and ``hprot`` are ignored. A transfer of another size gets a two-cycle ERROR response and has no effect. An unmapped address reads as zero and ignores writes. ``htrans`` BUSY is treated as IDLE.
 
 An address phase is taken whenever ``hsel``, ``hready`` and ``htrans[1]`` are high, also while the slave's reset is still asserted inside the block. If the slave is in reset in the data phase, ``hreadyout`` stays low until the reset ends, and the transfer is then performed. The synchronizer of ``sys_rst_n`` asserts the slave's reset two edges after the pin falls, so a transfer whose data phase is open then completes normally. Writes to ``CONTROL``, ``SLOT_MAP`` and ``TX_THRESHOLD`` are only ever performed on a clock edge, so a reset that arrives during a write can't corrupt them.
 
@@ -297,7 +297,7 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A counter counts in the cycle of a read's address phase
+   * - A counter counts in the first cycle of a read's data phase
      - The read returns the old value and the counter holds the new event (1).
    * - A counter is written
      - The write is ignored.

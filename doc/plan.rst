@@ -363,7 +363,7 @@ Timing is closed at ss, 1.60 V, 100 C for setup and also at ff for hold, with 5%
      - 16.0 ns (40%)
      - 40.0 - 16.0 - 1.0 = 23.0 ns
 
-The HO output is registered at the pin, so its 3.0 ns holds only a clock to Q and a short wire, and it has about 2 ns of margin (estimate). The AHB read data is the tightest port path. ``hrdata`` is an AND-OR selection of 34 register words by a one-hot select that is registered at the end of the address phase. With the clock to Q and the output stage it takes about 2.7 ns (estimate) and leaves about 0.9 ns, so no further logic may be added after the select register.
+The HO output is registered at the pin, so its 3.0 ns holds only a clock to Q and a short wire, and it has about 2 ns of margin (estimate). The AHB read data was the tightest port path. Its 34 register words lie across the die, since each counter sits near its event source, and an AND-OR of them straight to the pins missed the 6.0 ns output budget by 0.1 to 0.4 ns at placement, while taking the word at the end of the address phase missed by up to 2.1 ns from the 5.5 ns input budget. A read therefore takes one wait state: the one-hot select is registered with the address phase, the word is muxed over a whole cycle into a read data register, and ``hrdata`` leaves that register.
 
 Every input has a minimum external delay of 0, and its register's clock arrives after the tree's insertion. Hold at the fast corner therefore needs each input path to be longer than that insertion, about 1.4 ns on the HO side and 0.9 ns on the sys side (estimate), and the flow pads the input paths by that much. At the slow corner the padding costs roughly what the late capture clock gives back, so the input figures above stay the usable budget.
 

@@ -1,8 +1,10 @@
-// AHB-Lite register slave on sys_clk. A read selects its register word at
-// the end of the address phase and drives it from a register in the data
-// phase, so ahb_hrdata leaves a flip-flop. A data phase that finds the slave
-// in reset waits with hreadyout low and is performed when the reset ends.
-// Counters are 16 bits, saturate and clear when read.
+// AHB-Lite register slave on sys_clk. The address phase is decoded into a
+// one-hot register select. A write completes in one data-phase cycle. A read
+// takes one wait state, in which its word is muxed from the registers across
+// the die into the read data register, so ahb_hrdata leaves a flip-flop. A
+// data phase that finds the slave in reset waits with hreadyout low and is
+// performed when the reset ends. Counters are 16 bits, saturate and clear
+// when read.
 module ahb_regs #(
   parameter int CHANNELS = 4
 ) (
@@ -84,27 +86,21 @@ module ahb_regs #(
   logic [WORDS-1:0]       data_select;
   logic                   error_first;
   logic                   error_second;
-  logic                   transfer_done;
-  logic [WORDS-1:0]       write_strobe;
-  logic [WORDS-1:0]       read_strobe;
+  logic                   write_done;
+  logic                   read_ready;
   logic                   read_capture;
-  logic [11:2]            read_address;
-  logic                   read_general;
-  logic                   read_counter;
-  logic [31:0]            general_word;
-  logic [31:0]            channel_word [CHANNELS];
   logic [31:0]            read_word;
   logic [31:0]            read_data;
+  logic [WORDS-1:0]       write_strobe;
+  logic [WORDS-1:0]       read_strobe;
 
   logic [STICKY_BITS-1:0] sticky;
   logic [STICKY_BITS-1:0] sticky_set;
   logic [STICKY_BITS-1:0] sticky_clear;
 
   logic [15:0]            counter [COUNTERS];
-  logic [15:0]            counter_value [COUNTERS];
   logic [1:0]             counter_increment [COUNTERS];
   logic [31:0]            register_word [WORDS];
-  logic [31:0]            next_word [WORDS];
 
   // Address decode
   assign size_ok = ahb_hsize == 3'b010;
@@ -151,18 +147,27 @@ module ahb_regs #(
   end
 
   // Data phase
-  assign transfer_done = data_phase & ~in_reset;
+  assign write_done = data_phase & data_write & ~in_reset;
 
-  assign write_strobe = data_select & {WORDS{transfer_done & data_write}};
+  assign write_strobe = data_select & {WORDS{write_done}};
 
-  // Read select
-  // A read takes its word with the address phase, also while the slave is
-  // still in reset, and a counter clears on that edge.
-  assign read_capture = address_taken & size_ok & ~ahb_hwrite;
+  // A read takes its word in the first data-phase cycle out of reset, and a
+  // counter clears on that edge. The next cycle completes the read.
+  assign read_capture = data_phase & ~data_write & ~in_reset & ~read_ready;
 
-  assign read_strobe = address_select & {WORDS{read_capture}};
+  assign read_strobe = data_select & {WORDS{read_capture}};
 
-  assign ahb_hreadyout = ~(error_first | (data_phase & in_reset));
+  always_ff @(posedge clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      read_ready <= 1'b0;
+    end else if (ahb_hready) begin
+      read_ready <= 1'b0;
+    end else if (read_capture) begin
+      read_ready <= 1'b1;
+    end
+  end
+
+  assign ahb_hreadyout = ~(error_first | (data_phase & in_reset) | (data_phase & ~data_write & ~read_ready));
 
   assign ahb_hresp = error_first | error_second;
 
@@ -218,41 +223,23 @@ module ahb_regs #(
   end
 
   // Counters
-  // A read takes the value before this edge's event. The clear lands one
-  // edge later and keeps both edges' events, so the late read select only
-  // reaches two small registers. Until then the read value is the events
-  // kept so far, which a read right behind it returns.
+  // A read returns the value before this cycle's event, and the event is
+  // kept in the cleared counter.
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
+    logic [15:0] base;
     logic [16:0] sum;
-    logic [15:0] counted;
-    logic        clear_pending;
-    logic [1:0]  carried;
 
-    assign sum = {1'b0, counter[index]} + {15'd0, counter_increment[index]};
+    assign base = read_strobe[GENERAL + index] ? 16'd0 : counter[index];
 
-    assign counted = sum[16] ? 16'hFFFF : sum[15:0];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        clear_pending <= 1'b0;
-        carried <= '0;
-      end else begin
-        clear_pending <= read_strobe[GENERAL + index];
-        carried <= counter_increment[index];
-      end
-    end
+    assign sum = {1'b0, base} + {15'd0, counter_increment[index]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[index] <= '0;
-      end else if (clear_pending) begin
-        counter[index] <= {13'd0, {1'b0, carried} + {1'b0, counter_increment[index]}};
-      end else if (counter_increment[index] != 2'd0) begin
-        counter[index] <= counted;
+      end else if (read_strobe[GENERAL + index] || counter_increment[index] != 2'd0) begin
+        counter[index] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
-
-    assign counter_value[index] = clear_pending ? {14'd0, carried} : counter[index];
   end
 
   // Read data
@@ -272,63 +259,14 @@ module ahb_regs #(
     register_word[STATUS][8 +: CHANNELS] = tx_started;
     register_word[STICKY] = 32'(sticky);
     for (int index = 0; index < COUNTERS; index++) begin
-      register_word[GENERAL + index] = {16'd0, counter_value[index]};
-    end
-  end
-
-  // Words as they stand after this edge's write, so a read right behind a
-  // write to the same register returns the written value
-  always_comb begin
-    for (int index = 0; index < WORDS; index++) begin
-      next_word[index] = register_word[index];
-    end
-    if (write_strobe[CONTROL]) begin
-      next_word[CONTROL] = '0;
-      next_word[CONTROL][0] = ahb_hwdata[0];
-      next_word[CONTROL][4 +: CHANNELS] = ahb_hwdata[4 +: CHANNELS];
-      next_word[CONTROL][8 +: CHANNELS] = ahb_hwdata[8 +: CHANNELS];
-    end
-    if (write_strobe[SLOT_MAP]) begin
-      next_word[SLOT_MAP] = ahb_hwdata;
-    end
-    if (write_strobe[TX_THRESHOLD]) begin
-      next_word[TX_THRESHOLD] = {3'd0, ahb_hwdata[28:16], 3'd0, ahb_hwdata[12:0]};
-    end
-    next_word[STICKY] = '0;
-    next_word[STICKY][STICKY_BITS-1:0] = (sticky & ~sticky_clear) | sticky_set;
-  end
-
-  // Read word
-  // The address bits steer the muxes directly, so the late address pins
-  // pass no decode on their way to the read data register.
-  assign read_address = ahb_haddr[11:2];
-
-  assign read_general = read_address[11:5] == 7'd0;
-
-  assign read_counter = read_address[11:8] == 4'h1 && read_address[7:5] < 3'(CHANNELS);
-
-  always_comb begin
-    general_word = '0;
-    if (read_address[4:2] < 3'(GENERAL)) begin
-      general_word = next_word[int'(read_address[4:2])];
-    end
-  end
-
-  always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      channel_word[channel] = '0;
-      if (read_address[4:2] < 3'(PER_CHANNEL)) begin
-        channel_word[channel] = next_word[GENERAL + PER_CHANNEL * channel + int'(read_address[4:2])];
-      end
+      register_word[GENERAL + index] = {16'd0, counter[index]};
     end
   end
 
   always_comb begin
     read_word = '0;
-    if (read_general) begin
-      read_word = general_word;
-    end else if (read_counter) begin
-      read_word = channel_word[read_address[6:5]];
+    for (int index = 0; index < WORDS; index++) begin
+      read_word = read_word | (register_word[index] & {32{data_select[index]}});
     end
   end
 

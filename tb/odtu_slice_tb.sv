@@ -1902,8 +1902,9 @@ module odtu_slice_tb;
     queue_run();
     if (transfer_rdata[1] != 32'h0200_0080 || transfer_rdata[3] != 32'h0000_00A8 || transfer_rdata[4] != ID_VALUE)
       report_error($sformatf("back-to-back transfers read %08h %08h %08h", transfer_rdata[1], transfer_rdata[3], transfer_rdata[4]));
+    // Writes take no wait state and reads exactly one
     for (int index = 0; index < 5; index++)
-      if (transfer_waits[index] != 0)
+      if (transfer_waits[index] != (transfer_write[index] ? 0 : 1))
         report_error($sformatf("back-to-back transfer %0d had %0d wait cycles", index, transfer_waits[index]));
 
     // Counters: dropped words of a channel in reset count every cycle
@@ -1925,7 +1926,8 @@ module odtu_slice_tb;
       reg_write(counter_address(0, LO_TX_DROP), 32'h0);
       reg_write(counter_address(1, LO_TX_DROP), 32'h0000_FFFF);
 
-      // Back-to-back reads: each one returns the event of the cycle before and keeps its own
+      // Back-to-back reads, two cycles apart with their wait state: each one returns the
+      // events of the two cycles since the last read and keeps its own
       queue_clear();
       for (int index = 0; index < 24; index++)
         queue_transfer(1'b0, counter_address(0, LO_TX_DROP), '0);
@@ -1933,11 +1935,11 @@ module odtu_slice_tb;
       count = 0;
       for (int index = 0; index < 24; index++) begin
         total += transfer_rdata[index];
-        if (index >= 2 && transfer_rdata[index] != 32'h1)
+        if (index >= 2 && transfer_rdata[index] != 32'h2)
           count++;
       end
       if (count != 0)
-        report_error($sformatf("back-to-back reads of a counter that counts every cycle: %0d of 22 not 1", count));
+        report_error($sformatf("back-to-back reads of a counter that counts every cycle: %0d of 22 not 2", count));
 
       // STICKY written 1 in the cycle the bit sets: the bit stays
       queue_clear();
@@ -2084,6 +2086,9 @@ module odtu_slice_tb;
     ahb_htrans = 2'b00;
     if (value != 32'h0155_0066)
       report_error($sformatf("read in the first cycle after sys_rst_n rose returned %08h after %0d waits", value, count));
+    if (ahb_hreadyout)
+      report_error("read pipelined behind it: hreadyout high in the first cycle of its data phase");
+    @(negedge sys_clk);
     if (!ahb_hreadyout || ahb_hrdata != 32'h0000_8A9B)
       report_error($sformatf("transfer pipelined behind it returned %08h", ahb_hrdata));
     note($sformatf("transfer in the first cycle after sys_rst_n waited %0d cycles", count));
