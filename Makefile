@@ -16,8 +16,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all macros synth floorplan place global-place cts route final \
-  timing route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff image clean
+.PHONY: all macros synth floorplan place global-place cts grt route final gds \
+  timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco power-sources image image-route clean
 
 all: place
 
@@ -57,6 +57,9 @@ place: macros
 cts: macros
 	$(ORFS) cts
 
+grt: macros
+	$(ORFS) grt
+
 route: macros
 	$(ORFS) route
 
@@ -69,6 +72,25 @@ timing: place
 	RESULTS_DIR=$(RESULTS) STAGE_ODB=3_place.odb SDC_FILE=$(SDC) \
 	  REPORT_FILE=$(REPORTS)/3_timing_slow.rpt \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing_slow
+
+# Timing after the tree, with the stage's SDC and propagated clocks
+timing-cts: cts
+	mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc PARASITICS=placement \
+	  REPORT_FILE=$(REPORTS)/4_timing_slow.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_timing_slow
+
+timing-grt:
+	mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc PARASITICS=global_route \
+	  REPORT_FILE=$(REPORTS)/5_1_timing_slow.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=5_1_timing_slow
+
+timing-final: final
+	mkdir -p $(REPORTS)
+	RESULTS_DIR=$(RESULTS) STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc PARASITICS=extract \
+	  REPORT_FILE=$(REPORTS)/6_timing_slow.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_timing_slow
 
 # Global route trial at placement, for the congestion map
 route-trial: place
@@ -91,8 +113,9 @@ ci-checks:
 	fi; \
 	exit $$status
 
-# Passes only when the CI checks fail on a constraint that matches nothing
-# and on an SRAM off the manufacturing grid in the wrong orientation
+# Passes only when the CI checks fail on a constraint that matches nothing,
+# on a reset pin left without its bound and on an SRAM off the manufacturing
+# grid in the wrong orientation
 ci-checks-fault:
 	mkdir -p $(REPORTS)
 	sh tests/cases/make_ci_faults.sh $(RESULTS)/$(STAGE_ODB)
@@ -104,6 +127,14 @@ ci-checks-fault:
 	fi
 	@grep '^FAIL' $(REPORTS)/ci_checks_fault_sdc.rpt
 	@grep -q '^FAIL sdc_read' $(REPORTS)/ci_checks_fault_sdc.rpt
+	@if CI_ODB=$(RESULTS)/$(STAGE_ODB) SDC_FILE=$(CURDIR)/tests/cases/ci_reset_unbounded.sdc \
+	    REPORT_FILE=$(REPORTS)/ci_checks_fault_reset.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_fault_reset \
+	    > $(REPORTS)/ci_checks_fault_reset.log 2>&1; then \
+	  echo "ci-checks-fault: the checks passed a reset pin with no bound"; exit 1; \
+	fi
+	@grep '^FAIL' $(REPORTS)/ci_checks_fault_reset.rpt
+	@grep -q '^FAIL unconstrained_endpoints 1 .*u_slave_reset_sync' $(REPORTS)/ci_checks_fault_reset.rpt
 	@if CI_ODB=$(BUILD)/faults/sram_illegal.odb SDC_FILE=$(SDC) \
 	    REPORT_FILE=$(REPORTS)/ci_checks_fault_sram.rpt \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_fault_sram \
@@ -112,7 +143,7 @@ ci-checks-fault:
 	fi
 	@grep '^FAIL' $(REPORTS)/ci_checks_fault_sram.rpt
 	@grep -q '^FAIL sram_legal .*off the manufacturing grid, orientation R0' $(REPORTS)/ci_checks_fault_sram.rpt
-	@echo "ci-checks-fault: the checks failed on both bad inputs, as they should"
+	@echo "ci-checks-fault: the checks failed on all three bad inputs, as they should"
 
 # Floorplan check of the placed design
 CHECK_SETTINGS ?= $(CURDIR)/flow/config.mk
@@ -137,8 +168,24 @@ check-floorplan-fault:
 	@test $$(grep -c '^FAIL' $(REPORTS)/check_floorplan_fault.log) -eq 1
 	@echo "check-floorplan-fault: the check failed on the bad settings, as it should"
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Sign-off from a clean checkout: the flow to GDS, then sign-off and the
+# project's own checks. Every check runs, and a missing script fails.
+OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floorplan.tcl \
+  scripts/check_clock_tree.tcl scripts/run_scan_shift.sh
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+signoff: final
+	@status=0; \
+	for script in $(OWN_CHECKS); do \
+	  if [ ! -f $$script ]; then echo "signoff: $$script is missing"; status=1; fi; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	bash scripts/run_switchover.sh || status=1; \
+	bash scripts/run_xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) CHAINS_EXPECTED=1 || status=1; \
+	CLOCK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl || status=1; \
+	bash scripts/run_scan_shift.sh --db $(FINAL_ODB) || status=1; \
+	exit $$status
 
 # Picture of the placed design: cell density, SRAMs, keep-out and pins
 image:
@@ -146,6 +193,30 @@ image:
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_BOXES=$(REPORTS)/3_place_boxes.txt \
 	  openroad -no_init -no_splash -exit flow/layout_dump.tcl
 	python3 flow/layout_image.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
+
+# ECO round on the routed database, in a variant of its own whose 6_1_fill
+# feeds that variant's final report and GDS
+ECO_VARIANT ?= eco
+ECO_INPUT ?= $(RESULTS)/6_final.odb
+eco:
+	mkdir -p $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
+	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)/6_1_fill.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+
+# IR-drop feed points of the final database, for [power] in the sign-off configuration
+power-sources:
+	mkdir -p $(REPORTS)
+	POWER_ODB=$(FINAL_ODB) POWER_SOURCES=$(REPORTS)/power_sources.toml \
+	  openroad -no_init -no_splash -exit flow/power_sources.tcl
+
+# Picture of the routed GDS: wires by layer over the cell outlines
+IMAGE_WIDTH ?= 900
+image-route:
+	mkdir -p $(REPORTS)
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd out=$(REPORTS)/6_final.png \
+	  -rd width=$(IMAGE_WIDTH) -rd height=$(shell echo $$(( $(IMAGE_WIDTH) * 5 / 7 ))) -r flow/route_image.py
 
 clean:
 	rm -rf $(BUILD)

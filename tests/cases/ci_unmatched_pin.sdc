@@ -23,9 +23,16 @@ set_case_analysis 0 [get_pins u_ho_clock_mux?u_gate_b/B]
 set_case_analysis 0 [get_ports scan_mode]
 
 # The layout flow leaves scan_en free so that the scan paths get their hold
-# repair. Sign-off holds it low, as in functional use.
+# repair. Sign-off holds it low, as in functional use. The flow drops the
+# scan ports' own paths: no sign-off mode times scan_en's (the functional
+# modes hold it low, shift holds it high), and scan_in and scan_out are timed
+# against scan_clk in shift, while here their budgets against both trees
+# would pair each chain's port with the other tree's clock.
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
 }
 
 # Port groups

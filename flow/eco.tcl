@@ -1,0 +1,72 @@
+# ECO round on the routed database: repair with extracted parasitics, then incremental routing
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+read_sdc [file rootname $::env(ECO_INPUT)].sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed wires, at each corner from the extraction rules
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# Unchanged cells stay where they are: only new and resized cells move
+proc lock_cells {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+extract
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Fillers go, so that repair has room, and come back after
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sky130_fd_sc_hd__fill* [[$inst getMaster] getName]] || \
+      [string match sky130_fd_sc_hd__decap* [[$inst getMaster] getName]]} {
+    lappend fillers $inst
+  }
+}
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
+puts "eco: [llength $fillers] filler and decap cells removed"
+
+# Repair, remembering every net whose pins change
+lock_cells LOCKED
+global_route -start_incremental
+set before [sta::network_leaf_instance_count]
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
+source $::env(FLOW_DIR)/hooks/padding.tcl
+detailed_placement
+lock_cells PLACED
+global_route -end_incremental
+check_placement -verbose
+
+# Wires of the changed nets are routed again; the rest stay
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+repair_antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
