@@ -384,6 +384,7 @@ if {[info exists ::env(CLOCK_MEASURE_MODE)]} {
 }
 
 # Inputs
+set_thread_count 2
 set database [file normalize [setting CLOCK_DB [default_database]]]
 set max_insertion [setting CLOCK_MAX_INSERTION_NS 3.5]
 set max_skew [setting CLOCK_MAX_SKEW_NS 0.6]
