@@ -94,6 +94,7 @@ module ahb_regs #(
   logic [WORDS-1:0]       write_strobe;
   logic [WORDS-1:0]       read_strobe;
 
+  logic [CHANNELS-1:0]    drop_event;
   logic [STICKY_BITS-1:0] sticky;
   logic [STICKY_BITS-1:0] sticky_set;
   logic [STICKY_BITS-1:0] sticky_clear;
@@ -196,9 +197,20 @@ module ahb_regs #(
     end
   end
 
+  // Drop events
+  // The drop decision comes from the store write sides across the die, so it
+  // is registered here before it sets a sticky bit or counts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_event <= '0;
+    end else begin
+      drop_event <= tx_drop;
+    end
+  end
+
   // Sticky bits
   // A bit set in the cycle of its clear stays set.
-  assign sticky_set = {tx_frame_error, rx_frame_error, rx_jc_error, rx_overflow, tx_underflow, tx_drop};
+  assign sticky_set = {tx_frame_error, rx_frame_error, rx_jc_error, rx_overflow, tx_underflow, drop_event};
 
   assign sticky_clear = ahb_hwdata[STICKY_BITS-1:0] & {STICKY_BITS{write_strobe[STICKY]}};
 
@@ -219,7 +231,7 @@ module ahb_regs #(
     assign counter_increment[PER_CHANNEL * channel + RX_NJ] = {1'b0, rx_nj[channel]};
     assign counter_increment[PER_CHANNEL * channel + RX_JC_ERROR] = {1'b0, rx_jc_error[channel]};
     assign counter_increment[PER_CHANNEL * channel + RX_JC_CORRECTED] = {1'b0, rx_jc_corrected[channel]};
-    assign counter_increment[PER_CHANNEL * channel + LO_TX_DROP] = {1'b0, tx_drop[channel]};
+    assign counter_increment[PER_CHANNEL * channel + LO_TX_DROP] = {1'b0, drop_event[channel]};
   end
 
   // Counters
