@@ -172,7 +172,8 @@ proc rebuild_feed {source_net x y targets} {
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $source_net
-    set net [odb::dbNet_create [db_block] $buffer_name]
+    # Verilog allows no instance and net of one name, so the net takes a suffix
+    set net [odb::dbNet_create [db_block] ${buffer_name}_out]
     [$buffer findITerm X] connect $net
     $load connect $net
   }

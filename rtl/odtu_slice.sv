@@ -194,7 +194,9 @@ module odtu_slice #(
   for (genvar store = 0; store < CHANNELS; store++) begin : gen_store_reset
     logic store_rst_n;
 
-    assign store_rst_n = sys_rst_n & ho_rst_n & ~store_channel_reset[store];
+    // The channel reset is a register, so in test mode it is held off like the
+    // other resets, or shifted data would clear the synchronizers.
+    assign store_rst_n = sys_rst_n & ho_rst_n & (~store_channel_reset[store] | scan_mode);
 
     reset_sync u_sys_reset_sync (
       .clk         (sys_root_clk),
