@@ -80,6 +80,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
+
 # Reports
 # With the port budgets on a reference pin after the tree, the stock metrics
 # reports can run without end, so the flow writes its own timing reports.

@@ -36,6 +36,15 @@ After the tree, on the RTL of cb84469::
    at x 424 to 1014 um and y 1525 to 1559 um; u_ahb_regs has 6,157 cells
    from x 40 to 2236 um.
 
+With the channels blocked (grt-2), after 25 extra iterations::
+
+   congestion-25.rpt: 225 tiles, 1,261 overflow, 1,000 of it in five tiles:
+   Vertical 0 200 200 (890.1, 483.0) net:clknet_1_0_0_u_tx_path/store_sys_clk[1]
+   Vertical 0 200 200 (1800.9, 483.0) net:u_tx_path/store_ho_clk[1]
+   Vertical 0 200 200 (1462.8, 2021.7) net:u_rx_path/channel_clk[2]
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_tx_path/channel_clk[2]
+   [INFO GRT-0102] Start extra iteration 1/30
+
 What was learned
 ----------------
 
@@ -49,3 +58,9 @@ blockages now cover every horizontal channel over the columns' span
 (``block_channels``), as the column gap already was, so the logic stays in
 the regions beside the columns and only the capture registers, which move
 there after global placement, and repair buffers go into the channels.
+
+The clock nets keep the tree builder's non-default rule (double spacing)
+into global routing. Where such a net reaches an SRAM clock pin inside a
+tile that the macro leaves without capacity, the router counts it 200 times
+over, drops the rule from that one net and starts its 30 extra iterations
+again. The flow now takes the rules off every net before global routing.

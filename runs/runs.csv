@@ -13,3 +13,10 @@ place-6,2026-12-20,79bf0ea,place,-4.519,-9982.619,0.025,,,408171,,"RTL 6a0afe2 f
 cts-1,2026-12-20,79bf0ea,cts,-0.510,-51.250,0.050,,,,,"same RTL, hooks as in 535ce6b but feeds by insert_buffer; 405 s of setup repair left 479 endpoints on the AHB input decode; insertion 5.7 to 7.6 ns, skew 1.1 ns; see cts-tree.rst"
 place-7,2026-12-20,535ce6b,place,-0.276,-0.276,0.024,,,,,"RTL cb84469 (AHB address decode reworked) from synthesis; one miss, ahb_haddr[3] into u_ahb_regs/ahb_hrdata[9]"
 cts-2,2026-12-20,f0f0839,cts,0.082,0.000,0.050,,,,,"same run; 38 s of repair, 631 hold buffers; insertion 5.5 to 7.4 ns and skew 1.22 ns against 3.5 and 0.6; see cts-tree.rst"
+grt-1,2026-12-20,f0f0839,global_route,,,,22717,,,,"cts-2 database, adjustments 0.2/0.15/0.1/0.1, allow_congestion in a variant of its own: 12,402 of 12,579 congested tiles over the west RX stores, AHB logic in the channel between rows 3 and 4; stopped; see route.rst"
+cts-3,2026-12-20,efc501c,cts,-1.030,-11.720,0.050,,,,,"RTL cb84469 (before the AHB wait state of 1951f5c) with the channel blockages: the AHB slave spread out of the channel and its address decode into ahb_hrdata missed by 1.03 ns on 16 endpoints"
+grt-2,2026-12-20,efc501c,global_route,,,,1261,,,,"same database: after 25 extra iterations 1,261 overflow, 1,000 of it in five tiles where a clock net with its non-default rule met an SRAM clock pin (usage 200 in a tile of no capacity); the router dropped the rules one net at a time and restarted; stopped"
+ci-2,2026-12-20,ebeca50,global_place,,,,,,,,"make flow-ci VARIANT=ci on 6 threads beside the main run: 13m40s to the end of the checks; ci_checks 15 items, 0 failed (sys_rst_n endpoint counted as bounded by set_max_delay); early sign-off PARTIAL with 5 passed; make ci-checks-fault fails on all three bad inputs"
+cts-4,2026-12-20,ebeca50,cts,-0.240,-0.240,0.050,,,,,"RTL 1951f5c (AHB reads with one wait state) from synthesis with the channel blockages; 242 s of repair, 478 hold buffers; one miss on u_ahb_regs (sticky bits), which efa56b8 of 08:52 addresses after this run had started"
+grt-3,2026-12-20,ebeca50,global_route,,,,220,,,,"cts-4 database, no non-default rules: 220 overflow (met2 129, met3 44, met4 44), all in tiles along the top edges of SRAM rows 1 and 2, which lie 0.8 um inside a 6.9 um tile; failed with GRT-0116"
+place-6,2026-12-20,efa56b8,place,0.387,0.000,0.020,,,419929,44936,"AHB read wait state and registered drop events; all paths met at placement; 46.5% utilization; see place-6.rst"

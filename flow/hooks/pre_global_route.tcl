@@ -20,3 +20,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "pre_global_route: non-default rules taken off $count nets"
+
+# Routing tiles of 6.9 um start at the die's origin, so each SRAM's top edge
+# lies 0.8 um inside a tile, which global routing then counts as blocked for
+# the pins on that edge: 220 overflow on met2 to met4 along the top edges of
+# rows 1 and 2, in tiles where the detailed router has the tracks above the
+# 0.8 um. Moving the grid with -grid_origin left the tiles where they were,
+# so global routing accepts that overflow and detailed routing settles it.
+set ::env(GLOBAL_ROUTE_ARGS) [concat $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+puts "pre_global_route: $::env(GLOBAL_ROUTE_ARGS)"
