@@ -12,13 +12,13 @@ The block is **not signed off**. The table gives each target of the specificatio
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 11 runs | all pass | all pass | `signoff --only lock,design,bench,coverage,mutants`, efa56b8 | met |
+| Function: self-checking bench, 11 runs | all pass | all pass | `signoff --only lock,design,bench,coverage,mutants`, 42fafa5 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | same run | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | same run | met, 4 survivors listed below |
 | Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | same run, `+test=workload` | met |
 | HO clock switchover, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | `scripts/run_switchover.sh` in a CI clone of f0f0839 | met |
 | Framing back after channel reset | two frames | within two frames plus the sampling allowance in every scenario | same run | met |
-| No unknown control output after reset | none | none in 22,029 checks | `scripts/run_xcheck.sh`, efa56b8 | met |
+| No unknown control output after reset | none | none in 22,029 checks | `scripts/run_xcheck.sh`, 42fafa5 | met |
 | Placed instances | about 35,000 (ceiling 70,000) | 44,936 standard cells and 8 SRAMs, taps not counted | place-6, efa56b8 | 28% over the estimate, under the ceiling |
 | Utilization, cells and macros over core less keep-out | 45% | 46.5% (45.0% at the floorplan) | place-6 and the floorplan check, efa56b8 | met |
 | Die aspect | 1.4:1 | 1.4001 (2924.68 x 2088.96 um) | same | met |
