@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 
     scripts/ci.sh
 
-It runs `signoff run signoff/odtu_slice.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the CI checks and `signoff run --early` on the placed database, the floorplan check and the checks' fault cases, and the switchover and X simulations. It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/odtu_slice.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the CI checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies) and `signoff run --early` on that database, detailed placement with the floorplan check on it, the fault cases that each of these checks must fail, and the switchover and X simulations. It ends with a line `N passed, N failed` and takes about 25 minutes.
 
 Other targets:
 
