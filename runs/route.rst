@@ -64,3 +64,21 @@ into global routing. Where such a net reaches an SRAM clock pin inside a
 tile that the macro leaves without capacity, the router counts it 200 times
 over, drops the rule from that one net and starts its 30 extra iterations
 again. The flow now takes the rules off every net before global routing.
+
+Along the SRAM top edges (grt-3 and grt-4)::
+
+   met1 3, met2 129, met3 44, met4 44: total overflow 220, the same after 30
+   extra iterations and after -grid_origin {0 800}
+   Vertical 0 3 3 (1366.2, 483.0) net:u_tx_path/gen_store[1].u_ram/net20426 ...
+   Vertical 1 4 3 (641.7, 986.7) net:u_tx_path/gen_store[2].read_data[6] ...
+   [ERROR GRT-0116] Global routing finished with congestion.  (global_route -end_incremental)
+
+Every overflowed tile lies on the top edge of a row 1 or row 2 store, whose
+edge is 0.8 um above a tile boundary (the floorplan's routed offset), so the
+tile is counted as blocked for the pins on that edge while the detailed
+router has the tracks above them. ``-grid_origin`` did not move the tiles.
+The stock stage fails on any overflow in its incremental steps, so the flow
+keeps the global routes as written on failure and leaves the pins to
+detailed routing. The next floorplan should put the top edges on a tile
+boundary (an offset of 0 or 6.9 um) and check the bottom edges the same way
+at a global route trial.
