@@ -57,13 +57,19 @@ place: macros
 cts: macros
 	$(ORFS) cts
 
-grt: macros
-	$(ORFS) grt
+# The flow's own global routing stage (flow/global_route.tcl) writes
+# 5_1_grt, after which the stock stages take detailed routing on
+grt: cts
+	@if [ ! -f $(RESULTS)/5_1_grt.odb ] || [ $(RESULTS)/4_cts.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
+	else \
+	  echo "grt: 5_1_grt.odb is newer than 4_cts.odb"; \
+	fi
 
-route: macros
+route: grt
 	$(ORFS) route
 
-final: macros
+final: route
 	$(ORFS) final
 
 # Timing at placement, slow corner, mode10g

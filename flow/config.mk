@@ -79,7 +79,6 @@ export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels \
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl

@@ -26,6 +26,6 @@ puts "pre_global_route: non-default rules taken off $count nets"
 # the pins on that edge: 220 overflow on met2 to met4 along the top edges of
 # rows 1 and 2, in tiles where the detailed router has the tracks above the
 # 0.8 um. Moving the grid with -grid_origin left the tiles where they were,
-# and the stage's incremental steps fail on any overflow, so the flow keeps
-# the global routes as they are (GENERATE_ARTIFACTS_ON_FAILURE) and detailed
-# routing settles those pins.
+# and the stock stage's incremental steps fail on any overflow, so the
+# flow's own stage (flow/global_route.tcl) accepts it and detailed routing
+# settles those pins.
