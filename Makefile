@@ -188,7 +188,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
 	bash scripts/run_switchover.sh || status=1; \
 	bash scripts/run_xcheck.sh || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) CHAINS_EXPECTED=1 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb CHAINS_EXPECTED=1 || status=1; \
 	CLOCK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl || status=1; \
 	bash scripts/run_scan_shift.sh --db $(FINAL_ODB) || status=1; \
 	exit $$status

@@ -14,7 +14,7 @@ view.load_layout(gds, False)
 view.clear_layers()
 for name, layer, datatype, colour in layers:
     props = pya.LayerPropertiesNode()
-    props.source = f"{layer}/{datatype}@1"
+    props.source = f"{layer}/{datatype}"
     props.name = name
     props.fill_color = colour
     props.frame_color = colour
@@ -23,7 +23,7 @@ for name, layer, datatype, colour in layers:
 
 # Only the top cell's own shapes, which are the routing; cells show as outlines
 view.min_hier_levels = 0
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.zoom_fit()

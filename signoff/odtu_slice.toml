@@ -42,79 +42,80 @@ reason = "the layout flow swaps in scan flops and stitches the chains between sc
 # The chip grid feeds the block at the ends of its met5 stripes, 0.8 um inside
 # the die. Every stripe is fed at its west end, and each stripe that reaches the
 # east edge above the keep-out also at its east end. The points follow the
-# floorplan of the flow run and move with the die.
+# floorplan of the flow run and move with the die; make power-sources writes
+# them from the final database.
 [power]
 sources.VDD = [
-  ["met5", 0.8, 29.92], ["met5", 0.8, 57.12], ["met5", 0.8, 84.32], ["met5", 0.8, 111.52],
-  ["met5", 0.8, 138.72], ["met5", 0.8, 165.92], ["met5", 0.8, 193.12], ["met5", 0.8, 220.32],
-  ["met5", 0.8, 247.52], ["met5", 0.8, 274.72], ["met5", 0.8, 301.92], ["met5", 0.8, 329.12],
-  ["met5", 0.8, 356.32], ["met5", 0.8, 383.52], ["met5", 0.8, 410.72], ["met5", 0.8, 437.92],
-  ["met5", 0.8, 465.12], ["met5", 0.8, 492.32], ["met5", 0.8, 519.52], ["met5", 0.8, 546.72],
-  ["met5", 2919.74, 546.72], ["met5", 0.8, 573.92], ["met5", 2919.74, 573.92], ["met5", 0.8, 601.12],
-  ["met5", 2919.74, 601.12], ["met5", 0.8, 628.32], ["met5", 2919.74, 628.32], ["met5", 0.8, 655.52],
-  ["met5", 2919.74, 655.52], ["met5", 0.8, 682.72], ["met5", 2919.74, 682.72], ["met5", 0.8, 709.92],
-  ["met5", 2919.74, 709.92], ["met5", 0.8, 737.12], ["met5", 2919.74, 737.12], ["met5", 0.8, 764.32],
-  ["met5", 2919.74, 764.32], ["met5", 0.8, 791.52], ["met5", 2919.74, 791.52], ["met5", 0.8, 818.72],
-  ["met5", 2919.74, 818.72], ["met5", 0.8, 845.92], ["met5", 2919.74, 845.92], ["met5", 0.8, 873.12],
-  ["met5", 2919.74, 873.12], ["met5", 0.8, 900.32], ["met5", 2919.74, 900.32], ["met5", 0.8, 927.52],
-  ["met5", 2919.74, 927.52], ["met5", 0.8, 954.72], ["met5", 2919.74, 954.72], ["met5", 0.8, 981.92],
-  ["met5", 2919.74, 981.92], ["met5", 0.8, 1009.12], ["met5", 2919.74, 1009.12], ["met5", 0.8, 1036.32],
-  ["met5", 2919.74, 1036.32], ["met5", 0.8, 1063.52], ["met5", 2919.74, 1063.52], ["met5", 0.8, 1090.72],
-  ["met5", 2919.74, 1090.72], ["met5", 0.8, 1117.92], ["met5", 2919.74, 1117.92], ["met5", 0.8, 1145.12],
-  ["met5", 2919.74, 1145.12], ["met5", 0.8, 1172.32], ["met5", 2919.74, 1172.32], ["met5", 0.8, 1199.52],
-  ["met5", 2919.74, 1199.52], ["met5", 0.8, 1226.72], ["met5", 2919.74, 1226.72], ["met5", 0.8, 1253.92],
-  ["met5", 2919.74, 1253.92], ["met5", 0.8, 1281.12], ["met5", 2919.74, 1281.12], ["met5", 0.8, 1308.32],
-  ["met5", 2919.74, 1308.32], ["met5", 0.8, 1335.52], ["met5", 2919.74, 1335.52], ["met5", 0.8, 1362.72],
-  ["met5", 2919.74, 1362.72], ["met5", 0.8, 1389.92], ["met5", 2919.74, 1389.92], ["met5", 0.8, 1417.12],
-  ["met5", 2919.74, 1417.12], ["met5", 0.8, 1444.32], ["met5", 2919.74, 1444.32], ["met5", 0.8, 1471.52],
-  ["met5", 2919.74, 1471.52], ["met5", 0.8, 1498.72], ["met5", 2919.74, 1498.72], ["met5", 0.8, 1525.92],
-  ["met5", 2919.74, 1525.92], ["met5", 0.8, 1553.12], ["met5", 2919.74, 1553.12], ["met5", 0.8, 1580.32],
-  ["met5", 2919.74, 1580.32], ["met5", 0.8, 1607.52], ["met5", 2919.74, 1607.52], ["met5", 0.8, 1634.72],
-  ["met5", 2919.74, 1634.72], ["met5", 0.8, 1661.92], ["met5", 2919.74, 1661.92], ["met5", 0.8, 1689.12],
-  ["met5", 2919.74, 1689.12], ["met5", 0.8, 1716.32], ["met5", 2919.74, 1716.32], ["met5", 0.8, 1743.52],
-  ["met5", 2919.74, 1743.52], ["met5", 0.8, 1770.72], ["met5", 2919.74, 1770.72], ["met5", 0.8, 1797.92],
-  ["met5", 2919.74, 1797.92], ["met5", 0.8, 1825.12], ["met5", 2919.74, 1825.12], ["met5", 0.8, 1852.32],
-  ["met5", 2919.74, 1852.32], ["met5", 0.8, 1879.52], ["met5", 2919.74, 1879.52], ["met5", 0.8, 1906.72],
-  ["met5", 2919.74, 1906.72], ["met5", 0.8, 1933.92], ["met5", 2919.74, 1933.92], ["met5", 0.8, 1961.12],
-  ["met5", 2919.74, 1961.12], ["met5", 0.8, 1988.32], ["met5", 2919.74, 1988.32], ["met5", 0.8, 2015.52],
-  ["met5", 2919.74, 2015.52], ["met5", 0.8, 2042.72], ["met5", 2919.74, 2042.72], ["met5", 0.8, 2069.92],
-  ["met5", 2919.74, 2069.92],
+  ["met5", 0.80, 29.92], ["met5", 0.80, 57.12], ["met5", 0.80, 84.32], ["met5", 0.80, 111.52],
+  ["met5", 0.80, 138.72], ["met5", 0.80, 165.92], ["met5", 0.80, 193.12], ["met5", 0.80, 220.32],
+  ["met5", 0.80, 247.52], ["met5", 0.80, 274.72], ["met5", 0.80, 301.92], ["met5", 0.80, 329.12],
+  ["met5", 0.80, 356.32], ["met5", 0.80, 383.52], ["met5", 0.80, 410.72], ["met5", 0.80, 437.92],
+  ["met5", 0.80, 465.12], ["met5", 0.80, 492.32], ["met5", 0.80, 519.52], ["met5", 0.80, 546.72],
+  ["met5", 0.80, 573.92], ["met5", 0.80, 601.12], ["met5", 0.80, 628.32], ["met5", 0.80, 655.52],
+  ["met5", 0.80, 682.72], ["met5", 0.80, 709.92], ["met5", 0.80, 737.12], ["met5", 0.80, 764.32],
+  ["met5", 0.80, 791.52], ["met5", 0.80, 818.72], ["met5", 0.80, 845.92], ["met5", 0.80, 873.12],
+  ["met5", 0.80, 900.32], ["met5", 0.80, 927.52], ["met5", 0.80, 954.72], ["met5", 0.80, 981.92],
+  ["met5", 0.80, 1009.12], ["met5", 0.80, 1036.32], ["met5", 0.80, 1063.52], ["met5", 0.80, 1090.72],
+  ["met5", 0.80, 1117.92], ["met5", 0.80, 1145.12], ["met5", 0.80, 1172.32], ["met5", 0.80, 1199.52],
+  ["met5", 0.80, 1226.72], ["met5", 0.80, 1253.92], ["met5", 0.80, 1281.12], ["met5", 0.80, 1308.32],
+  ["met5", 0.80, 1335.52], ["met5", 0.80, 1362.72], ["met5", 0.80, 1389.92], ["met5", 0.80, 1417.12],
+  ["met5", 0.80, 1444.32], ["met5", 0.80, 1471.52], ["met5", 0.80, 1498.72], ["met5", 0.80, 1525.92],
+  ["met5", 0.80, 1553.12], ["met5", 0.80, 1580.32], ["met5", 0.80, 1607.52], ["met5", 0.80, 1634.72],
+  ["met5", 0.80, 1661.92], ["met5", 0.80, 1689.12], ["met5", 0.80, 1716.32], ["met5", 0.80, 1743.52],
+  ["met5", 0.80, 1770.72], ["met5", 0.80, 1797.92], ["met5", 0.80, 1825.12], ["met5", 0.80, 1852.32],
+  ["met5", 0.80, 1879.52], ["met5", 0.80, 1906.72], ["met5", 0.80, 1933.92], ["met5", 0.80, 1961.12],
+  ["met5", 0.80, 1988.32], ["met5", 0.80, 2015.52], ["met5", 0.80, 2042.72], ["met5", 0.80, 2069.92],
+  ["met5", 2923.88, 546.72], ["met5", 2923.88, 573.92], ["met5", 2923.88, 601.12], ["met5", 2923.88, 628.32],
+  ["met5", 2923.88, 655.52], ["met5", 2923.88, 682.72], ["met5", 2923.88, 709.92], ["met5", 2923.88, 737.12],
+  ["met5", 2923.88, 764.32], ["met5", 2923.88, 791.52], ["met5", 2923.88, 818.72], ["met5", 2923.88, 845.92],
+  ["met5", 2923.88, 873.12], ["met5", 2923.88, 900.32], ["met5", 2923.88, 927.52], ["met5", 2923.88, 954.72],
+  ["met5", 2923.88, 981.92], ["met5", 2923.88, 1009.12], ["met5", 2923.88, 1036.32], ["met5", 2923.88, 1063.52],
+  ["met5", 2923.88, 1090.72], ["met5", 2923.88, 1117.92], ["met5", 2923.88, 1145.12], ["met5", 2923.88, 1172.32],
+  ["met5", 2923.88, 1199.52], ["met5", 2923.88, 1226.72], ["met5", 2923.88, 1253.92], ["met5", 2923.88, 1281.12],
+  ["met5", 2923.88, 1308.32], ["met5", 2923.88, 1335.52], ["met5", 2923.88, 1362.72], ["met5", 2923.88, 1389.92],
+  ["met5", 2923.88, 1417.12], ["met5", 2923.88, 1444.32], ["met5", 2923.88, 1471.52], ["met5", 2923.88, 1498.72],
+  ["met5", 2923.88, 1525.92], ["met5", 2923.88, 1553.12], ["met5", 2923.88, 1580.32], ["met5", 2923.88, 1607.52],
+  ["met5", 2923.88, 1634.72], ["met5", 2923.88, 1661.92], ["met5", 2923.88, 1689.12], ["met5", 2923.88, 1716.32],
+  ["met5", 2923.88, 1743.52], ["met5", 2923.88, 1770.72], ["met5", 2923.88, 1797.92], ["met5", 2923.88, 1825.12],
+  ["met5", 2923.88, 1852.32], ["met5", 2923.88, 1879.52], ["met5", 2923.88, 1906.72], ["met5", 2923.88, 1933.92],
+  ["met5", 2923.88, 1961.12], ["met5", 2923.88, 1988.32], ["met5", 2923.88, 2015.52], ["met5", 2923.88, 2042.72],
+  ["met5", 2923.88, 2069.92],
 ]
 sources.VSS = [
-  ["met5", 0.8, 16.32], ["met5", 0.8, 43.52], ["met5", 0.8, 70.72], ["met5", 0.8, 97.92],
-  ["met5", 0.8, 125.12], ["met5", 0.8, 152.32], ["met5", 0.8, 179.52], ["met5", 0.8, 206.72],
-  ["met5", 0.8, 233.92], ["met5", 0.8, 261.12], ["met5", 0.8, 288.32], ["met5", 0.8, 315.52],
-  ["met5", 0.8, 342.72], ["met5", 0.8, 369.92], ["met5", 0.8, 397.12], ["met5", 0.8, 424.32],
-  ["met5", 0.8, 451.52], ["met5", 0.8, 478.72], ["met5", 0.8, 505.92], ["met5", 0.8, 533.12],
-  ["met5", 2919.74, 533.12], ["met5", 0.8, 560.32], ["met5", 2919.74, 560.32], ["met5", 0.8, 587.52],
-  ["met5", 2919.74, 587.52], ["met5", 0.8, 614.72], ["met5", 2919.74, 614.72], ["met5", 0.8, 641.92],
-  ["met5", 2919.74, 641.92], ["met5", 0.8, 669.12], ["met5", 2919.74, 669.12], ["met5", 0.8, 696.32],
-  ["met5", 2919.74, 696.32], ["met5", 0.8, 723.52], ["met5", 2919.74, 723.52], ["met5", 0.8, 750.72],
-  ["met5", 2919.74, 750.72], ["met5", 0.8, 777.92], ["met5", 2919.74, 777.92], ["met5", 0.8, 805.12],
-  ["met5", 2919.74, 805.12], ["met5", 0.8, 832.32], ["met5", 2919.74, 832.32], ["met5", 0.8, 859.52],
-  ["met5", 2919.74, 859.52], ["met5", 0.8, 886.72], ["met5", 2919.74, 886.72], ["met5", 0.8, 913.92],
-  ["met5", 2919.74, 913.92], ["met5", 0.8, 941.12], ["met5", 2919.74, 941.12], ["met5", 0.8, 968.32],
-  ["met5", 2919.74, 968.32], ["met5", 0.8, 995.52], ["met5", 2919.74, 995.52], ["met5", 0.8, 1022.72],
-  ["met5", 2919.74, 1022.72], ["met5", 0.8, 1049.92], ["met5", 2919.74, 1049.92], ["met5", 0.8, 1077.12],
-  ["met5", 2919.74, 1077.12], ["met5", 0.8, 1104.32], ["met5", 2919.74, 1104.32], ["met5", 0.8, 1131.52],
-  ["met5", 2919.74, 1131.52], ["met5", 0.8, 1158.72], ["met5", 2919.74, 1158.72], ["met5", 0.8, 1185.92],
-  ["met5", 2919.74, 1185.92], ["met5", 0.8, 1213.12], ["met5", 2919.74, 1213.12], ["met5", 0.8, 1240.32],
-  ["met5", 2919.74, 1240.32], ["met5", 0.8, 1267.52], ["met5", 2919.74, 1267.52], ["met5", 0.8, 1294.72],
-  ["met5", 2919.74, 1294.72], ["met5", 0.8, 1321.92], ["met5", 2919.74, 1321.92], ["met5", 0.8, 1349.12],
-  ["met5", 2919.74, 1349.12], ["met5", 0.8, 1376.32], ["met5", 2919.74, 1376.32], ["met5", 0.8, 1403.52],
-  ["met5", 2919.74, 1403.52], ["met5", 0.8, 1430.72], ["met5", 2919.74, 1430.72], ["met5", 0.8, 1457.92],
-  ["met5", 2919.74, 1457.92], ["met5", 0.8, 1485.12], ["met5", 2919.74, 1485.12], ["met5", 0.8, 1512.32],
-  ["met5", 2919.74, 1512.32], ["met5", 0.8, 1539.52], ["met5", 2919.74, 1539.52], ["met5", 0.8, 1566.72],
-  ["met5", 2919.74, 1566.72], ["met5", 0.8, 1593.92], ["met5", 2919.74, 1593.92], ["met5", 0.8, 1621.12],
-  ["met5", 2919.74, 1621.12], ["met5", 0.8, 1648.32], ["met5", 2919.74, 1648.32], ["met5", 0.8, 1675.52],
-  ["met5", 2919.74, 1675.52], ["met5", 0.8, 1702.72], ["met5", 2919.74, 1702.72], ["met5", 0.8, 1729.92],
-  ["met5", 2919.74, 1729.92], ["met5", 0.8, 1757.12], ["met5", 2919.74, 1757.12], ["met5", 0.8, 1784.32],
-  ["met5", 2919.74, 1784.32], ["met5", 0.8, 1811.52], ["met5", 2919.74, 1811.52], ["met5", 0.8, 1838.72],
-  ["met5", 2919.74, 1838.72], ["met5", 0.8, 1865.92], ["met5", 2919.74, 1865.92], ["met5", 0.8, 1893.12],
-  ["met5", 2919.74, 1893.12], ["met5", 0.8, 1920.32], ["met5", 2919.74, 1920.32], ["met5", 0.8, 1947.52],
-  ["met5", 2919.74, 1947.52], ["met5", 0.8, 1974.72], ["met5", 2919.74, 1974.72], ["met5", 0.8, 2001.92],
-  ["met5", 2919.74, 2001.92], ["met5", 0.8, 2029.12], ["met5", 2919.74, 2029.12], ["met5", 0.8, 2056.32],
-  ["met5", 2919.74, 2056.32], ["met5", 0.8, 2083.52], ["met5", 2919.74, 2083.52],
+  ["met5", 0.80, 16.32], ["met5", 0.80, 43.52], ["met5", 0.80, 70.72], ["met5", 0.80, 97.92],
+  ["met5", 0.80, 125.12], ["met5", 0.80, 152.32], ["met5", 0.80, 179.52], ["met5", 0.80, 206.72],
+  ["met5", 0.80, 233.92], ["met5", 0.80, 261.12], ["met5", 0.80, 288.32], ["met5", 0.80, 315.52],
+  ["met5", 0.80, 342.72], ["met5", 0.80, 369.92], ["met5", 0.80, 397.12], ["met5", 0.80, 424.32],
+  ["met5", 0.80, 451.52], ["met5", 0.80, 478.72], ["met5", 0.80, 505.92], ["met5", 0.80, 533.12],
+  ["met5", 0.80, 560.32], ["met5", 0.80, 587.52], ["met5", 0.80, 614.72], ["met5", 0.80, 641.92],
+  ["met5", 0.80, 669.12], ["met5", 0.80, 696.32], ["met5", 0.80, 723.52], ["met5", 0.80, 750.72],
+  ["met5", 0.80, 777.92], ["met5", 0.80, 805.12], ["met5", 0.80, 832.32], ["met5", 0.80, 859.52],
+  ["met5", 0.80, 886.72], ["met5", 0.80, 913.92], ["met5", 0.80, 941.12], ["met5", 0.80, 968.32],
+  ["met5", 0.80, 995.52], ["met5", 0.80, 1022.72], ["met5", 0.80, 1049.92], ["met5", 0.80, 1077.12],
+  ["met5", 0.80, 1104.32], ["met5", 0.80, 1131.52], ["met5", 0.80, 1158.72], ["met5", 0.80, 1185.92],
+  ["met5", 0.80, 1213.12], ["met5", 0.80, 1240.32], ["met5", 0.80, 1267.52], ["met5", 0.80, 1294.72],
+  ["met5", 0.80, 1321.92], ["met5", 0.80, 1349.12], ["met5", 0.80, 1376.32], ["met5", 0.80, 1403.52],
+  ["met5", 0.80, 1430.72], ["met5", 0.80, 1457.92], ["met5", 0.80, 1485.12], ["met5", 0.80, 1512.32],
+  ["met5", 0.80, 1539.52], ["met5", 0.80, 1566.72], ["met5", 0.80, 1593.92], ["met5", 0.80, 1621.12],
+  ["met5", 0.80, 1648.32], ["met5", 0.80, 1675.52], ["met5", 0.80, 1702.72], ["met5", 0.80, 1729.92],
+  ["met5", 0.80, 1757.12], ["met5", 0.80, 1784.32], ["met5", 0.80, 1811.52], ["met5", 0.80, 1838.72],
+  ["met5", 0.80, 1865.92], ["met5", 0.80, 1893.12], ["met5", 0.80, 1920.32], ["met5", 0.80, 1947.52],
+  ["met5", 0.80, 1974.72], ["met5", 0.80, 2001.92], ["met5", 0.80, 2029.12], ["met5", 0.80, 2056.32],
+  ["met5", 0.80, 2083.52], ["met5", 2923.88, 533.12], ["met5", 2923.88, 560.32], ["met5", 2923.88, 587.52],
+  ["met5", 2923.88, 614.72], ["met5", 2923.88, 641.92], ["met5", 2923.88, 669.12], ["met5", 2923.88, 696.32],
+  ["met5", 2923.88, 723.52], ["met5", 2923.88, 750.72], ["met5", 2923.88, 777.92], ["met5", 2923.88, 805.12],
+  ["met5", 2923.88, 832.32], ["met5", 2923.88, 859.52], ["met5", 2923.88, 886.72], ["met5", 2923.88, 913.92],
+  ["met5", 2923.88, 941.12], ["met5", 2923.88, 968.32], ["met5", 2923.88, 995.52], ["met5", 2923.88, 1022.72],
+  ["met5", 2923.88, 1049.92], ["met5", 2923.88, 1077.12], ["met5", 2923.88, 1104.32], ["met5", 2923.88, 1131.52],
+  ["met5", 2923.88, 1158.72], ["met5", 2923.88, 1185.92], ["met5", 2923.88, 1213.12], ["met5", 2923.88, 1240.32],
+  ["met5", 2923.88, 1267.52], ["met5", 2923.88, 1294.72], ["met5", 2923.88, 1321.92], ["met5", 2923.88, 1349.12],
+  ["met5", 2923.88, 1376.32], ["met5", 2923.88, 1403.52], ["met5", 2923.88, 1430.72], ["met5", 2923.88, 1457.92],
+  ["met5", 2923.88, 1485.12], ["met5", 2923.88, 1512.32], ["met5", 2923.88, 1539.52], ["met5", 2923.88, 1566.72],
+  ["met5", 2923.88, 1593.92], ["met5", 2923.88, 1621.12], ["met5", 2923.88, 1648.32], ["met5", 2923.88, 1675.52],
+  ["met5", 2923.88, 1702.72], ["met5", 2923.88, 1729.92], ["met5", 2923.88, 1757.12], ["met5", 2923.88, 1784.32],
+  ["met5", 2923.88, 1811.52], ["met5", 2923.88, 1838.72], ["met5", 2923.88, 1865.92], ["met5", 2923.88, 1893.12],
+  ["met5", 2923.88, 1920.32], ["met5", 2923.88, 1947.52], ["met5", 2923.88, 1974.72], ["met5", 2923.88, 2001.92],
+  ["met5", 2923.88, 2029.12], ["met5", 2923.88, 2056.32], ["met5", 2923.88, 2083.52],
 ]
 
 # Crossings
