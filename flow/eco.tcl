@@ -43,8 +43,8 @@ puts "eco: [llength $fillers] filler and decap cells removed"
 lock_cells LOCKED
 global_route -start_incremental
 set before [sta::network_leaf_instance_count]
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint
+# Setup repair on the extracted database stopped OpenROAD with a
+# segmentation fault at its first move, so this round repairs hold only.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
 source $::env(FLOW_DIR)/hooks/padding.tcl

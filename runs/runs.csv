@@ -23,3 +23,4 @@ place-6,2026-12-20,efa56b8,place,0.387,0.000,0.020,,,419929,44936,"AHB read wait
 grt-4,2026-12-20,955b3b0,global_route,,,,220,,,,"cts-4 database with allow_congestion: the stock stage's incremental routing after repair_design ran 17 minutes without output and was stopped; without the incremental repair its last incremental step still failed on the same 220 (GRT-0116)"
 grt-5,2026-12-20,d9c4c85,global_route,-0.340,-1.110,-0.150,220,,,,"cts-4 database, flow/global_route.tcl: one pass with allow_congestion, 3m22s; overflow 220 on the SRAM top-edge tiles only; global-route parasitics; no repair at this stage"
 route-6,2026-12-20,d9c4c85,final,,,,220,0,458577,49440,"RTL 1951f5c; detailed route 53m30s to 0 violations, 2 antenna nets left after five rounds, 2,567 diodes; insertion 5.9 to 8.2 ns and skew 1.7 to 1.9 ns extracted; see route-6.rst"
+signoff-1,2026-12-20,33a6a42,signoff,-15.999,,-0.931,,0,458580,,"route-6 database: SIGNOFF FAIL; DRC, LVS, routing, grid, placement, macros, IR pass; slack (scan ports, lo_rx outputs, hold), clocks (port skew 1.10 ns, clock slew 1145 ps), electrical (scan_mode unbuffered), 2 antenna nets, rtl (newer RTL), gatesim jc2g5 open; ECO round failed at incremental global routing; see signoff-full.rst"
