@@ -19,7 +19,7 @@ grt-2,2026-12-20,efc501c,global_route,,,,1261,,,,"same database: after 25 extra 
 ci-2,2026-12-20,ebeca50,global_place,,,,,,,,"make flow-ci VARIANT=ci on 6 threads beside the main run: 13m40s to the end of the checks; ci_checks 15 items, 0 failed (sys_rst_n endpoint counted as bounded by set_max_delay); early sign-off PARTIAL with 5 passed; make ci-checks-fault fails on all three bad inputs"
 cts-4,2026-12-20,ebeca50,cts,-0.240,-0.240,0.050,,,,,"RTL 1951f5c (AHB reads with one wait state) from synthesis with the channel blockages; 242 s of repair, 478 hold buffers; one miss on u_ahb_regs (sticky bits), which efa56b8 of 08:52 addresses after this run had started"
 grt-3,2026-12-20,ebeca50,global_route,,,,220,,,,"cts-4 database, no non-default rules: 220 overflow (met2 129, met3 44, met4 44), all in tiles along the top edges of SRAM rows 1 and 2, which lie 0.8 um inside a 6.9 um tile; failed with GRT-0116"
-place-6,2026-12-20,efa56b8,place,0.387,0.000,0.020,,,419929,44936,"AHB read wait state and registered drop events; all paths met at placement; 46.5% utilization; see place-6.rst"
+place-ws,2026-12-20,efa56b8,place,0.387,0.000,0.020,,,419929,44936,"AHB read wait state and registered drop events; all paths met at placement; 46.5% utilization; see place-ws.rst"
 grt-4,2026-12-20,955b3b0,global_route,,,,220,,,,"cts-4 database with allow_congestion: the stock stage's incremental routing after repair_design ran 17 minutes without output and was stopped; without the incremental repair its last incremental step still failed on the same 220 (GRT-0116)"
 grt-5,2026-12-20,d9c4c85,global_route,-0.340,-1.110,-0.150,220,,,,"cts-4 database, flow/global_route.tcl: one pass with allow_congestion, 3m22s; overflow 220 on the SRAM top-edge tiles only; global-route parasitics; no repair at this stage"
 route-6,2026-12-20,d9c4c85,final,,,,220,0,458577,49440,"RTL 1951f5c; detailed route 53m30s to 0 violations, 2 antenna nets left after five rounds, 2,567 diodes; insertion 5.9 to 8.2 ns and skew 1.7 to 1.9 ns extracted; see route-6.rst"

@@ -32,5 +32,5 @@ Before the two changes the same floorplan gave -2.09 ns on the read register fed
 address pins (run on cb84469) and -1.65 ns on the drop sticky bit (1951f5c). With the read
 word taken over a whole cycle and the drop decision registered, every path meets at
 placement, the worst now being the configuration handshake into the transmit store read
-sides. The placement picture is ``place-6.png``. Hold is judged with ideal clocks here, and
+sides. The placement picture is ``place-ws.png``. Hold is judged with ideal clocks here, and
 the clock tree, routing and extracted timing of this commit were not run.

@@ -2,9 +2,9 @@
 
 `odtu_slice` is the line-side ODTU multiplexer and demultiplexer of one line port of our OTN switch chip. On transmit it takes four 32-bit fabric channels on `sys_clk`, buffers each in an elastic store and maps it by asynchronous mapping into the tributary slots of a 128-bit OPU stream for the line framer. On receive it extracts each channel's slot bytes, removes justification and hands the bytes back to the fabric through four more stores. In 10G mode the HO is ODU2 carrying up to four ODU1, and in 2.5G mode it is ODU1 carrying two ODU0 on ganged store pairs. The block is sky130hd at 83.33 MHz with eight 512x32 SRAMs, behind a glitch-free mux of the two HO clocks, and it is signed off in `mode10g`, `mode2g5` and `shift` on one routed database.
 
-![Placed layout](runs/place-6.png)
+![Placed layout](runs/place-ws.png)
 
-The picture shows the placed design of run place-6: the SRAM array in two columns of four with soft blockages over its channels (red outlines), the sys logic west of it, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner.
+The picture shows the placed design of run place-ws: the SRAM array in two columns of four with soft blockages over its channels (red outlines), the sys logic west of it, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner.
 
 ## Status
 
@@ -19,28 +19,30 @@ The block is **not signed off**. The table gives each target of the specificatio
 | HO clock switchover, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | `scripts/run_switchover.sh` in a CI clone of f0f0839 | met |
 | Framing back after channel reset | two frames | within two frames plus the sampling allowance in every scenario | same run | met |
 | No unknown control output after reset | none | none in 22,029 checks | `scripts/run_xcheck.sh`, 42fafa5 | met |
-| Placed instances | about 35,000 (ceiling 70,000) | 44,936 standard cells and 8 SRAMs, taps not counted | place-6, efa56b8 | 28% over the estimate, under the ceiling |
-| Utilization, cells and macros over core less keep-out | 45% | 46.5% (45.0% at the floorplan) | place-6 and the floorplan check, efa56b8 | met |
+| Placed instances | about 35,000 (ceiling 70,000) | 44,936 standard cells and 8 SRAMs, taps not counted | place-ws, efa56b8 | 28% over the estimate, under the ceiling |
+| Utilization, cells and macros over core less keep-out | 45% | 46.5% (45.0% at the floorplan) | place-ws and the floorplan check, efa56b8 | met |
 | Die aspect | 1.4:1 | 1.4001 (2924.68 x 2088.96 um) | same | met |
 | Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | same | met |
 | Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | same | met |
 | Routing and supply layers | met1-met4, grid met4/met5 | as set | same | met |
-| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 798 flops, 14 mux leg registers left out | place-6, efa56b8 | stitched |
+| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 798 flops, 14 mux leg registers left out | place-ws, efa56b8 | stitched |
 | Scan shift through every chain | every bit at `scan_out` after the chain length | 6 of 8 chains clean; chains 2 and 4 failed because the store reset decode was not held off in `scan_mode` | `scripts/run_scan_shift.sh` on the tree of 1951f5c, by hand on a netlist with the feed buffers renamed | fixed in the RTL at the next commit, not rerun |
-| Setup at placement, slow corner, mode10g | WNS -0.60 ns or better | +0.387 ns, no failing endpoint; hold +0.020 ns (ideal clocks) | place-6, efa56b8 | met |
+| Setup at placement, slow corner, mode10g | WNS -0.60 ns or better | +0.387 ns, no failing endpoint; hold +0.020 ns (ideal clocks) | place-ws, efa56b8 | met |
 | Setup and hold after the clock tree, mode10g | 0 | -0.240 ns setup, +0.050 ns hold | cts-4, RTL 1951f5c (before the registered drop events) | missed by one path at that commit |
 | Insertion delay, every flop and SRAM clock pin | 3.5 ns | 8.35 ns HO (ho_clk_a), 8.33 ns (ho_clk_b), 7.54 ns sys, 7.72 ns in shift | `scripts/check_clock_tree.tcl` on the tree of 1951f5c, estimated wire RC | **missed** |
 | Skew per domain | 0.6 ns | 1.32 ns HO, 1.17 ns sys | same | **missed** |
-| Global route | no overflow | 220 overflowed edges (from 22,717 before the channel blockages) | grt-3, ebeca50 | open |
-| Setup and hold at both corners in three modes, extracted | 0 | not run | none | open |
-| Static IR drop | 3% per rail | not run | none | open |
-| DRC, LVS, antenna | clean | not run | none | open |
+| Global route | no overflow | 220 overflowed edges along the SRAM top edges (from 22,717 before the channel blockages), all settled by detailed routing | route record, 33a6a42 (RTL 1951f5c) | **missed** at global route |
+| Detailed routing | no violation | 0 violations | signoff-full record, c5239ef | met |
+| Setup and hold at both corners in three modes, extracted | 0 | setup -16.0 ns worst (scan_in budgets in mode2g5), -0.50 ns on lo_rx_data; hold -0.93 ns on scan paths | `signoff run`, signoff-full record, c5239ef (RTL 1951f5c) | **missed** |
+| Static IR drop | 3% per rail | 0.55% at 175 mW | same run | met |
+| DRC, LVS | clean | clean | same run | met |
+| Antenna | clean | 2 met3 nets | same run | **missed** |
 
 
 Open items stand in `signoff/pending`, one row each with its reason. The main ones:
 
 - Both clock trees are about twice the 3.5 ns insertion limit and twice the 0.6 ns skew limit. The root mux outputs alone sit at 1.5 ns (sys) and 2.3 ns (HO), and the stock tree builder adds 5 to 6 ns below them. The next attempt is a trunk of our own from the scan clock mux at the sinks' centroid, with clkbuf_16 levels, ahead of the leaf clusters.
-- No routed database exists yet, so routing, antennas, DRC, LVS, extracted timing at both corners in the three modes, power and IR drop have not been judged. Global routing is down to 220 overflowed edges.
+- The first routed database (RTL 1951f5c, before the last two RTL fixes) passes DRC, LVS, routing, grid and IR drop under `signoff run`, and fails slack (scan port budgets against both trees, `lo_rx_data`, hold on scan paths), clocks, electrical (the unbuffered `scan_mode` fan-out), two antenna nets, the RTL comparison (its RTL is older), unread AHB inputs not yet allowed, and the gate-level run of `test=jc2g5`. The record is `runs/signoff-full.rst`.
 - The scan shift simulation has not been rerun since the store resets were held off in `scan_mode`.
 - Four mutants of the draw over all modules survive (the bar allows four): the receive channel 2 clock-gate enable stuck on and the transmit channel 0 gate hold bit (power only, no visible output), a constant in the transmit realigner's `fits_with_read` (cannot change a narrow channel), and store 1's fill never reset (reachable only by enabling a channel without `CH_RESET`, which the specification forbids). Two control mutants survive as well, among them the receive frame error register without reset, which shows only if `ho_rst_n` falls in the cycle after a misplaced frame start, where the specification is silent.
 - RTL freeze has not been declared. AHB reads now take one wait state, a change of the specification made after the read path missed its budgets at placement.
