@@ -19,19 +19,19 @@ set_case_analysis 0 [get_pins u_ho_clock_mux?u_gate_b/B]
 
 # Functional use
 # scan_mode low selects the functional clocks at both roots and lets the
-# internal resets act.
-set_case_analysis 0 [get_ports scan_mode]
-
-# The layout flow leaves scan_en free so that the scan paths get their hold
-# repair. Sign-off holds it low, as in functional use. The flow drops the
-# scan ports' own paths: no sign-off mode times scan_en's (the functional
-# modes hold it low, shift holds it high), and scan_in and scan_out are timed
-# against scan_clk in shift, while here their budgets against both trees
-# would pair each chain's port with the other tree's clock.
+# internal resets act. Sign-off holds scan_mode and scan_en low, as in
+# functional use. The layout flow leaves both free: scan_en so that the scan
+# paths get their hold repair, scan_mode so that design repair buffers its
+# fan-out into the reset hold-offs and the clock muxes (held constant, its net
+# is left unbuffered). The flow drops the scan ports' own paths, which no
+# sign-off mode times in this form: the functional modes hold scan_en and
+# scan_mode low, shift holds them high, and scan_in and scan_out are timed
+# against scan_clk in shift.
 if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_false_path -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -from [get_ports {scan_en scan_mode scan_in[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
@@ -42,8 +42,11 @@ set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hs
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set ho_inputs [get_ports {ho_tx_fs ho_tx_mfas[*] ho_rx_data[*] ho_rx_fs ho_rx_mfas[*]}]
 set ho_outputs [get_ports {ho_tx_data[*]}]
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_controls [get_ports {scan_en scan_mode}]
+set sys_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set ho_scan_inputs [get_ports {scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set sys_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set ho_scan_outputs [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set reset_inputs [get_ports {sys_rst_n ho_rst_n}]
 
 # Drivers and loads
@@ -51,7 +54,7 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.030 $lo_outputs
 set_load 0.015 $ahb_outputs
 set_load 0.010 $ho_outputs
-set_load 0.010 $scan_outputs
+set_load 0.010 [concat $sys_scan_outputs $ho_scan_outputs]
 
 # Slew limit
 # The SRAM's own 0.04 ns limit on its address and mask pins is met by no cell
@@ -88,15 +91,17 @@ set_output_delay {*}$ho_outside -max 5.4 $ho_outputs
 set_output_delay {*}$ho_outside -min 0.0 $ho_outputs
 
 # Scan ports
-# A chain runs on either tree, so its ports are budgeted against both clocks.
-set_input_delay {*}$sys_outside -max 4.8 $scan_inputs
-set_input_delay {*}$sys_outside -min 0.0 $scan_inputs
-set_input_delay {*}$ho_outside -max 4.8 -add_delay $scan_inputs
-set_input_delay {*}$ho_outside -min 0.0 -add_delay $scan_inputs
-set_output_delay {*}$sys_outside -max 4.8 $scan_outputs
-set_output_delay {*}$sys_outside -min 0.0 $scan_outputs
-set_output_delay {*}$ho_outside -max 4.8 -add_delay $scan_outputs
-set_output_delay {*}$ho_outside -min 0.0 -add_delay $scan_outputs
+# The flow stitches chains 0 to 2 on the sys tree and chains 3 to 7 on the HO
+# tree, so each chain's ports are budgeted against its own tree's clock. The
+# scan controls are held constant here and get the sys budget.
+set_input_delay {*}$sys_outside -max 4.8 [concat $scan_controls $sys_scan_inputs]
+set_input_delay {*}$sys_outside -min 0.0 [concat $scan_controls $sys_scan_inputs]
+set_input_delay {*}$ho_outside -max 4.8 $ho_scan_inputs
+set_input_delay {*}$ho_outside -min 0.0 $ho_scan_inputs
+set_output_delay {*}$sys_outside -max 4.8 $sys_scan_outputs
+set_output_delay {*}$sys_outside -min 0.0 $sys_scan_outputs
+set_output_delay {*}$ho_outside -max 4.8 $ho_scan_outputs
+set_output_delay {*}$ho_outside -min 0.0 $ho_scan_outputs
 
 # Asynchronous resets
 # Both reset pins are asserted asynchronously and released through reset

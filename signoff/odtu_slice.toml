@@ -38,6 +38,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains between scan_in and scan_out, and functional use holds scan_en and scan_mode low"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the AHB slave takes word transfers only and ignores haddr[1:0], hburst and hprot, and it treats BUSY as IDLE, so htrans[0] has no effect"
+
 # IR-drop feed points
 # The chip grid feeds the block at the ends of its met5 stripes, 0.8 um inside
 # the die. Every stripe is fed at its west end, and each stripe that reaches the
