@@ -63,4 +63,4 @@ Signals use met1 to met4. The block's supply pins are its met5 stripes, which ru
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty timing model for each corner, the final netlist, the SPEF for each corner and the SDC for each mode from the routed database. The pin order for the chip top is written with them, one line per pin with its edge and position.
+``make handoff`` writes the views of the routed block into ``build/handoff``: the GDS, the abstract LEF, the final netlist without fill, tap and decap cells, a Liberty timing model and a SPEF for each corner (slow and fast), the SDC of each mode and the pin order. The timing models are built in 10G mode and leave out the SDC's driving cells and derates, so the chip top applies its own. The kit has a single set of extraction rules, so the two SPEFs hold the same extraction. The pin order has one line per signal pin with its name, its edge (N, S, E or W) and its position in um along that edge from the die's south-west corner, sorted by edge and position. The supply pins are given in the LEF.
