@@ -220,6 +220,7 @@ module odtu_slice_tb;
   logic        check_from_file [STREAMS];
   longint      check_lock_cycle [STREAMS];
   longint      check_start_cycle [STREAMS];
+  logic        check_zero_tail [STREAMS];
 
   // Expected streams from the model, 32 bytes a line
   logic [255:0] expected_channel0 [0:4095];
@@ -243,6 +244,7 @@ module odtu_slice_tb;
     check_pattern[stream] = pattern_seed(channel, epoch);
     check_index[stream] = 0;
     check_limit[stream] = limit;
+    check_zero_tail[stream] = 1'b0;
     check_from_file[stream] = from_file;
     check_lock_cycle[stream] = -1;
     check_start_cycle[stream] = ho_cycles;
@@ -277,8 +279,13 @@ module odtu_slice_tb;
       end
 
       CHECK_LOCKED: begin
-        if (check_limit[stream] >= 0 && check_index[stream] >= check_limit[stream])
+        // Past the limit a stream that ran dry must carry 0x00
+        if (check_limit[stream] >= 0 && check_index[stream] >= check_limit[stream]) begin
+          if (check_zero_tail[stream] && value != 8'h00)
+            report_error($sformatf("%s byte %0d is %02h after the stream ran dry", stream_name(stream),
+                                   check_index[stream], value));
           return;
+        end
 
         if (check_from_file[stream]) begin
           expected = file_byte(stream % 4, check_index[stream]);
@@ -2242,6 +2249,84 @@ module odtu_slice_tb;
     wait_status(32'h0000_0030, 32'h0000_0030, 2 * FRAME_WORDS, "locks back after a frame start one row early");
   endtask
 
+  // A channel enabled with a short channel reset
+  task automatic test_enable();
+    logic [8:1] slots;
+
+    bring_up();
+    workload_start(WORKLOAD_SLOT_MAP, 4'b0010, THRESHOLD_RESET, nominal);
+    slots = slots_of(sw_slot_map, 4'b0010, 1'b0);
+    wait_streams(4'b0010, 4 * FRAME_WORDS, "enable test start");
+    ho_wait(FRAME_WORDS / 2);
+
+    // Both pins fall together, clear of an HO edge, so the store of channel 1 still holds words
+    // when its clocks stop
+    note("both resets with words in the store");
+    quiet_slots(slots);
+    streams_stop(4'b0010, 1'b0);
+    @(posedge ho_clk_a);
+    #2.9;
+    sys_rst_n = 1'b0;
+    ho_rst_n = 1'b0;
+    demap_position[0] = -1;
+    sys_wait(20);
+    #1.7 ho_rst_n = 1'b1;
+    sys_wait(3);
+    #3.1 sys_rst_n = 1'b1;
+    sys_wait(4);
+    wait_status(32'h0000_0F0F, 32'h0000_0001, 200, "leg A on and no channel after both resets");
+    sticky_expect('0, 32'h0000_FFFF, "STICKY after both resets");
+
+    // The reset is cleared by the very next write while the handshake still carries the threshold
+    // change, so the HO side of the channel turns active only after its store reset has ended
+    note("channel 1 enabled with a short channel reset");
+    sw_control = '0;
+    sw_threshold = {3'b0, 13'd128, 3'b0, 13'd64};
+    reg_write(REG_SLOT_MAP, sw_slot_map);
+    monitor_load();
+    ho_wait(40);
+    demap_zero[0] = slots;
+
+    queue_clear();
+    queue_transfer(1'b1, REG_TX_THRESHOLD, sw_threshold);
+    sw_control[5] = 1'b1;
+    sw_control[9] = 1'b1;
+    queue_transfer(1'b1, REG_CONTROL, sw_control);
+    sw_control[9] = 1'b0;
+    queue_transfer(1'b1, REG_CONTROL, sw_control);
+    queue_run();
+    monitor_load();
+
+    ho_wait(2 * FRAME_WORDS);
+    reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0F00, "channel 1 started with an empty store");
+    sticky_expect('0, 32'h0000_0FFF, "store event of channel 1 without traffic");
+    reg_write(REG_STICKY, 32'hFFFF_FFFF);
+    demap_zero[0] = '0;
+
+    // Traffic then starts the channel as usual
+    traffic_restart(4'b0010, 30);
+    release_slots(slots);
+    wait_streams(4'b0010, 2 * FRAME_WORDS, "channel 1 after a short channel reset");
+    ho_wait(2 * FRAME_WORDS);
+    streams_final(4'b0010, 3808);
+    flow_final(4'b0010, 1200);
+    sticky_expect('0, 32'h0000_0FFF, "store event of channel 1 under traffic after a short channel reset");
+    counters_expect_zero(4'b0010, LO_TX_DROP, "channel 1 after a short channel reset");
+
+    // The store runs dry: every byte sent comes out once, then the lanes carry 0x00
+    note("channel 1 runs dry");
+    source_on[1] = 1'b0;
+    sys_wait(2);
+    check_limit[TX_STREAM + 1] = source_words[1] * 4;
+    check_zero_tail[TX_STREAM + 1] = 1'b1;
+    check_stop(RX_STREAM + 1);
+    ho_wait(FRAME_WORDS);
+    if (check_index[TX_STREAM + 1] < check_limit[TX_STREAM + 1])
+      report_error($sformatf("ho_tx_data channel 1 gave %0d of %0d bytes before it ran dry",
+                             check_index[TX_STREAM + 1], check_limit[TX_STREAM + 1]));
+    sticky_expect(32'h0000_0020, 32'h0000_0FFF, "TX_UNDERFLOW of channel 1 alone when its store ran dry");
+  endtask
+
   // Gaps in ho_clk_a, then scan mode
   task automatic test_clocks();
     int gap_words = 21;
@@ -2354,6 +2439,7 @@ module odtu_slice_tb;
       "mode": test_mode();
       "disable": test_disable();
       "clocks": test_clocks();
+      "enable": test_enable();
       default: report_error({"unknown test ", test_name});
     endcase
 
