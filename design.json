@@ -42,7 +42,7 @@
     "data": ["tests/cases"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=odu0", "+test=ppm", "+test=jc10g", "+test=jc2g5", "+test=resets", "+test=store", "+test=ahb", "+test=mode", "+test=disable", "+test=clocks"]
+    "plusargs": ["+test=workload", "+test=odu0", "+test=ppm", "+test=jc10g", "+test=jc2g5", "+test=resets", "+test=store", "+test=ahb", "+test=mode", "+test=disable", "+test=clocks", "+test=enable"]
   },
   "spec": "doc/interface.rst",
   "model": "model/odtu_model.py",

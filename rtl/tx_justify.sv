@@ -45,7 +45,9 @@ module tx_justify #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
-      start_level <= '0;
+      // Out of reset the start level reads as unreachable until the first
+      // edge loads it, or an empty store would count as started
+      start_level <= '1;
       below_low <= 1'b0;
       above_high <= 1'b0;
       start_reached <= 1'b0;
