@@ -354,6 +354,10 @@ module odtu_slice_tb;
   int          demap_position [2];
   logic [7:0]  demap_mfas [2];
   logic [7:0]  demap_copies [2][3];
+  logic [2:0]  demap_rows_seen [2][1:8];
+  logic        demap_loaded [2];
+  int          demap_judged [2];
+  int          demap_skipped [2];
   logic [1:0]  demap_jc [2];
   logic        demap_on [2];
   logic        demap_mode [2];
@@ -375,7 +379,11 @@ module odtu_slice_tb;
   logic        low_above_high = 1'b0;
 
   function automatic void demap_configure(int unit, logic mode, logic [31:0] slot_map, logic [3:0] active);
+    if (mode != demap_mode[unit])
+      for (int slot = 1; slot <= 8; slot++)
+        demap_rows_seen[unit][slot] = '0;
     demap_mode[unit] = mode;
+    demap_loaded[unit] = 1'b1;
     for (int slot = 1; slot <= 8; slot++) begin
       logic [3:0] entry = slot_map[4 * (slot - 1) +: 4];
       demap_owner[unit][slot] = -1;
@@ -395,6 +403,7 @@ module odtu_slice_tb;
     int owner;
     int slots;
     logic strict;
+    logic complete;
     logic pjo1;
     logic pjo2;
     logic [1:0] first;
@@ -420,6 +429,9 @@ module odtu_slice_tb;
     if (demap_position[unit] == 0) begin
       demap_quiet[unit] &= ~demap_release[unit];
       demap_release[unit] = '0;
+      demap_loaded[unit] = 1'b0;
+      for (int slot = 1; slot <= 8; slot++)
+        demap_rows_seen[unit][slot] = '0;
       if (unit == 0) begin
         for (int channel = 0; channel < channel_count; channel++) begin
           tx_pj_before_frame[channel] = demap_pj[0][channel];
@@ -458,6 +470,7 @@ module odtu_slice_tb;
 
       if (row <= 3) begin
         demap_copies[unit][row - 1] = value;
+        demap_rows_seen[unit][frame_slot][row - 1] = 1'b1;
         if (strict && value[7:2] != 6'b0)
           report_error($sformatf("ho_tx_data JC%0d of slot %0d is %02h", row, frame_slot, value));
         if (strict && row == 1) begin
@@ -474,13 +487,30 @@ module odtu_slice_tb;
         return;
       end
 
+      // A slot that got its owner after row 1 of this frame holds JC copies of an older frame or
+      // none at all. Its missing rows are taken as 00 for the demapping, and the frame is neither
+      // judged nor counted. Only a reload of the demapper inside the frame may cause this.
+      complete = demap_rows_seen[unit][frame_slot] == 3'b111;
+      if (complete) begin
+        demap_judged[unit]++;
+      end else begin
+        demap_skipped[unit]++;
+        if (!demap_loaded[unit])
+          report_error($sformatf("%s frame of slot %0d reached row 4 with JC rows %03b seen and no reload",
+                                 unit == 0 ? "ho_tx_data" : "receive vector", frame_slot,
+                                 demap_rows_seen[unit][frame_slot]));
+        for (int copy = 0; copy < 3; copy++)
+          if (!demap_rows_seen[unit][frame_slot][copy])
+            demap_copies[unit][copy] = 8'h00;
+      end
+
       // Row 4: vote, count and take NJO
       first = demap_copies[unit][0][1:0];
       second = demap_copies[unit][1][1:0];
       third = demap_copies[unit][2][1:0];
       demap_jc[unit] = (first & second) | (first & third) | (second & third);
 
-      if (strict) begin
+      if (strict && complete) begin
         if (demap_copies[0][0] != demap_copies[0][1] || demap_copies[0][0] != demap_copies[0][2])
           report_error($sformatf("ho_tx_data JC copies of slot %0d differ: %02h %02h %02h", frame_slot,
                                  demap_copies[0][0], demap_copies[0][1], demap_copies[0][2]));
@@ -490,7 +520,7 @@ module odtu_slice_tb;
           report_error($sformatf("ho_tx_data NJO of slot %0d is %02h with JC %02b", frame_slot, value, demap_jc[unit]));
       end
 
-      if (unit == 1) begin
+      if (unit == 1 && complete) begin
         if (first != second || first != third)
           demap_corrected[unit][owner]++;
         case (demap_jc[unit])
@@ -2408,6 +2438,11 @@ module odtu_slice_tb;
     demap_position[1] = -1;
     demap_on[0] = 1'b0;
     demap_on[1] = 1'b0;
+    for (int unit = 0; unit < 2; unit++) begin
+      demap_loaded[unit] = 1'b0;
+      demap_judged[unit] = 0;
+      demap_skipped[unit] = 0;
+    end
 
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -2443,6 +2478,8 @@ module odtu_slice_tb;
       default: report_error({"unknown test ", test_name});
     endcase
 
+    note($sformatf("JC frames judged %0d, skipped %0d on ho_tx_data; judged %0d, skipped %0d in the receive vectors",
+                   demap_judged[0], demap_skipped[0], demap_judged[1], demap_skipped[1]));
     for (int stream = 0; stream < stream_count; stream++)
       if (check_errors[stream] != 0)
         report_error($sformatf("%s: %0d wrong bytes", stream_name(stream), check_errors[stream]));
