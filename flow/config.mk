@@ -62,10 +62,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 
 # Clock trees
-# The scan clock muxes move to their sinks' centroids first. clkbuf_16 drives
-# the trunks, so that stages can be long. Timing repair follows in the
-# post-tree hook, which reads the constraints again under a name of its own,
-# since the stage unsets SDC_FILE.
+# The scan clock muxes move to their sinks' centroids first, and each drives
+# its clock gates and one clkbuf_16 tap for each group of free sinks. The tree
+# builder runs on the gate and tap nets alone (flow/clock.tcl). The post-tree
+# hook drives each trunk wire from a clkbuf_16 beside the mux, balances the
+# trunks and the leaves with delay cells, reads the constraints again under a
+# name of its own, since the stage unsets SDC_FILE, and repairs timing.
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -12,9 +12,14 @@ set ::column_gap 60.0
 set ::margin_x [expr {10 * 0.46}]
 set ::margin_y 2.72
 
-# A macro top edge this far above a multiple of the routing pitch routed clean
+# Routing tiles are 6.9 um from the die's origin, and global routing counts a
+# tile as blocked for the pins in it as far as the macro covers it. The pins
+# reach 1.06 um into the macro at both edges, and the macro is 416.54 um high,
+# so a top edge 1.27 um above a tile boundary puts every pin row inside one
+# tile with 0.21 um to spare at each end. At 0.8 um the top pins crossed into
+# the tile below, which the macro covers, and overflowed.
 set ::sram_top_period 6.9
-set ::sram_top_offset 0.8
+set ::sram_top_offset 1.27
 
 # Orientation of the SRAMs by row, counted from the south. Port 0 (write) has
 # its control pins on the west edge in R0, port 1 (read) on the east edge, so
