@@ -8,7 +8,8 @@ fault=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --fault)
-      fault="${2:-}"
+      [ $# -ge 2 ] || { echo "usage: $0 [--fault NAME]" >&2; exit 2; }
+      fault="$2"
       shift 2
       ;;
     *)
