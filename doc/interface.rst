@@ -313,3 +313,5 @@ Requests that meet
      - Underflow as described under Transmit.
    * - An AHB address phase in the first cycle after ``sys_rst_n`` rises
      - The transfer waits with ``hreadyout`` low and is performed when the slave leaves reset.
+   * - ``ho_rst_n`` falls in the cycle after a misplaced frame start
+     - The frame event may be lost, so ``STICKY.RX_FRAME`` or ``TX_FRAME`` may stay clear. The HO reset restarts the framing anyway.
