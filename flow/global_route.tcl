@@ -1,9 +1,10 @@
 # Global routing stage of odtu_slice, in place of the stock one
-# The stock stage fails on any overflow in its incremental steps, and the
-# tiles along the SRAM top edges keep 220 that only detailed routing settles
-# (see the pre-route hook), so this stage routes once, accepting that
-# overflow, and leaves repair to the tree stage and antennas to detailed
-# routing.
+# The stock stage's incremental steps fail on any overflow, and the tiles
+# along the top edges of the SRAMs keep a few hundred that only detailed
+# routing settles (see the pre-route hook). This stage routes, repairs
+# timing with the global-route parasitics, legalizes, and routes again from
+# the start, each time accepting that overflow. Antennas are left to
+# detailed routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -11,10 +12,29 @@ load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
 pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+
+# Repair on the routed wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design_helper
+# The setup repair is bounded: on the AHB enable paths into the transmit
+# stores it cycled at -0.31 ns for 600 iterations without gain
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -match_cell_footprint -max_iterations 200 -verbose
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -24,3 +24,9 @@ grt-4,2026-12-20,955b3b0,global_route,,,,220,,,,"cts-4 database with allow_conge
 grt-5,2026-12-20,d9c4c85,global_route,-0.340,-1.110,-0.150,220,,,,"cts-4 database, flow/global_route.tcl: one pass with allow_congestion, 3m22s; overflow 220 on the SRAM top-edge tiles only; global-route parasitics; no repair at this stage"
 route-6,2026-12-20,d9c4c85,final,,,,220,0,458577,49440,"RTL 1951f5c; detailed route 53m30s to 0 violations, 2 antenna nets left after five rounds, 2,567 diodes; insertion 5.9 to 8.2 ns and skew 1.7 to 1.9 ns extracted; see route-6.rst"
 signoff-1,2026-12-20,33a6a42,signoff,-15.999,,-0.931,,0,458580,,"route-6 database: SIGNOFF FAIL; DRC, LVS, routing, grid, placement, macros, IR pass; slack (scan ports, lo_rx outputs, hold), clocks (port skew 1.10 ns, clock slew 1145 ps), electrical (scan_mode unbuffered), 2 antenna nets, rtl (newer RTL), gatesim jc2g5 open; ECO round failed at incremental global routing; see signoff-full.rst"
+place-8,2026-12-20,73b4dc2,place,-0.256,-6.933,0.034,,,,,"RTL 42fafa5 from synthesis, scan ports split by tree, scan_mode free in the flow, SRAM top edges 1.27 um above a tile boundary; worst u_ahb_regs/tx_high[3] -> u_config_sync/transfer[21] (depth 30)"
+cts-5,2026-12-20,73b4dc2,cts,,,,,,,,"place-8 database, own trunk with gates and taps beside the scan mux: the tree builder moved them to their sinks' centres, mux output 1.26 pF; insertion 7.4 to 9.5 ns, skew 1.9 and 2.0 ns; see cts-trunk.rst"
+cts-6,2026-12-20,73b4dc2,cts,0.050,0.000,0.050,,,,,"same placement, clkbuf_16 trunk drivers beside the mux, mux2_8, trunk balance with clkbuf_2: sys 3.64 to 4.44 ns, HO 4.57 to 5.36 ns, skew 0.80 and 0.79 ns"
+place-9,2026-12-20,604ea9b,place,-1.411,-24.336,0.021,,,,,"RTL 604ea9b (start level out of reset) from synthesis; worst u_ahb_regs/channel_enable[2] -> u_tx_path/gen_store[3].u_ram/macro/csb0 (depth 33), 22 endpoints"
+cts-7,2026-12-20,25f4cfe,cts,0.001,0.000,0.051,,,,,"place-9 database, trunks and leaves balanced: skew 0.33 ns sys and 0.39 ns HO (met), insertion 5.35 and 6.40 ns (missed); 3,215 clkbuf_2 and 482 clkbuf_4 in the clock network; see cts-trunk.rst"
+grt-6,2026-12-20,25f4cfe,global_route,-0.985,-36.133,-0.326,282,,,,"cts-7 database, one pass with allow_congestion, no repair: overflow 282 (met2 129, met4 115, met3 33), vertical edges in tiles along the top edges of SRAM rows 2 and 3, with capacity 0 or 1; setup -0.985 ns and hold -0.326 ns (198 endpoints) on global-route parasitics"
