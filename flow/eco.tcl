@@ -40,8 +40,10 @@ foreach inst $fillers {
 puts "eco: [llength $fillers] filler and decap cells removed"
 
 # Repair, remembering every net whose pins change
+# The SRAM top-edge tiles keep their global-route overflow, which the
+# incremental steps refuse unless told to accept it
 lock_cells LOCKED
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 set before [sta::network_leaf_instance_count]
 # Setup repair on the extracted database stopped OpenROAD with a
 # segmentation fault at its first move, so this round repairs hold only.
@@ -50,7 +52,7 @@ puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
 source $::env(FLOW_DIR)/hooks/padding.tcl
 detailed_placement
 lock_cells PLACED
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 
 # Wires of the changed nets are routed again; the rest stay

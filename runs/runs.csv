@@ -30,3 +30,5 @@ cts-6,2026-12-20,73b4dc2,cts,0.050,0.000,0.050,,,,,"same placement, clkbuf_16 tr
 place-9,2026-12-20,604ea9b,place,-1.411,-24.336,0.021,,,,,"RTL 604ea9b (start level out of reset) from synthesis; worst u_ahb_regs/channel_enable[2] -> u_tx_path/gen_store[3].u_ram/macro/csb0 (depth 33), 22 endpoints"
 cts-7,2026-12-20,25f4cfe,cts,0.001,0.000,0.051,,,,,"place-9 database, trunks and leaves balanced: skew 0.33 ns sys and 0.39 ns HO (met), insertion 5.35 and 6.40 ns (missed); 3,215 clkbuf_2 and 482 clkbuf_4 in the clock network; see cts-trunk.rst"
 grt-6,2026-12-20,25f4cfe,global_route,-0.985,-36.133,-0.326,282,,,,"cts-7 database, one pass with allow_congestion, no repair: overflow 282 (met2 129, met4 115, met3 33), vertical edges in tiles along the top edges of SRAM rows 2 and 3, with capacity 0 or 1; setup -0.985 ns and hold -0.326 ns (198 endpoints) on global-route parasitics"
+scan-1,2026-12-20,eb74e78,cts,,,,,,,,"scripts/run_scan_shift.sh on the cts-7 database (RTL 604ea9b): 8 chains of 565 to 798 flops, 2,458 shift cycles at 40 ns, 0 errors, SCAN PASS"
+grt-7,2026-12-20,eb74e78,global_route,-0.356,-9.009,-0.282,318,,,,"cts-7 database: route, repair_design (179 buffers), setup repair bounded at 200 iterations (cycled at -0.45 ns on u_ahb_regs/channel_enable[2] into tx store 3), hold repair, route again: overflow 318 on the SRAM top-edge tiles, setup -0.356 ns (43 endpoints), hold -0.282 ns at the fast corner (26 endpoints)"

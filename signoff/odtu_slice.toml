@@ -2,10 +2,14 @@
 include = "signoff/odtu_slice.limits.toml"
 design = "design.json"
 
+# The routed database of the flow run, or of an ECO round with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/sky130hd/odtu_slice/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/odtu_slice/base/6_final.odb"
-gds = "build/flow/results/sky130hd/odtu_slice/base/6_final.gds"
+odb = "build/flow/results/sky130hd/odtu_slice/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/odtu_slice/$variant/6_final.gds"
 
 # Modes, the main one first
 [[mode]]
