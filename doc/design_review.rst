@@ -71,7 +71,7 @@ ODTU slice design review
      - The mapper had no rule for starting on, or running out of, an empty TX store. A channel reset leaves the fill near zero, justification adds only a byte per opportunity, and a late fabric word then empties the store, so the slot byte goes out as client data.
      - high
      - A channel starts reading only when its fill reaches the start level, the mean of the two thresholds. Until then, and after an underflow, its slot bytes are 0x00 with JC 00. An underflow sets a sticky bit.
-     - ``+test=store`` (late source words after a channel reset, underflow and overflow)
+     - ``+test=store`` (late source words after a channel reset, underflow and overflow), ``+test=enable`` (a channel enabled with a one-write channel reset does not start on an empty store)
    * - R13
      - Asserting ``sys_rst_n`` alone during an AHB write could corrupt the configuration that must survive it. The address and write-control registers were cleared asynchronously at an arbitrary time, and they feed the enables of registers that are not reset.
      - medium

@@ -48,6 +48,11 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
 reason = "the AHB slave takes word transfers only and ignores haddr[1:0], hburst and hprot, and it treats BUSY as IDLE, so htrans[0] has no effect"
 
+[[allow]]
+what = "unread_input"
+names = ["ho_tx_mfas[3]", "ho_tx_mfas[4]", "ho_tx_mfas[5]", "ho_tx_mfas[6]", "ho_tx_mfas[7]", "ho_rx_mfas[3]", "ho_rx_mfas[4]", "ho_rx_mfas[5]", "ho_rx_mfas[6]", "ho_rx_mfas[7]"]
+reason = "a frame's place in the slot multiframe is mfas mod 8 in 10G mode and mod 2 in 2.5G mode, so only mfas[2:0] are read"
+
 # IR-drop feed points
 # The chip grid feeds the block at the ends of its met5 stripes, 0.8 um inside
 # the die. Every stripe is fed at its west end, and each stripe that reaches the
