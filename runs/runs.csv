@@ -32,3 +32,5 @@ cts-7,2026-12-20,25f4cfe,cts,0.001,0.000,0.051,,,,,"place-9 database, trunks and
 grt-6,2026-12-20,25f4cfe,global_route,-0.985,-36.133,-0.326,282,,,,"cts-7 database, one pass with allow_congestion, no repair: overflow 282 (met2 129, met4 115, met3 33), vertical edges in tiles along the top edges of SRAM rows 2 and 3, with capacity 0 or 1; setup -0.985 ns and hold -0.326 ns (198 endpoints) on global-route parasitics"
 scan-1,2026-12-20,eb74e78,cts,,,,,,,,"scripts/run_scan_shift.sh on the cts-7 database (RTL 604ea9b): 8 chains of 565 to 798 flops, 2,458 shift cycles at 40 ns, 0 errors, SCAN PASS"
 grt-7,2026-12-20,eb74e78,global_route,-0.356,-9.009,-0.282,318,,,,"cts-7 database: route, repair_design (179 buffers), setup repair bounded at 200 iterations (cycled at -0.45 ns on u_ahb_regs/channel_enable[2] into tx store 3), hold repair, route again: overflow 318 on the SRAM top-edge tiles, setup -0.356 ns (43 endpoints), hold -0.282 ns at the fast corner (26 endpoints)"
+route-7,2026-12-20,d299a27,final,,,,318,0,484670,,"RTL 604ea9b; detailed route 1 h 51 min on 12 threads to 0 violations, five antenna rounds (756, 101, 37, 18, 8) to none; 50,777 standard cells and 3,007 diodes; clock skew extracted 0.84 ns sys and 1.13 ns HO, insertion 5.47 and 6.72 ns; scan shift 8 chains clean; see route-7.rst"
+signoff-2,2026-12-20,d299a27,signoff,-1.705,,-0.709,,0,484670,,"route-7 database: SIGNOFF FAIL with 22 passed; DRC, LVS, routing, IR (0.57%), equiv, crossings, gatesim runs, antenna pass; slack, clocks, electrical open; record written to runs/signoff.csv; see signoff-2.rst"

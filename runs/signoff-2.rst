@@ -36,6 +36,11 @@ Tool report
      slew/ss 858 pins, worst u_ahb_regs/wire22117/A 2.498 ns
      capacitance/ss clock_leaf_split_278/X 402.7 fF (at most 330.5)
    ir    VDD 0.57 % worst at 187 mW (133 feed points)
+   PASS  drc (3195 s), lvs
+   FAIL  record: only its old pending row; 16 figures written to runs/signoff.csv
+   SIGNOFF FAIL odtu_slice (not signed off): 22 passed; failed: gatesim, rtl,
+         antenna, record (old pending rows only); open: structure, slack,
+         clocks, electrical
 
 What was learned
 ----------------

@@ -35,7 +35,7 @@ The block is **not signed off**. The RTL is frozen at 604ea9b (see below). The t
 | Slew and capacitance | 0.75 ns | 858 pins over at ss, worst 2.50 ns on long AHB wires | same run | **missed** |
 | Static IR drop | 3% per rail | 0.57% at 187 mW | same run | met |
 | LVS | clean | clean | same run | met |
-| DRC | clean | run in progress when this table was written; clean on the previous routed database (signoff-1) | same run | open |
+| DRC | clean | clean (the SRAMs are the kit's black boxes, density not checked by the run) | same run | met |
 
 Open items stand in `signoff/pending`, one row each with its reason. The main ones:
 
