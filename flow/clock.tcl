@@ -467,6 +467,24 @@ proc clock_arrival_span {iterms pins} {
   return [list [expr {$earliest * 1e9}] [expr {$latest * 1e9}]]
 }
 
+# One delay cell ahead of a clock input, beside that input's cell. The next
+# cell of a chain goes ahead of the returned input.
+proc insert_clock_delay {input master name} {
+  set block [db_block]
+  set parent [$input getNet]
+  set box [[$input getInst] getBBox]
+  set delay [odb::dbInst_create $block $master $name]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $parent
+  [$delay findITerm X] connect $net
+  $input connect $net
+  return [$delay findITerm A]
+}
+
 proc balance_clock_trunks {{step 0.2} {passes 10}} {
   set block [db_block]
   set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
@@ -510,19 +528,8 @@ proc balance_clock_trunks {{step 0.2} {passes 10}} {
         set count [expr {max(1, int(($target - [dict get $arrivals $name]) / 0.3))}]
         for {set cell 0} {$cell < $count} {incr cell} {
           lassign [dict get $branches $name] iterm sinks
-          set driver [$iterm getInst]
-          set delay [odb::dbInst_create $block $delay_master "${name}_delay_$added"]
-          set box [$driver getBBox]
-          $delay setLocation [$box xMin] [$box yMin]
-          $delay setPlacementStatus PLACED
-          set net [odb::dbNet_create $block "${name}_delay_${added}_out"]
-          $net setSigType CLOCK
-          $iterm disconnect
-          [$delay findITerm A] connect $root_net
-          [$delay findITerm X] connect $net
-          $iterm connect $net
           # The branch now starts at the delay cell
-          dict set branches $name [list [$delay findITerm A] $sinks]
+          dict set branches $name [list [insert_clock_delay $iterm $delay_master "${name}_delay_$added"] $sinks]
           incr added
         }
       }
@@ -702,18 +709,7 @@ proc balance_clock_leaves {{step 0.15} {passes 4}} {
         set key [$input getId]
         set count [expr {$pass < 2 ? max(1, int($deficit / 0.3)) : 1}]
         for {set cell 0} {$cell < $count} {incr cell} {
-          set parent [$input getNet]
-          set box [[$input getInst] getBBox]
-          set delay [odb::dbInst_create $block $delay_master "clock_leaf_delay_${domain}_$added"]
-          $delay setLocation [$box xMin] [$box yMin]
-          $delay setPlacementStatus PLACED
-          set net [odb::dbNet_create $block "clock_leaf_delay_${domain}_${added}_out"]
-          $net setSigType CLOCK
-          $input disconnect
-          [$delay findITerm A] connect $parent
-          [$delay findITerm X] connect $net
-          $input connect $net
-          set input [$delay findITerm A]
+          set input [insert_clock_delay $input $delay_master "clock_leaf_delay_${domain}_$added"]
           incr added
         }
         dict set updated $key [list $input $sinks]

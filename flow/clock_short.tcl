@@ -25,62 +25,56 @@ proc branch_end_inputs {root_net} {
   return $ends
 }
 
-proc pad_clock_branches {{cell_delay 0.19} {passes 6}} {
-  set block [db_block]
+# Each group is a clock input and the sinks behind it. A pass gives every
+# group one delay cell for each cell delay by which its latest sink is
+# earlier than the latest sink of all groups.
+proc pad_clock_groups {label domain groups prefix cell_delay passes} {
   set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
   set pins [clock_pin_map]
+  set added 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set latest_list {}
+    set spans {}
+    foreach group $groups {
+      lassign [clock_arrival_span [lindex $group 1] $pins] earliest latest
+      lappend latest_list $latest
+      lappend spans $earliest $latest
+    }
+    set target [tcl::mathfunc::max {*}$latest_list]
+    set updated {}
+    set early 0
+    foreach group $groups latest $latest_list {
+      lassign $group input sinks
+      set count [expr {int(($target - $latest) / $cell_delay)}]
+      if {$count > 0} {
+        incr early
+      }
+      for {set cell 0} {$cell < $count} {incr cell} {
+        set input [insert_clock_delay $input $delay_master "${prefix}_${domain}_$added"]
+        incr added
+      }
+      lappend updated [list $input $sinks]
+    }
+    set groups $updated
+    puts [format "%s: %s pass %d, %d groups, sinks %.3f to %.3f ns, %d padded" \
+      $label $domain $pass [llength $groups] [tcl::mathfunc::min {*}$spans] $target $early]
+    if {$early == 0} {
+      break
+    }
+  }
+  puts "$label: $domain root, $added delay cells"
+}
+
+proc pad_clock_branches {{cell_delay 0.19} {passes 6}} {
   foreach {domain root} {sys u_sys_clock_root ho u_ho_clock_root} {
-    set mux [$block findInst "$root/u_cell"]
-    set root_net [[$mux findITerm X] getNet]
+    set mux [[db_block] findInst "$root/u_cell"]
     set branches {}
-    foreach input [branch_end_inputs $root_net] {
+    foreach input [branch_end_inputs [[$mux findITerm X] getNet]] {
       lappend branches [list $input [branch_sinks $input]]
     }
-    set added 0
-    for {set pass 0} {$pass < $passes} {incr pass} {
-      estimate_parasitics -placement
-      sta::find_timing_cmd 1
-      set latest_list {}
-      set spans {}
-      foreach branch $branches {
-        lassign [clock_arrival_span [lindex $branch 1] $pins] earliest latest
-        lappend latest_list $latest
-        lappend spans $earliest $latest
-      }
-      set target [tcl::mathfunc::max {*}$latest_list]
-      set updated {}
-      set early 0
-      foreach branch $branches latest $latest_list {
-        lassign $branch input sinks
-        set count [expr {int(($target - $latest) / $cell_delay)}]
-        if {$count > 0} {
-          incr early
-        }
-        for {set cell 0} {$cell < $count} {incr cell} {
-          set parent [$input getNet]
-          set box [[$input getInst] getBBox]
-          set delay [odb::dbInst_create $block $delay_master "clock_branch_delay_${domain}_$added"]
-          $delay setLocation [$box xMin] [$box yMin]
-          $delay setPlacementStatus PLACED
-          set net [odb::dbNet_create $block "clock_branch_delay_${domain}_${added}_out"]
-          $net setSigType CLOCK
-          $input disconnect
-          [$delay findITerm A] connect $parent
-          [$delay findITerm X] connect $net
-          $input connect $net
-          set input [$delay findITerm A]
-          incr added
-        }
-        lappend updated [list $input $sinks]
-      }
-      set branches $updated
-      puts [format "pad_clock_branches: %s pass %d, sinks %.3f to %.3f ns, %d branches padded" \
-        $domain $pass [tcl::mathfunc::min {*}$spans] $target $early]
-      if {$early == 0} {
-        break
-      }
-    }
-    puts "pad_clock_branches: $domain root, $added delay cells"
+    pad_clock_groups pad_clock_branches $domain $branches clock_branch_delay $cell_delay $passes
   }
 }
 
@@ -250,56 +244,9 @@ proc clock_leaf_groups {root_net} {
 }
 
 proc pad_clock_leaves {{cell_delay 0.19} {passes 4}} {
-  set block [db_block]
-  set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
-  set pins [clock_pin_map]
   foreach {domain root} {sys u_sys_clock_root ho u_ho_clock_root} {
-    set mux [$block findInst "$root/u_cell"]
-    set leaves [clock_leaf_groups [[$mux findITerm X] getNet]]
-    set added 0
-    for {set pass 0} {$pass < $passes} {incr pass} {
-      estimate_parasitics -placement
-      sta::find_timing_cmd 1
-      set latest_list {}
-      set spans {}
-      foreach leaf $leaves {
-        lassign [clock_arrival_span [lindex $leaf 1] $pins] earliest latest
-        lappend latest_list $latest
-        lappend spans $earliest $latest
-      }
-      set target [tcl::mathfunc::max {*}$latest_list]
-      set updated {}
-      set early 0
-      foreach leaf $leaves latest $latest_list {
-        lassign $leaf input sinks
-        set count [expr {int(($target - $latest) / $cell_delay)}]
-        if {$count > 0} {
-          incr early
-        }
-        for {set cell 0} {$cell < $count} {incr cell} {
-          set parent [$input getNet]
-          set box [[$input getInst] getBBox]
-          set delay [odb::dbInst_create $block $delay_master "clock_leaf_delay_${domain}_$added"]
-          $delay setLocation [$box xMin] [$box yMin]
-          $delay setPlacementStatus PLACED
-          set net [odb::dbNet_create $block "clock_leaf_delay_${domain}_${added}_out"]
-          $net setSigType CLOCK
-          $input disconnect
-          [$delay findITerm A] connect $parent
-          [$delay findITerm X] connect $net
-          $input connect $net
-          set input [$delay findITerm A]
-          incr added
-        }
-        lappend updated [list $input $sinks]
-      }
-      set leaves $updated
-      puts [format "pad_clock_leaves: %s pass %d, %d leaves, sinks %.3f to %.3f ns, %d padded" \
-        $domain $pass [llength $leaves] [tcl::mathfunc::min {*}$spans] $target $early]
-      if {$early == 0} {
-        break
-      }
-    }
-    puts "pad_clock_leaves: $domain root, $added delay cells"
+    set mux [[db_block] findInst "$root/u_cell"]
+    pad_clock_groups pad_clock_leaves $domain [clock_leaf_groups [[$mux findITerm X] getNet]] \
+      clock_leaf_delay $cell_delay $passes
   }
 }
