@@ -77,10 +77,10 @@ export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Routing
-# The flow's own antenna repair runs after global routing, with a margin.
+# Global routing is the flow's own stage (flow/global_route.tcl), which
+# sources only the pre-route hook. Antennas are repaired after detailed
+# routing by the stock stage, in up to five rounds.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/post_global_route.tcl
-export SKIP_ANTENNA_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl

@@ -21,11 +21,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "pre_global_route: non-default rules taken off $count nets"
 
-# Routing tiles of 6.9 um start at the die's origin, so each SRAM's top edge
-# lies 0.8 um inside a tile, which global routing then counts as blocked for
-# the pins on that edge: 220 overflow on met2 to met4 along the top edges of
-# rows 1 and 2, in tiles where the detailed router has the tracks above the
-# 0.8 um. Moving the grid with -grid_origin left the tiles where they were,
-# and the stock stage's incremental steps fail on any overflow, so the
-# flow's own stage (flow/global_route.tcl) accepts it and detailed routing
-# settles those pins.
+# Routing tiles of 6.9 um start at the die's origin. With the SRAM top edges
+# 1.27 um above a tile boundary, vertical edges of capacity 0 or 1 in the
+# tile rows above the read-port edges of rows 2 and 3 overflow (318 edges,
+# met2 to met4), while detailed routing has the tracks there. Moving the grid with -grid_origin left the tiles where
+# they were, and the stock stage's incremental steps fail on any overflow,
+# so the flow's own stage (flow/global_route.tcl) accepts it and detailed
+# routing settles those pins.

@@ -1,4 +1,0 @@
-# Antenna repair with a margin on the ratio, as the SRAM pins' gate area is an estimate
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
