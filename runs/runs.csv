@@ -34,3 +34,9 @@ scan-1,2026-12-20,eb74e78,cts,,,,,,,,"scripts/run_scan_shift.sh on the cts-7 dat
 grt-7,2026-12-20,eb74e78,global_route,-0.356,-9.009,-0.282,318,,,,"cts-7 database: route, repair_design (179 buffers), setup repair bounded at 200 iterations (cycled at -0.45 ns on u_ahb_regs/channel_enable[2] into tx store 3), hold repair, route again: overflow 318 on the SRAM top-edge tiles, setup -0.356 ns (43 endpoints), hold -0.282 ns at the fast corner (26 endpoints)"
 route-7,2026-12-20,d299a27,final,,,,318,0,484670,,"RTL 604ea9b; detailed route 1 h 51 min on 12 threads to 0 violations, five antenna rounds (756, 101, 37, 18, 8) to none; 50,777 standard cells and 3,007 diodes; clock skew extracted 0.84 ns sys and 1.13 ns HO, insertion 5.47 and 6.72 ns; scan shift 8 chains clean; see route-7.rst"
 signoff-2,2026-12-20,d299a27,signoff,-1.705,,-0.709,,0,484670,,"route-7 database: SIGNOFF FAIL with 22 passed; DRC, LVS, routing, IR (0.57%), equiv, crossings, gatesim runs, antenna pass; slack, clocks, electrical open; record written to runs/signoff.csv; see signoff-2.rst"
+cts-8,2026-12-20,ab3c767,cts,,,,,,,,"scratch copy of the place-9 database, padding towards the latest sink of each tree (flow/clock_short.tcl, not in the flow): sys 4.25 to 4.50 ns, HO 5.56 to 6.00 ns, skew 0.25 and 0.43 ns at the tree; setup and hold repair not run; see cts-insertion.rst"
+grt-7a,2026-12-20,eb74e78,global_route,-0.307,,,,,,,"first run of the repairing global route stage: setup repair cycled between -0.31 and -0.60 ns on u_ahb_regs/channel_enable[2] into tx store 3 for 600 iterations and was stopped; the stage now bounds it at 200 iterations (grt-7)"
+function-2,2026-12-20,0ceefdc,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants on RTL 604ea9b with the bench of dfe6f67: 12 runs pass, 100% lines, 99.6% branches, mutants 27 of 30 and 18 of 20"
+ci-3,2026-12-20,d299a27,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 8 passed, 0 failed, about 31 minutes beside the detailed route"
+ci-4,2026-12-20,e0b4a1b,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 8 passed, 0 failed, about 38 minutes beside the DRC run"
+refactor-1,2026-12-20,ae66413,cts,,,,,,,,"scratch tree of place-9 after clock_tree_synthesis: both post-tree sequences (flow/clock.tcl and clock_short.tcl) before and after the delay-chain proc, identical netlist and placement signatures (147,707 and 142,845 lines)"
