@@ -42,6 +42,11 @@ switchover_pid=$!
 scripts/run_xcheck.sh > "$logs/xcheck.log" 2>&1 &
 xcheck_pid=$!
 
+# Every bench run from a random start of all flops, seed 7
+BENCH_BUILD=build/bench_rand BENCH_JOBS=1 BENCH_SEED=7 BENCH_RANDOM=1 scripts/run_bench.sh \
+  > "$logs/bench_random.log" 2>&1 &
+bench_random_pid=$!
+
 make --no-print-directory flow-ci NUM_CORES=8 > "$logs/flow.log" 2>&1
 record flow $?
 
@@ -71,6 +76,9 @@ record switchover $?
 
 wait $xcheck_pid
 record xcheck $?
+
+wait $bench_random_pid
+record bench_random $?
 
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"

@@ -1,17 +1,24 @@
 #!/usr/bin/env bash
 # Builds the top-level bench with Verilator and runs it once per plusargs entry of design.json
-# Usage: scripts/run_bench.sh [TEST ...]   (no TEST runs every entry)
+# Usage: scripts/run_bench.sh [--fault NAME] [TEST ...]   (no TEST runs every entry)
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 
-build="build/bench"
+build="${BENCH_BUILD:-build/bench}"
 jobs="${BENCH_JOBS:-4}"
 cells="${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 mkdir -p "$build/logs"
 
-for tool in verilator python3; do
+fault=""
+if [ "${1:-}" = "--fault" ]; then
+  [ $# -ge 2 ] || { echo "usage: $0 [--fault NAME] [TEST ...]"; exit 2; }
+  fault="$2"
+  shift 2
+fi
+
+for tool in verilator python3 patch; do
   command -v "$tool" > /dev/null || { echo "run_bench: $tool not found"; exit 2; }
 done
 
@@ -22,9 +29,26 @@ mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("
 top="$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')"
 period="$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')"
 
+# A fault from tests/faults runs on a patched copy of rtl/
+if [ -n "$fault" ]; then
+  copy="$build/fault_$fault"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  patch -s -p1 -d "$copy" < "tests/faults/$fault.patch" || { echo "run_bench: fault $fault does not apply"; exit 2; }
+  rtl=("${rtl[@]/#/$copy/}")
+  echo "fault $fault applied to a copy of rtl/ in $copy"
+fi
+
 for file in "${rtl[@]}" "${bench[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
   [ -f "$file" ] || { echo "run_bench: missing $file"; exit 2; }
 done
+
+# BENCH_RANDOM=1 starts every variable of the design and the bench from a random value of the seed
+random=()
+if [ "${BENCH_RANDOM:-0}" = 1 ]; then
+  random=(+verilator+rand+reset+2)
+fi
 
 if [ "$#" -gt 0 ]; then
   runs=()
@@ -35,11 +59,13 @@ fi
 
 # Build
 # The cell models compile in their functional form, and UNIT_DELAY gives their flops a 1 ns
-# clock-to-output. Unset variables start random, so the bench must not lean on zeros.
+# clock-to-output. Unset variables start at zero, or at random values with BENCH_RANDOM=1.
+# RTL_PROBES adds the bench's checks on store selects and gated clocks, which reach inside the
+# design and so stay out of the sign-off's runs and of the netlists.
 start=$(date +%s.%N)
 verilator --binary --timing -j "$jobs" --threads 1 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY=#1 --timescale 1ns/1ps \
+  -DFUNCTIONAL -DUNIT_DELAY=#1 -DRTL_PROBES --timescale 1ns/1ps \
   --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module "$top" -Mdir "$build/obj" -o "$top" \
@@ -55,7 +81,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/logs/$name.log"
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/$top" +verilator+seed+"${BENCH_SEED:-1}" $plusargs "+period_ns=$period" > "$log" 2>&1 || true
+  "$build/obj/$top" +verilator+seed+"${BENCH_SEED:-1}" "${random[@]}" $plusargs "+period_ns=$period" > "$log" 2>&1 || true
   seconds="$(echo "$(date +%s.%N) - $begin" | bc)"
   total="$(echo "$total + $seconds" | bc)"
 

@@ -221,6 +221,8 @@ module odtu_slice_tb;
   longint      check_lock_cycle [STREAMS];
   longint      check_start_cycle [STREAMS];
   logic        check_zero_tail [STREAMS];
+  logic        check_zero_lead [STREAMS];
+  int          check_lead_bytes [STREAMS];
 
   // Expected streams from the model, 32 bytes a line
   logic [255:0] expected_channel0 [0:4095];
@@ -245,6 +247,8 @@ module odtu_slice_tb;
     check_index[stream] = 0;
     check_limit[stream] = limit;
     check_zero_tail[stream] = 1'b0;
+    check_zero_lead[stream] = 1'b0;
+    check_lead_bytes[stream] = 0;
     check_from_file[stream] = from_file;
     check_lock_cycle[stream] = -1;
     check_start_cycle[stream] = ho_cycles;
@@ -271,7 +275,13 @@ module odtu_slice_tb;
     case (check_state[stream])
       CHECK_SEARCH: begin
         check_window[stream] = {check_window[stream][23:0], value};
+        if (value != 8'h00)
+          check_lead_bytes[stream]++;
         if (check_window[stream] == check_header[stream]) begin
+          // A stream that starts on an empty store has only 0x00 ahead of its four header bytes
+          if (check_zero_lead[stream] && check_lead_bytes[stream] != 4)
+            report_error($sformatf("%s carried %0d bytes other than 0x00 ahead of its header",
+                                   stream_name(stream), check_lead_bytes[stream] - 4));
           check_state[stream] = CHECK_LOCKED;
           check_index[stream] = 4;
           check_lock_cycle[stream] = ho_cycles;
@@ -1098,8 +1108,29 @@ module odtu_slice_tb;
     monitor_load();
   endtask
 
+  // Power-on reset
+  // In a two-state run every flop starts at a random value. A reset pin that is low from time zero
+  // never falls, nor does an internal reset whose synchronizer starts low, so a register behind a
+  // stopped or gated clock would keep its start value through the reset. This first reset settles
+  // the synchronizers, and the reset of bring_up() then reaches every register with a falling edge,
+  // as the reset level does in silicon. The framer waits, so the first frame start keeps its place.
+  task automatic power_on();
+    framer_on = 1'b0;
+    sys_wait(6);
+    ho_rst_n = 1'b1;
+    sys_rst_n = 1'b1;
+    sys_wait(40);
+    framer_count = 40;
+    framer_on = 1'b1;
+  endtask
+
   // Common bring-up: both resets, identity, leg A on, framer running
+  // The monitors start once the reset is asserted, as nothing is defined before it, and no channel
+  // may deliver a word until one is enabled.
   task automatic bring_up();
+    sys_rst_n = 1'b0;
+    ho_rst_n = 1'b0;
+
     for (int unit = 0; unit < 2; unit++) begin
       demap_position[unit] = -1;
       demap_on[unit] = 1'b1;
@@ -1115,9 +1146,10 @@ module odtu_slice_tb;
       end
     end
 
-    sys_rst_n = 1'b0;
-    ho_rst_n = 1'b0;
-    sys_wait(6);
+    sys_wait(1);
+    for (int channel = 0; channel < channel_count; channel++)
+      rx_must_be_quiet[channel] = 1'b1;
+    sys_wait(5);
     #1.7 ho_rst_n = 1'b1;
     sys_wait(3);
     #3.1 sys_rst_n = 1'b1;
@@ -1125,6 +1157,8 @@ module odtu_slice_tb;
 
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after reset");
     wait_status(32'h0000_000F, 32'h0000_0001, 200, "leg A on after reset");
+    for (int channel = 0; channel < channel_count; channel++)
+      rx_must_be_quiet[channel] = 1'b0;
   endtask
 
   // Reads the justification counters at a quiet point of the frame and compares them with the monitor
@@ -1257,6 +1291,136 @@ module odtu_slice_tb;
     sw_slot_map = slot_map;
     reg_write(REG_SLOT_MAP, sw_slot_map);
     monitor_load();
+  endtask
+
+  // Stores and clocks of a disabled channel
+  // A disabled channel's stores are deselected within two cycles of each domain, and only then are
+  // its clocks gated. The chip selects are taken as the SRAM takes them, on the rising edge of each
+  // port's clock. The HO side learns of the disable through the configuration handshake, so its
+  // bound starts 4 sys_clk cycles later and runs for 4 HO cycles of handshake and 2 of deselect.
+  localparam int TRANSMIT = 0;
+  localparam int RECEIVE = 1;
+  localparam int SYS_SIDE = 0;
+  localparam int HO_SIDE = 1;
+
+  logic [3:0] select_watch [2];
+  logic [3:0] clock_watch = '0;
+  int         selects_seen [2][4][2];
+  int         selects_judged [2][4][2];
+  int         gated_edges [CHANNELS];
+
+`ifdef RTL_PROBES
+  localparam logic PROBES = 1'b1;
+
+  function automatic string store_name(int direction, int store, int port);
+    string name = direction == TRANSMIT ? "transmit" : "receive";
+    return $sformatf("%s store %0d port %0d", name, store, port);
+  endfunction
+
+  function automatic void select_sample(int direction, int store, int port, logic csb);
+    // The write port of a transmit store and the read port of a receive store are on sys_clk
+    int side = (direction == TRANSMIT) == (port == 0) ? SYS_SIDE : HO_SIDE;
+    string domain = side == SYS_SIDE ? "sys_clk" : "HO clock";
+    if (!csb)
+      selects_seen[direction][store][port]++;
+    if (!select_watch[side][store])
+      return;
+    selects_judged[direction][store][port]++;
+    if (!csb)
+      report_error($sformatf("%s (%s) selected while its channel is disabled", store_name(direction, store, port), domain));
+  endfunction
+
+  function automatic void gated_edge(int channel, string gate);
+    if (!clock_watch[channel])
+      return;
+    gated_edges[channel]++;
+    if (gated_edges[channel] <= 2)
+      report_error($sformatf("%s of disabled channel %0d ran", gate, channel));
+  endfunction
+
+`define STORE_PROBE(DIRECTION, PATH, STORE) \
+  always @(posedge PATH.gen_store[STORE].u_ram.macro.clk0) \
+    select_sample(DIRECTION, STORE, 0, PATH.gen_store[STORE].u_ram.macro.csb0); \
+  always @(posedge PATH.gen_store[STORE].u_ram.macro.clk1) \
+    select_sample(DIRECTION, STORE, 1, PATH.gen_store[STORE].u_ram.macro.csb1);
+
+`define CLOCK_PROBE(CHANNEL, CLOCK) \
+  always @(posedge dut.CLOCK.clk_out) \
+    gated_edge(CHANNEL, `"CLOCK`");
+
+  `STORE_PROBE(TRANSMIT, dut.u_tx_path, 0)
+  `STORE_PROBE(TRANSMIT, dut.u_tx_path, 1)
+  `STORE_PROBE(TRANSMIT, dut.u_tx_path, 2)
+  `STORE_PROBE(TRANSMIT, dut.u_tx_path, 3)
+  `STORE_PROBE(RECEIVE, dut.u_rx_path, 0)
+  `STORE_PROBE(RECEIVE, dut.u_rx_path, 1)
+  `STORE_PROBE(RECEIVE, dut.u_rx_path, 2)
+  `STORE_PROBE(RECEIVE, dut.u_rx_path, 3)
+
+  // Clocks of a channel in 10G mode, where each store's user is its own channel
+  `CLOCK_PROBE(0, u_tx_path.gen_channel[0].u_gate)
+  `CLOCK_PROBE(0, u_tx_path.gen_store[0].u_sys_gate)
+  `CLOCK_PROBE(0, u_rx_path.gen_channel[0].u_gate)
+  `CLOCK_PROBE(0, u_rx_path.gen_store[0].u_sys_gate)
+  `CLOCK_PROBE(1, u_tx_path.gen_channel[1].u_gate)
+  `CLOCK_PROBE(1, u_tx_path.gen_store[1].u_sys_gate)
+  `CLOCK_PROBE(1, u_tx_path.gen_store[1].gen_upper.u_ho_gate)
+  `CLOCK_PROBE(1, u_rx_path.gen_channel[1].u_gate)
+  `CLOCK_PROBE(1, u_rx_path.gen_store[1].u_sys_gate)
+  `CLOCK_PROBE(1, u_rx_path.gen_store[1].gen_upper.u_ho_gate)
+  `CLOCK_PROBE(2, u_tx_path.gen_channel[2].u_gate)
+  `CLOCK_PROBE(2, u_tx_path.gen_store[2].u_sys_gate)
+  `CLOCK_PROBE(2, u_rx_path.gen_channel[2].u_gate)
+  `CLOCK_PROBE(2, u_rx_path.gen_store[2].u_sys_gate)
+  `CLOCK_PROBE(3, u_tx_path.gen_channel[3].u_gate)
+  `CLOCK_PROBE(3, u_tx_path.gen_store[3].u_sys_gate)
+  `CLOCK_PROBE(3, u_tx_path.gen_store[3].gen_upper.u_ho_gate)
+  `CLOCK_PROBE(3, u_rx_path.gen_channel[3].u_gate)
+  `CLOCK_PROBE(3, u_rx_path.gen_store[3].u_sys_gate)
+  `CLOCK_PROBE(3, u_rx_path.gen_store[3].gen_upper.u_ho_gate)
+`else
+  localparam logic PROBES = 1'b0;
+`endif
+
+  // Called once the write that disables the channels has completed, in 10G mode
+  task automatic disabled_watch_start(logic [3:0] channels);
+    if (!PROBES)
+      return;
+    for (int store = 0; store < channel_count; store++)
+      for (int direction = 0; direction < 2; direction++)
+        for (int port = 0; port < 2; port++)
+          if (channels[store] && selects_seen[direction][store][port] == 0)
+            report_error($sformatf("%s was never selected before its channel was disabled",
+                                   store_name(direction, store, port)));
+
+    // The write completed at least one sys_clk edge ago
+    select_watch[SYS_SIDE] |= channels;
+    sys_wait(3);
+    repeat (6)
+      @(posedge ho_clk_a);
+    select_watch[HO_SIDE] |= channels;
+    clock_watch |= channels;
+  endtask
+
+  task automatic disabled_watch_stop(logic [3:0] channels);
+    if (!PROBES) begin
+      note("store selects and gated clocks not judged: this build has no probes inside the design");
+      return;
+    end
+    for (int channel = 0; channel < channel_count; channel++) begin
+      int judged [2];
+      if (!channels[channel])
+        continue;
+      judged[SYS_SIDE] = selects_judged[TRANSMIT][channel][0] + selects_judged[RECEIVE][channel][1];
+      judged[HO_SIDE] = selects_judged[TRANSMIT][channel][1] + selects_judged[RECEIVE][channel][0];
+      note($sformatf("channel %0d disabled: store selects judged at %0d sys and %0d HO edges, %0d gated clock edges",
+                     channel, judged[SYS_SIDE], judged[HO_SIDE], gated_edges[channel]));
+      if (judged[SYS_SIDE] == 0 || judged[HO_SIDE] == 0)
+        report_error($sformatf("store selects of disabled channel %0d were not judged", channel));
+    end
+    select_watch[SYS_SIDE] &= ~channels;
+    select_watch[HO_SIDE] &= ~channels;
+    clock_watch &= ~channels;
   endtask
 
   // Tests
@@ -2233,7 +2397,8 @@ module odtu_slice_tb;
     sw_control[6] = 1'b0;
     reg_write(REG_CONTROL, sw_control);
     monitor_load();
-    sys_wait(16);
+    disabled_watch_start(4'b0100);
+    sys_wait(6);
     rx_must_be_quiet[2] = 1'b1;
     ho_wait(40);
     release_slots(slots);
@@ -2244,6 +2409,8 @@ module odtu_slice_tb;
     for (int channel = 0; channel < channel_count; channel++)
       if (channel != 2 && (!check_locked(RX_STREAM + channel) || !check_locked(TX_STREAM + channel)))
         report_error($sformatf("channel %0d lost its stream when channel 2 was disabled", channel));
+
+    disabled_watch_stop(4'b0100);
 
     note("channel 2 enabled again");
     rx_must_be_quiet[2] = 1'b0;
@@ -2333,8 +2500,9 @@ module odtu_slice_tb;
     reg_write(REG_STICKY, 32'hFFFF_FFFF);
     demap_zero[0] = '0;
 
-    // Traffic then starts the channel as usual
+    // Traffic then starts the channel as usual, and its first bytes on ho_tx_data are the header
     traffic_restart(4'b0010, 30);
+    check_zero_lead[TX_STREAM + 1] = 1'b1;
     release_slots(slots);
     wait_streams(4'b0010, 2 * FRAME_WORDS, "channel 1 after a short channel reset");
     ho_wait(2 * FRAME_WORDS);
@@ -2430,6 +2598,17 @@ module odtu_slice_tb;
       read_rx_pj[channel] = 0;
       read_rx_nj[channel] = 0;
     end
+    for (int direction = 0; direction < 2; direction++) begin
+      select_watch[direction] = '0;
+      for (int store = 0; store < channel_count; store++) begin
+        for (int port = 0; port < 2; port++) begin
+          selects_seen[direction][store][port] = 0;
+          selects_judged[direction][store][port] = 0;
+        end
+      end
+    end
+    for (int channel = 0; channel < channel_count; channel++)
+      gated_edges[channel] = 0;
     for (int index = 0; index < 8; index++) begin
       fs_delay[index] = 1'b0;
       mfas_delay[index] = '0;
@@ -2462,6 +2641,7 @@ module odtu_slice_tb;
     join_none
 
     note($sformatf("test %s", test_name));
+    power_on();
     case (test_name)
       "workload": test_workload();
       "odu0": test_odu0();
