@@ -1309,13 +1309,13 @@ module odtu_slice_tb;
   int         selects_judged [2][4][2];
   int         gated_edges [CHANNELS];
 
-`ifdef RTL_PROBES
-  localparam logic PROBES = 1'b1;
-
   function automatic string store_name(int direction, int store, int port);
     string name = direction == TRANSMIT ? "transmit" : "receive";
     return $sformatf("%s store %0d port %0d", name, store, port);
   endfunction
+
+`ifdef RTL_PROBES
+  localparam logic PROBES = 1'b1;
 
   function automatic void select_sample(int direction, int store, int port, logic csb);
     // The write port of a transmit store and the read port of a receive store are on sys_clk
