@@ -31,6 +31,7 @@ period="$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"
 
 # A fault from tests/faults runs on a patched copy of rtl/
 if [ -n "$fault" ]; then
+  [ -f "tests/faults/$fault.patch" ] || { echo "run_bench: no fault tests/faults/$fault.patch"; exit 2; }
   copy="$build/fault_$fault"
   rm -rf "$copy"
   mkdir -p "$copy"
