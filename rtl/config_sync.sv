@@ -1,6 +1,7 @@
 // Carries CONTROL, SLOT_MAP and TX_THRESHOLD to the HO domain as one word.
 // While no request is out, the sys side loads a changed word into a transfer
-// register and toggles the request. The HO side captures the held word when
+// register and toggles the request. The compare is registered, so a change
+// is loaded one cycle after it is seen. The HO side captures the held word when
 // the request toggle reaches it and returns the toggle as the acknowledge.
 // A change made while a request is out goes with the next request.
 module config_sync #(
@@ -29,6 +30,7 @@ module config_sync #(
   logic [CHANNELS-1:0] usable;
   logic [WIDTH-1:0]    source;
   logic [WIDTH-1:0]    transfer;
+  logic                changed;
   logic                sys_request;
   logic                sys_acknowledge;
   logic                ho_request;
@@ -52,11 +54,23 @@ module config_sync #(
     .sync_out (sys_acknowledge)
   );
 
+  // The 63-bit compare and the load enable of the transfer register each get
+  // a cycle, as the register sources and the transfer register sit far
+  // apart. The compare is stale in the cycle after a load, when the
+  // outstanding request holds the load off.
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      changed <= 1'b0;
+    end else begin
+      changed <= source != transfer;
+    end
+  end
+
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       transfer <= RESET_VALUE;
       sys_request <= 1'b0;
-    end else if (sys_acknowledge == sys_request && source != transfer) begin
+    end else if (sys_acknowledge == sys_request && changed) begin
       transfer <= source;
       sys_request <= ~sys_request;
     end

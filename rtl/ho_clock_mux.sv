@@ -3,10 +3,12 @@
 // has been seen off or dead, and each leg synchronizes its select into its
 // own clock and changes its enable on that clock's falling edge. A leg whose
 // clock shows no change for 16 sys_clk cycles is dead, is cleared at once
-// and counts as off.
+// and counts as off. The output stage also takes scan_clk in scan_mode, so
+// the HO tree's root is two cells from its pins.
 module ho_clock_mux (
   input  logic       clk_a,
   input  logic       clk_b,
+  input  logic       clk_scan,
   input  logic       sys_clk,
   input  logic       sys_both_rst_n,
   input  logic       both_rst_n,
@@ -24,8 +26,9 @@ module ho_clock_mux (
   logic [1:0] leg_settled;
   logic [1:0] target;
   logic [1:0] deselect;
-  logic       gated_a;
-  logic       gated_b;
+  logic       gated_a_n;
+  logic       gated_b_n;
+  logic       gated_scan_n;
 
   assign leg_clk = {clk_b, clk_a};
 
@@ -155,22 +158,34 @@ module ho_clock_mux (
   end
 
   // Clock path from fixed cells
-  sky130_fd_sc_hd__and2_4 u_gate_a (
-    .A (clk_a),
-    .B (leg_enable[0]),
-    .X (gated_a)
+  // Each leg is a NAND of its clock and enable, blocked in scan_mode, and a
+  // NAND of the three legs forms the root. The enable pins (B) of u_gate_a
+  // and u_gate_b are where the mode constraints hold each leg.
+  sky130_fd_sc_hd__nand3b_4 u_gate_a (
+    .A_N (scan_mode),
+    .B   (leg_enable[0]),
+    .C   (clk_a),
+    .Y   (gated_a_n)
   );
 
-  sky130_fd_sc_hd__and2_4 u_gate_b (
-    .A (clk_b),
-    .B (leg_enable[1]),
-    .X (gated_b)
+  sky130_fd_sc_hd__nand3b_4 u_gate_b (
+    .A_N (scan_mode),
+    .B   (leg_enable[1]),
+    .C   (clk_b),
+    .Y   (gated_b_n)
   );
 
-  sky130_fd_sc_hd__or2_4 u_merge (
-    .A (gated_a),
-    .B (gated_b),
-    .X (clk_out)
+  sky130_fd_sc_hd__nand2_4 u_gate_scan (
+    .A (clk_scan),
+    .B (scan_mode),
+    .Y (gated_scan_n)
+  );
+
+  sky130_fd_sc_hd__nand3_4 u_merge (
+    .A (gated_a_n),
+    .B (gated_b_n),
+    .C (gated_scan_n),
+    .Y (clk_out)
   );
 
 endmodule

@@ -42,7 +42,6 @@ module odtu_slice #(
   localparam int EVENTS = 9 * CHANNELS + 2;
 
   logic                   sys_root_clk;
-  logic                   ho_mux_clk;
   logic                   ho_root_clk;
 
   logic                   both_rst_n;
@@ -119,21 +118,15 @@ module odtu_slice #(
   ho_clock_mux u_ho_clock_mux (
     .clk_a          (ho_clk_a),
     .clk_b          (ho_clk_b),
+    .clk_scan       (scan_clk),
     .sys_clk        (sys_root_clk),
     .sys_both_rst_n (sys_both_rst_n),
     .both_rst_n     (both_rst_n),
     .scan_mode      (scan_mode),
     .mode           (control_mode),
-    .clk_out        (ho_mux_clk),
+    .clk_out        (ho_root_clk),
     .leg_on         (leg_on),
     .leg_dead       (leg_dead)
-  );
-
-  clock_scan_mux u_ho_clock_root (
-    .clk_functional (ho_mux_clk),
-    .clk_scan       (scan_clk),
-    .scan_mode      (scan_mode),
-    .clk_out        (ho_root_clk)
   );
 
   // Domain resets
