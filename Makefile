@@ -16,8 +16,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all macros synth floorplan place global-place cts grt route final gds \
-  timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco power-sources handoff image image-route clean
+.PHONY: all macros synth floorplan place global-place cts modes grt route final gds \
+  timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco power-sources handoff image image-clock image-route clean
 
 all: place
 
@@ -57,10 +57,12 @@ place: macros
 cts: macros
 	$(ORFS) cts
 
-# The flow's own global routing stage (flow/global_route.tcl) writes
-# 5_1_grt, after which the stock stages take detailed routing on
+# The sign-off modes are repaired on the tree's database first. The flow's
+# own global routing stage (flow/global_route.tcl) then writes 5_1_grt,
+# after which the stock stages take detailed routing on
 grt: cts
 	@if [ ! -f $(RESULTS)/5_1_grt.odb ] || [ $(RESULTS)/4_cts.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
+	  $(MAKE) --no-print-directory modes MODE_STAGE=4_cts && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	else \
 	  echo "grt: 5_1_grt.odb is newer than 4_cts.odb"; \
@@ -71,6 +73,23 @@ route: grt
 
 final: route
 	$(ORFS) final
+
+# Sign-off modes on a stage's database
+# Each mode is read in a session of its own, as sign-off reads it. The flow
+# repairs with mode10g and the scan controls free; this pass then repairs
+# setup and hold in mode2g5 and hold in shift, and reports all three.
+MODE_STAGE ?= 4_cts
+MODE_PARASITICS ?= placement
+MODE_RUN = MODE_ODB=$(RESULTS)/$(MODE_STAGE).odb MODE_PARASITICS=$(MODE_PARASITICS) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl
+
+modes:
+	test -f $(RESULTS)/$(MODE_STAGE).odb
+	MODE_SDC=$(CURDIR)/constraints/mode2g5.sdc MODE_REPAIR="setup hold" $(MODE_RUN) RUN_LOG_NAME_STEM=$(MODE_STAGE)_mode2g5
+	MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_REPAIR="hold" $(MODE_RUN) RUN_LOG_NAME_STEM=$(MODE_STAGE)_shift
+	MODE_SDC=$(CURDIR)/constraints/mode10g.sdc MODE_REPAIR="setup hold" $(MODE_RUN) RUN_LOG_NAME_STEM=$(MODE_STAGE)_mode10g
+	@grep -h -A3 '^mode_timing:' $(BUILD)/logs/sky130hd/odtu_slice/$(VARIANT)/$(MODE_STAGE)_mode*.log \
+	  $(BUILD)/logs/sky130hd/odtu_slice/$(VARIANT)/$(MODE_STAGE)_shift.log
 
 # Timing at placement, slow corner, mode10g
 timing: place
@@ -200,14 +219,31 @@ image:
 	  openroad -no_init -no_splash -exit flow/layout_dump.tcl
 	python3 flow/layout_image.py $(REPORTS)/3_place_boxes.txt $(REPORTS)/3_place.png
 
+# Picture of the clock trees over the floorplan: wires from each clock
+# driver to its loads, sys blue and HO red, on the tree's database
+image-clock:
+	mkdir -p $(REPORTS)
+	IMAGE_ODB=$(RESULTS)/4_cts.odb IMAGE_BOXES=$(REPORTS)/4_cts_clock.txt IMAGE_CLOCK=1 \
+	  openroad -no_init -no_splash -exit flow/layout_dump.tcl
+	python3 flow/layout_image.py $(REPORTS)/4_cts_clock.txt $(REPORTS)/4_cts_clock.png
+
 # ECO round on the routed database, in a variant of its own whose 6_1_fill
-# feeds that variant's final report and GDS
+# feeds that variant's final report and GDS. Each sign-off mode gets a
+# session: design, setup and hold repair in mode10g, hold in shift and in
+# mode2g5, each with extraction and incremental routing.
 ECO_VARIANT ?= eco
 ECO_INPUT ?= $(RESULTS)/6_final.odb
+ECO_RESULTS := $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
+ECO_RUN = ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
 eco:
-	mkdir -p $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
-	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)/6_1_fill.odb \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	mkdir -p $(ECO_RESULTS)
+	ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="design setup hold" \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode10g
+	ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR="hold" \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_shift
+	ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/constraints/mode2g5.sdc ECO_REPAIR="hold" \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode2g5
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
 	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
 

@@ -33,9 +33,13 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA ?= 1
+# ABC's delay script with the clock period as its target, and Yosys's own
+# ABC pass in place: 24,779 cells for 38,447 with the area script under
+# -noabc, at the same cell area and better slack at placement
+# (runs/synth-settings.rst). The platform's adder map made slower adders.
+export ABC_AREA ?= 0
 export ADDER_MAP_FILE ?=
-export SYNTH_ARGS ?= -noabc
+export SYNTH_ARGS ?=
 
 # Floorplan
 # PRE_FLOORPLAN swaps in the scan flops, then sizes the die from the cell
@@ -62,17 +66,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 
 # Clock trees
-# The scan clock muxes move to their sinks' centroids first, and each drives
-# its clock gates and one clkbuf_16 tap for each group of free sinks. The tree
-# builder runs on the gate and tap nets alone (flow/clock.tcl). The post-tree
-# hook drives each trunk wire from a clkbuf_16 beside the mux, balances the
-# trunks and the leaves with delay cells, reads the constraints again under a
+# The pre-tree hook puts a leaf driver or a clock gate clone over each group
+# of clock pins inside one region (flow/clock_tree.tcl), and the tree builder
+# then runs on the two root nets, whose sinks are those leaf inputs, and on
+# the nets of the HO clock mux leg registers. Small sink clusters keep its
+# leaf buffers under about 0.2 pF. The post-tree hook balances the leaf
+# stage, aligns the two trees for shift, reads the constraints again under a
 # name of its own, since the stage unsets SDC_FILE, and repairs timing.
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE := $(SDC_FILE)
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 6 \
+  -sink_clustering_max_diameter 150 -distance_between_buffers 400 -repair_clock_nets \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
@@ -91,5 +97,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Margins
+# Design repair works to 20% inside the slew and capacitance limits, as
+# extraction of the routed wires adds to what placement estimates, and no
+# net goes longer than MAX_WIRE_UM without a buffer.
 export HOLD_SLACK_MARGIN ?= 0.05
 export SETUP_SLACK_MARGIN ?= 0
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
+export MAX_WIRE_UM ?= 600

@@ -1,11 +1,15 @@
-# ECO round on the routed database: repair with extracted parasitics, then incremental routing
+# ECO round on the routed database in one sign-off mode: repair with
+# extracted parasitics, then incremental routing
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
-read_sdc [file rootname $::env(ECO_INPUT)].sdc
+set ::SIGNOFF_MODE 1
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+puts "eco: [file tail $::env(ECO_SDC)], repair $::env(ECO_REPAIR)"
 
 # Parasitics of the routed wires, at each corner from the extraction rules
 proc extract {} {
@@ -45,9 +49,17 @@ puts "eco: [llength $fillers] filler and decap cells removed"
 lock_cells LOCKED
 global_route -start_incremental -allow_congestion
 set before [sta::network_leaf_instance_count]
-# Setup repair on the extracted database stopped OpenROAD with a
-# segmentation fault at its first move, so this round repairs hold only.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+if {"design" in $::env(ECO_REPAIR)} {
+  repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
+}
+if {"setup" in $::env(ECO_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -match_cell_footprint -max_iterations 200
+}
+if {"hold" in $::env(ECO_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+}
 puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
 source $::env(FLOW_DIR)/hooks/padding.tcl
 detailed_placement
@@ -71,4 +83,4 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(ECO_OUTPUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+file copy -force [file rootname $::env(ECO_INPUT)].sdc [file rootname $::env(ECO_OUTPUT)].sdc

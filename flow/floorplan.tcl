@@ -288,9 +288,9 @@ proc clock_mux_members {} {
       dict set names [get_full_name $cell] 1
     }
   }
-  set root [get_pins -quiet u_ho_clock_root/*/A0]
-  if {[llength $root] != 1} {
-    error "clock_mux_members: no HO clock root mux input"
+  set root [get_pins -quiet {u_ho_clock_mux/u_merge/A u_ho_clock_mux/u_merge/B}]
+  if {[llength $root] != 2} {
+    error "clock_mux_members: no HO clock root inputs"
   }
   foreach cell [get_fanin -to $root -flat -only_cells -trace_arcs all] {
     dict set names [get_full_name $cell] 1

@@ -23,7 +23,8 @@ report_worst_slack -min
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_design_helper
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN) -verbose
 # The setup repair is bounded: on the AHB enable paths into the transmit
 # stores it cycled at -0.31 ns for 600 iterations without gain
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \

@@ -28,4 +28,40 @@ foreach bterm [$block getBTerms] {
     put_box $out pin [$bpin getBBox] $dbu
   }
 }
+
+# Clock wires, from each clock driver to each of its loads, by tree
+if {[info exists ::env(IMAGE_CLOCK)] && $::env(IMAGE_CLOCK) ne ""} {
+  source [file join [file dirname [info script]] setup.tcl]
+  proc centre {box dbu} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  foreach {domain root} $::clock_roots {
+    set queue [list [[$block findInst $root] getName]]
+    set seen {}
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue name]
+      set driver [$block findInst $name]
+      lassign [centre [$driver getBBox] $dbu] x0 y0
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          lassign [centre [$inst getBBox] $dbu] x1 y1
+          set master [[$inst getMaster] getName]
+          set branch [regexp {__(clkbuf|buf|sdlclkp|dlclkp|clkinv|inv)_} $master]
+          puts $out [format "wire_%s %.2f %.2f %.2f %.2f %d" $domain $x0 $y0 $x1 $y1 $branch]
+          if {$branch && ![dict exists $seen [$inst getName]]} {
+            dict set seen [$inst getName] 1
+            lappend queue [$inst getName]
+          }
+        }
+      }
+    }
+  }
+}
 close $out

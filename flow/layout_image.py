@@ -54,6 +54,22 @@ for kind, (x0, y0, x1, y1) in boxes:
         middle = ((x0 + x1) / 2, (y0 + y1) / 2)
         paint((middle[0] - 1, middle[1] - 1, middle[0] + 1, middle[1] + 1), (0, 150, 0))
 
+# Clock wires: trunk and branch wires dark, wires to the clock pins light
+def line(x0, y0, x1, y1, colour):
+    steps = int(max(abs(x1 - x0), abs(y1 - y0)) * scale) + 1
+    for step in range(steps + 1):
+        column = int((x0 + (x1 - x0) * step / steps) * scale)
+        row = int((y0 + (y1 - y0) * step / steps) * scale)
+        if 0 <= row < height and 0 <= column < width:
+            pixels[row][column] = colour
+
+
+colours = {"wire_sys": ((120, 160, 255), (0, 40, 200)), "wire_ho": ((255, 150, 120), (200, 30, 0))}
+for branch_pass in (0, 1):
+    for kind, numbers in boxes:
+        if kind in colours and int(numbers[4]) == branch_pass:
+            line(*numbers[:4], colours[kind][branch_pass])
+
 # North up: PNG rows run from the top
 raw = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel)
                for row in reversed(range(height)))

@@ -80,11 +80,16 @@ proc clock_tree_walk {net} {
 }
 
 proc root_output_net {root} {
-  set inst [[db_block] findInst "$root/u_cell"]
+  set inst [[db_block] findInst $root]
   if {$inst eq "NULL"} {
-    error "no clock root $root/u_cell"
+    error "no clock root $root"
   }
-  return [[$inst findITerm X] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "clock root $root has no output"
 }
 
 # The HO clock mux's own registers on ho_clk_a and ho_clk_b: its leg
@@ -321,7 +326,7 @@ proc connect_scan_in {chain_index first} {
 proc scan_domains {} {
   set domains {}
   set owner {}
-  foreach {domain root} {sys u_sys_clock_root ho u_ho_clock_root} {
+  foreach {domain root} $::clock_roots {
     lassign [clock_tree_walk [root_output_net $root]] flops macro_pins stops
     if {[llength $stops] > 0} {
       set names {}

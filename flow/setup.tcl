@@ -2,6 +2,9 @@
 
 set ::sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
+# Output cell of each clock root
+set ::clock_roots {sys u_sys_clock_root/u_cell ho u_ho_clock_mux/u_merge}
+
 # Horizontal channels from the south edge of the core to the north edge
 # (south edge, between the four rows, north edge), and the gap between the
 # two SRAM columns, in um. The channels are scaled to fill the core height.

@@ -18,7 +18,7 @@ set ::modes {
   mode2g5 {sys sys_clk ho ho_clk_b}
   shift   {sys scan_clk ho scan_clk}
 }
-set ::tree_roots {sys u_sys_clock_root/u_cell ho u_ho_clock_root/u_cell}
+set ::tree_roots {sys u_sys_clock_root/u_cell ho u_ho_clock_mux/u_merge}
 set ::sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
 proc cell_library {} {
@@ -246,7 +246,7 @@ proc measure_mode {mode database} {
         set sram_high [expr {$sram_high eq "" ? $arrival : max($sram_high, $arrival)}]
       }
     }
-    set root [sink_arrival [get_pins [dict get $::tree_roots $domain]/X] rise $port]
+    set root [sink_arrival [get_pins -of_objects [get_cells [dict get $::tree_roots $domain]] -filter "direction == output"] rise $port]
     foreach name {low high sram_low sram_high root} {
       if {[set $name] eq ""} {
         set $name -

@@ -447,7 +447,7 @@ proc scan_loads {net} {
 
 item scan_chains {
   set domain_of {}
-  foreach {domain root} {sys u_sys_clock_root ho u_ho_clock_root} {
+  foreach {domain root} $::clock_roots {
     foreach inst [lindex [clock_tree_walk [root_output_net $root]] 0] {
       dict set domain_of [$inst getId] $domain
     }

@@ -1,7 +1,5 @@
-# Tie cell padding, each scan clock mux at the centroid of its tree's sinks,
-# a buffer at the driving end of each net into those muxes, and the trunks
+# Tie cell padding, then the clock trees: leaf drivers and gate clones per
+# region, the branches above them and the trunk from each root
 source $::env(FLOW_DIR)/hooks/padding.tcl
-source $::env(FLOW_DIR)/clock.tcl
-place_clock_roots
-buffer_root_feeds
-build_clock_trunks
+source $::env(FLOW_DIR)/clock_tree.tcl
+build_clock_trees

@@ -9,14 +9,21 @@ foreach {layer adjustment} {met1 0.2 met2 0.15 met3 0.1 met4 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The tree's non-default rules go. At the SRAM clock pins, inside tiles that
-# the macros leave no capacity, each such net counted 200 times over, and
-# the router restarted its 30 extra iterations for each one it dropped.
+# Non-default rules go from nets that reach an SRAM clock pin. Inside tiles
+# that the macros leave no capacity, each such net counted 200 times over,
+# and the router restarted its 30 extra iterations for each one it dropped.
+# The tree's trunk and branch nets keep theirs.
 set count 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr count
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      $net setNonDefaultRule NULL
+      incr count
+      break
+    }
   }
 }
 puts "pre_global_route: non-default rules taken off $count nets"
