@@ -1,9 +1,10 @@
-# Liberty timing model of the routed block at one corner
+# Liberty timing model of the routed block in one mode at one corner
 
 # Only the corner's own libraries are read. With a second corner loaded,
-# write_timing_model gives the fast model the slow corner's clock-to-output
-# delays, which would hide hold misses at the chip top.
+# write_timing_model gives the fast model the slow corner's delays, which
+# would hide hold misses at the chip top.
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 define_corners $corner
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty -corner $corner $lib
@@ -15,19 +16,15 @@ set out [file join $::env(HANDOFF_DIR) $design]
 read_spef $out\_$corner.spef
 
 # Constraints
-# The SDC is read as for sign-off, and its port budgets follow the built
-# tree. mode10g.sdc reads the mode's name to pick the sign-off branch.
-set ::SIGNOFF_MODE [file rootname [file tail $::env(HANDOFF_MODEL_SDC)]]
+# The SDC is the mode's own, read as sign-off reads it, less its
+# set_driving_cell line: write_timing_model would count the clock port's
+# driver into every clock arc and each input's driver into its checks, and
+# the chip top times its own drivers. The tool itself sets the port delays,
+# loads and derates aside.
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-
-# set_driving_cell is skipped while the SDC is read, because
-# write_timing_model counts the clock port's driver into every clock arc and
-# each input's driver into its checks, and the chip top times its own drivers.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
 read_sdc $::env(HANDOFF_MODEL_SDC)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-write_timing_model -scene $corner -library_name $design\_$corner -cell_name $design $out\_$corner.lib
+write_timing_model -scene $corner -library_name $design\_$mode\_$corner -cell_name $design \
+  $out\_$mode\_$corner.lib
