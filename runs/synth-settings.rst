@@ -44,3 +44,46 @@ adder map and ``-noabc``.
 Scan replacement then takes the cell area from 0.282 to 0.331 mm2 (+17%), as
 ``scan_replace`` picks ``sdfrbp_1`` (35.0 um2) for ``dfrtp_1`` (25.0 um2). The
 die is therefore sized after the swap.
+
+At placement, on the frozen RTL
+-------------------------------
+
+The comparison above was made at the floorplan, on a moving RTL, and its
+notes took ``-noabc`` for a netlist without logic optimization. That is not
+so: ``-noabc`` only drops Yosys's own ABC pass inside ``synth``. The flow's
+ABC pass (``abc_area.script`` with the clock period as ``-D``) still maps
+and optimizes every module. The two settings were therefore measured again,
+both through ``make place`` and ``make timing`` (mode10g, slow corner,
+ideal clocks) on RTL 604ea9b, the second in a variant of its own:
+
+- ``base``: ``ABC_AREA=1``, empty ``ADDER_MAP_FILE``, ``SYNTH_ARGS=-noabc``
+  (run place-9).
+- ``speed``: ``ABC_AREA=0`` (``abc_speed.script``, the same ``-D`` target),
+  empty ``ADDER_MAP_FILE``, no ``SYNTH_ARGS``, so Yosys's ABC pass runs too.
+
+::
+
+   base   38,447 cells at synthesis, 2.560 mm2 with the SRAMs
+          wns -1.411 ns, tns -24.336 ns, 22 failing endpoints
+          -1.411  33  u_ahb_regs/channel_enable[2] -> tx store 3 csb0
+   speed  24,779 cells at synthesis, 2.551 mm2 with the SRAMs
+          wns -2.212 ns, tns -2.212 ns, 1 failing endpoint
+          -2.212  38  tx store 0 read_pointer[2] -> has_data
+          +1.049  24  next worst
+
+============================  =========  =========
+At placement, 604ea9b         base       speed
+============================  =========  =========
+cells at synthesis            38,447     24,779
+cell area with SRAMs (mm2)    2.560      2.551
+worst logic depth             33         38
+WNS (ns)                      -1.411     -2.212
+TNS (ns)                      -24.336    -2.212
+failing endpoints             22         1
+============================  =========  =========
+
+The delay script gives two thirds of the cells for the same area, and all
+but one path meet with a nanosecond to spare. The one deep path stays
+inside the read side of one store, where repair after the tree works on it.
+The flow now uses ``speed``. The worst depth is one path, not the rule:
+the next worst path has 24 cells.
