@@ -517,11 +517,57 @@ proc clock_input_iterm {driver} {
   error "clock_input_iterm: [$driver getName] has no clock input"
 }
 
-proc balance_clock_leaves {{step 0.25} {window 0.4} {limit 3} {passes 2}} {
+# Leaf drivers of each tree, found from its root in a later stage: the
+# clock gates and the buffers whose loads are clock pins
+proc find_clock_leaves {} {
+  set ::clock_leaves {}
+  foreach {domain root} $::clock_roots {
+    dict set ::clock_leaves $domain {}
+    set queue [list [root_output_net $root]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        switch [clock_cell_kind [$inst getMaster]] {
+          gate {
+            dict lappend ::clock_leaves $domain $inst
+          }
+          repeater {
+            set output ""
+            foreach pin [$inst getITerms] {
+              if {[$pin isOutputSignal]} {
+                set output [$pin getNet]
+              }
+            }
+            if {$output eq "" || $output eq "NULL"} {
+              continue
+            }
+            set leaf 0
+            foreach load [$output getITerms] {
+              if {[$load isInputSignal] && [clock_cell_kind [[$load getInst] getMaster]] in {flop macro}} {
+                set leaf 1
+              }
+            }
+            if {$leaf} {
+              dict lappend ::clock_leaves $domain $inst
+            } else {
+              lappend queue $output
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+proc balance_clock_leaves {{parasitics placement} {step 0.25} {window 0.4} {limit 3} {passes 2}} {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set_case_analysis 0 [get_ports scan_mode]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
     sta::find_timing
     set pins [clock_pin_map]
     dict for {domain drivers} $::clock_leaves {
