@@ -607,7 +607,8 @@ proc balance_clock_leaves {{parasitics placement} {step 0.25} {window 0.4} {limi
 # Shift alignment
 # In shift both roots take scan_clk, and every crossing between the trees
 # becomes a path of one clock. The earlier tree's scan feed gets clkbuf_8
-# cells until the mean arrivals lie within a step.
+# cells until the mean arrivals lie within a step. The flow's constraints
+# have no scan_clk, so it is defined for the measure alone.
 proc mean_clock_arrival {drivers pins} {
   set sum 0.0
   set count 0
@@ -623,6 +624,11 @@ proc mean_clock_arrival {drivers pins} {
 
 proc align_scan_feeds {{step 0.25} {limit 6}} {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set scan_defined [llength [get_clocks -quiet scan_clk]]
+  if {!$scan_defined} {
+    create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_clk]
+  }
   set_case_analysis 1 [get_ports scan_mode]
   estimate_parasitics -placement
   sta::find_timing
@@ -638,4 +644,7 @@ proc align_scan_feeds {{step 0.25} {limit 6}} {
   puts [format "align_scan_feeds: mean arrival in shift %.3f ns sys, %.3f ns HO, %d clkbuf_8 on the %s feed" \
     $sys $ho $count [expr {$sys < $ho ? "sys" : "HO"}]]
   unset_case_analysis [get_ports scan_mode]
+  if {!$scan_defined} {
+    delete_clock [get_clocks scan_clk]
+  }
 }
