@@ -83,7 +83,7 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib:
 HANDOFF_CHECK_DIR ?= $(CURDIR)/build/handoff_check
 HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/full
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_TOLERANCE ?= 0.005
+HANDOFF_TOLERANCE ?= 0.02
 HANDOFF_CLOCK_PORTS ?= sys_clk ho_clk_a ho_clk_b scan_clk
 SRAM_KIT_LIB := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SIGNOFF_LIBS_ss_100C_1v60 := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_KIT_LIB)

@@ -26,5 +26,11 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
+# The SDC's clock arrival queries leave each output net reduced with the
+# SDC's load on it, which write_timing_model would then count into the
+# clock-to-output base and again from its load table. Reading the SPEF
+# again drops those reductions.
+read_spef $out\_$corner.spef
+
 write_timing_model -scene $corner -library_name $design\_$mode\_$corner -cell_name $design \
   $out\_$mode\_$corner.lib

@@ -1,0 +1,74 @@
+#!/bin/sh
+# Bad hand-off views for the checks' fault cases, made from the good views in $1 into $2
+set -e
+views=$1
+faults=$2
+design=odtu_slice
+python=${PYTHON_EXE:-python3}
+mkdir -p "$faults"
+
+# An east pin moved up by one track in the LEF alone
+sed -e '/^  PIN ho_tx_data\[0\]$/,/^  END ho_tx_data\[0\]$/s/RECT  2923.68 533.99 2924.68 534.29/RECT  2923.68 534.33 2924.68 534.63/' \
+  "$views/$design.lef" > "$faults/pin_moved.lef"
+if cmp -s "$views/$design.lef" "$faults/pin_moved.lef"; then echo "handoff_faults: ho_tx_data[0] not found in the LEF"; exit 1; fi
+
+# The abstract as write_abstract_lef gives it, with every layer obstructed over the whole die
+awk '/^  OBS$/ { inside = 1 }
+     inside && /RECT/ { if (done[layer]++) next; sub(/RECT .*/, "RECT  0 0 2924.68 2088.96 ;") }
+     inside && /LAYER/ { layer = $2 }
+     /^  END$/ { inside = 0 }
+     { print }' "$views/$design.lef" > "$faults/keepout_blocked.lef"
+grep -q 'RECT  0 0 2924.68 2088.96' "$faults/keepout_blocked.lef"
+
+# Two pins of the pin order swapped by name
+awk 'BEGIN { n = 0 } !/^#/ && $2 == "E" && n < 2 { names[n] = $1; lines[n] = $0; n++; if (n < 2) next;
+     a = lines[0]; b = lines[1]; sub(/^[^ ]+ */, "", a); sub(/^[^ ]+ */, "", b);
+     printf "%-24s %s\n%-24s %s\n", names[1], a, names[0], b; next } { print }' \
+  "$views/$design.pins" > "$faults/pins_swapped.pins"
+if cmp -s "$views/$design.pins" "$faults/pins_swapped.pins"; then echo "handoff_faults: no east pins to swap"; exit 1; fi
+
+# The SRAM cell emptied in the GDS, as a stream written without the kit's macro GDS would hold it
+"$python" - "$views/$design.gds" "$faults/sram_empty.gds" <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+cell = layout.cell('sky130_sram_2kbyte_1rw1r_32x512_8')
+cell.clear()
+layout.write(sys.argv[2])
+EOF
+
+# The model of mode10g at the slow corner without its clock-to-output arcs on ho_tx_data
+mkdir -p "$faults/top"
+"$python" - "$views/${design}_mode10g_ss_100C_1v60.lib" "$faults/top/${design}_mode10g_ss_100C_1v60.lib" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+out, position, removed = [], 0, 0
+for pin in re.finditer(r'pin\("ho_tx_data\[\d+\]"\) \{', text):
+    start = pin.end()
+    while True:
+        timing = text.find('timing() {', start)
+        if timing < 0:
+            break
+        depth, end = 0, timing
+        while True:
+            if text[end] == '{':
+                depth += 1
+            elif text[end] == '}':
+                depth -= 1
+                if depth == 0:
+                    break
+            end += 1
+        if text.rfind('pin(', 0, timing) != pin.start():
+            break
+        out.append(text[position:timing])
+        position = end + 1
+        removed += 1
+        start = end + 1
+out.append(text[position:])
+open(sys.argv[2], 'w').write(''.join(out))
+if removed == 0:
+    sys.exit('no arc removed')
+print(f'{removed} arcs removed')
+EOF
