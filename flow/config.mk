@@ -41,6 +41,10 @@ export ABC_AREA ?= 0
 export ADDER_MAP_FILE ?=
 export SYNTH_ARGS ?=
 
+# ABC's buffers go at the floorplan, in place of a timing repair there that
+# ran 21 minutes on unplaced cells; placement repairs the design instead.
+export REMOVE_ABC_BUFFERS ?= 1
+
 # Floorplan
 # PRE_FLOORPLAN swaps in the scan flops, then sizes the die from the cell
 # area and sets DIE_AREA and CORE_AREA, so no utilization is given here.

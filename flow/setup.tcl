@@ -15,14 +15,14 @@ set ::column_gap 60.0
 set ::margin_x [expr {10 * 0.46}]
 set ::margin_y 2.72
 
-# Routing tiles are 6.9 um from the die's origin, and global routing counts a
-# tile as blocked for the pins in it as far as the macro covers it. The pins
-# reach 1.06 um into the macro at both edges, and the macro is 416.54 um high,
-# so a top edge 1.27 um above a tile boundary puts every pin row inside one
-# tile with 0.21 um to spare at each end. At 0.8 um the top pins crossed into
-# the tile below, which the macro covers, and overflowed.
-set ::sram_top_period 6.9
-set ::sram_top_offset 1.27
+# Routing tiles are 6.9 um from the die's origin, and global routing counts
+# a tile that a macro covers only in part as nearly full. With the SRAM top
+# edges 1.27 um above a tile boundary, the tile rows above the read-port
+# edges overflowed (159 edges in a trial route of the 604ea9b placement).
+# With each top edge on a boundary, the pins lie in a tile that the macro
+# covers whole, the row above keeps its capacity, and the same trial left
+# 37 edges, none at an SRAM edge.
+set ::sram_top_offset 0.0
 
 # Orientation of the SRAMs by row, counted from the south. Port 0 (write) has
 # its control pins on the west edge in R0, port 1 (read) on the east edge, so
