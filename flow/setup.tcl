@@ -22,6 +22,7 @@ set ::margin_y 2.72
 # With each top edge on a boundary, the pins lie in a tile that the macro
 # covers whole, the row above keeps its capacity, and the same trial left
 # 37 edges, none at an SRAM edge.
+set ::sram_top_period 6.9
 set ::sram_top_offset 0.0
 
 # Orientation of the SRAMs by row, counted from the south. Port 0 (write) has
