@@ -231,14 +231,18 @@ image-clock:
 # feeds that variant's final report and GDS. Each sign-off mode gets a
 # session: design, setup and hold repair in mode10g, hold in shift and in
 # mode2g5, each with extraction and incremental routing.
+# The first session reads sign-off's SPEF of the same database where
+# sign-off has run on it, the others extract their own.
 ECO_VARIANT ?= eco
 ECO_INPUT ?= $(RESULTS)/6_final.odb
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(VARIANT)/parasitics
 ECO_RESULTS := $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
 ECO_RUN = ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 eco:
 	mkdir -p $(ECO_RESULTS)
-	ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="design setup hold" \
+	ECO_INPUT=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="design setup hold" \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode10g
 	ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR="hold" \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_shift

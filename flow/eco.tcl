@@ -1,5 +1,5 @@
-# ECO round on the routed database in one sign-off mode: repair with
-# extracted parasitics, then incremental routing
+# ECO round on the routed database in one sign-off mode: repair on the
+# routed parasitics, then incremental routing
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,9 +11,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 puts "eco: [file tail $::env(ECO_SDC)], repair $::env(ECO_REPAIR)"
 
-# Parasitics of the routed wires, at each corner from the extraction rules
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics of the routed wires
+# Sign-off's own SPEF of each corner where sign-off has run on the round's
+# input, else the extraction rules at both corners.
+proc load_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && [file exists [file join $::env(ECO_SPEF_DIR) ss_100C_1v60.spef]]} {
+    foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
+      read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
+    }
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 # Unchanged cells stay where they are: only new and resized cells move
@@ -25,27 +41,41 @@ proc lock_cells {status} {
   }
 }
 
-extract
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Fillers go, so that repair has room, and come back after
-set fillers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match sky130_fd_sc_hd__fill* [[$inst getMaster] getName]] || \
-      [string match sky130_fd_sc_hd__decap* [[$inst getMaster] getName]]} {
-    lappend fillers $inst
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  return $snapshot
 }
-foreach inst $fillers {
-  odb::dbInst_destroy $inst
-}
-puts "eco: [llength $fillers] filler and decap cells removed"
 
-# Repair, remembering every net whose pins change
-# The SRAM top-edge tiles keep their global-route overflow, which the
-# incremental steps refuse unless told to accept it
+# Signal nets with a pin on a new, moved or resized cell
+proc changed_nets {snapshot} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set id [$inst getId]
+    if {[dict exists $snapshot $id] && [dict get $snapshot $id] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getId] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+load_parasitics
+eco_report before
+
+# Repair
+# Fillers go, so that repair has room, and come back after. The tiles along
+# the SRAM edges may keep global-route overflow, which the incremental steps
+# refuse unless told to accept it.
+remove_fillers
+set snapshot [placement_snapshot]
 lock_cells LOCKED
 global_route -start_incremental -allow_congestion
 set before [sta::network_leaf_instance_count]
@@ -64,10 +94,18 @@ puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
 source $::env(FLOW_DIR)/hooks/padding.tcl
 detailed_placement
 lock_cells PLACED
-global_route -end_incremental -allow_congestion
 check_placement -verbose
 
 # Wires of the changed nets are routed again; the rest stay
+set changed [changed_nets $snapshot]
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] nets to route again"
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 repair_antennas
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
@@ -76,11 +114,10 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report after
 
 write_db $::env(ECO_OUTPUT)
-file copy -force [file rootname $::env(ECO_INPUT)].sdc [file rootname $::env(ECO_OUTPUT)].sdc
+if {[file normalize $::env(ECO_INPUT)] ne [file normalize $::env(ECO_OUTPUT)]} {
+  file copy -force [file rootname $::env(ECO_INPUT)].sdc [file rootname $::env(ECO_OUTPUT)].sdc
+}
