@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] scan.tcl]
 # slower than clkbuf_8 under the same load.
 set ::leaf_size 20
 set ::gate_leaf_size 12
+set ::leaf_span 120.0
 set ::leaf_master sky130_fd_sc_hd__clkbuf_8
 set ::leg_master sky130_fd_sc_hd__clkbuf_4
 
@@ -261,6 +262,30 @@ proc clock_region {x y bounds} {
 }
 
 # Sinks split by region, then bisected into groups of at most size pins
+# and of at most leaf_span um of half perimeter, so that no leaf wire runs
+# far in a sparse part of a region
+proc points_span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  return [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc compact_groups {points} {
+  if {[llength $points] < 2 || [points_span $points] <= $::leaf_span} {
+    return [list $points]
+  }
+  set groups {}
+  foreach half [bisect_points $points 2] {
+    lappend groups {*}[compact_groups $half]
+  }
+  return $groups
+}
+
 proc region_groups {points size bounds} {
   set by_region {}
   foreach point $points {
@@ -270,7 +295,9 @@ proc region_groups {points size bounds} {
   foreach region [lsort [dict keys $by_region]] {
     set members [dict get $by_region $region]
     set count [expr {([llength $members] + $size - 1) / $size}]
-    lappend groups {*}[bisect_points $members $count]
+    foreach group [bisect_points $members $count] {
+      lappend groups {*}[compact_groups $group]
+    }
   }
   return $groups
 }

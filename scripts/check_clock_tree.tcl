@@ -166,6 +166,23 @@ proc tree_of_sram_pin {name} {
 # Late arrival of a sink's active edge in ns
 # A path from either edge of the port counts from that edge, so an inverted
 # branch is measured too.
+# Arrival at the clock input of the cell that drives a sink's clock net,
+# which splits the deepest branch into the tree above the leaf and the leaf
+proc leaf_input_arrival {pin_name port} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[get_name $input] in {CLK A}} {
+        return [sink_arrival $input rise $port]
+      }
+    }
+  }
+  return ""
+}
+
 proc sink_arrival {pin edge port} {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
@@ -247,14 +264,15 @@ proc measure_mode {mode database} {
       }
     }
     set root [sink_arrival [get_pins -of_objects [get_cells [dict get $::tree_roots $domain]] -filter "direction == output"] rise $port]
-    foreach name {low high sram_low sram_high root} {
+    set leaf [leaf_input_arrival $high_pin $port]
+    foreach name {low high sram_low sram_high root leaf} {
       if {[set $name] eq ""} {
         set $name -
       } else {
         set $name [format %.3f [set $name]]
       }
     }
-    puts "MEASURE $mode $domain $port $count $srams $missing $low $high $sram_low $sram_high $root $low_pin $high_pin"
+    puts "MEASURE $mode $domain $port $count $srams $missing $low $high $sram_low $sram_high $root $leaf $low_pin $high_pin"
   }
 }
 
@@ -348,8 +366,8 @@ proc judge_mode {mode database max_insertion max_skew} {
     if {![string match "MEASURE *" $line]} {
       continue
     }
-    if {![regexp {^MEASURE (\S+) (sys|ho) (\S+) (\d+) (\d+) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line \
-        match line_mode domain port count srams missing low high sram_low sram_high root low_pin high_pin] \
+    if {![regexp {^MEASURE (\S+) (sys|ho) (\S+) (\d+) (\d+) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line \
+        match line_mode domain port count srams missing low high sram_low sram_high root leaf low_pin high_pin] \
         || $line_mode ne $mode} {
       record 0 "$mode measure" "unparsed line: $line"
       continue
@@ -364,8 +382,8 @@ proc judge_mode {mode database max_insertion max_skew} {
       continue
     }
     record [expr {$high <= $max_insertion}] "$mode $domain insertion" \
-      [format "max %.3f ns at %s, min %.3f ns at %s, SRAM pins %s to %s ns, root mux output at %s ns, limit %.2f ns" \
-        $high $high_pin $low $low_pin $sram_low $sram_high $root $max_insertion]
+      [format "max %.3f ns at %s, min %.3f ns at %s, SRAM pins %s to %s ns, root output at %s ns, its leaf driver's input at %s ns, limit %.2f ns" \
+        $high $high_pin $low $low_pin $sram_low $sram_high $root $leaf $max_insertion]
     set skew [expr {$high - $low}]
     record [expr {$skew <= $max_skew}] "$mode $domain skew" \
       [format "%.3f ns (%.3f to %.3f ns, SRAM pins included), limit %.2f ns" $skew $low $high $max_skew]
