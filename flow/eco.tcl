@@ -33,11 +33,17 @@ proc eco_report {label} {
 }
 
 # Unchanged cells stay where they are: only new and resized cells move
-proc lock_cells {status} {
+proc lock_cells {status {snapshot {}}} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] in {PLACED LOCKED}} {
-      $inst setPlacementStatus $status
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
     }
+    set id [$inst getId]
+    if {$status eq "LOCKED" && !([dict exists $snapshot $id] && \
+        [dict get $snapshot $id] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
+      continue
+    }
+    $inst setPlacementStatus $status
   }
 }
 
@@ -76,7 +82,6 @@ eco_report before
 # refuse unless told to accept it.
 remove_fillers
 set snapshot [placement_snapshot]
-lock_cells LOCKED
 global_route -start_incremental -allow_congestion
 set before [sta::network_leaf_instance_count]
 if {"design" in $::env(ECO_REPAIR)} {
@@ -92,6 +97,7 @@ if {"hold" in $::env(ECO_REPAIR)} {
 }
 puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
 source $::env(FLOW_DIR)/hooks/padding.tcl
+lock_cells LOCKED $snapshot
 detailed_placement
 lock_cells PLACED
 check_placement -verbose
