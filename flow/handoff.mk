@@ -19,6 +19,8 @@ HANDOFF_LIBS_ss_100C_1v60 := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $
 HANDOFF_LIBS_ff_n40C_1v95 := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACROS)/$(SRAM).lib
 HANDOFF_RULES_ss_100C_1v60 := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 HANDOFF_RULES_ff_n40C_1v95 := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Resistance per cut in ohms, which the technology LEF leaves out
 HANDOFF_CUT_OHMS ?= mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # Obstruction reach into the keep-out, in um, over the rails of the row above it
@@ -151,7 +153,9 @@ $(CHECK_OUT)/timing/%.tsv:
 	mv $@.part $@
 
 # Each model in OpenSTA beside a small top with the block's ports, under
-# the mode's SDC less its lines on the block's inside
+# the mode's SDC less its lines on the block's inside. The pins to be timed
+# are those the timing check's reference timed on the routed database.
+CHECK_REFERENCE_DIR ?= $(HANDOFF_CHECK_DIR)/timing
 handoff-check-top:
 	mkdir -p $(CHECK_OUT)/top
 	@status=0; \
@@ -163,13 +167,15 @@ handoff-check-top:
 	    *) echo "FAIL no libraries for $$corner"; status=1; continue;; \
 	  esac; \
 	  model=$(CHECK_MODEL_DIR)/$(HANDOFF_DESIGN)_$$scene.lib; \
+	  expected=$(CHECK_REFERENCE_DIR)/$$scene.tsv; \
+	  if [ ! -s $$expected ]; then echo "FAIL $$expected does not exist, run handoff-check-timing first"; status=1; continue; fi; \
 	  grep -v 'get_pins\|get_lib_cells' $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$$mode.sdc > $(CHECK_OUT)/top/$$scene.sdc; \
 	  echo "$$scene: $$(grep -c 'get_pins\|get_lib_cells' $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$$mode.sdc) SDC lines on the block's inside left out"; \
 	  $(HANDOFF_PYTHON) scripts/check_handoff_top.py $$model --top handoff_top \
 	    --verilog $(CHECK_OUT)/top/$$scene.v --probes $(CHECK_OUT)/top/$$scene.pins || { status=1; continue; }; \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_MODEL=$$model \
 	    CHECK_VERILOG=$(CHECK_OUT)/top/$$scene.v CHECK_TOP=handoff_top CHECK_SDC=$(CHECK_OUT)/top/$$scene.sdc \
-	    CHECK_PROBES=$(CHECK_OUT)/top/$$scene.pins \
+	    CHECK_PROBES=$(CHECK_OUT)/top/$$scene.pins CHECK_EXPECTED=$$expected \
 	    sta -no_init -no_splash -exit scripts/check_handoff_top.tcl > $(CHECK_OUT)/top/$$scene.log 2>&1 || status=1; \
 	  grep '^PASS\|^FAIL\|^worst\|^check_handoff_top\|^Error' $(CHECK_OUT)/top/$$scene.log; \
 	  if ! grep -q '^check_handoff_top:' $(CHECK_OUT)/top/$$scene.log; then \

@@ -1,9 +1,5 @@
 # Port timing of the routed block in one mode at one corner, for the timing model check
 
-proc ns {seconds} {
-  return [format %.5f [expr {$seconds * 1e9}]]
-}
-
 set corner $::env(CHECK_CORNER)
 define_corners $corner
 foreach lib $::env(CHECK_LIBS) {
@@ -12,8 +8,8 @@ foreach lib $::env(CHECK_LIBS) {
 read_db $::env(CHECK_ODB)
 
 # Parasitics
-# Sign-off's SPEF names hierarchy with its own divider, which the reader
-# has to be told.
+# A SPEF may name hierarchy with another divider, as sign-off's does, which
+# the reader has to be told.
 proc read_parasitics {} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)] 1]
   sta::set_path_divider $divider
@@ -42,7 +38,7 @@ set_cmd_units -time ns -capacitance pF
 write_sdc -no_timestamp $::env(CHECK_REPORT).sdc
 
 # A full timing update comes first. A filtered search from a pin on a
-# timer that has not yet timed the design runs for many minutes per pin.
+# timer that has not yet timed the design took minutes per pin.
 report_worst_slack -max
 report_worst_slack -min
 
@@ -51,7 +47,8 @@ set constant_ports 0
 
 # Inputs
 # Clock ports are left out, also in a mode that gives them no clock, where
-# a search from scan_clk through the held scan clock muxes runs for hours.
+# a search from scan_clk through the held scan clock muxes had not ended
+# after two minutes, against under a second for any other pin.
 # For each path end the margin is the one the model carries: data delay
 # from the pin less the capture clock's latency plus the check's own time
 # for setup, the other way round for hold. The worst end of each clock and

@@ -34,6 +34,7 @@ import klayout.db as db
 layout = db.Layout()
 layout.read(sys.argv[1])
 cell = layout.cell('sky130_sram_2kbyte_1rw1r_32x512_8')
+cell.prune_subcells()
 cell.clear()
 layout.write(sys.argv[2])
 EOF
