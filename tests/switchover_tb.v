@@ -1,8 +1,15 @@
-// HO clock switchover and single-domain reset bench, four-state, on the HO clock root
+// HO clock switchover and single-domain reset bench, four-state, on the HO clock root and netlist clock pins
 `timescale 1ps/1ps
 
 `ifndef HO_ROOT
 `define HO_ROOT dut.ho_root_clk
+`endif
+
+// Routed netlist with its delays at one corner
+// The run script writes the probe pins, the clock insertion delays and the
+// annotation calls for the netlist it prepared.
+`ifdef NETLIST
+`include "netlist_probes.vh"
 `endif
 
 module switchover_tb;
@@ -10,16 +17,29 @@ module switchover_tb;
   localparam integer SYS_HALF = 6000;
   localparam integer A_HALF = 6000;
   localparam integer B_HALF = 24000;
-  localparam realtime MIN_PHASE = 6000.0;
+  localparam integer MIN_PHASE = 6000;
   localparam integer FRAME_CYCLES = 956;
   localparam integer DRIVE_DELAY = 1000;
   localparam bit CHECK_HRESP = 1'b1;
+
+  // Bench timing against the block's registers
+  // With delays, the bench drives and samples each interface at the mean
+  // clock arrival of its domain inside the block, as the port budgets of the
+  // mode constraints assume.
+`ifdef NETLIST
+  localparam integer SYS_INSERTION = `SYS_INSERTION;
+  localparam integer HO_INSERTION = `HO_INSERTION;
+`else
+  localparam integer SYS_INSERTION = 0;
+  localparam integer HO_INSERTION = 0;
+`endif
+  localparam integer HO_DRIVE_DELAY = DRIVE_DELAY + HO_INSERTION;
 
   localparam [31:0] SLOT_MAP_10G = 32'hBBAA_9988;
   localparam [31:0] SLOT_MAP_2G5 = 32'h0000_00A8;
 
   // Pins
-  reg          sys_clk;
+  reg          sys_clk_pin;
   reg          sys_rst_n;
   reg          ho_clk_a;
   reg          ho_clk_b;
@@ -53,7 +73,7 @@ module switchover_tb;
   wire [7:0]   scan_out;
 
   odtu_slice dut (
-    .sys_clk       (sys_clk),
+    .sys_clk       (sys_clk_pin),
     .sys_rst_n     (sys_rst_n),
     .lo_tx_data    (lo_tx_data),
     .lo_tx_valid   (lo_tx_valid),
@@ -89,13 +109,18 @@ module switchover_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef NETLIST
+  initial begin
+`include "netlist_annotate.vh"
+  end
+`endif
+
   // Bench state
   integer  errors = 0;
   integer  scenario_errors;
   string   scenario = "start";
   reg      software_mode = 1'b0;
   reg      monitor_on = 1'b0;
-  reg      exempt_next_edge = 1'b0;
   integer  steady_limit = 0;
 
   task automatic fail(input string message);
@@ -117,13 +142,24 @@ module switchover_tb;
   reg stop_level_b = 1'b0;
 
   initial begin
-    sys_clk = 1'b0;
+    sys_clk_pin = 1'b0;
     #3137;
     forever begin
       #SYS_HALF;
-      sys_clk = ~sys_clk;
+      sys_clk_pin = ~sys_clk_pin;
     end
   end
+
+  // sys_clk of the bench, as the block's registers see it
+  // The copy is a transport delay, as the insertion delay is longer than a
+  // phase.
+  reg  sys_clk_late = 1'b0;
+  wire sys_clk;
+
+  always @(sys_clk_pin)
+    sys_clk_late <= #(SYS_INSERTION) sys_clk_pin;
+
+  assign sys_clk = (SYS_INSERTION > 0) ? sys_clk_late : sys_clk_pin;
 
   // A stopped source clock holds its level for whole half periods, so the
   // pins never carry a short phase.
@@ -200,10 +236,10 @@ module switchover_tb;
   end
 
   // HO pins follow the framer of the mode that software selected
-  assign #DRIVE_DELAY ho_tx_fs = software_mode ? fs_b : fs_a;
-  assign #DRIVE_DELAY ho_tx_mfas = software_mode ? mfas_b : mfas_a;
-  assign #DRIVE_DELAY ho_rx_fs = software_mode ? fs_delay_b[7] : fs_delay_a[7];
-  assign #DRIVE_DELAY ho_rx_mfas = software_mode ? mfas_delay_b[63:56] : mfas_delay_a[63:56];
+  assign #HO_DRIVE_DELAY ho_tx_fs = software_mode ? fs_b : fs_a;
+  assign #HO_DRIVE_DELAY ho_tx_mfas = software_mode ? mfas_b : mfas_a;
+  assign #HO_DRIVE_DELAY ho_rx_fs = software_mode ? fs_delay_b[7] : fs_delay_a[7];
+  assign #HO_DRIVE_DELAY ho_rx_mfas = software_mode ? mfas_delay_b[63:56] : mfas_delay_a[63:56];
   assign #DRIVE_DELAY ho_rx_data = ho_tx_data;
 
   // LO transmit traffic
@@ -228,70 +264,173 @@ module switchover_tb;
       rx_words = rx_words + 1;
   end
 
-  // HO clock root phases
-  wire     ho_root = `HO_ROOT;
-  realtime last_edge = 0.0;
-  reg      have_last_edge = 1'b0;
-  realtime phase;
-  realtime min_high;
-  realtime min_low;
-  realtime max_high;
-  realtime max_low;
-  integer  phase_count;
+  // HO clock probes
+  // The RTL has the root only. The netlist adds an SRAM read clock of a
+  // transmit store, an SRAM write clock of a receive store and the flop of
+  // the latest clock arrival.
+`ifdef NETLIST
+  localparam integer PROBES = 4;
+  wire [PROBES-1:0] probe_clock = {`PROBE_FLOP, `PROBE_RX_SRAM, `PROBE_TX_SRAM, `PROBE_ROOT};
+`else
+  localparam integer PROBES = 1;
+  wire [PROBES-1:0] probe_clock = `HO_ROOT;
+`endif
+  wire ho_root = probe_clock[0];
+
+  function automatic string probe_role(input integer index);
+    begin
+      case (index)
+        1: probe_role = "tx_sram";
+        2: probe_role = "rx_sram";
+        3: probe_role = "flop";
+        default: probe_role = "root";
+      endcase
+    end
+  endfunction
+
+  function automatic string probe_name(input integer index);
+    begin
+`ifdef NETLIST
+      case (index)
+        1: probe_name = {"tx_sram ", `PROBE_TX_SRAM_PIN};
+        2: probe_name = {"rx_sram ", `PROBE_RX_SRAM_PIN};
+        3: probe_name = {"flop ", `PROBE_FLOP_PIN};
+        default: probe_name = {"root ", `PROBE_ROOT_PIN};
+      endcase
+`else
+      probe_name = "root";
+`endif
+    end
+  endfunction
+
+  // Phase statistics per probe, for the scenario and for the whole run
+  realtime           last_edge [PROBES];
+  reg [PROBES-1:0]   have_last_edge = '0;
+  reg [PROBES-1:0]   exempt_next_edge = '0;
+  realtime           min_high [PROBES];
+  realtime           min_low [PROBES];
+  realtime           max_high [PROBES];
+  realtime           max_low [PROBES];
+  integer            phase_count [PROBES];
+  integer            short_count [PROBES];
+  realtime           run_min_high [PROBES];
+  realtime           run_min_low [PROBES];
+  integer            run_short_count [PROBES];
+  integer            short_phases = 0;
+
+  // Phase limit
+  // +min_phase=PS sets another limit than the specification's, to tell a
+  // short pulse from the cells' duty cycle distortion.
+  integer min_phase = MIN_PHASE;
+
+  initial begin
+    if ($value$plusargs("min_phase=%d", min_phase))
+      $display("NOTE phase limit %0d ps instead of %0d ps", min_phase, MIN_PHASE);
+  end
+
+  // Short phases are listed three at a time per probe and scenario and
+  // counted apart from the other errors, so that a netlist whose every cycle
+  // misses the limit still runs all scenarios.
+  localparam integer SHORT_SHOWN = 3;
 
   task automatic clear_phase_stats;
     begin
-      min_high = 1.0e12;
-      min_low = 1.0e12;
-      max_high = 0.0;
-      max_low = 0.0;
-      phase_count = 0;
+      for (int index = 0; index < PROBES; index++) begin
+        min_high[index] = 1.0e12;
+        min_low[index] = 1.0e12;
+        max_high[index] = 0.0;
+        max_low[index] = 0.0;
+        phase_count[index] = 0;
+        short_count[index] = 0;
+      end
     end
   endtask
 
-  always @(ho_root) begin
-    if (monitor_on) begin
-      if (ho_root !== 1'b0 && ho_root !== 1'b1) begin
-        fail($sformatf("HO clock root is %b", ho_root));
-        have_last_edge = 1'b0;
+  initial begin
+    for (int index = 0; index < PROBES; index++) begin
+      last_edge[index] = 0.0;
+      run_min_high[index] = 1.0e12;
+      run_min_low[index] = 1.0e12;
+      run_short_count[index] = 0;
+    end
+  end
+
+  // A phase longer than its source's half period means a lost edge. The
+  // cells stretch one phase by the difference of their rise and fall delays,
+  // so with delays only a phase of one and a half half periods counts.
+  function automatic realtime interrupted_after(input integer half);
+    begin
+`ifdef NETLIST
+      interrupted_after = half * 1.5;
+`else
+      interrupted_after = half;
+`endif
+    end
+  endfunction
+
+  task automatic probe_edge(input integer index, input value);
+    realtime phase;
+    begin
+      if (value !== 1'b0 && value !== 1'b1) begin
+        fail($sformatf("HO clock %s is %b", probe_name(index), value));
+        have_last_edge[index] = 1'b0;
       end else begin
-        if (have_last_edge) begin
-          phase = $realtime - last_edge;
+        if (have_last_edge[index]) begin
+          phase = $realtime - last_edge[index];
           // Both resets turn the legs off at once, as the HO clock mux section of the
           // interface allows, so the phase they end is reported but not judged.
-          if (exempt_next_edge) begin
-            $display("NOTE %0.0f ps [%s] %s phase of %0.0f ps ended by both resets", $realtime, scenario, level_name(!ho_root), phase);
-            exempt_next_edge = 1'b0;
+          if (exempt_next_edge[index]) begin
+            $display("NOTE %0.0f ps [%s] %s phase of %0.0f ps at %s ended by both resets", $realtime, scenario, level_name(!value), phase, probe_name(index));
+            exempt_next_edge[index] = 1'b0;
           end else begin
-            if (phase < MIN_PHASE)
-              fail($sformatf("%s phase of %0.0f ps on the HO clock root", level_name(!ho_root), phase));
-            if (steady_limit > 0 && phase > steady_limit)
-              fail($sformatf("%s phase of %0.0f ps, HO clock interrupted", level_name(!ho_root), phase));
-            if (ho_root) begin
-              if (phase < min_low)
-                min_low = phase;
-              if (phase > max_low)
-                max_low = phase;
-            end else begin
-              if (phase < min_high)
-                min_high = phase;
-              if (phase > max_high)
-                max_high = phase;
+            if (phase < min_phase) begin
+              short_count[index] = short_count[index] + 1;
+              run_short_count[index] = run_short_count[index] + 1;
+              short_phases = short_phases + 1;
+              if (short_count[index] <= SHORT_SHOWN)
+                $display("ERROR %0.0f ps [%s] %s phase of %0.0f ps at %s", $realtime, scenario, level_name(!value), phase, probe_name(index));
             end
-            phase_count = phase_count + 1;
+            if (steady_limit > 0 && phase > interrupted_after(steady_limit))
+              fail($sformatf("%s phase of %0.0f ps at %s, HO clock interrupted", level_name(!value), phase, probe_name(index)));
+            if (value) begin
+              if (phase < min_low[index])
+                min_low[index] = phase;
+              if (phase > max_low[index])
+                max_low[index] = phase;
+              if (phase < run_min_low[index])
+                run_min_low[index] = phase;
+            end else begin
+              if (phase < min_high[index])
+                min_high[index] = phase;
+              if (phase > max_high[index])
+                max_high[index] = phase;
+              if (phase < run_min_high[index])
+                run_min_high[index] = phase;
+            end
+            phase_count[index] = phase_count[index] + 1;
           end
         end
-        have_last_edge = 1'b1;
+        have_last_edge[index] = 1'b1;
       end
+      last_edge[index] = $realtime;
     end
-    last_edge = $realtime;
+  endtask
+
+  for (genvar index = 0; index < PROBES; index++) begin : gen_probe
+    always @(probe_clock[index]) begin
+      if (monitor_on)
+        probe_edge(index, probe_clock[index]);
+      else
+        last_edge[index] = $realtime;
+    end
   end
 
   task automatic arm_monitor;
     begin
-      if (ho_root !== 1'b0 && ho_root !== 1'b1)
-        fail($sformatf("HO clock root is %b after reset", ho_root));
-      have_last_edge = 1'b0;
+      for (int index = 0; index < PROBES; index++)
+        if (probe_clock[index] !== 1'b0 && probe_clock[index] !== 1'b1)
+          fail($sformatf("HO clock %s is %b after reset", probe_name(index), probe_clock[index]));
+      have_last_edge = '0;
       monitor_on = 1'b1;
     end
   endtask
@@ -440,12 +579,14 @@ module switchover_tb;
   integer scenario_rx_words;
   integer scenario_count = 0;
   integer failed_scenarios = 0;
+  integer scenario_short_phases;
 
   task automatic begin_scenario(input string name);
     begin
       scenario = name;
       scenario_errors = errors;
       scenario_rx_words = rx_words;
+      scenario_short_phases = short_phases;
       leg_on_time = -1.0;
       lock_time = -1.0;
       clear_phase_stats;
@@ -459,12 +600,16 @@ module switchover_tb;
     begin
       steady_limit = 0;
       scenario_count = scenario_count + 1;
-      if (phase_count == 0)
-        fail("no HO clock phase measured");
-      result = (errors == scenario_errors) ? "PASS" : "FAIL";
-      if (errors != scenario_errors)
+      for (int index = 0; index < PROBES; index++) begin
+        if (phase_count[index] == 0)
+          fail($sformatf("no HO clock phase measured at %s", probe_name(index)));
+        if (short_count[index] > SHORT_SHOWN)
+          $display("ERROR [%s] %0d more phases under %0d ps at %s", scenario, short_count[index] - SHORT_SHOWN, min_phase, probe_name(index));
+      end
+      result = (errors == scenario_errors && short_phases == scenario_short_phases) ? "PASS" : "FAIL";
+      if (result == "FAIL")
         failed_scenarios = failed_scenarios + 1;
-        if (leg_on_time < 0.0)
+      if (leg_on_time < 0.0)
         leg_on_text = "-";
       else
         leg_on_text = $sformatf("%0.1f ns", leg_on_time / 1000.0);
@@ -473,8 +618,13 @@ module switchover_tb;
       else
         lock_text = $sformatf("%0.1f ns", lock_time / 1000.0);
       $display("SCENARIO %-36s %s  min_high %0.0f ps  min_low %0.0f ps  max_high %0.0f ps  max_low %0.0f ps  phases %0d  leg_on %s  lock %s (limit %0.1f ns)  rx_words %0d",
-               scenario, result, min_high, min_low, max_high, max_low, phase_count,
+               scenario, result, min_high[0], min_low[0], max_high[0], max_low[0], phase_count[0],
                leg_on_text, lock_text, lock_limit / 1000.0, rx_words - scenario_rx_words);
+      if (PROBES > 1)
+        for (int index = 0; index < PROBES; index++)
+          $display("PROBE %-36s %-8s min_high %0.0f ps  min_low %0.0f ps  max_high %0.0f ps  max_low %0.0f ps  phases %0d  short %0d",
+                   scenario, probe_role(index), min_high[index], min_low[index], max_high[index], max_low[index],
+                   phase_count[index], short_count[index]);
     end
   endtask
 
@@ -659,15 +809,16 @@ module switchover_tb;
       repeat (4) wait_root_edge(1'b1);
       wait_root_edge(level);
       #((software_mode ? B_HALF : A_HALF) / 2);
-      exempt_next_edge = 1'b1;
+      exempt_next_edge = '1;
       sys_rst_n = 1'b0;
       ho_rst_n = 1'b0;
       software_mode = 1'b0;
       wait_sys(20);
-      exempt_next_edge = 1'b0;
+      exempt_next_edge = '0;
       start = $realtime;
       sys_rst_n = 1'b1;
       ho_rst_n = 1'b1;
+      wait_sys(2);
       ahb_read(ADDR_ID, id);
       if (id !== 32'h4F44_0100)
         fail($sformatf("ID 0x%08h", id));
@@ -692,6 +843,9 @@ module switchover_tb;
       sys_rst_n = 1'b1;
       ho_rst_n = 1'b1;
       arm_monitor;
+      // The logic leaves reset two sys_clk edges after the pins rise, and a
+      // transfer whose address phase comes earlier is cleared with it.
+      wait_sys(2);
       ahb_read(ADDR_ID, id);
       if (id !== 32'h4F44_0100)
         fail($sformatf("ID 0x%08h, expected 0x4f440100", id));
@@ -704,6 +858,8 @@ module switchover_tb;
   endtask
 
   // Run
+  string part;
+
   initial begin
     sys_rst_n = 1'b0;
     ho_rst_n = 1'b0;
@@ -720,43 +876,79 @@ module switchover_tb;
     scan_mode = 1'b0;
     scan_in = 8'd0;
     clear_phase_stats;
+    if (!$value$plusargs("part=%s", part))
+      part = "all";
 
     first_reset;
 
-    switch_running(1'b1);
-    switch_running(1'b0);
+    // Parts of the sequence for runs side by side, each from both resets
+    if (part == "all") begin
+      switch_running(1'b1);
+      switch_running(1'b0);
 
-    switch_old_stopped(1'b1, 1'b1);
-    switch_old_stopped(1'b0, 1'b1);
-    switch_old_stopped(1'b1, 1'b0);
-    switch_old_stopped(1'b0, 1'b0);
+      switch_old_stopped(1'b1, 1'b1);
+      switch_old_stopped(1'b0, 1'b1);
+      switch_old_stopped(1'b1, 1'b0);
+      switch_old_stopped(1'b0, 1'b0);
 
-    switch_rewritten(1'b1, 0);
-    switch_rewritten(1'b0, 6);
-    switch_rewritten(1'b1, 12);
-    switch_old_stops_during(1'b0, 1'b1);
-    selected_clock_pause(1'b1);
-    switch_old_stops_during(1'b1, 1'b0);
-    selected_clock_pause(1'b0);
+      switch_rewritten(1'b1, 0);
+      switch_rewritten(1'b0, 6);
+      switch_rewritten(1'b1, 12);
+      switch_old_stops_during(1'b0, 1'b1);
+      selected_clock_pause(1'b1);
+      switch_old_stops_during(1'b1, 1'b0);
+      selected_clock_pause(1'b0);
 
-    sys_reset_leg_a_stopped(1'b1, 1'b1);
-    sys_reset_leg_a_stopped(1'b0, 1'b0);
-    sys_reset_alone(1'b1);
+      sys_reset_leg_a_stopped(1'b1, 1'b1);
+      sys_reset_leg_a_stopped(1'b0, 1'b0);
+      sys_reset_alone(1'b1);
 
-    ho_reset_alone(1'b1);
-    ho_reset_alone(1'b0);
-    switch_running(1'b0);
-    ho_reset_alone(1'b1);
-    ho_reset_alone(1'b0);
-    sys_reset_alone(1'b1);
-    sys_reset_alone(1'b0);
+      ho_reset_alone(1'b1);
+      ho_reset_alone(1'b0);
+      switch_running(1'b0);
+      ho_reset_alone(1'b1);
+      ho_reset_alone(1'b0);
+      sys_reset_alone(1'b1);
+      sys_reset_alone(1'b0);
 
-    both_resets(1'b0);
-    switch_running(1'b1);
-    both_resets(1'b1);
+      both_resets(1'b0);
+      switch_running(1'b1);
+      both_resets(1'b1);
+    end else if (part == "switch_running") begin
+      switch_running(1'b1);
+      switch_running(1'b0);
+    end else if (part == "switch_stopped_high") begin
+      switch_old_stopped(1'b1, 1'b1);
+      switch_old_stopped(1'b0, 1'b1);
+    end else if (part == "switch_stopped_low") begin
+      switch_old_stopped(1'b1, 1'b0);
+      switch_old_stopped(1'b0, 1'b0);
+    end else if (part == "reset_10g") begin
+      ho_reset_alone(1'b1);
+      ho_reset_alone(1'b0);
+      sys_reset_alone(1'b1);
+      sys_reset_alone(1'b0);
+    end else if (part == "sys_reset_2g5") begin
+      switch_running(1'b1);
+      sys_reset_alone(1'b1);
+      sys_reset_alone(1'b0);
+    end else if (part == "ho_reset_2g5") begin
+      switch_running(1'b1);
+      ho_reset_alone(1'b1);
+      ho_reset_alone(1'b0);
+    end else if (part == "sys_reset_2g5_a_stopped") begin
+      switch_running(1'b1);
+      sys_reset_leg_a_stopped(1'b1, 1'b1);
+      sys_reset_leg_a_stopped(1'b0, 1'b0);
+    end else begin
+      fail({"no part ", part});
+    end
 
-    $display("SUMMARY %0d scenarios, %0d failed, %0d errors", scenario_count, failed_scenarios, errors);
-    if (errors == 0)
+    for (int index = 0; index < PROBES && PROBES > 1; index++)
+      $display("MINIMUM %s  high %0.0f ps  low %0.0f ps  phases under %0d ps %0d",
+               probe_name(index), run_min_high[index], run_min_low[index], min_phase, run_short_count[index]);
+    $display("SUMMARY %0d scenarios, %0d failed, %0d errors, %0d short phases", scenario_count, failed_scenarios, errors, short_phases);
+    if (errors == 0 && short_phases == 0)
       $display("SWITCHOVER PASS");
     else
       $display("SWITCHOVER FAIL");
