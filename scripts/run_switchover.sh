@@ -60,7 +60,8 @@ netlist_run() {
 
   # Netlist copy with its delays
   # Icarus finds an SDF instance or port by a linear search of its scope,
-  # which takes hours on a flat netlist of 50,000 cells. Each cell's delays
+  # which on a flat netlist of 50,000 cells takes about ten minutes for the
+  # cells alone and longer for the wires. Each cell's delays
   # therefore go into a file of their own, annotated on that cell alone, and
   # each wire delay becomes a delayed copy of the net at its load pin. Icarus
   # also splits SDF paths at every dot, escaped or not, so dots in the flat
