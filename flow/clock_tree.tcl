@@ -636,7 +636,7 @@ proc balance_clock_leaves {{parasitics placement} {step 0.25} {window 0.4} {limi
 # becomes a path of one clock. The earlier tree's scan feed gets clkbuf_8
 # cells until the mean arrivals lie within a step. The flow's constraints
 # have no scan_clk, so it is defined for the measure alone.
-proc mean_clock_arrival {drivers pins} {
+proc tree_mean_arrival {drivers pins} {
   set sum 0.0
   set count 0
   foreach driver $drivers {
@@ -660,8 +660,8 @@ proc align_scan_feeds {{step 0.25} {limit 6}} {
   estimate_parasitics -placement
   sta::find_timing
   set pins [clock_pin_map]
-  set sys [mean_clock_arrival [dict get $::clock_leaves sys] $pins]
-  set ho [mean_clock_arrival [dict get $::clock_leaves ho] $pins]
+  set sys [tree_mean_arrival [dict get $::clock_leaves sys] $pins]
+  set ho [tree_mean_arrival [dict get $::clock_leaves ho] $pins]
   set early [expr {abs($sys - $ho)}]
   set input [[db_block] findITerm [expr {$sys < $ho ? "u_sys_clock_root/u_scan/A" : "u_ho_clock_mux/u_gate_scan/A"}]]
   set count [expr {min($limit, int(round($early / $step)))}]

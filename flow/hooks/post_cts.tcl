@@ -9,11 +9,7 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 balance_clock_leaves
-# The alignment only helps shift hold, which the mode pass repairs anyway,
-# so a failure of it is reported and the stage goes on.
-if {[catch {align_scan_feeds} message]} {
-  puts "post_cts: align_scan_feeds failed: $message\n$::errorInfo"
-}
+align_scan_feeds
 detailed_placement
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
