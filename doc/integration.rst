@@ -1,66 +1,283 @@
 Integration notes for the ODTU slice
 ====================================
 
-The chip carries four copies of ``odtu_slice``, one per line port. Each copy is a hardened block with its own clocks from the framer and the fabric, and it is placed with its east edge toward its framer and its west edge toward the switch fabric. The port behaviour is given in *ODTU slice interface*, and the structure and budgets in *ODTU slice design plan*. This note lists what the chip top has to provide.
+The chip carries four copies of ``odtu_slice``, one per line port. Each copy is a hardened block of 2924.68 x 2088.96 um (*ODTU slice*, section Status, from the floorplan check of place-9) with eight SRAMs, its own clock roots and a keep-out for the chip's process monitor in its south-east corner. It faces its line framer on the east edge, the switch fabric on the west edge and the AHB bus and the test controller on the north edge. The port behaviour is specified in *Interface of the ODTU slice*, the structure in *ODTU slice design plan* and the constraints in *ODTU slice timing constraints*.
 
-Clocks
-------
+The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The views in hand now are those of route-7, built from RTL 604ea9b with no ECO round. The block is not signed off, and the open items that concern the chip are listed at the end.
+
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 9 9 22 48
 
    * - Clock
-     - Edge
+     - Pin edge
      - Period
      - Source at the chip
+     - Path inside the block
    * - ``sys_clk``
      - west
      - 12.0 ns
-     - fabric clock, asynchronous to the HO clocks
+     - fabric clock
+     - sys root ``u_sys_clock_root``, placed beside the pin
    * - ``ho_clk_a``
      - east
      - 12.0 ns
-     - line framer, 10G mode
+     - line framer, 10G
+     - leg A of the HO clock mux ``u_ho_clock_mux``, which sits at the east edge between the HO clock pins
    * - ``ho_clk_b``
      - east
      - 48.0 ns
-     - line framer, 2.5G mode
+     - line framer, 2.5G
+     - leg B of the same mux
    * - ``scan_clk``
-     - north
+     - north, near the middle
      - 40.0 ns
-     - test controller, shift only
+     - test controller
+     - a buffered feed from the pin to both roots, used in ``scan_mode`` only
 
-Both HO clocks may run at the same time, and either may stop. The block selects one of them with ``CONTROL.MODE`` through its own glitch-free mux, so the chip needs no clock mux of its own. A leg whose clock has stopped is detected after 16 ``sys_clk`` cycles, so ``sys_clk`` must run whenever the mode is changed. The software sequence for a mode change is in *ODTU slice interface*, section HO clock mux.
+The block has three modes. ``mode10g`` and ``mode2g5`` are functional and are chosen by software through ``CONTROL.MODE``, which passes ``ho_clk_a`` or ``ho_clk_b`` to the HO tree. ``shift`` is scan shift, with ``scan_mode`` and ``scan_en`` high and ``scan_clk`` at both roots. The periods and the setup uncertainties (2.5% of each period) are those of *ODTU slice timing constraints*, section Clocks. The SDCs declare every clock with a 50% waveform.
 
-Insertion delay inside the block is held to 3.5 ns from each clock port, through the mux and the scan mux for the HO clocks, so the chip's tree can be balanced against that figure. The timing model of the block carries the measured latency of each mode.
+Each root is two NAND levels in the current RTL. The sys root is a ``nand2b_4`` for ``sys_clk`` and a ``nand2_4`` for ``scan_clk`` into a ``nand2_8`` (``u_sys_clock_root/u_cell``). The HO root is the mux's own output stage. Each leg is a ``nand3b_4`` of its clock and its enable, blocked by ``scan_mode``, a ``nand2_4`` takes ``scan_clk`` in ``scan_mode``, and a ``nand3_4`` merges the three (``u_ho_clock_mux/u_merge``). The mode constraints hold the legs by case analysis on the enable pins ``u_gate_a/B`` and ``u_gate_b/B``. Route-7 and its views predate this RTL. There the HO root was an ``and2_4`` and ``or2_4`` mux followed by a ``mux2_8`` scan mux (``u_ho_clock_root``), so cell names in the delivered netlist differ from the RTL.
 
-Resets and test
+The chip must provide the following (*Interface of the ODTU slice*, sections Ports and HO clock mux).
+
+- ``sys_clk`` at 83.33 MHz, asynchronous to both HO clocks. It must run whenever ``CONTROL.MODE`` changes, because the mux's sequencer and its dead-leg detection run on it.
+- ``ho_clk_a`` at 83.33 MHz and ``ho_clk_b`` at 20.83 MHz from the framer. Both may run at once, and either may stop, high or low. The block selects one with its own glitch-free mux, so the chip needs no clock mux of its own for them.
+- ``scan_clk`` at 25 MHz in test. In functional use ``scan_mode`` is held low, which blocks ``scan_clk`` at both roots, and ``scan_en`` is held low.
+- Clock phases as close to 50% as the source allows. *Interface of the ODTU slice*, section HO clock mux, asks that no HO clock phase inside the block be shorter than 6.0 ns, the high phase of ``ho_clk_a``. The run *HO clock switchover on the routed netlist with sign-off delays* found that the HO clock path of route-7 delays the falling edge more than the rising one (456 ps more at ss), so a 6.0 ns low phase at the pin becomes 5,544 ps at the root at ss and 5,888 ps at ff. Any duty-cycle error of the chip's ``ho_clk_a`` adds to that. The NAND roots of the current RTL have not been simulated with delays.
+
+The block's port budgets count from the mean clock arrival at its own registers, not from the clock pin (*ODTU slice timing constraints*, section Ports). The chip tree that clocks the framer and the fabric must therefore be balanced against the block's insertion delay, which the timing models carry as clock latency (see Hand-off views for their limits). The insertion delay is above the 3.5 ns that the plan set as target, and it is one of the open items.
+
+The 14 leg registers of the HO clock mux, seven on each HO clock, sit on ``ho_clk_a`` and ``ho_clk_b`` ahead of any tree (*Whole sign-off run of route-7*, section Tool report).
+
+Mode switchover
 ---------------
 
-``sys_rst_n`` and ``ho_rst_n`` are active low and may be asserted at any time without a clock. Each is synchronized inside the block. The configuration and the HO clock mux are cleared only when both are asserted, so a chip-level reset that should return the block to its reset state must assert both.
+The software sequence is that of *Interface of the ODTU slice*, section HO clock mux. Register fields are given there under Registers.
 
-``scan_mode`` is static and must be low in functional use. In test mode it selects ``scan_clk`` at both clock roots and holds every internal reset inactive. ``scan_en`` shifts the eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. No chain mixes the sys and HO clock trees. The HO clock mux's own leg registers run on the HO clock pins and are left out of the chains.
+1. Set ``CONTROL.CH_RESET`` (bits 11:8) for every channel.
+2. Write ``CONTROL.MODE`` (bit 0), 0 for 10G and 1 for 2.5G. The write carries all fields of ``CONTROL``, so it keeps ``CH_ENABLE`` and ``CH_RESET`` as they stand. If the slot map changes with the mode, it is written here too, while the channels are held, since a slot map that changes under traffic leaves the bytes of the affected channels undefined until they are reset (*Interface of the ODTU slice*, section Requests that meet).
+3. Wait until ``STATUS`` shows the new leg on, bit 0 for leg A (``ho_clk_a``) or bit 1 for leg B (``ho_clk_b``). Bits 2 and 3 show a leg dead.
+4. Clear ``CH_RESET``. Receive framing and transmit alignment return within two frames.
 
-Framer side
+The old leg is turned off at a falling edge of its own clock before the new leg is turned on at a falling edge of its clock. A leg whose clock shows no edge for 16 ``sys_clk`` cycles is dead, is turned off at once and counts as off, so the switch completes when the old clock has stopped. The new leg turns on only at edges of its own clock, so if the new clock does not run, ``STATUS`` never shows it on and the software's wait in step 3 needs a time-out of its own. In 2.5G mode only channels 0 and 2 carry traffic, each on a ganged store pair.
+
+Resets
+------
+
+Both reset pins are active low, asserted asynchronously and released through synchronizers inside the block, so the logic leaves reset two clock edges after the pin rises. They need no clock to assert. The table follows *Interface of the ODTU slice*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``sys_rst_n`` alone
+     - Resets the AHB slave, counters, sticky bits, both sides of every store and every channel's logic. Keeps ``CONTROL``, ``SLOT_MAP``, ``TX_THRESHOLD``, the HO clock and the HO framing.
+   * - ``ho_rst_n`` alone
+     - Resets the HO framing, both sides of every store and every channel's logic. Keeps the configuration, counters, sticky bits and the HO clock.
+   * - both
+     - Resets everything, the configuration and the HO clock mux included. Only this turns both legs off.
+
+The reset of both domains is asserted only while both pins are low, and it ends when either pin rises. At power-on the chip therefore asserts both pins together, and so does any chip reset that must return the block to its reset state. The interface sets no order for their release. ``sys_clk`` and ``ho_clk_a`` must run for the block to leave reset, since after both resets the mux turns on leg A (``CONTROL.MODE`` is 0).
+
+An AHB access in the first cycle after ``sys_rst_n`` alone rises waits with ``hreadyout`` low and is then performed. After a reset of both domains this does not hold. The slave's address-phase state stays cleared until the block leaves that reset, two ``sys_clk`` edges after the pins rise. The bench of *HO clock switchover on the routed netlist with sign-off delays* (section Bench changes) lost its first read that way and now waits two edges, and the chip's boot code should do the same.
+
+In ``scan_mode`` every internal reset is held inactive, so the reset pins have no effect in test.
+
+Framer side and the PSI
+-----------------------
+
+The framer gives ``ho_tx_fs`` with ``ho_tx_mfas`` once per frame and gets word 0 of row 1 on ``ho_tx_data`` eight HO edges later. On receive it marks word 0 of row 1 with ``ho_rx_fs`` in the same cycle (*Interface of the ODTU slice*, sections Transmit and Receive).
+
+The block sends OPU columns 1 to 15, lanes 0 to 14 of word 0, as zero. Columns 1 to 14 are the framer's. Column 15 holds the payload structure identifier in row 4, and the framer inserts it (*Interface of the ODTU slice*, section HO frame). Its multiplex structure must match the ``SLOT_MAP`` that software writes, and it has to follow a mode switch. The block's receive side reads only its channels' data lanes and the justification bytes in lane 15, so a wrong PSI is not seen by the block and shows only at the far end. The bench checks in every run that lanes 0 to 14 of word 0 go out as zero (*ODTU slice design plan*, section Verification).
+
+Process-monitor keep-out
+------------------------
+
+The south-east corner of the core is kept for the chip's process monitor, a square of a quarter of the core height on a side, rounded down to whole rows. The floorplan check of place-9 measured it as 519.52 um square and empty (*ODTU slice*, section Status). It holds no cells, macros, pins, fill or signal routing, and met1 to met4 are obstructed in the block. The met5 supply stripes stop at its edge, so the stripes beside it reach only the west edge.
+
+The abstract LEF leaves the corner open on every layer, out to the die's south and east edges, from 2401.04 to 2924.68 um in x and 0 to 521.76 um in y (*Hand-off views of route-7*, section What changed and why). At the keep-out's north and west edges the obstructions reach 0.48 um into it, because the rails of the row above and their vias reach 0.24 um in. The layout check of the same run found no GDS shape in the open corner apart from the floorplan's placement blockages, which are listed under Hand-off views.
+
+Since the corner holds no fill, the chip's own fill has to cover what its monitor leaves empty. Sign-off's DRC run did not check density.
+
+Supply pins and IR drop
+-----------------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``, and the SRAMs' ``vccd1`` and ``vssd1`` join them. The grid has met1 rails on the cell rows, met4 stripes running north and met5 stripes running east. The met5 stripes are 1.6 um wide every 27.2 um per net (*ODTU slice design plan*, section Power grid). The met5 stripes reach the die edge and are the block's supply pins in the LEF. Signals use met1 to met4 only.
+
+The chip grid feeds the block at the ends of the met5 stripes, and sign-off places each feed point 0.8 um inside the die. Every stripe is fed at its west end, and the stripes above the keep-out also at their east end. The feed points in the sign-off configuration (``[power]``) are 76 west and 57 east for ``VDD``, 77 west and 58 east for ``VSS``. They follow the floorplan and are written again by ``make power-sources`` from the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Assumption or result
+     - Value
+     - Source
+   * - Static IR drop limit per rail, inside the block
+     - 3%
+     - specification's limits in the sign-off configuration
+   * - Power assumed for each SRAM
+     - 6 mW
+     - same, under ``power``
+   * - Worst drop on ``VDD``
+     - 0.57% at 187 mW, 133 feed points
+     - *Whole sign-off run of route-7*, section Tool report
+
+Sign-off feeds each net at these points and measures the drop from them, so the block's 3% counts from the stripe ends. The chip's own grid drop up to those ends comes on top, since the drops of the levels add (*ODTU slice design plan*, section Power grid). The chip's budget for the rails at the block's edges is therefore its total limit less the block's 3%. The chip's total is not given in this repository. The 6 mW per SRAM rests on the typical view alone, which has no slow-corner data.
+
+Scan chains
 -----------
 
-The framer sends ``ho_tx_fs`` with ``ho_tx_mfas`` once per frame and takes word 0 of row 1 on ``ho_tx_data`` eight HO edges later. On receive it marks word 0 of row 1 with ``ho_rx_fs`` in the same cycle. The HO inputs must be valid 40% of the period after the clock edge at the pin (4.8 ns at 10G) and the outputs are valid 45% of the period before the next edge (5.4 ns at 10G).
+The flow swaps every flop on the two trees for a scan flop and stitches eight chains after global placement. No chain mixes the sys and HO trees. The 14 leg registers of the HO clock mux run on ``ho_clk_a`` and ``ho_clk_b`` and stay plain flops out of the chains, so scan does not test them.
 
-The block sends OPU columns 1 to 15 as zero. The framer fills columns 1 to 14 and inserts the payload structure identifier in column 15, whose multiplex structure must match the ``SLOT_MAP`` that software writes. The block's own demultiplexer never reads column 15, so a wrong PSI passes a loopback test and is caught only by the far end.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 18
 
-Fabric side
+   * - Chain
+     - Tree
+     - Ports
+     - Flops
+   * - 0
+     - sys
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 565
+   * - 1
+     - sys
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 566
+   * - 2
+     - sys
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 565
+   * - 3 to 7
+     - HO
+     - ``scan_in[7:3]``, ``scan_out[7:3]``
+     - 797, 797, 797, 798, 797
+
+The lengths are those of *Placement after the AHB read wait state* (RTL efa56b8), the last run record that lists each chain. For RTL 604ea9b the floorplan check of place-9 gives 565 to 798 flops a chain (*ODTU slice*, section Status), and the scan shift simulation of route-7 passed through all eight chains with no error (*Routed database of RTL 604ea9b*, section Tool report). The flow writes the chain order beside its database as ``scan_chains.txt``, one flop a line with chain, position, instance and tree. ``make handoff`` does not copy it, and the test team needs it.
+
+In shift, ``scan_mode`` and ``scan_en`` are held high, ``scan_clk`` drives both roots and every clock gate is open. ``scan_mode`` is static. The flow delays the earlier of the two ``scan_clk`` feeds so that both trees arrive together in shift, yet on route-7 the HO tree still arrives about 1 ns after the sys tree (*Routed database of RTL 604ea9b*, section What was learned). Every port is budgeted at 40% of the ``scan_clk`` period in ``shift``. The constraints time shift only, and no mode times capture with ``scan_en`` low in ``scan_mode``.
+
+SRAM macros
 -----------
 
-The LO lanes have a valid bit and no back-pressure. The fabric must accept ``lo_rx_data`` in every cycle in which ``lo_rx_valid`` is high. The LO inputs and outputs have 6.0 ns budgets at the block's pins and are loaded with 30 fF, since the fabric is across the die.
+The eight stores are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros from the kit, in two columns of four (*ODTU slice design plan*, section SRAM array). Each is ``u_tx_path/gen_store[s].u_ram/macro`` or ``u_rx_path/gen_store[s].u_ram/macro``, and the even store of each pair sits in the west column.
 
-Floorplan and power
--------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20
 
-The block is a 1.4:1 rectangle with pins on three edges: the HO bus and HO clocks on the east edge above the keep-out, the LO lanes and ``sys_clk`` on the west edge, AHB and scan on the north edge. The south-east corner holds a keep-out square, a quarter of the block height on a side, for the chip's process monitor. It has no cells, macros, pins, signal routing or block power stripes, so the monitor and its wiring may use it freely.
+   * - Row from the south
+     - Stores
+     - Orientation
+   * - 1
+     - TX 0 and 1
+     - MX
+   * - 2
+     - TX 2 and 3
+     - R0
+   * - 3
+     - RX 0 and 1
+     - MY
+   * - 4
+     - RX 2 and 3
+     - R180
 
-Signals use met1 to met4. The block's supply pins are its met5 stripes, which run east across the whole block. The chip grid must join them at the west and east edges. Inside the block the static IR drop is held to 3% of each rail, with 6 mW assumed for each SRAM. The chip's own grid adds its drop on top of that, so the chip budget for the rails at the block's edges is the chip's total limit less the block's share.
+The SRAM has a typical Liberty view only, which every corner uses with a 10% derate on its cell delays (*ODTU slice timing constraints*, section Limits and variation). The flow reads run-time copies of the kit's views, which ``make macros`` writes. The Liberty copy drops the 0.04 ns slew limit of the address and mask pins, which no cell meets at the slow corner, and those pins are held to the 0.75 ns design limit. The LEF copy gives each input pin an antenna gate area of 0.06, so that antenna repair protects the nets into the macro. The block's GDS holds the macros merged from the kit's GDS, and sign-off's DRC treats them as the kit's black boxes.
+
+Pins and placement on the chip
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 9 20
+
+   * - Edge
+     - Pins, from the south or the west
+     - Count
+     - Layer, size
+   * - west
+     - ``lo_tx`` channels 0 to 3 level with SRAM rows 1 and 2, ``sys_rst_n`` and ``sys_clk`` in the middle channel, ``lo_rx`` channels 0 to 3 level with rows 3 and 4
+     - 266
+     - met3, 1.0 x 0.3 um
+   * - east
+     - ``ho_tx`` from 10 um above the keep-out to the top of row 2, ``ho_rst_n``, ``ho_clk_a`` and ``ho_clk_b`` in the middle channel, ``ho_rx`` beside rows 3 and 4
+     - 277
+     - met3, 1.0 x 0.3 um
+   * - north
+     - AHB over the west region, ``scan_in``, ``scan_mode``, ``scan_clk``, ``scan_en`` and ``scan_out`` around the middle
+     - 112
+     - met2, 0.14 x 1.0 um
+   * - south
+     - none
+     - 0
+     -
+
+The counts are those of the floorplan check of place-9 (*ODTU slice*, section Status). The layers and sizes are those the floorplan gives its pins.
+
+``make handoff`` writes the pin order twice. ``odtu_slice.pins`` is a table with a ``#`` header line and one line per signal pin, with the columns pin, edge, order, layer, x, y, width, height and position. Edges are N, E, S and W, the order counts from the west or south end of each edge, and x, y and position are in um from the die's south-west corner. The lines are sorted by edge and then by position. A chip floorplan script reads it by column and adds the instance's origin, and orientation if any, to reach chip coordinates. ``odtu_slice_pins.tcl`` holds the same pins as ``place_pin`` commands with layer, centre and size, for a die of the block's own size. Supply pins are in the LEF only.
+
+For four slices side by side, the following holds for each copy.
+
+- Every edge except the south one carries signal pins, and the abstract obstructs met1 to met4 up to the die edge, so a pin can be reached only from outside the die. An edge with pins cannot be abutted to a neighbour.
+- In a row, the east edge of one slice faces the west edge of the next. The channel between them carries that slice's HO bus to its framer, the next slice's LO lanes to the fabric, and the chip grid to the met5 stripe ends of both.
+- In a column, the north edge of one slice faces the south edge of the next, and the channel between them carries the AHB bus and the scan ports.
+- Identical copies at the same height put their met5 stripes of one net at the same heights. If two slices were joined through them, one slice would be fed through the other, which the block's IR analysis does not cover.
+- Each copy has its own keep-out in its south-east corner. A corner that the chip does not use for a monitor stays empty and needs the chip's fill.
+
+No chip-top router has yet reached the pins through the abstract (*Hand-off views of route-7*, section What failed or was not checked).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/handoff``: the GDS, the abstract LEF, the final netlist without fill, tap and decap cells, a Liberty timing model and a SPEF for each corner (slow and fast), the SDC of each mode and the pin order. The timing models are built in 10G mode and leave out the SDC's driving cells and derates, so the chip top applies its own. The kit has a single set of extraction rules, so the two SPEFs hold the same extraction. The pin order has one line per signal pin with its name, its edge (N, S, E or W) and its position in um along that edge from the die's south-west corner, sorted by edge and position. The supply pins are given in the LEF.
+``make handoff`` reads ``6_final.odb`` and ``6_final.gds`` of the routed design and writes the views into ``build/handoff``. ``make handoff-check`` compares them with the routed database and sign-off's extraction. Neither the views nor the check reports are committed, so they are made again from the database at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - Contents
+   * - ``odtu_slice.gds``
+     - the flow's GDS with the eight SRAMs merged from the kit's GDS
+   * - ``odtu_slice.lef``
+     - abstract with the signal pins by edge, the met5 supply pins and obstructions on every layer outside the keep-out corner
+   * - ``odtu_slice.v``
+     - final netlist without fill, tap and decap cells
+   * - ``odtu_slice_<mode>_<corner>.lib``
+     - Liberty timing model for ``mode10g``, ``mode2g5`` and ``shift`` at ``ss_100C_1v60`` and ``ff_n40C_1v95``, six in all, without the SDC's driving cells and derates
+   * - ``odtu_slice_<mode>.sdc``
+     - the SDC of each mode as sign-off reads it
+   * - ``odtu_slice_<corner>.spef``
+     - extraction with the kit's rules of that corner, max at ``ss_100C_1v60`` and min at ``ff_n40C_1v95``
+   * - ``odtu_slice.pins``, ``odtu_slice_pins.tcl``
+     - pin order as a table and as ``place_pin`` commands
+
+On route-7 the layout check and the top check passed, the SPEFs equal sign-off's extraction and every late arc of the models lies within 0.008 ns of the routed database (*Hand-off views of route-7*, section Checks). The same record lists what the chip top must allow for.
+
+- Each model has one clock-to-output arc per pin, the latest path, which the chip top also uses for hold. The earliest path to ``ahb_hreadyout`` is 0.909 ns (ss) and 0.318 ns (ff) shorter, so the chip's hold check on it is optimistic by that much. The timing check fails on this in all six models and stays a listed miss. The chip needs a hold margin on ``ahb_hreadyout``.
+- The models carry clock latency as ``max_clock_tree_path`` of 6.38 ns and ``min_clock_tree_path`` of 0.0002 ns on ``ho_clk_a`` at ss. The minimum is taken to be the leg registers of the HO clock mux beside the pin, but the latencies were not checked, and a chip tree balanced on the minimum would be wrong.
+- The setup and hold arcs are single values with no slew axis, so a slow input edge at the chip top is not seen.
+- The models leave the driving cells and the derates to the chip top, and the chip top's own derates on the models were not compared with sign-off's derated slacks.
+- There is no model at the typical corner.
+- The GDS holds layer 14/0 boxes from the floorplan's placement blockages, which the chip's merge should drop.
+
+Open items
+----------
+
+The current figures stand in the status table of *ODTU slice*, section Status, and in ``signoff/pending``, and they are not copied here. The items that concern integration are these.
+
+- Insertion delay on both trees is above the 3.5 ns target, so the chip tree has more latency to match than the plan assumed.
+- Skew on both trees, the port skew of ``sys_clk`` and the clock slew at tt miss their limits on the routed wires.
+- The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path. The limit needs an allowance for duty-cycle distortion or a root with matched edges, and the NAND roots of the current RTL have yet to be routed and simulated with delays.
+- Setup and hold are not closed. The ``lo_rx_data`` outputs miss their budget, which leaves the fabric less than the 6.0 ns it was given, and hold misses in ``shift`` between the two trees concern scan shift on the chip.
+- No ECO round has completed on the routed database.
+- The views in hand are of route-7, from RTL 604ea9b, older than the current clock roots and the configuration handshake.
+- The chain order file is not among the hand-off views, and capture in ``scan_mode`` is not constrained.
