@@ -40,3 +40,16 @@ function-2,2026-12-20,0ceefdc,function,,,,,,,,"signoff --only lock,design,bench,
 ci-3,2026-12-20,d299a27,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 8 passed, 0 failed, about 31 minutes beside the detailed route"
 ci-4,2026-12-20,e0b4a1b,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 8 passed, 0 failed, about 38 minutes beside the DRC run"
 refactor-1,2026-12-20,ae66413,cts,,,,,,,,"scratch tree of place-9 after clock_tree_synthesis: both post-tree sequences (flow/clock.tcl and clock_short.tcl) before and after the delay-chain proc, identical netlist and placement signatures (147,707 and 142,845 lines)"
+synth-speed,2026-12-20,3692269,place,-2.212,-2.212,0.031,,,,,"RTL 604ea9b, ABC delay script with Yosys's own ABC pass (variant speed): 24,779 cells at synthesis for 38,447, 2.551 mm2 with SRAMs; one failing endpoint (tx store 0 has_data, depth 38), next worst +1.049 ns; adopted; see synth-settings.rst"
+grt-trial-edge,2026-12-20,ceb474e,global_route,,,,37,,,,"4_cts of 604ea9b with every SRAM moved down 1.27 um so its top edge lies on a 6.9 um tile boundary, one global route with 10 congestion iterations: 37 overflowed edges, none at an SRAM edge, against 159 (78 above row 2) for the same route at the 1.27 um offset"
+cts-proto-1,2026-12-20,3c8996a,cts,,,,,,,,"kept 604ea9b placement with the old roots moved as the flow now places them: leaf drivers and gate clones per region, tree builder on the root nets; 4.49 to 5.39 ns sys, 4.94 to 6.51 ns HO before balance; with 120 um leaves and two balance passes skew 0.403 and 0.378 ns, insertion 5.22 and 6.70 ns (old roots at 1.84 and 2.41 ns)"
+bench-random-init,2026-12-20,99bbaa0,function,,,,,,,,"RTL 604ea9b from random starts: old bench failed jc2g5/jc10g on seeds 1-8; with the power-on reset 60 of 60 pass (seeds 1,2,3,7,8); CI bench_random seed 8, kept fault tx_data_unreset fails it; see bench-random-init.rst"
+bench-deselect,2026-12-20,0c2e69c,function,,,,,,,,"+test=disable judges store selects and gated clocks of disabled channel 2 (RTL_PROBES, run_bench.sh and CI only): 0 selects at 5,892 sys and 5,876 HO edges; faults store_read_selected and rx_gate2_on fail it; see bench-deselect.rst"
+function-3,2026-12-20,0c2e69c,function,,,,,,,,"signoff --only design,bench,coverage,mutants on RTL 604ea9b: 12 runs pass, 100% lines, 99.6% branches, mutants 27 of 30 and 19 of 20; see bench-mutants.rst"
+gatesim-3,2026-12-20,0c2e69c,function,,,,,,,,"signoff --only gatesim, route-7 netlists, bench of 0c2e69c: 24 of 24 pass"
+switchover-netlist-ss,2026-12-20,4622cc2,switchover,,,,,,,,"run_switchover.sh --corner ss on route-7: 17 scenarios in 7 parts, 37 min; shortest phase 5,544 ps root low, 5,754/5,761 ps SRAM clk1/clk0, 5,870 ps flop high; 6.0 ns missed in every 10G scenario, 2.5G passes; framing in time in all; see switchover-netlist.rst"
+switchover-netlist-ff,2026-12-20,4622cc2,switchover,,,,,,,,"run_switchover.sh --corner ff on route-7: 17 scenarios, 28 min; 5,888 ps root low, 5,951/5,967 ps SRAM, 5,831 ps flop high; 6.0 ns missed in every 10G scenario; framing in time in all"
+switchover-netlist-faults,2026-12-20,4622cc2,switchover,,,,,,,,"--min-phase 5000, part switch_running at ss: routed netlist passes; enable flops on rising edge fail (1,288 ps at root), enable flops on sys_clk fail (1,490 ps)"
+switchover-rtl-8,2026-12-20,78b5786,switchover,,,,,,,,"RTL with the NAND clock roots and the registered configuration compare: 27 scenarios pass, minimum phase 6.000 ns; X check passes; bench 12 runs pass"
+handoff-1,2026-12-20,317b532,handoff,,,,,,,,"make handoff and make handoff-check on route-7: layout check 7 of 7, top check 6 of 6; timing check fails on the early clock-to-output of ahb_hreadyout in all six models (0.91 ns ss, 0.32 ns ff shorter than the model's one arc); make handoff-check-fault fails each check on its bad view; see handoff.rst"
+place-10,2026-12-20,3c8996a,place,0.249,0.000,0.019,,,,,"RTL 78b5786, delay-script synthesis, SRAM top edges on tile boundaries, ABC buffers removed at the floorplan (variant r8): 44% utilization, worst u_config_sync/ho_config[62] -> tx store 0 read_pointer (depth 28), no failing endpoint"
