@@ -443,6 +443,27 @@ proc buffer_clock_legs {} {
   return $nets
 }
 
+# Trunk driver
+# The root's NAND sits at its pin, far from the sinks, and the tree builder
+# puts its first buffer at their centre. A clkbuf_16 beside the root drives
+# that wire, so the NAND sees one input (1.70 ns sys and 2.34 ns HO at the
+# root output without it, in run cts-9).
+proc drive_clock_trunk {domain root root_net} {
+  set block [db_block]
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] "clock_trunk_$domain"]
+  place_centered $trunk {*}[inst_center [$block findInst $root]]
+  set net [new_clock_net "clock_trunk_${domain}_out"]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm X] connect $net
+  return [$net getName]
+}
+
 proc build_clock_trees {} {
   set ::clock_leaves {}
   buffer_scan_feed
@@ -452,7 +473,7 @@ proc build_clock_trees {} {
   foreach {domain root} $::clock_roots {
     set root_net [root_output_net $root]
     build_clock_leaves $domain $root_net $bounds
-    lappend tree_nets [$root_net getName]
+    lappend tree_nets [drive_clock_trunk $domain $root $root_net]
   }
   lappend tree_nets {*}[buffer_clock_legs]
   set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
