@@ -444,13 +444,18 @@ proc buffer_clock_legs {} {
 }
 
 # Trunk driver
-# The root's NAND sits at its pin, far from the sinks, and the tree builder
-# puts its first buffer at their centre. A clkbuf_16 beside the root drives
-# that wire, so the NAND sees one input (1.70 ns sys and 2.34 ns HO at the
-# root output without it, in run cts-9).
+# The root's NAND sits at its pin, far from the sinks. The tree builder
+# moves the driver of each net it is given to the centre of that net's
+# sinks, so a clkbuf_16 there takes the builder's net, and a second one,
+# beside the root, drives the wire to it. The NAND then sees one input
+# (1.70 ns sys and 2.34 ns HO at the root output without either, run cts-9;
+# 0.89 and 1.31 ns with the moved buffer alone, run cts-10).
 proc drive_clock_trunk {domain root root_net} {
   set block [db_block]
-  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] "clock_trunk_$domain"]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set wire [odb::dbInst_create $block $master "clock_trunk_${domain}_wire"]
+  place_centered $wire {*}[inst_center [$block findInst $root]]
+  set trunk [odb::dbInst_create $block $master "clock_trunk_$domain"]
   place_centered $trunk {*}[inst_center [$block findInst $root]]
   set net [new_clock_net "clock_trunk_${domain}_out"]
   foreach iterm [$root_net getITerms] {
@@ -459,9 +464,70 @@ proc drive_clock_trunk {domain root root_net} {
       $iterm connect $net
     }
   }
-  [$trunk findITerm A] connect $root_net
+  set wire_net [new_clock_net "clock_trunk_${domain}_wire_out"]
+  [$wire findITerm A] connect $root_net
+  [$wire findITerm X] connect $wire_net
+  [$trunk findITerm A] connect $wire_net
   [$trunk findITerm X] connect $net
   return [$net getName]
+}
+
+# Heavy clock nets
+# The builder's upper levels can drive up to 0.6 pF of wide-spread loads,
+# which breaks the 150 ps clock slew at tt. A net whose wire, estimated as
+# the half perimeter of its pins at 0.215 fF/um, and pins exceed limit_pf
+# gets its loads bisected behind clkbuf_16 cells at their centroids.
+proc clock_net_load {net} {
+  set xs {}
+  set ys {}
+  set pins 0
+  foreach iterm [$net getITerms] {
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    incr pins
+  }
+  set span [to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [expr {$span * 0.000215 + 0.005 * $pins}]
+}
+
+proc split_heavy_clock_nets {{limit_pf 0.25}} {
+  set block [db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    if {[clock_net_load $net] <= $limit_pf} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [clock_sink_point $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set index 0
+    foreach group [bisect_points $loads 2] {
+      set name "[$net getName]_split_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      place_centered $buffer {*}[points_centroid $group]
+      set out [new_clock_net ${name}_out]
+      move_loads $group $out
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      incr index
+      incr added
+    }
+    incr split
+  }
+  puts "split_heavy_clock_nets: $split nets over $limit_pf pF, $added clkbuf_16 added"
 }
 
 proc build_clock_trees {} {

@@ -17,9 +17,10 @@ height = int((die[3] - die[1]) * scale) + 1
 
 # Cell area per pixel, drawn from white (empty) to black (full)
 density = [[0.0] * width for _ in range(height)]
-for kind, (x0, y0, x1, y1) in boxes:
+for kind, numbers in boxes:
     if kind != "cell":
         continue
+    x0, y0, x1, y1 = numbers
     column = min(int((x0 + x1) / 2 * scale), width - 1)
     row = min(int((y0 + y1) / 2 * scale), height - 1)
     density[row][column] += (x1 - x0) * (y1 - y0) * scale * scale
@@ -49,8 +50,9 @@ for kind, box in boxes:
         paint(box, (210, 60, 60), outline_only=True)
     elif kind == "core":
         paint(box, (150, 150, 150), outline_only=True)
-for kind, (x0, y0, x1, y1) in boxes:
+for kind, numbers in boxes:
     if kind == "pin":
+        x0, y0, x1, y1 = numbers
         middle = ((x0 + x1) / 2, (y0 + y1) / 2)
         paint((middle[0] - 1, middle[1] - 1, middle[0] + 1, middle[1] + 1), (0, 150, 0))
 
