@@ -1,7 +1,7 @@
 ODTU slice design review
 ========================
 
-*ODTU slice design plan* was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show, each with its failing case. Findings R12 to R17 came from a second reading of the plan. Each fix below is in the plan, and the last column names the run that covers it.
+*ODTU slice design plan* was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show, each with its failing case. Findings R12 to R17 came from a second reading of the plan, and R18 to R31 from a review of the first routed database and its sign-off run. Each fix below is in the plan, and the last column names the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -97,5 +97,75 @@ ODTU slice design review
      - low
      - The block sends columns 1 to 15 as zero, and the framer inserts the PSI, whose multiplex structure must match the slot map. The integration notes say so.
      - transmit-format monitor in every bench run (word 0 lanes 0 to 14 zero)
+   * - R18
+     - Three clock attempts balanced one structure and left its causes: 1.77 ns from the HO pin to the scan mux output, and channel gates driving 672 registers across 2.9 mm, five levels below the gate. Insertion was 5.47 ns (sys) and 6.72 ns (HO) against 3.5 ns.
+     - high
+     - The roots are two NAND levels at their pins, the HO mux's output NAND taking ``scan_clk`` itself (RTL 78b5786), with a two-buffer trunk. Every gate is cloned over groups of at most 12 of its registers inside one region, free pins go behind clkbuf_8 leaves, and the tree builder runs on the root nets above them. The roots now take 0.33 and 0.44 ns, but the tree still spans the die on both sides of the SRAM array, and insertion misses: see the pending row.
+     - ``runs/cts-regions.rst`` (cts-9 to cts-11), ``scripts/check_clock_tree.tcl`` at every stage, ``runs/cts-11-clock.png``
+   * - R19
+     - Skew met at the tree (0.33 and 0.39 ns) grew to 0.84 and 1.13 ns on routed wires, as the balance ran on placement parasitics.
+     - high
+     - The leaf stage is balanced at the tree and again on global-route parasitics in the flow's global routing stage. The routed figure is measured after detailed routing, and the ECO round corrects what remains.
+     - cts-11, grt-8 and the routed run of variant r8 (``scripts/check_clock_tree.tcl``)
+   * - R20
+     - 2,156 of 5,696 clock pins were over 150 ps at tt behind clkbuf_4 split buffers, the HO mux leg registers had no tree, and one sys port register lay 0.59 ns from the mean.
+     - medium
+     - No clkbuf_2 or clkbuf_4 drives clock pins any more: leaves are clkbuf_8 over at most 20 pins within 120 um, gate clones over 12, and builder nets over 0.25 pF are split. A clkbuf_4 with its own small tree takes each leg's registers.
+     - sign-off ``clocks`` of the routed run of variant r8
+   * - R21
+     - In shift the HO tree landed about 1 ns after the sys tree, so every crossing became a path of one clock and hold failed by 0.71 ns on 113 endpoints.
+     - medium
+     - The earlier tree's scan feed is delayed until the mean arrivals in shift meet (two clkbuf_8 on the sys feed in cts-11), and the mode pass repairs shift hold with the shift constraints.
+     - ``make modes`` before global routing (shift hold -0.18 ns before repair), sign-off ``slack`` in ``shift``
+   * - R22
+     - The configuration paths were 30 to 33 cells deep (``tx_high`` into ``u_config_sync/transfer``, -1.70 ns routed). The synthesis record took ``-noabc`` for a netlist without logic optimization.
+     - high
+     - That note was wrong: ``-noabc`` drops only Yosys's own ABC pass, and the flow's ABC pass still maps with the clock as its target. Measured at placement on the frozen RTL, ABC's delay script with Yosys's pass gives 24,779 cells for 38,447 at the same area and one failing endpoint for 22, and the flow now uses it. The deep path itself was a 63-bit compare and the load enable of 64 registers in one cycle across the die: the compare is now registered (RTL 78b5786), inside the specification's four cycles.
+     - ``runs/synth-settings.rst`` (place-9, synth-speed), place-10, sign-off ``slack`` of variant r8
+   * - R23
+     - The flow repaired ``mode10g`` only, so ``mode2g5`` and ``shift`` were first seen at sign-off.
+     - medium
+     - ``make modes`` reads each mode's constraints as sign-off does, repairs setup and hold in ``mode2g5`` and hold in ``shift``, and reports all three before global routing. The ECO round has one session per mode.
+     - ``make modes`` logs of variant r8, ``make eco``
+   * - R24
+     - 858 pins were over the 0.75 ns slew limit at ss, worst 2.50 ns on long AHB wires, with no design repair after global routing.
+     - medium
+     - Design repair runs with a 600 um wire limit and 20% slew and capacitance margins after the tree, at global routing and in the ECO round.
+     - sign-off ``electrical`` of the routed run of variant r8
+   * - R25
+     - Detailed routing started with 318 overflowed edges above the read-port edges of SRAM rows 2 and 3, where the top edges lay 1.27 um above a tile boundary.
+     - medium
+     - Each SRAM top edge now lies on a tile boundary. A trial route of the 604ea9b placement went from 159 overflowed edges (78 above row 2) to 37, none at an SRAM edge.
+     - grt-trial-edge, grt-8
+   * - R26
+     - ``make eco`` had never run on a routed database.
+     - medium
+     - It ran on route-7. The first trial stopped in detailed routing on wires of moved cells (DRT-1010) and the second in detailed placement on locked resized cells. The round now reads sign-off's SPEF, locks only unchanged cells, and destroys the wires of every changed net.
+     - eco-7 runs, ``make eco`` on variant r8
+   * - R27
+     - RTL simulation from a random start showed early ``ho_tx_data``, ``lo_rx_valid`` and sticky bits in ``jc2g5`` and ``jc10g``.
+     - medium
+     - The bench, not the design. It held both reset pins low from time zero, and in RTL simulation an asynchronous reset acts only on an edge, so registers such as the HO frame reset synchronizer never left their random state. The bench now applies a power-on reset first, and CI runs every bench run from a random start with seed 8.
+     - ``runs/bench-random-init.rst``, CI step ``bench_random``
+   * - R28
+     - The SRAM deselect on a channel disable (R15) was checked only in an unfinished unit test.
+     - low
+     - ``+test=disable`` asserts that neither chip select of a disabled channel's stores is active, and that its gated clocks stop. The check reaches into the design, so it runs in ``scripts/run_bench.sh`` and CI but is not judged by sign-off's bench.
+     - ``runs/bench-deselect.rst``
+   * - R29
+     - Five mutants survived within the bars.
+     - low
+     - One is now killed by sign-off's own ``+test=enable`` and one by the deselect check of CI. Three are equivalent within the specification, each with its case.
+     - ``runs/bench-mutants.rst`` (27 of 30 and 19 of 20)
+   * - R30
+     - The glitch-free switchover was shown only on the RTL with its cell wrappers.
+     - high
+     - The same scenarios run on the routed netlist with SDF at ss and ff. On route-7 no runt appeared, but the 6.0 ns limit was missed in steady 10G running by the clock path's duty-cycle distortion (5,544 ps low phase at the root at ss), since the source has exactly 6.0 ns phases. The limit leaves no room for any real path. This stays open.
+     - ``runs/switchover-netlist.rst``
+   * - R31
+     - ``make signoff`` had never run in one piece from a clean checkout.
+     - medium
+     - Open: the flow of variant r8 ran stage by stage on this checkout, and no clean-checkout run of the whole target was made.
+     - none yet
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.
