@@ -193,19 +193,27 @@ check-floorplan-fault:
 	@test $$(grep -c '^FAIL' $(REPORTS)/check_floorplan_fault.log) -eq 1
 	@echo "check-floorplan-fault: the check failed on the bad settings, as it should"
 
-# Sign-off from a clean checkout: the flow to GDS, then sign-off and the
-# project's own checks. Every check runs, and a missing script fails.
+# Sign-off from a clean checkout: the flow to GDS, the ECO round, then
+# sign-off of the ECO's database with its record, the netlist switchover at
+# both corners and the project's own checks. Every check runs, and a missing
+# script fails.
 OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floorplan.tcl \
   scripts/check_clock_tree.tcl scripts/run_scan_shift.sh
-FINAL_ODB := $(RESULTS)/6_final.odb
+SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
+FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 
 signoff: final
+	$(MAKE) --no-print-directory eco
 	@status=0; \
 	for script in $(OWN_CHECKS); do \
 	  if [ ! -f $$script ]; then echo "signoff: $$script is missing"; status=1; fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) --record \
+	  --out build/signoff/$(ECO_VARIANT) || status=1; \
 	bash scripts/run_switchover.sh || status=1; \
+	for corner in ss ff; do \
+	  bash scripts/run_switchover.sh --netlist $(SIGNOFF_RESULTS) --corner $$corner || status=1; \
+	done; \
 	bash scripts/run_xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb CHAINS_EXPECTED=1 || status=1; \
 	CLOCK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl || status=1; \
