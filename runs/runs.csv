@@ -56,3 +56,5 @@ place-10,2026-12-20,3c8996a,place,0.249,0.000,0.019,,,,,"RTL 78b5786, delay-scri
 cts-9,2026-12-20,3c8996a,cts,-0.020,-0.030,0.050,,,,,"place-10 database (variant r8), leaf drivers and gate clones per region (130 + 132 sys, 101 + 418 HO), tree builder on the root nets, two balance passes (70 sys and 817 HO clkbuf_8), shift alignment 2 clkbuf_8: skew 0.405 ns sys and 0.397 ns HO (met), insertion 4.58 to 4.99 ns sys and 5.78 to 6.17 ns HO; the root outputs at 1.70 and 2.34 ns drive the long wire to the builder's first buffer; stopped before global routing"
 cts-10,2026-12-20,68f7c30,cts,-0.020,-0.030,0.050,,,,,"as cts-9 with a clkbuf_16 trunk driver at each root: the tree builder moved that buffer to the centre of its sinks (x 1,555 um HO, 1,458 um sys), so u_merge still drove 0.296 pF (0.905 ns, slew 1.25 ns); root outputs 0.89 and 1.31 ns, insertion 4.25 to 4.65 ns sys and 5.31 to 5.71 ns HO, skew 0.404 and 0.397 ns; one builder net drove 0.627 pF; stopped before global routing"
 cts-11,2026-12-20,5e7c24d,cts,-0.030,-0.030,0.050,,,,,"as cts-10 with a second trunk buffer beside each root and the builder's nets over 0.25 pF split (14 nets, 28 clkbuf_16); balance 232 sys and 1,807 HO clkbuf_8: root outputs 0.33 and 0.44 ns, skew 0.403 ns sys and 0.448 ns HO (met), insertion 4.40 to 4.81 ns sys and 5.09 to 5.54 ns HO (missed); picture cts-11-clock.png; taken on to global routing"
+ci-5,2026-12-20,68f7c30,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed (the random-start bench step is new), about 30 minutes beside the tree and global routing stages of variant r8"
+modes-r8,2026-12-20,e9a4905,cts,0.031,0.000,0.050,,,,,"make modes on the cts-11 database, constraints read as sign-off reads them: mode2g5 setup +0.191, hold -0.011 to +0.051 ns; shift hold -0.183 to +0.050 ns; mode10g setup -0.032 to +0.031, hold +0.051 ns"
