@@ -72,21 +72,23 @@ The test command, which CI runs through `.ci/run`:
 
     scripts/ci.sh
 
-It runs `signoff run signoff/odtu_slice.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the CI checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies) and `signoff run --early` on that database, detailed placement with the floorplan check on it, the fault cases that each of these checks must fail, and the switchover and X simulations. It ends with a line `N passed, N failed` and takes about 25 minutes.
+It runs `signoff run signoff/odtu_slice.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the CI checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies) and `signoff run --early` on that database, detailed placement with the floorplan check on it, the fault cases that each of these checks must fail, the switchover and X simulations, and every bench run from a random initial state. It ends with a line `N passed, N failed` and takes about 30 minutes.
 
 Other targets:
 
 | Command | What it does |
 |---|---|
-| `scripts/run_bench.sh [TEST]` | builds the bench with Verilator and runs each test |
-| `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, under `build/flow` |
+| `scripts/run_bench.sh [TEST]` | builds the bench with Verilator and runs each test (`BENCH_RANDOM=1 BENCH_SEED=N` for a random start) |
+| `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, under `build/flow` (`VARIANT=NAME` for a variant of its own) |
 | `make timing` | slow-corner timing report of the placed design in `mode10g` |
 | `make check-floorplan` | utilization, keep-out, pins, SRAM rows, layers and scan chains of a placed database |
-| `make grt` | the flow's own global routing stage (route, repair, route again), ahead of `make route` |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff run` and the project's own scripts |
-| `make eco` | an ECO round (hold repair, incremental routing) on the routed database, in the variant `eco`; `signoff run ... -D variant=eco` judges it |
-| `make handoff` | GDS, abstract LEF, netlist, Liberty and SPEF per corner, SDCs and pin order for the chip top, in `build/handoff` |
-| `scripts/run_switchover.sh` | four-state HO clock switchover and single-reset simulation (shares `scripts/icarus_common.sh` with the X check) |
+| `make modes` | each sign-off mode read as sign-off reads it: repair of `mode2g5` and `shift`, then a report of all three (run by `make grt` on the tree's database) |
+| `make grt` | the mode pass, then the flow's own global routing stage (route, leaf balance, repair, route again), ahead of `make route` |
+| `make eco` | an ECO round on the routed database in the variant `eco`: design, setup and hold repair in `mode10g`, hold in `shift` and `mode2g5`, each with incremental routing; `signoff run ... -D variant=eco` judges it |
+| `make signoff` | every result from a clean checkout to GDS, the ECO round, then `signoff run --record` on the ECO's database and the project's own scripts |
+| `make handoff`, `make handoff-check`, `make handoff-check-fault` | GDS, abstract LEF, netlist, a timing model per mode and corner, SPEF per corner, SDCs and pin order for the chip top in `build/handoff`, and the checks of those views with their bad inputs |
+| `make image`, `make image-clock`, `make image-route` | pictures of the placement, the clock trees over the floorplan and the routed GDS |
+| `scripts/run_switchover.sh` | four-state HO clock switchover and single-reset simulation on the RTL, or with `--netlist DIR --corner ss\|ff` on a routed netlist with SDF delays (shares `scripts/icarus_common.sh` with the X check) |
 | `scripts/run_xcheck.sh` | four-state check that no control output is unknown after reset |
 | `scripts/check_clock_tree.tcl` | insertion delay and skew per mode and tree |
 | `scripts/run_scan_shift.sh` | scan shift simulation of the stitched netlist through every chain |
