@@ -594,6 +594,9 @@ proc insert_clock_delay {input master name} {
   set parent [$input getNet]
   set box [[$input getInst] getBBox]
   set delay [odb::dbInst_create $block $master $name]
+  if {$delay eq "NULL"} {
+    error "insert_clock_delay: cannot create $name"
+  }
   $delay setLocation [$box xMin] [$box yMin]
   $delay setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_out]
@@ -706,7 +709,7 @@ proc balance_clock_leaves {{parasitics placement} {step 0.25} {window 0.4} {limi
         set count [expr {min($limit, int(ceil($early / $step)))}]
         set input [clock_input_iterm $driver]
         for {set index 0} {$index < $count} {incr index} {
-          set input [insert_clock_delay $input $master "[$driver getName]_balance_${pass}_$index"]
+          set input [insert_clock_delay $input $master "[$driver getName]_balance_${parasitics}_${pass}_$index"]
         }
         incr padded
         incr cells $count

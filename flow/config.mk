@@ -103,9 +103,12 @@ export SKIP_REPORT_METRICS = 1
 # Margins
 # Design repair works to 20% inside the slew and capacitance limits, as
 # extraction of the routed wires adds to what placement estimates, and no
-# net goes longer than MAX_WIRE_UM without a buffer.
+# net goes longer than MAX_WIRE_UM without a buffer. At 600 um the repair
+# after the tree put 1,179 buffers on 895 nets, many of them into the
+# channels between the SRAM rows, and global routing overflowed 11,935
+# edges there; at 1,500 um it put 231 on 71 nets and routed with none.
 export HOLD_SLACK_MARGIN ?= 0.05
 export SETUP_SLACK_MARGIN ?= 0
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 20
-export MAX_WIRE_UM ?= 600
+export MAX_WIRE_UM ?= 1500

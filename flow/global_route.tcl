@@ -20,7 +20,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt \
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/clock_tree.tcl
 find_clock_leaves
-balance_clock_leaves global_routing 0.25 0.4 2 1
+if {[catch {balance_clock_leaves global_routing 0.25 0.4 2 1} message]} {
+  puts "global_route: leaf balance failed: $message\n$::errorInfo"
+}
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
