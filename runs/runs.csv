@@ -58,3 +58,5 @@ cts-10,2026-12-20,68f7c30,cts,-0.020,-0.030,0.050,,,,,"as cts-9 with a clkbuf_16
 cts-11,2026-12-20,5e7c24d,cts,-0.030,-0.030,0.050,,,,,"as cts-10 with a second trunk buffer beside each root and the builder's nets over 0.25 pF split (14 nets, 28 clkbuf_16); balance 232 sys and 1,807 HO clkbuf_8: root outputs 0.33 and 0.44 ns, skew 0.403 ns sys and 0.448 ns HO (met), insertion 4.40 to 4.81 ns sys and 5.09 to 5.54 ns HO (missed); picture cts-11-clock.png; taken on to global routing"
 ci-5,2026-12-20,68f7c30,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed (the random-start bench step is new), about 30 minutes beside the tree and global routing stages of variant r8"
 modes-r8,2026-12-20,e9a4905,cts,0.031,0.000,0.050,,,,,"make modes on the cts-11 database, constraints read as sign-off reads them: mode2g5 setup +0.191, hold -0.011 to +0.051 ns; shift hold -0.183 to +0.050 ns; mode10g setup -0.032 to +0.031, hold +0.051 ns"
+grt-8a,2026-12-20,5e7c24d,global_route,,,,11935,,,,"cts-11 database after repair with a 600 um wire limit (1,179 buffers on 895 nets, many in the channels between SRAM rows 3 and 4): first global route overflowed 11,935 edges, mostly tiles of capacity 0 over the RX SRAMs beside that channel; stopped"
+grt-8b,2026-12-20,5e7c24d,global_route,,,,0,,,,"tree stage again with a 1,500 um wire limit (231 buffers on 71 nets), mode pass met in all three modes: first global route with no overflow in 2 min; the leaf balance of the stage then stopped on a name that the tree stage had used; rerun with unique names"
