@@ -57,12 +57,14 @@ place: macros
 cts: macros
 	$(ORFS) cts
 
-# The sign-off modes are repaired on the tree's database first. The flow's
-# own global routing stage (flow/global_route.tcl) then writes 5_1_grt,
+# The sign-off modes are repaired on the tree's database first, and the
+# clock leaves balanced again on a global route. The flow's own global
+# routing stage (flow/global_route.tcl) then writes 5_1_grt,
 # after which the stock stages take detailed routing on
 grt: cts
 	@if [ ! -f $(RESULTS)/5_1_grt.odb ] || [ $(RESULTS)/4_cts.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
 	  $(MAKE) --no-print-directory modes MODE_STAGE=4_cts && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leaf_balance.tcl RUN_LOG_NAME_STEM=4_leaf_balance && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	else \
 	  echo "grt: 5_1_grt.odb is newer than 4_cts.odb"; \

@@ -3,9 +3,8 @@
 # along the top edges of the SRAMs keep a few hundred that only detailed
 # routing settles (see the pre-route hook). This stage routes, repairs
 # timing with the global-route parasitics, legalizes, and routes again from
-# the start, each time accepting that overflow. The clock leaves are
-# balanced again on the routed wires first. Antennas are left to detailed
-# routing.
+# the start, each time accepting that overflow. Antennas are left to
+# detailed routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -16,16 +15,8 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 
-# Leaf balance and repair on the routed wires
+# Repair on the routed wires
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/clock_tree.tcl
-find_clock_leaves
-if {[catch {balance_clock_leaves global_routing 0.25 0.4 2 1} message]} {
-  puts "global_route: leaf balance failed: $message\n$::errorInfo"
-}
-detailed_placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
