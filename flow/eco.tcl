@@ -55,14 +55,50 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
-# Signal nets with a pin on a new, moved or resized cell
+# Signal nets with a pin on a new, moved or resized cell, or on a cell
+# within 3 um of one. The detailed router stopped with DRT-1231 (a pin
+# without access point) on untouched flops beside new buffers until their
+# wires went too.
 proc changed_nets {snapshot} {
-  set nets {}
+  set step [to_dbu 20.0]
+  set reach [to_dbu 3.0]
+  set buckets {}
+  set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set id [$inst getId]
-    if {[dict exists $snapshot $id] && [dict get $snapshot $id] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getType] ne "CORE"} {
       continue
     }
+    set box [$inst getBBox]
+    dict lappend buckets "[expr {[$box xMin] / $step}] [expr {[$box yMin] / $step}]" $inst
+    set id [$inst getId]
+    if {!([dict exists $snapshot $id] && [dict get $snapshot $id] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
+      lappend changed $inst
+    }
+  }
+  set touched {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / $step}]
+    set row [expr {[$box yMin] / $step}]
+    dict set touched [$inst getId] $inst
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+        if {![dict exists $buckets $key]} {
+          continue
+        }
+        foreach other [dict get $buckets $key] {
+          set near [$other getBBox]
+          if {[$near xMax] + $reach >= [$box xMin] && [$near xMin] - $reach <= [$box xMax] && \
+              [$near yMax] + $reach >= [$box yMin] && [$near yMin] - $reach <= [$box yMax]} {
+            dict set touched [$other getId] $other
+          }
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach inst [dict values $touched] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -70,6 +106,7 @@ proc changed_nets {snapshot} {
       }
     }
   }
+  puts "eco: [llength $changed] cells changed, [dict size $touched] with their neighbours"
   return [dict values $nets]
 }
 
