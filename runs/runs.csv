@@ -60,3 +60,5 @@ ci-5,2026-12-20,68f7c30,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 
 modes-r8,2026-12-20,e9a4905,cts,0.031,0.000,0.050,,,,,"make modes on the cts-11 database, constraints read as sign-off reads them: mode2g5 setup +0.191, hold -0.011 to +0.051 ns; shift hold -0.183 to +0.050 ns; mode10g setup -0.032 to +0.031, hold +0.051 ns"
 grt-8a,2026-12-20,5e7c24d,global_route,,,,11935,,,,"cts-11 database after repair with a 600 um wire limit (1,179 buffers on 895 nets, many in the channels between SRAM rows 3 and 4): first global route overflowed 11,935 edges, mostly tiles of capacity 0 over the RX SRAMs beside that channel; stopped"
 grt-8b,2026-12-20,5e7c24d,global_route,,,,0,,,,"tree stage again with a 1,500 um wire limit (231 buffers on 71 nets), mode pass met in all three modes: first global route with no overflow in 2 min; the leaf balance of the stage then stopped on a name that the tree stage had used; rerun with unique names"
+floorplan-r8,2026-12-20,ece545f,place,,,,,,,,"make check-floorplan on the place-10 database: 14 items pass; utilization 46.8%, die 2,916.86 x 2,083.52 um (6,077,377 um2, goal at most 6,320,000), 8 chains of 565 to 793 flops"
+grt-8,2026-12-20,e032763,global_route,0.060,0.000,0.040,0,,,,"variant r8: mode pass met in all three modes, leaf balance on a global route (62 sys and 46 HO clkbuf_8), then route, design repair (269 buffers on 262 long nets at 1,500 um), setup and hold repair, route again: no overflow in any route, setup +0.06 ns and hold +0.04 ns on global-route parasitics"
