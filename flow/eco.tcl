@@ -60,8 +60,9 @@ proc placement_snapshot {} {
 # without access point) on untouched flops beside new buffers until their
 # wires went too.
 proc changed_nets {snapshot} {
-  set step [to_dbu 20.0]
-  set reach [to_dbu 3.0]
+  set units [[ord::get_db_block] getDefUnits]
+  set step [expr {20 * $units}]
+  set reach [expr {3 * $units}]
   set buckets {}
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
