@@ -1,7 +1,7 @@
 ODTU slice timing constraints
 =============================
 
-The block is signed off in three modes on one routed database. Each mode has its own SDC under ``constraints/``, and each file stands alone, so that a flow which copies the file elsewhere still reads all of it. The layout flow reads ``mode10g.sdc``. The clocks, modes and port budgets come from *ODTU slice design plan*, sections Clocks and Scan clocking, and from the specification's locked limits.
+The block is signed off in three modes on one routed database. Each mode has its own SDC under ``constraints/``, and each file stands alone, so that a flow which copies the file elsewhere still reads all of it. The layout flow repairs with ``mode10g.sdc``. Before global routing, ``make modes`` reads each of the three files as sign-off does, in a session of its own, repairs setup and hold in ``mode2g5`` and hold in ``shift``, and reports all three. The ECO round likewise has one session per mode. The clocks, modes and port budgets come from *ODTU slice design plan*, sections Clocks and Scan clocking, and from the specification's locked limits.
 
 .. list-table::
    :header-rows: 1
