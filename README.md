@@ -4,51 +4,51 @@
 
 ![Routed layout](runs/route-7.png)
 
-The picture shows the routed design of run route-7 (RTL 604ea9b): the SRAM array in two columns of four, the sys logic west of it, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner.
+The picture shows the routed design of run route-7 (RTL 604ea9b): the SRAM array in two columns of four, the sys logic west of it, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. The clock trees of variant r8 are drawn over its floorplan in `runs/cts-11-clock.png`.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at 604ea9b (see below). The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`, and the whole sign-off run of the routed database is `runs/signoff-2.rst`.
+The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. Two databases stand: route-7 (RTL 604ea9b, whole sign-off run `runs/signoff-2.rst`), and variant r8 (RTL 78b5786 with the NAND clock roots, the delay-script synthesis, region clock leaves and SRAM edges on tile boundaries), which has passed global routing and is in detailed routing. Figures of the placed and global-routed r8 database are given where they exist.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL and on the synthesized and final netlists | `signoff run` (route-7 database), d299a27 | met |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | same run | met |
-| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20 | same run | met, 5 survivors listed below |
-| Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | same run, `+test=workload` | met |
-| HO clock switchover, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | `scripts/run_switchover.sh`, d25cace and the CI run of d299a27 | met |
-| Framing back after channel reset | two frames | within two frames plus the sampling allowance in every scenario | same runs | met |
-| No unknown control output after reset | none | none in 22,250 checks | `scripts/run_xcheck.sh`, d25cace | met |
-| Placed instances | about 35,000 (ceiling 70,000) | 50,777 standard cells and 8 SRAMs at the end, 3,007 diodes, taps and fill not counted | route-7, 604ea9b | 45% over the estimate, under the ceiling |
-| Utilization, cells and macros over core less keep-out | 45% | 46.5% | `make check-floorplan` on the place-9 database, 604ea9b | met |
-| Die aspect | 1.4:1 | 1.4001 (2924.68 x 2088.96 um) | same | met |
-| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | same | met |
-| Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | same | met |
-| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 798 flops, 14 mux leg registers left out | same | met |
-| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains, 0 errors | `scripts/run_scan_shift.sh` on the route-7 database | met |
-| Insertion delay, every flop and SRAM clock pin | 3.5 ns | 5.47 ns sys, 6.72 ns HO | `scripts/check_clock_tree.tcl` on route-7, extracted | **missed** after three attempts |
-| Skew per domain | 0.6 ns | 0.84 ns sys, 1.13 ns HO (0.33 and 0.39 ns at the tree) | same | **missed** |
-| Global route | no overflow | 318 overflowed edges above the top edges of SRAM rows 2 and 3, settled by detailed routing | route-7 | **missed** at global route |
-| Detailed routing, antennas | no violation | 0 violations, 0 antenna nets after five repair rounds | route-7 and `signoff run` | met |
-| Setup and hold at three corners in three modes, extracted | 0 | setup -1.70 ns (AHB `tx_high` into the configuration handshake), output -0.18 ns; hold -0.11 ns in the functional modes, -0.71 ns in shift | `signoff run`, signoff-2 | **missed** |
-| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | leg registers of the HO clock mux without a tree, port skew 0.59 ns, 2,156 clock pins over 150 ps at tt | same run | **missed** |
-| Slew and capacitance | 0.75 ns | 858 pins over at ss, worst 2.50 ns on long AHB wires | same run | **missed** |
-| Static IR drop | 3% per rail | 0.57% at 187 mW | same run | met |
-| LVS | clean | clean | same run | met |
-| DRC | clean | clean (the SRAMs are the kit's black boxes, density not checked by the run) | same run | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL 604ea9b and 78b5786; on the synthesized and final netlists of route-7 | function-3, gatesim-3 (0c2e69c); bench of 78b5786 in CI ci-5 | met |
+| Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-5 | met |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c | met, survivors answered in `runs/bench-mutants.rst` |
+| Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3 | met |
+| HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | switchover-rtl-8, 78b5786 | met |
+| HO clock switchover on the routed netlist | 6.000 ns | route-7: 5,544 ps (ss) and 5,831 ps (ff), in steady 10G running; no runt | switchover-netlist-ss and -ff, 4622cc2 | **missed** |
+| Framing back after channel reset | two frames | within two frames in every scenario, RTL and route-7 netlist | same runs | met |
+| No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-5 | met |
+| Placed instances | about 35,000 (ceiling 70,000) | r8: 24,764 cells from synthesis, not yet counted after routing; route-7: 50,777 at the end | place-10, route-7 | open on r8 |
+| Utilization, cells and macros over core less keep-out | 45% | 46.8% | floorplan-r8, ece545f | met |
+| Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r8 | met |
+| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | floorplan-r8 | met |
+| Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | floorplan-r8 | met |
+| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | floorplan-r8 | met |
+| Scan shift through every chain | every bit at `scan_out` after the chain length | route-7: 8 of 8 chains, 0 errors | scan-1 and route-7 | met on route-7 |
+| Insertion delay, every flop and SRAM clock pin | 3.5 ns | r8 at global route: 4.81 ns sys, 5.54 ns HO (route-7 routed: 5.47 and 6.72 ns) | cts-11, grt-8; `runs/cts-regions.rst` | **missed** after four attempts |
+| Skew per domain | 0.6 ns | r8 at global route: 0.39 ns sys, 0.42 ns HO (route-7 routed: 0.84 and 1.13 ns) | grt-8 | met at global route |
+| Global route | no overflow | r8: none in any route of the stage | grt-8, e032763 | met |
+| Detailed routing, antennas | no violation | route-7: 0 and 0 | route-7 | met on route-7 |
+| Setup and hold at both corners in three modes, extracted | 0 | route-7: setup -1.70 ns, hold -0.11 ns functional and -0.71 ns in shift; r8 at global route: setup +0.06 ns, hold +0.04 ns (mode10g), all three modes met before global routing | signoff-2; modes-r8, grt-8 | **missed** on route-7 |
+| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | route-7: leg registers without tree, port skew 0.59 ns, 2,156 pins over 150 ps | signoff-2 | **missed** on route-7 |
+| Slew and capacitance | 0.75 ns | route-7: 858 pins over at ss | signoff-2 | **missed** on route-7 |
+| Static IR drop | 3% per rail | route-7: 0.57% at 187 mW | signoff-2 | met |
+| LVS, DRC | clean | route-7: clean | signoff-2 | met |
+| Hand-off views and their checks | all pass | route-7: layout 7 of 7, top 6 of 6; timing check fails on the early clock-to-output of `ahb_hreadyout` | handoff-1, 317b532 | **missed** (one arc) |
 
-Open items stand in `signoff/pending`, one row each with its reason. The main ones:
+Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
-- Insertion delay misses 3.5 ns after three attempts. The stock tree builder gave 7.5 to 8.4 ns. Our own trunk, in which each scan clock mux drives its clock gates and taps through clkbuf_16 trunk drivers and delay cells balance the trunks and the leaves, gives 5.4 and 6.4 ns at the tree (run cts-7, `runs/cts-trunk.rst`). Padding to the latest sink instead of the midpoint gives 4.5 and 6.0 ns at the tree (`runs/cts-insertion.rst`, not routed). The HO path has about 1.8 ns of fixed cells ahead of the scan mux output, and the channel gates drive registers across the whole die width, which leaves a floor of about 3.5 ns for HO.
-- The skew that met at the tree grew to 0.84 and 1.13 ns with the routed wires, the clock slew at tt breaks the 150 ps limit on 2,156 pins (mostly behind the clkbuf_4 split buffers of mixed nets), and the HO clock mux leg registers were left without a tree once the tree builder ran on named nets only. The balance needs to run on routed parasitics, with far fewer split buffers.
-- Timing: the AHB configuration paths into the handshake register miss by 1.70 ns after routing (-0.36 ns at global route), and the hold misses in shift are the 1 ns offset between the two trees on the crossings into synchronizers. No ECO round ran on this database; `make eco` now accepts the global-route overflow but has not been run.
-- Global routing overflows along the top edges of SRAM rows 2 and 3, which carry the read-port pins; detailed routing settles it. The next trial is a top edge exactly on a routing-tile boundary for those rows.
-- Five mutants survive (within the bars): the receive channel 2 clock-gate enable stuck on and the transmit channel 0 gate hold bit (power only, the bench may not look inside the design), a constant in the transmit realigner that cannot change a result (equivalent), store 1's read enable without reset (reached by `+test=enable`, with no visible effect found), and the receive frame error register without reset, whose only visible case the specification now leaves open.
-- RTL simulation with random initial state (Verilator `+verilator+rand+reset+2`) still shows early `ho_tx_data`, `lo_rx_valid` and sticky bits in jc2g5 and jc10g; the gate-level runs, which apply reset at power-on, pass. Not yet explained.
+- Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.33 and 0.44 ns), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves 4.0 ns (sys) and 4.6 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
+- The netlist switchover of route-7 misses the 6.0 ns phase in steady 10G running: the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears. The limit leaves no room for a real clock path.
+- The early clock-to-output of `ahb_hreadyout` in the timing models is up to 0.91 ns shorter than the model's single arc, so the chip's hold check on that pin is optimistic.
+- `make signoff` has not run in one piece from a clean checkout. Each stage has run separately on this checkout.
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at 604ea9b. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI with the rest of the functional sign-off.
+The RTL under `rtl/` was frozen at 604ea9b, and 78b5786 changed it for two reports, as the freeze allows. The clock tree check of route-7 measured 1.77 ns from `ho_clk_a` to the scan mux output and 1.33 ns for `sys_clk`, so the clock roots became two NAND levels and the HO mux's output NAND takes `scan_clk` itself. Sign-off of route-7 measured -1.70 ns on `u_ahb_regs/tx_high` into `u_config_sync/transfer`, where a 63-bit compare and the load enable of the transfer register shared one cycle, so the compare is registered. The bench, the switchover simulation and the X check passed on the new RTL before the flow ran. Later RTL changes need a reason from a report, a review or a failing test. Coverage runs in CI with the rest of the functional sign-off.
 
 ## Layout of the repository
 
