@@ -217,3 +217,10 @@ handoff-check-fault:
 	$(call handoff_fault,driving_cell,handoff-check-timing CHECK_MODEL_DIR=$(HANDOFF_FAULTS)/timing CHECK_SCENES=$(HANDOFF_FAULT_SCENE),^FAIL .* off by)
 	$(call handoff_fault,no_output_arcs,handoff-check-top CHECK_MODEL_DIR=$(HANDOFF_FAULTS)/top CHECK_SCENES=$(HANDOFF_FAULT_SCENE),^FAIL output ho_tx_data)
 	@echo "handoff-check-fault: every check failed on its bad input, as it should"
+
+# Release record: the commit, the sign-off run and the SHA-256 of each
+# hand-off file, written to runs/release-RELEASE.rst
+RELEASE ?= 1.0
+RELEASE_SIGNOFF ?= not given
+release-record:
+	python3 scripts/release_record.py $(RELEASE) $(HANDOFF_DIR) "$(RELEASE_SIGNOFF)" runs/release-$(RELEASE).rst
