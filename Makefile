@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all macros synth floorplan place global-place cts modes grt route final gds \
-  timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco power-sources handoff image image-clock image-route clean
+  timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco power-sources handoff release-record image image-clock image-route clean
 
 all: place
 
