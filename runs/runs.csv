@@ -62,3 +62,7 @@ grt-8a,2026-12-20,5e7c24d,global_route,,,,11935,,,,"cts-11 database after repair
 grt-8b,2026-12-20,5e7c24d,global_route,,,,0,,,,"tree stage again with a 1,500 um wire limit (231 buffers on 71 nets), mode pass met in all three modes: first global route with no overflow in 2 min; the leaf balance of the stage then stopped on a name that the tree stage had used; rerun with unique names"
 floorplan-r8,2026-12-20,ece545f,place,,,,,,,,"make check-floorplan on the place-10 database: 14 items pass; utilization 46.8%, die 2,916.86 x 2,083.52 um (6,077,377 um2, goal at most 6,320,000), 8 chains of 565 to 793 flops"
 grt-8,2026-12-20,e032763,global_route,0.060,0.000,0.040,0,,,,"variant r8: mode pass met in all three modes, leaf balance on a global route (62 sys and 46 HO clkbuf_8), then route, design repair (269 buffers on 262 long nets at 1,500 um), setup and hold repair, route again: no overflow in any route, setup +0.06 ns and hold +0.04 ns on global-route parasitics"
+eco-7a,2026-12-20,d299a27,eco,,,,,,,,"make eco on route-7 (first form, extraction, every cell locked): repair ran on wire-load models (EST-0027), hold -1.51 ns read on RESET_B removal paths, 2,116 cells added; detailed routing stopped with DRT-1010 (non-orthogonal wires of moved cells)"
+eco-7b,2026-12-20,1e24321,eco,-0.544,,,,,,,"make eco on route-7 with sign-off's SPEF: before -1.705 ns setup and -0.086 ns hold (equal to sign-off's), repair_design 1,869 buffers, setup repair to -0.544 ns, 28 hold buffers; detailed placement stopped with 166 overlaps of locked resized cells"
+eco-7c,2026-12-20,1b44028,eco,,,,,,,,"as eco-7b with only unchanged cells locked: detailed routing of 4,645 rerouted nets stopped after 14 minutes with DRT-1231 on an untouched flop's RESET_B beside new buffers"
+eco-7d,2026-12-20,ece545f,eco,,,,,,,,"as eco-7c with the nets of cells within 3 um of a changed cell rerouted too (935 changed, 4,785 with neighbours, 9,362 nets): detailed routing passed the point of eco-7c but was at 17,548 violations after 1 h 35 min and was stopped for time"
