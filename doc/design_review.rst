@@ -140,8 +140,8 @@ ODTU slice design review
    * - R26
      - ``make eco`` had never run on a routed database.
      - medium
-     - It ran on route-7. The first trial stopped in detailed routing on wires of moved cells (DRT-1010) and the second in detailed placement on locked resized cells. The round now reads sign-off's SPEF, locks only unchanged cells, and destroys the wires of every changed net.
-     - eco-7 runs, ``make eco`` on variant r8
+     - It ran four times on route-7. With sign-off's SPEF its timing matched sign-off's (-1.705 ns setup, -0.086 ns hold) and setup repair reached -0.544 ns. The trials stopped in detailed routing on wires of moved cells (DRT-1010), in detailed placement on locked resized cells, and in detailed routing on an untouched flop without pin access (DRT-1231). The round now locks only unchanged cells and reroutes the nets of changed cells and of their neighbours within 3 um. The fourth trial rerouted 9,362 nets and was still routing after 1 h 35 min. It stays open: no ECO round has finished.
+     - eco-7a to eco-7d
    * - R27
      - RTL simulation from a random start showed early ``ho_tx_data``, ``lo_rx_valid`` and sticky bits in ``jc2g5`` and ``jc10g``.
      - medium
