@@ -66,3 +66,5 @@ eco-7a,2026-12-20,d299a27,eco,,,,,,,,"make eco on route-7 (first form, extractio
 eco-7b,2026-12-20,1e24321,eco,-0.544,,,,,,,"make eco on route-7 with sign-off's SPEF: before -1.705 ns setup and -0.086 ns hold (equal to sign-off's), repair_design 1,869 buffers, setup repair to -0.544 ns, 28 hold buffers; detailed placement stopped with 166 overlaps of locked resized cells"
 eco-7c,2026-12-20,1b44028,eco,,,,,,,,"as eco-7b with only unchanged cells locked: detailed routing of 4,645 rerouted nets stopped after 14 minutes with DRT-1231 on an untouched flop's RESET_B beside new buffers"
 eco-7d,2026-12-20,ece545f,eco,,,,,,,,"as eco-7c with the nets of cells within 3 um of a changed cell rerouted too (935 changed, 4,785 with neighbours, 9,362 nets): detailed routing passed the point of eco-7c but was at 17,548 violations after 1 h 35 min and was stopped for time"
+ci-6,2026-12-21,632c175,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, about 34 minutes beside the detailed route of variant r8"
+route-8a,2026-12-21,e032763,route,,,,0,,,,"variant r8 detailed routing on 11 threads: 34,341 violations after the first pass, 0 after 28 passes (about 40 minutes); antenna rounds 687, 58 and 13 nets, each followed by detailed routing; still in the antenna rounds at the end of the session"
