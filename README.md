@@ -2,46 +2,48 @@
 
 `odtu_slice` is the line-side ODTU multiplexer and demultiplexer of one line port of our OTN switch chip. On transmit it takes four 32-bit fabric channels on `sys_clk`, buffers each in an elastic store and maps it by asynchronous mapping into the tributary slots of a 128-bit OPU stream for the line framer. On receive it extracts each channel's slot bytes, removes justification and hands the bytes back to the fabric through four more stores. In 10G mode the HO is ODU2 carrying up to four ODU1, and in 2.5G mode it is ODU1 carrying two ODU0 on ganged store pairs. The block is sky130hd at 83.33 MHz with eight 512x32 SRAMs, behind a glitch-free mux of the two HO clocks, and it is signed off in `mode10g`, `mode2g5` and `shift` on one routed database.
 
-![Routed layout](runs/route-7.png)
+![Routed layout](runs/route-8.png)
 
-The picture shows the routed design of run route-7 (RTL 604ea9b): the SRAM array in two columns of four, the sys logic west of it, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. The clock trees of variant r8 are drawn over its floorplan in `runs/cts-11-clock.png`.
+The picture shows the routed design of run route-8 (variant r8, RTL 78b5786): the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. The clock trees of the same variant are drawn over its floorplan in `runs/cts-11-clock.png`.
 
 ## Status
 
-The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. Two databases stand: route-7 (RTL 604ea9b, whole sign-off run `runs/signoff-2.rst`), and variant r8 (RTL 78b5786 with the NAND clock roots, the delay-script synthesis, region clock leaves and SRAM edges on tile boundaries), which has passed global routing and is in detailed routing. Figures of the placed and global-routed r8 database are given where they exist.
+The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The current database is route-8 (variant r8, RTL 78b5786: NAND clock roots, delay-script synthesis, region clock leaves, SRAM edges on tile boundaries), judged by `signoff run -D variant=r8 --only slack,clocks,electrical,antenna` (run signoff-3, `runs/route-8.rst`). DRC, LVS, IR, gate-level simulation, equivalence and the record have not run on it; their figures below are route-7's (RTL 604ea9b, whole run `runs/signoff-2.rst`).
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL 604ea9b and 78b5786; on the synthesized and final netlists of route-7 | function-3, gatesim-3 (0c2e69c); bench of 78b5786 in CI ci-5 | met |
-| Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-5 | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL 604ea9b and 78b5786; on the synthesized and final netlists of route-7 | function-3, gatesim-3 (0c2e69c); CI ci-6 (632c175) | met (netlists of route-8 not run) |
+| Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-6 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c | met, survivors answered in `runs/bench-mutants.rst` |
 | Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3 | met |
 | HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | switchover-rtl-8, 78b5786 | met |
-| HO clock switchover on the routed netlist | 6.000 ns | route-7: 5,544 ps (ss) and 5,831 ps (ff), in steady 10G running; no runt | switchover-netlist-ss and -ff, 4622cc2 | **missed** |
+| HO clock switchover on the routed netlist | 6.000 ns | route-7: 5,544 ps (ss) and 5,831 ps (ff) in steady 10G running, no runt; route-8 not run | switchover-netlist-ss and -ff, 4622cc2 | **missed** |
 | Framing back after channel reset | two frames | within two frames in every scenario, RTL and route-7 netlist | same runs | met |
-| No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-5 | met |
-| Placed instances | about 35,000 (ceiling 70,000) | r8: 24,764 cells from synthesis, not yet counted after routing; route-7: 50,777 at the end | place-10, route-7 | open on r8 |
-| Utilization, cells and macros over core less keep-out | 45% | 46.8% | floorplan-r8, ece545f | met |
+| No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-6 | met |
+| Placed instances | about 35,000 (ceiling 70,000) | 35,785 standard cells and 8 SRAMs at the end, 2,001 diodes, taps and fill not counted | route-8 | met |
+| Utilization, cells and macros over core less keep-out | 45% | 46.8% | floorplan-r8 (`make check-floorplan`), ece545f | met |
 | Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r8 | met |
 | Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | floorplan-r8 | met |
 | Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | floorplan-r8 | met |
 | Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | floorplan-r8 | met |
-| Scan shift through every chain | every bit at `scan_out` after the chain length | route-7: 8 of 8 chains, 0 errors | scan-1 and route-7 | met on route-7 |
-| Insertion delay, every flop and SRAM clock pin | 3.5 ns | r8 at global route: 4.81 ns sys, 5.54 ns HO (route-7 routed: 5.47 and 6.72 ns) | cts-11, grt-8; `runs/cts-regions.rst` | **missed** after four attempts |
-| Skew per domain | 0.6 ns | r8 at global route: 0.39 ns sys, 0.42 ns HO (route-7 routed: 0.84 and 1.13 ns) | grt-8 | met at global route |
-| Global route | no overflow | r8: none in any route of the stage | grt-8, e032763 | met |
-| Detailed routing, antennas | no violation | route-7: 0 and 0 | route-7 | met on route-7 |
-| Setup and hold at both corners in three modes, extracted | 0 | route-7: setup -1.70 ns, hold -0.11 ns functional and -0.71 ns in shift; r8 at global route: setup +0.06 ns, hold +0.04 ns (mode10g), all three modes met before global routing | signoff-2; modes-r8, grt-8 | **missed** on route-7 |
-| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | route-7: leg registers without tree, port skew 0.59 ns, 2,156 pins over 150 ps | signoff-2 | **missed** on route-7 |
-| Slew and capacitance | 0.75 ns | route-7: 858 pins over at ss | signoff-2 | **missed** on route-7 |
-| Static IR drop | 3% per rail | route-7: 0.57% at 187 mW | signoff-2 | met |
-| LVS, DRC | clean | route-7: clean | signoff-2 | met |
+| Scan shift through every chain | every bit at `scan_out` after the chain length | route-7: 8 of 8 chains, 0 errors | scan-1, route-7 | met on route-7 |
+| Insertion delay, every flop and SRAM clock pin | 3.5 ns | 4.50 ns sys, 5.57 ns HO (route-7: 5.47 and 6.72 ns) | clock-r8; `runs/cts-regions.rst` | **missed** after four attempts |
+| Skew per domain | 0.6 ns | 0.49 ns sys, 0.67 ns HO (0.39 and 0.42 ns at global route) | clock-r8, grt-8 | **missed** (HO) |
+| Global route | no overflow | none in any route of the stage | grt-8, e032763 | met |
+| Detailed routing | no violation | 0 | route-8 | met |
+| Antennas | no violation | 4 nets at SRAM address pins on met3 after five repair rounds | signoff-3 | **missed** |
+| Setup and hold at both corners in three modes, extracted | 0 | setup -0.910 ns (39 endpoints, AHB channel enables into the transmit store write pointers), output -0.130 ns (`lo_rx_data[53]`), hold -0.071 ns in shift (4 endpoints) | signoff-3 | **missed** |
+| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | tree and port skew pass; 1,149 of 5,675 clock pins over 150 ps at tt, worst 185.6 ps | signoff-3 | **missed** (slew) |
+| Slew and capacitance | 0.75 ns | 194 pins over at ss, worst 1.63 ns | signoff-3 | **missed** |
+| Static IR drop | 3% per rail | route-7: 0.57% at 187 mW | signoff-2 | met on route-7 |
+| LVS, DRC | clean | route-7: clean | signoff-2 | met on route-7 |
 | Hand-off views and their checks | all pass | route-7: layout 7 of 7, top 6 of 6; timing check fails on the early clock-to-output of `ahb_hreadyout` | handoff-1, 317b532 | **missed** (one arc) |
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
-- Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.33 and 0.44 ns), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves 4.0 ns (sys) and 4.6 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
+- Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.31 and 0.41 ns routed), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves about 4 ns (sys) and 5 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
+- The timing, clock slew, slew and antenna misses of route-8 are small next to route-7's (`runs/route-8.rst`), and were meant for the ECO round. The ECO round has run four times on route-7 and stopped each time in placement or routing; the last change to it has not finished a run.
 - The netlist switchover of route-7 misses the 6.0 ns phase in steady 10G running: the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears. The limit leaves no room for a real clock path.
 - The early clock-to-output of `ahb_hreadyout` in the timing models is up to 0.91 ns shorter than the model's single arc, so the chip's hold check on that pin is optimistic.
 - `make signoff` has not run in one piece from a clean checkout. Each stage has run separately on this checkout.
