@@ -27,7 +27,7 @@ The block is **not signed off**. The table gives each target of the specificatio
 | Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | floorplan-r8 | met |
 | Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | floorplan-r8 | met |
 | Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | floorplan-r8 | met |
-| Scan shift through every chain | every bit at `scan_out` after the chain length | route-7: 8 of 8 chains, 0 errors | scan-1, route-7 | met on route-7 |
+| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains, 0 errors | scan-2, route-8 | met |
 | Insertion delay, every flop and SRAM clock pin | 3.5 ns | 4.50 ns sys, 5.57 ns HO (route-7: 5.47 and 6.72 ns) | clock-r8; `runs/cts-regions.rst` | **missed** after four attempts |
 | Skew per domain | 0.6 ns | 0.49 ns sys, 0.67 ns HO (0.39 and 0.42 ns at global route) | clock-r8, grt-8 | **missed** (HO) |
 | Global route | no overflow | none in any route of the stage | grt-8, e032763 | met |
