@@ -18,7 +18,7 @@ The block is **not signed off**. The table gives each target of the specificatio
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c | met, survivors answered in `runs/bench-mutants.rst` |
 | Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3 | met |
 | HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | switchover-rtl-8, 78b5786 | met |
-| HO clock switchover on the routed netlist | 6.000 ns | route-7: 5,544 ps (ss) and 5,831 ps (ff) in steady 10G running, no runt; route-8 not run | switchover-netlist-ss and -ff, 4622cc2 | **missed** |
+| HO clock switchover on the routed netlist | 6.000 ns | route-8 at ss (one part of three scenarios): 5,937 ps at the root, 5,616 ps at the deepest flop, in steady 10G running, no runt; route-7: 5,544 ps (ss) and 5,831 ps (ff) | switchover-netlist-r8; switchover-netlist-ss and -ff | **missed** |
 | Framing back after channel reset | two frames | within two frames in every scenario, RTL and route-7 netlist | same runs | met |
 | No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-6 | met |
 | Placed instances | about 35,000 (ceiling 70,000) | 35,785 standard cells and 8 SRAMs at the end, 2,001 diodes, taps and fill not counted | route-8 | met |
@@ -38,7 +38,7 @@ The block is **not signed off**. The table gives each target of the specificatio
 | Slew and capacitance | 0.75 ns | 194 pins over at ss, worst 1.63 ns | signoff-3 | **missed** |
 | Static IR drop | 3% per rail | route-7: 0.57% at 187 mW | signoff-2 | met on route-7 |
 | LVS, DRC | clean | route-7: clean | signoff-2 | met on route-7 |
-| Hand-off views and their checks | all pass | route-7: layout 7 of 7, top 6 of 6; timing check fails on the early clock-to-output of `ahb_hreadyout` | handoff-1, 317b532 | **missed** (one arc) |
+| Hand-off views and their checks | all pass | route-8: layout 7 of 7, SPEF as sign-off's, timing and top checks not finished; route-7: top 6 of 6, timing check fails on the early clock-to-output of `ahb_hreadyout` | handoff-2; handoff-1, 317b532 | **missed** (one arc on route-7) |
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
