@@ -73,4 +73,4 @@ clock-r8,2026-12-21,c7090eb,final,,,,,,,,"scripts/check_clock_tree.tcl on route-
 signoff-3,2026-12-21,c7090eb,signoff,-0.910,-20.25,-0.071,,,,,"signoff run -D variant=r8 --only slack,clocks,electrical,antenna on route-8: slack open (setup -0.910 ns on u_ahb_regs/channel_enable[1] into tx store 1 write pointer, 39 endpoints; lo_rx_data[53] -0.130 ns; hold -0.071 ns in shift at ff, 4 endpoints); clocks open (tree and port skew pass; 1,149 clock pins over 150 ps at tt, worst 185.6 ps); electrical open (194 slew pins at ss, worst 1.63 ns); antenna fails (4 nets at SRAM address pins on met3); the rest of sign-off not run; see route-8.rst"
 scan-2,2026-12-21,481c531,final,,,,,,,,"scripts/run_scan_shift.sh on route-8: 8 chains of 565 to 793 flops, 0 errors, SCAN PASS"
 switchover-netlist-r8,2026-12-21,2d39730,switchover,,,,,,,,"run_switchover.sh --netlist variant r8 --corner ss --part switch_running on route-8 (3 scenarios): root phase 5,937 ps high and 6,063 ps low (route-7: 6,456 and 5,544), SRAM clk1 5,892 ps, clk0 5,784 ps, deepest flop 5,616 ps; 6.0 ns missed in steady 10G running, no runt, framing in time; the other parts and ff not run"
-handoff-2,2026-12-21,2d39730,handoff,,,,,,,,"make handoff on route-8 and make handoff-check with sign-off's SPEF of signoff-3: layout 7 of 7 and both SPEF pass; the timing and top checks were still running at the end of the session"
+handoff-2,2026-12-21,2d39730,handoff,,,,,,,,"make handoff on route-8 and make handoff-check with the SPEF of signoff-3: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing; the timing check fails on the early clock-to-output of ahb_hreadyout (0.751 ns at ss, 0.258 ns at ff) in all six models"

@@ -38,14 +38,14 @@ The block is **not signed off**. The table gives each target of the specificatio
 | Slew and capacitance | 0.75 ns | 194 pins over at ss, worst 1.63 ns | signoff-3 | **missed** |
 | Static IR drop | 3% per rail | route-7: 0.57% at 187 mW | signoff-2 | met on route-7 |
 | LVS, DRC | clean | route-7: clean | signoff-2 | met on route-7 |
-| Hand-off views and their checks | all pass | route-8: layout 7 of 7, SPEF as sign-off's, timing and top checks not finished; route-7: top 6 of 6, timing check fails on the early clock-to-output of `ahb_hreadyout` | handoff-2; handoff-1, 317b532 | **missed** (one arc on route-7) |
+| Hand-off views and their checks | all pass | route-8: layout 7 of 7, SPEF as sign-off's, every model timed beside a small top; the timing check fails on the early clock-to-output of `ahb_hreadyout` (0.75 ns at ss) | handoff-2 | **missed** (one arc) |
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
 - Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.31 and 0.41 ns routed), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves about 4 ns (sys) and 5 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
 - The timing, clock slew, slew and antenna misses of route-8 are small next to route-7's (`runs/route-8.rst`), and were meant for the ECO round. The ECO round has run four times on route-7 and stopped each time in placement or routing; the last change to it has not finished a run.
 - The netlist switchover of route-7 misses the 6.0 ns phase in steady 10G running: the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears. The limit leaves no room for a real clock path.
-- The early clock-to-output of `ahb_hreadyout` in the timing models is up to 0.91 ns shorter than the model's single arc, so the chip's hold check on that pin is optimistic.
+- The early clock-to-output of `ahb_hreadyout` in the timing models is up to 0.75 ns shorter than the model's single arc on route-8 (0.91 ns on route-7), so the chip's hold check on that pin is optimistic.
 - `make signoff` has not run in one piece from a clean checkout. Each stage has run separately on this checkout.
 
 ## RTL freeze
