@@ -38,21 +38,29 @@ proc lock_cells {status {snapshot {}}} {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
       continue
     }
-    set id [$inst getId]
-    if {$status eq "LOCKED" && !([dict exists $snapshot $id] && \
-        [dict get $snapshot $id] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
+    if {$status eq "LOCKED" && ![cell_unchanged $snapshot $inst]} {
       continue
     }
     $inst setPlacementStatus $status
   }
 }
 
+# A cell's place and master, kept before repair and compared after
+proc cell_state {inst} {
+  return [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 proc placement_snapshot {} {
   set snapshot {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set snapshot [$inst getId] [cell_state $inst]
   }
   return $snapshot
+}
+
+proc cell_unchanged {snapshot inst} {
+  set id [$inst getId]
+  return [expr {[dict exists $snapshot $id] && [dict get $snapshot $id] eq [cell_state $inst]}]
 }
 
 # Signal nets with a pin on a new, moved or resized cell, or on a cell
@@ -71,8 +79,7 @@ proc changed_nets {snapshot} {
     }
     set box [$inst getBBox]
     dict lappend buckets "[expr {[$box xMin] / $step}] [expr {[$box yMin] / $step}]" $inst
-    set id [$inst getId]
-    if {!([dict exists $snapshot $id] && [dict get $snapshot $id] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
+    if {![cell_unchanged $snapshot $inst]} {
       lappend changed $inst
     }
   }
