@@ -251,6 +251,7 @@ ECO_RUN = ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ORFS) run RUN_SCRIPT=$(CURDIR
 
 eco:
 	mkdir -p $(ECO_RESULTS)
+	cp $(dir $(ECO_INPUT))1_2_yosys.v $(dir $(ECO_INPUT))1_2_yosys.sdc $(ECO_RESULTS)/
 	ECO_INPUT=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="design setup hold" \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode10g

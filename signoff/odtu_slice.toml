@@ -7,7 +7,7 @@ design = "design.json"
 variant = "base"
 
 [files]
-synth = "build/flow/results/sky130hd/odtu_slice/base/1_2_yosys.v"
+synth = "build/flow/results/sky130hd/odtu_slice/$variant/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/odtu_slice/$variant/6_final.odb"
 gds = "build/flow/results/sky130hd/odtu_slice/$variant/6_final.gds"
 
