@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all macros synth floorplan place global-place cts modes grt route final gds \
-  timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco power-sources handoff release-record image image-clock image-route clean
+  timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco eco-repair eco-route power-sources handoff release-record image image-clock image-route clean
 
 all: place
 
@@ -239,28 +239,55 @@ image-clock:
 
 # ECO round on the routed database, in a variant of its own whose 6_1_fill
 # feeds that variant's final report and GDS. Each sign-off mode gets a
-# session: design, setup and hold repair in mode10g, hold in shift and in
-# mode2g5, each with extraction and incremental routing.
+# repair session (flow/eco.tcl): in mode10g the clock leaves, the SRAM pins
+# over the antenna limit, design, setup and hold, then hold in shift and in mode2g5. A last session routes once
+# for all of them, incrementally (ECO_ROUTE=incremental, the changed nets
+# and their neighbours) or every signal net again (ECO_ROUTE=full).
 # The first session reads sign-off's SPEF of the same database where
-# sign-off has run on it, the others extract their own.
+# sign-off has run on it.
 ECO_VARIANT ?= eco
 ECO_INPUT ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(VARIANT)/parasitics
-ECO_RESULTS := $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
-ECO_RUN = ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_ROUTE ?= incremental
+ECO_FIRST_REPAIR ?= clock antenna design setup hold
+ECO_ANTENNA_ROUNDS ?= 10
+ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
+ECO_REPAIRED ?= $(ECO_RESULTS)/eco_mode2g5.odb
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
-eco:
-	mkdir -p $(ECO_RESULTS)
+eco: eco-repair eco-route
+
+eco-repair:
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \
+	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
 	cp $(dir $(ECO_INPUT))1_2_yosys.v $(dir $(ECO_INPUT))1_2_yosys.sdc $(ECO_RESULTS)/
-	ECO_INPUT=$(ECO_INPUT) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="design setup hold" \
+	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="$(ECO_FIRST_REPAIR)" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode10g
-	ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR="hold" \
+	ECO_INPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_OUTPUT=$(ECO_RESULTS)/eco_shift.odb \
+	  ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR="hold" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_shift
-	ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/constraints/mode2g5.sdc ECO_REPAIR="hold" \
+	ECO_INPUT=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT=$(ECO_RESULTS)/eco_mode2g5.odb \
+	  ECO_SDC=$(CURDIR)/constraints/mode2g5.sdc ECO_REPAIR="hold" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode2g5
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
-	  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+
+# The routing session; ECO_REPAIRED may name another variant's repaired
+# database, with its snapshot, to route the same repair both ways.
+eco-route:
+	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \
+	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
+	@if [ "$(ECO_REPAIRED)" != "$(ECO_RESULTS)/eco_mode2g5.odb" ]; then \
+	  cp $(dir $(ECO_REPAIRED))1_2_yosys.v $(dir $(ECO_REPAIRED))1_2_yosys.sdc \
+	    $(dir $(ECO_REPAIRED))eco_snapshot.txt $(ECO_RESULTS)/; \
+	fi
+	ECO_INPUT=$(ECO_REPAIRED) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="" ECO_ROUTE=$(ECO_ROUTE) \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_route
+	$(ECO_ORFS) do-6_report do-gds
 
 # IR-drop feed points of the final database, for [power] in the sign-off configuration
 power-sources:

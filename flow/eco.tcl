@@ -1,28 +1,27 @@
-# ECO round on the routed database in one sign-off mode: repair on the
-# routed parasitics, then incremental routing
+# ECO round on the routed database, one session per step
+#
+# A repair session reads one sign-off mode's SDC, repairs what ECO_REPAIR
+# names (clock, antenna, design, setup, hold) and legalizes the changed cells. It
+# routes nothing: the round's last session (ECO_ROUTE incremental or full)
+# routes once for all of them. ECO_SNAPSHOT keeps the place and master of
+# every cell of the routed input, written by the first session and read by
+# the routing session to find the changed nets.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] clock_tree.tcl]
 read_db $::env(ECO_INPUT)
 set ::SIGNOFF_MODE 1
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-puts "eco: [file tail $::env(ECO_SDC)], repair $::env(ECO_REPAIR)"
-
-# Parasitics of the routed wires
-# Sign-off's own SPEF of each corner where sign-off has run on the round's
-# input, else the extraction rules at both corners.
-proc load_parasitics {} {
-  if {[info exists ::env(ECO_SPEF_DIR)] && [file exists [file join $::env(ECO_SPEF_DIR) ss_100C_1v60.spef]]} {
-    foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
-      read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
-    }
-  } else {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-  }
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : ""}]
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "none"}]
+if {$eco_route ni {none incremental full}} {
+  error "eco: ECO_ROUTE is $eco_route, expected none, incremental or full"
 }
+puts "eco: [file tail $::env(ECO_SDC)], repair {$eco_repair}, route $eco_route"
 
 proc eco_report {label} {
   puts "eco: $label"
@@ -30,6 +29,48 @@ proc eco_report {label} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# A cell's place and master, kept before repair and compared after
+proc cell_state {inst} {
+  return [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [cell_state $inst]
+  }
+  return $snapshot
+}
+
+proc cell_unchanged {snapshot inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [cell_state $inst]}]
+}
+
+proc write_snapshot {snapshot file} {
+  set out [open $file w]
+  dict for {name state} $snapshot {
+    puts $out [list $name $state]
+  }
+  close $out
+}
+
+proc read_snapshot {file} {
+  set snapshot {}
+  set in [open $file r]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 2} {
+      error "read_snapshot: unparsed line in $file: $line"
+    }
+    dict set snapshot {*}$line
+  }
+  close $in
+  if {[dict size $snapshot] == 0} {
+    error "read_snapshot: $file holds no cells"
+  }
+  return $snapshot
 }
 
 # Unchanged cells stay where they are: only new and resized cells move
@@ -43,24 +84,6 @@ proc lock_cells {status {snapshot {}}} {
     }
     $inst setPlacementStatus $status
   }
-}
-
-# A cell's place and master, kept before repair and compared after
-proc cell_state {inst} {
-  return [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-proc placement_snapshot {} {
-  set snapshot {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getId] [cell_state $inst]
-  }
-  return $snapshot
-}
-
-proc cell_unchanged {snapshot inst} {
-  set id [$inst getId]
-  return [expr {[dict exists $snapshot $id] && [dict get $snapshot $id] eq [cell_state $inst]}]
 }
 
 # Signal nets with a pin on a new, moved or resized cell, or on a cell
@@ -118,55 +141,241 @@ proc changed_nets {snapshot} {
   return [dict values $nets]
 }
 
-load_parasitics
-eco_report before
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 
-# Repair
-# Fillers go, so that repair has room, and come back after. The tiles along
-# the SRAM edges may keep global-route overflow, which the incremental steps
-# refuse unless told to accept it.
-remove_fillers
-set snapshot [placement_snapshot]
-global_route -start_incremental -allow_congestion
-set before [sta::network_leaf_instance_count]
-if {"design" in $::env(ECO_REPAIR)} {
-  repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
-    -cap_margin $::env(CAP_MARGIN)
-}
-if {"setup" in $::env(ECO_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-    -match_cell_footprint -max_iterations 200
-}
-if {"hold" in $::env(ECO_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-}
-puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
-source $::env(FLOW_DIR)/hooks/padding.tcl
-lock_cells LOCKED $snapshot
-detailed_placement
-lock_cells PLACED
-check_placement -verbose
+# Clock leaves
+# Sign-off's clock slew at tt (signoff-3, route-8) is over 150 ps at 1,149
+# pins: 856 behind clock gate clones with 11 to 12 registers and 293 behind
+# clkbuf_8 leaf drivers with 20 pins. sdlclkp_4 is the largest gate, so a
+# gate with more than eco_gate_size registers gets a clone for part of
+# them, placed at their centre and sharing the gate's CLK, GATE and SCE
+# nets; a clkbuf_8 leaf with at least eco_leaf_size pins becomes a clkbuf_16.
+# The leaves are not balanced again here: the nets that the clones take
+# loads from keep stale parasitics until they are routed, and a balance on
+# them padded 555 of 761 HO leaves (trial eco-8a).
+set ::eco_gate_size 8
+set ::eco_leaf_size 20
 
-# Wires of the changed nets are routed again; the rest stay
-set changed [changed_nets $snapshot]
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc eco_clock_leaves {} {
+  set block [db_block]
+  set gates {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set kind [clock_cell_kind [$inst getMaster]]
+    if {$kind eq "gate"} {
+      lappend gates $inst
+    } elseif {[[$inst getMaster] getName] eq $::leaf_master && [string match clock_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    set count [expr {([llength $sinks] + $::eco_gate_size - 1) / $::eco_gate_size}]
+    if {$count < 2} {
+      continue
+    }
+    set groups [bisect_points $sinks $count]
+    set clock [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm GATE] getNet]
+    set test_enable [[$gate findITerm SCE] getNet]
+    set copy 1
+    foreach group [lrange $groups 1 end] {
+      set name "[$gate getName]_eco_$copy"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      place_centered $clone {*}[points_centroid $group]
+      [$clone findITerm CLK] connect $clock
+      [$clone findITerm GATE] connect $enable
+      [$clone findITerm SCE] connect $test_enable
+      set net [new_clock_net "${name}_gclk"]
+      [$clone findITerm GCLK] connect $net
+      move_loads $group $net
+      incr copy
+      incr clones
+    }
+  }
+  set sized 0
+  set big [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_16] 0]
+  foreach leaf $leaves {
+    set pins 0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr pins
+      }
+    }
+    if {$pins >= $::eco_leaf_size} {
+      replace_cell [get_cells [$leaf getName]] $big
+      incr sized
+    }
+  }
+  puts "eco_clock_leaves: [llength $gates] gates, $clones clones added; [llength $leaves] clkbuf_8 leaves, $sized made clkbuf_16"
+}
+
+# SRAM pins over the antenna limit
+# The SRAM's LEF gives its inputs a small gate area, and four address nets
+# of route-8 kept met3 antennas at the SRAM pin after five repair rounds, as
+# no diode fits beside the macro. A buffer 10 um outside the macro takes
+# each such pin, so that the long wire ends at a standard cell input, where
+# the antenna rounds can place a diode.
+proc eco_antenna_buffers {} {
+  set report $::env(REPORTS_DIR)/eco_antennas_before.log
+  check_antennas -report_file $report
+  set block [db_block]
+  set pins {}
+  set in [open $report r]
+  set net ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master] && $master eq $::sram_master} {
+      dict set pins $pin 1
+    }
+  }
+  close $in
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set index 0
+  foreach pin [dict keys $pins] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_antenna_buffers: no cell for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "eco_antenna_buffers: no pin $pin"
+    }
+    set net [$iterm getNet]
+    set name "antenna_buffer_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    place_centered $buffer {*}[iterm_center $iterm]
+    set out [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $iterm connect $out
+    incr index
+  }
+  puts "eco_antenna_buffers: $index SRAM pins over the antenna limit, each behind a buf_4"
+}
+
+# Parasitics
+# The first session reads sign-off's SPEF of the routed input where
+# sign-off has run on it, else extracts the routed wires. Later repair
+# sessions see cells that the earlier ones placed without wires, and
+# estimate every net from placement.
+proc load_parasitics {first} {
+  if {!$first} {
+    estimate_parasitics -placement
+  } elseif {[info exists ::env(ECO_SPEF_DIR)] && [file exists [file join $::env(ECO_SPEF_DIR) ss_100C_1v60.spef]]} {
+    foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
+      read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
+    }
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
   }
 }
-puts "eco: [llength $changed] nets to route again"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-repair_antennas
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+set first [expr {![file exists $::env(ECO_SNAPSHOT)]}]
+if {$first} {
+  write_snapshot [placement_snapshot] $::env(ECO_SNAPSHOT)
+  puts "eco: snapshot of [dict size [read_snapshot $::env(ECO_SNAPSHOT)]] cells"
+}
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-eco_report after
+# Repair
+# Fillers go, so that repair has room; the routing session places them
+# again. The tiles along the SRAM edges may keep global-route overflow,
+# which the incremental steps refuse unless told to accept it.
+if {$eco_repair ne ""} {
+  load_parasitics $first
+  eco_report before
+  remove_fillers
+  set snapshot [placement_snapshot]
+  if {$first} {
+    global_route -start_incremental -allow_congestion
+  }
+  set before [sta::network_leaf_instance_count]
+  if {"clock" in $eco_repair} {
+    eco_clock_leaves
+  }
+  if {"antenna" in $eco_repair} {
+    eco_antenna_buffers
+  }
+  if {"design" in $eco_repair} {
+    repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+      -cap_margin $::env(CAP_MARGIN)
+  }
+  if {"setup" in $eco_repair} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+      -max_iterations 400
+  }
+  if {"hold" in $eco_repair} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
+  source $::env(FLOW_DIR)/hooks/padding.tcl
+  lock_cells LOCKED $snapshot
+  detailed_placement
+  lock_cells PLACED
+  check_placement -verbose
+  # The incremental global route is left open: the routing session routes
+  # the whole design. Ending it here stopped on GRT-0029 at a new buffer.
+  estimate_parasitics -placement
+  eco_report "after repair, placement estimate"
+}
+
+# Routing
+# incremental: the wires of the changed nets and their neighbours go and the
+# rest stay; full: every signal wire goes. Global routing then runs on the
+# whole design, detailed routing routes what has no wire, and antenna
+# rounds follow as in the flow's routing stage.
+if {$eco_route ne "none"} {
+  set snapshot [read_snapshot $::env(ECO_SNAPSHOT)]
+  if {$eco_route eq "incremental"} {
+    set nets [changed_nets $snapshot]
+  } else {
+    set nets [signal_nets]
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $nets] nets to route again"
+  remove_fillers
+  source $::env(FLOW_DIR)/hooks/pre_global_route.tcl
+  pin_access
+  set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+    {*}$grt_args -allow_congestion
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -drc_report_iter_step 5]
+  detailed_route {*}$drt_args
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  eco_report "after routing, extracted"
+}
 
 write_db $::env(ECO_OUTPUT)
 if {[file normalize $::env(ECO_INPUT)] ne [file normalize $::env(ECO_OUTPUT)]} {
