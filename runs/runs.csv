@@ -74,3 +74,5 @@ signoff-3,2026-12-21,c7090eb,signoff,-0.910,-20.25,-0.071,,,,,"signoff run -D va
 scan-2,2026-12-21,481c531,final,,,,,,,,"scripts/run_scan_shift.sh on route-8: 8 chains of 565 to 793 flops, 0 errors, SCAN PASS"
 switchover-netlist-r8,2026-12-21,2d39730,switchover,,,,,,,,"run_switchover.sh --netlist variant r8 --corner ss --part switch_running on route-8 (3 scenarios): root phase 5,937 ps high and 6,063 ps low (route-7: 6,456 and 5,544), SRAM clk1 5,892 ps, clk0 5,784 ps, deepest flop 5,616 ps; 6.0 ns missed in steady 10G running, no runt, framing in time; the other parts and ff not run"
 handoff-2,2026-12-21,2d39730,handoff,,,,,,,,"make handoff on route-8 and make handoff-check with the SPEF of signoff-3: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing; the timing check fails on the early clock-to-output of ahb_hreadyout (0.751 ns at ss, 0.258 ns at ff) in all six models"
+signoff-4,2026-12-21,051ceb9,signoff,-0.910,-20.25,-0.071,,0,494473,37786,"whole signoff run -D variant=r8 --record on route-8 (-j 8, 40 min, DRC 39 min): SIGNOFF FAIL, 24 passed: DRC 0, LVS, equiv (5,675 registers), gatesim 24 of 24, crossings, routing, grid, macros pass; slack, clocks, electrical open as in signoff-3; antenna fails (4 nets); IR stopped on feed points of route-7's die (see signoff-ir-r8); record written to runs/signoff.csv"
+signoff-ir-r8,2026-12-21,051ceb9,signoff,,,,,,,,"signoff run -D variant=r8 --only ir with the feed points of route-8 from make power-sources: 0.563% VSS and 0.559% VDD (limit 3%), 10.1 mV at tx store 1; power 181.7 mW (signoff-4)"

@@ -80,21 +80,21 @@ sources.VDD = [
   ["met5", 0.80, 1770.72], ["met5", 0.80, 1797.92], ["met5", 0.80, 1825.12], ["met5", 0.80, 1852.32],
   ["met5", 0.80, 1879.52], ["met5", 0.80, 1906.72], ["met5", 0.80, 1933.92], ["met5", 0.80, 1961.12],
   ["met5", 0.80, 1988.32], ["met5", 0.80, 2015.52], ["met5", 0.80, 2042.72], ["met5", 0.80, 2069.92],
-  ["met5", 2923.88, 546.72], ["met5", 2923.88, 573.92], ["met5", 2923.88, 601.12], ["met5", 2923.88, 628.32],
-  ["met5", 2923.88, 655.52], ["met5", 2923.88, 682.72], ["met5", 2923.88, 709.92], ["met5", 2923.88, 737.12],
-  ["met5", 2923.88, 764.32], ["met5", 2923.88, 791.52], ["met5", 2923.88, 818.72], ["met5", 2923.88, 845.92],
-  ["met5", 2923.88, 873.12], ["met5", 2923.88, 900.32], ["met5", 2923.88, 927.52], ["met5", 2923.88, 954.72],
-  ["met5", 2923.88, 981.92], ["met5", 2923.88, 1009.12], ["met5", 2923.88, 1036.32], ["met5", 2923.88, 1063.52],
-  ["met5", 2923.88, 1090.72], ["met5", 2923.88, 1117.92], ["met5", 2923.88, 1145.12], ["met5", 2923.88, 1172.32],
-  ["met5", 2923.88, 1199.52], ["met5", 2923.88, 1226.72], ["met5", 2923.88, 1253.92], ["met5", 2923.88, 1281.12],
-  ["met5", 2923.88, 1308.32], ["met5", 2923.88, 1335.52], ["met5", 2923.88, 1362.72], ["met5", 2923.88, 1389.92],
-  ["met5", 2923.88, 1417.12], ["met5", 2923.88, 1444.32], ["met5", 2923.88, 1471.52], ["met5", 2923.88, 1498.72],
-  ["met5", 2923.88, 1525.92], ["met5", 2923.88, 1553.12], ["met5", 2923.88, 1580.32], ["met5", 2923.88, 1607.52],
-  ["met5", 2923.88, 1634.72], ["met5", 2923.88, 1661.92], ["met5", 2923.88, 1689.12], ["met5", 2923.88, 1716.32],
-  ["met5", 2923.88, 1743.52], ["met5", 2923.88, 1770.72], ["met5", 2923.88, 1797.92], ["met5", 2923.88, 1825.12],
-  ["met5", 2923.88, 1852.32], ["met5", 2923.88, 1879.52], ["met5", 2923.88, 1906.72], ["met5", 2923.88, 1933.92],
-  ["met5", 2923.88, 1961.12], ["met5", 2923.88, 1988.32], ["met5", 2923.88, 2015.52], ["met5", 2923.88, 2042.72],
-  ["met5", 2923.88, 2069.92],
+  ["met5", 2916.06, 546.72], ["met5", 2916.06, 573.92], ["met5", 2916.06, 601.12], ["met5", 2916.06, 628.32],
+  ["met5", 2916.06, 655.52], ["met5", 2916.06, 682.72], ["met5", 2916.06, 709.92], ["met5", 2916.06, 737.12],
+  ["met5", 2916.06, 764.32], ["met5", 2916.06, 791.52], ["met5", 2916.06, 818.72], ["met5", 2916.06, 845.92],
+  ["met5", 2916.06, 873.12], ["met5", 2916.06, 900.32], ["met5", 2916.06, 927.52], ["met5", 2916.06, 954.72],
+  ["met5", 2916.06, 981.92], ["met5", 2916.06, 1009.12], ["met5", 2916.06, 1036.32], ["met5", 2916.06, 1063.52],
+  ["met5", 2916.06, 1090.72], ["met5", 2916.06, 1117.92], ["met5", 2916.06, 1145.12], ["met5", 2916.06, 1172.32],
+  ["met5", 2916.06, 1199.52], ["met5", 2916.06, 1226.72], ["met5", 2916.06, 1253.92], ["met5", 2916.06, 1281.12],
+  ["met5", 2916.06, 1308.32], ["met5", 2916.06, 1335.52], ["met5", 2916.06, 1362.72], ["met5", 2916.06, 1389.92],
+  ["met5", 2916.06, 1417.12], ["met5", 2916.06, 1444.32], ["met5", 2916.06, 1471.52], ["met5", 2916.06, 1498.72],
+  ["met5", 2916.06, 1525.92], ["met5", 2916.06, 1553.12], ["met5", 2916.06, 1580.32], ["met5", 2916.06, 1607.52],
+  ["met5", 2916.06, 1634.72], ["met5", 2916.06, 1661.92], ["met5", 2916.06, 1689.12], ["met5", 2916.06, 1716.32],
+  ["met5", 2916.06, 1743.52], ["met5", 2916.06, 1770.72], ["met5", 2916.06, 1797.92], ["met5", 2916.06, 1825.12],
+  ["met5", 2916.06, 1852.32], ["met5", 2916.06, 1879.52], ["met5", 2916.06, 1906.72], ["met5", 2916.06, 1933.92],
+  ["met5", 2916.06, 1961.12], ["met5", 2916.06, 1988.32], ["met5", 2916.06, 2015.52], ["met5", 2916.06, 2042.72],
+  ["met5", 2916.06, 2069.92],
 ]
 sources.VSS = [
   ["met5", 0.80, 16.32], ["met5", 0.80, 43.52], ["met5", 0.80, 70.72], ["met5", 0.80, 97.92],
@@ -116,23 +116,22 @@ sources.VSS = [
   ["met5", 0.80, 1757.12], ["met5", 0.80, 1784.32], ["met5", 0.80, 1811.52], ["met5", 0.80, 1838.72],
   ["met5", 0.80, 1865.92], ["met5", 0.80, 1893.12], ["met5", 0.80, 1920.32], ["met5", 0.80, 1947.52],
   ["met5", 0.80, 1974.72], ["met5", 0.80, 2001.92], ["met5", 0.80, 2029.12], ["met5", 0.80, 2056.32],
-  ["met5", 0.80, 2083.52], ["met5", 2923.88, 533.12], ["met5", 2923.88, 560.32], ["met5", 2923.88, 587.52],
-  ["met5", 2923.88, 614.72], ["met5", 2923.88, 641.92], ["met5", 2923.88, 669.12], ["met5", 2923.88, 696.32],
-  ["met5", 2923.88, 723.52], ["met5", 2923.88, 750.72], ["met5", 2923.88, 777.92], ["met5", 2923.88, 805.12],
-  ["met5", 2923.88, 832.32], ["met5", 2923.88, 859.52], ["met5", 2923.88, 886.72], ["met5", 2923.88, 913.92],
-  ["met5", 2923.88, 941.12], ["met5", 2923.88, 968.32], ["met5", 2923.88, 995.52], ["met5", 2923.88, 1022.72],
-  ["met5", 2923.88, 1049.92], ["met5", 2923.88, 1077.12], ["met5", 2923.88, 1104.32], ["met5", 2923.88, 1131.52],
-  ["met5", 2923.88, 1158.72], ["met5", 2923.88, 1185.92], ["met5", 2923.88, 1213.12], ["met5", 2923.88, 1240.32],
-  ["met5", 2923.88, 1267.52], ["met5", 2923.88, 1294.72], ["met5", 2923.88, 1321.92], ["met5", 2923.88, 1349.12],
-  ["met5", 2923.88, 1376.32], ["met5", 2923.88, 1403.52], ["met5", 2923.88, 1430.72], ["met5", 2923.88, 1457.92],
-  ["met5", 2923.88, 1485.12], ["met5", 2923.88, 1512.32], ["met5", 2923.88, 1539.52], ["met5", 2923.88, 1566.72],
-  ["met5", 2923.88, 1593.92], ["met5", 2923.88, 1621.12], ["met5", 2923.88, 1648.32], ["met5", 2923.88, 1675.52],
-  ["met5", 2923.88, 1702.72], ["met5", 2923.88, 1729.92], ["met5", 2923.88, 1757.12], ["met5", 2923.88, 1784.32],
-  ["met5", 2923.88, 1811.52], ["met5", 2923.88, 1838.72], ["met5", 2923.88, 1865.92], ["met5", 2923.88, 1893.12],
-  ["met5", 2923.88, 1920.32], ["met5", 2923.88, 1947.52], ["met5", 2923.88, 1974.72], ["met5", 2923.88, 2001.92],
-  ["met5", 2923.88, 2029.12], ["met5", 2923.88, 2056.32], ["met5", 2923.88, 2083.52],
+  ["met5", 2916.06, 533.12], ["met5", 2916.06, 560.32], ["met5", 2916.06, 587.52], ["met5", 2916.06, 614.72],
+  ["met5", 2916.06, 641.92], ["met5", 2916.06, 669.12], ["met5", 2916.06, 696.32], ["met5", 2916.06, 723.52],
+  ["met5", 2916.06, 750.72], ["met5", 2916.06, 777.92], ["met5", 2916.06, 805.12], ["met5", 2916.06, 832.32],
+  ["met5", 2916.06, 859.52], ["met5", 2916.06, 886.72], ["met5", 2916.06, 913.92], ["met5", 2916.06, 941.12],
+  ["met5", 2916.06, 968.32], ["met5", 2916.06, 995.52], ["met5", 2916.06, 1022.72], ["met5", 2916.06, 1049.92],
+  ["met5", 2916.06, 1077.12], ["met5", 2916.06, 1104.32], ["met5", 2916.06, 1131.52], ["met5", 2916.06, 1158.72],
+  ["met5", 2916.06, 1185.92], ["met5", 2916.06, 1213.12], ["met5", 2916.06, 1240.32], ["met5", 2916.06, 1267.52],
+  ["met5", 2916.06, 1294.72], ["met5", 2916.06, 1321.92], ["met5", 2916.06, 1349.12], ["met5", 2916.06, 1376.32],
+  ["met5", 2916.06, 1403.52], ["met5", 2916.06, 1430.72], ["met5", 2916.06, 1457.92], ["met5", 2916.06, 1485.12],
+  ["met5", 2916.06, 1512.32], ["met5", 2916.06, 1539.52], ["met5", 2916.06, 1566.72], ["met5", 2916.06, 1593.92],
+  ["met5", 2916.06, 1621.12], ["met5", 2916.06, 1648.32], ["met5", 2916.06, 1675.52], ["met5", 2916.06, 1702.72],
+  ["met5", 2916.06, 1729.92], ["met5", 2916.06, 1757.12], ["met5", 2916.06, 1784.32], ["met5", 2916.06, 1811.52],
+  ["met5", 2916.06, 1838.72], ["met5", 2916.06, 1865.92], ["met5", 2916.06, 1893.12], ["met5", 2916.06, 1920.32],
+  ["met5", 2916.06, 1947.52], ["met5", 2916.06, 1974.72], ["met5", 2916.06, 2001.92], ["met5", 2916.06, 2029.12],
+  ["met5", 2916.06, 2056.32],
 ]
-
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
