@@ -241,14 +241,17 @@ image-clock:
 # feeds that variant's final report and GDS. Each sign-off mode gets a
 # repair session (flow/eco.tcl): in mode10g the clock leaves, the SRAM pins
 # over the antenna limit, design, setup and hold, then hold in shift and in mode2g5. A last session routes once
-# for all of them, incrementally (ECO_ROUTE=incremental, the changed nets
-# and their neighbours) or every signal net again (ECO_ROUTE=full).
+# for all of them, incrementally (ECO_ROUTING=incremental, the changed nets
+# and their neighbours) or every signal net again (ECO_ROUTING=full).
+# ECO_FROM names the routed input. The make variables differ from the
+# environment names that flow/eco.tcl reads, as a variable set on make's
+# command line reaches every session's environment.
 # The first session reads sign-off's SPEF of the same database where
 # sign-off has run on it.
 ECO_VARIANT ?= eco
-ECO_INPUT ?= $(RESULTS)/6_final.odb
+ECO_FROM ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(VARIANT)/parasitics
-ECO_ROUTE ?= incremental
+ECO_ROUTING ?= incremental
 ECO_FIRST_REPAIR ?= clock antenna design setup hold
 ECO_ANTENNA_ROUNDS ?= 10
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
@@ -264,8 +267,8 @@ eco-repair:
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \
 	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
-	cp $(dir $(ECO_INPUT))1_2_yosys.v $(dir $(ECO_INPUT))1_2_yosys.sdc $(ECO_RESULTS)/
-	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	cp $(dir $(ECO_FROM))1_2_yosys.v $(dir $(ECO_FROM))1_2_yosys.sdc $(ECO_RESULTS)/
+	ECO_INPUT=$(ECO_FROM) ECO_OUTPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="$(ECO_FIRST_REPAIR)" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode10g
 	ECO_INPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_OUTPUT=$(ECO_RESULTS)/eco_shift.odb \
@@ -285,7 +288,7 @@ eco-route:
 	    $(dir $(ECO_REPAIRED))eco_snapshot.txt $(ECO_RESULTS)/; \
 	fi
 	ECO_INPUT=$(ECO_REPAIRED) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="" ECO_ROUTE=$(ECO_ROUTE) \
+	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="" ECO_ROUTE=$(ECO_ROUTING) \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_route
 	$(ECO_ORFS) do-6_report do-gds
 

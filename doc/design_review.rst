@@ -130,7 +130,7 @@ ODTU slice design review
    * - R24
      - 858 pins were over the 0.75 ns slew limit at ss, worst 2.50 ns on long AHB wires, with no design repair after global routing.
      - medium
-     - Design repair runs with a 600 um wire limit and 20% slew and capacitance margins after the tree, at global routing and in the ECO round.
+     - Design repair runs with a 1,500 um wire limit and 20% slew and capacitance margins after the tree, at global routing and in the ECO round. A 600 um limit filled the SRAM channels with buffers and global routing overflowed 11,935 edges (grt-8a). Route-8 kept 194 pins over the limit, most of them diodes and inputs on long nets that the antenna rounds loaded after the last repair; the ECO round repairs them on the routed parasitics.
      - sign-off ``electrical`` of the routed run of variant r8
    * - R25
      - Detailed routing started with 318 overflowed edges above the read-port edges of SRAM rows 2 and 3, where the top edges lay 1.27 um above a tile boundary.

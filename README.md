@@ -36,8 +36,8 @@ The block is **not signed off**. The table gives each target of the specificatio
 | Setup and hold at both corners in three modes, extracted | 0 | setup -0.910 ns (39 endpoints, AHB channel enables into the transmit store write pointers), output -0.130 ns (`lo_rx_data[53]`), hold -0.071 ns in shift (4 endpoints) | signoff-3 | **missed** |
 | Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | tree and port skew pass; 1,149 of 5,675 clock pins over 150 ps at tt, worst 185.6 ps | signoff-3 | **missed** (slew) |
 | Slew and capacitance | 0.75 ns | 194 pins over at ss, worst 1.63 ns | signoff-3 | **missed** |
-| Static IR drop | 3% per rail | route-7: 0.57% at 187 mW | signoff-2 | met on route-7 |
-| LVS, DRC | clean | route-7: clean | signoff-2 | met on route-7 |
+| Static IR drop | 3% per rail | route-8: 0.563% VSS, 0.559% VDD at 181.7 mW | signoff-ir-r8 with the feed points of c681d93; signoff-4 | met on route-8 |
+| LVS, DRC | clean | route-8: clean (DRC 0 in 236 rules, LVS 0 opens and shorts), equivalence of 5,675 registers, gate-level simulation 24 of 24 | signoff-4 (051ceb9) | met on route-8 |
 | Hand-off views and their checks | all pass | route-8: layout 7 of 7, SPEF as sign-off's, every model timed beside a small top; the timing check fails on the early clock-to-output of `ahb_hreadyout` (0.75 ns at ss) | handoff-2 | **missed** (one arc) |
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
@@ -86,7 +86,7 @@ Other targets:
 | `make check-floorplan` | utilization, keep-out, pins, SRAM rows, layers and scan chains of a placed database |
 | `make modes` | each sign-off mode read as sign-off reads it: repair of `mode2g5` and `shift`, then a report of all three (run by `make grt` on the tree's database) |
 | `make grt` | the mode pass, then the flow's own global routing stage (route, leaf balance, repair, route again), ahead of `make route` |
-| `make eco` | an ECO round on the routed database in the variant `eco`: design, setup and hold repair in `mode10g`, hold in `shift` and `mode2g5`, each with incremental routing; `signoff run ... -D variant=eco` judges it |
+| `make eco` | an ECO round on the routed database in the variant `eco` (`flow/eco.tcl`): repair sessions route nothing (in `mode10g` the clock gate clones and leaf drivers for clock slew, a buffer at each SRAM pin over the antenna limit, design, setup and hold; hold in `shift` and `mode2g5`), then one routing session, incremental or with `ECO_ROUTE=full` every signal net; `signoff run ... -D variant=eco` judges it |
 | `make signoff` | every result from a clean checkout to GDS, the ECO round, then `signoff run --record` on the ECO's database and the project's own scripts |
 | `make handoff`, `make handoff-check`, `make handoff-check-fault` | GDS, abstract LEF, netlist, a timing model per mode and corner, SPEF per corner, SDCs and pin order for the chip top in `build/handoff`, and the checks of those views with their bad inputs |
 | `make image`, `make image-clock`, `make image-route` | pictures of the placement, the clock trees over the floorplan and the routed GDS |
