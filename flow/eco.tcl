@@ -360,9 +360,15 @@ if {$eco_route ne "none"} {
   set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
     -drc_report_iter_step 5]
   detailed_route {*}$drt_args
+  write_db [file rootname $::env(ECO_OUTPUT)]_routed.odb
+  # repair_antennas reroutes its nets globally without accepting overflow,
+  # which marks their guides congested, and detailed routing then stops on
+  # DRT-0352 (trial eco-8a, 23 edges of overflow left by the wires kept). A
+  # global route that accepts it renews the guides before each round.
   set rounds 0
   while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
     repair_antennas
+    global_route {*}$grt_args -allow_congestion
     detailed_route {*}$drt_args
     incr rounds
   }
