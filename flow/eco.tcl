@@ -1,7 +1,7 @@
 # ECO round on the routed database, one session per step
 #
 # A repair session reads one sign-off mode's SDC, repairs what ECO_REPAIR
-# names (clock, antenna, design, setup, hold) and legalizes the changed cells. It
+# names (clock, antenna, dontuse, design, setup, hold) and legalizes the changed cells. It
 # routes nothing: the round's last session (ECO_ROUTE incremental or full)
 # routes once for all of them. ECO_SNAPSHOT keeps the place and master of
 # every cell of the routed input, written by the first session and read by
@@ -16,6 +16,12 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+# The platform's excluded cells stay out of repair, as in the flow's stages:
+# without this, setup repair made a buf_6 a probec_p_8, whose met5 shapes
+# left the cell's supply unconnected (trial eco-8c)
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : ""}]
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "none"}]
 if {$eco_route ni {none incremental full}} {
@@ -219,6 +225,51 @@ proc eco_clock_leaves {} {
   puts "eco_clock_leaves: [llength $gates] gates, $clones clones added; [llength $leaves] clkbuf_8 leaves, $sized made clkbuf_16"
 }
 
+# Excluded cells already placed
+# A cell on the platform's excluded list, left by an earlier round, becomes
+# the allowed cell of the same function and width with the largest drive,
+# so that it keeps its place.
+proc eco_dont_use {} {
+  set swapped 0
+  foreach inst [[db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $master]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach cell [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {
+      set name [get_name $cell]
+      set candidate [[ord::get_db] findMaster $name]
+      set allowed 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set allowed 0
+        }
+      }
+      if {$candidate eq "NULL" || [$candidate getWidth] != $width || !$allowed} {
+        continue
+      }
+      if {$best eq "" || [string compare $name $best] > 0} {
+        set best $name
+      }
+    }
+    if {$best eq ""} {
+      error "eco_dont_use: no allowed cell of width $width for [$inst getName] ($master)"
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
+    puts "eco_dont_use: [$inst getName] $master -> $best"
+    incr swapped
+  }
+  puts "eco_dont_use: $swapped cells swapped"
+}
+
 # SRAM pins over the antenna limit
 # The SRAM's LEF gives its inputs a small gate area, and four address nets
 # of route-8 kept met3 antennas at the SRAM pin after five repair rounds, as
@@ -276,6 +327,11 @@ proc load_parasitics {first} {
   if {!$first} {
     estimate_parasitics -placement
   } elseif {[info exists ::env(ECO_SPEF_DIR)] && [file exists [file join $::env(ECO_SPEF_DIR) ss_100C_1v60.spef]]} {
+    # Placement estimates first, so that repair estimates the nets it makes
+    # or changes from placement; the SPEF then holds every routed net. With
+    # the SPEF alone, repair took wire-load models for new nets (EST-0027),
+    # and eco-8c routed its new long-wire buffers into 300 fF loads.
+    estimate_parasitics -placement
     foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
       read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
     }
@@ -308,6 +364,9 @@ if {$eco_repair ne ""} {
   }
   if {"antenna" in $eco_repair} {
     eco_antenna_buffers
+  }
+  if {"dontuse" in $eco_repair} {
+    eco_dont_use
   }
   if {"design" in $eco_repair} {
     repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
@@ -378,12 +437,16 @@ if {$eco_route ne "none"} {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
+  # Extraction drops the router's patches (1,044 met3 minimum-area
+  # violations in sign-off of eco-8c), so the database is written first
+  write_db $::env(ECO_OUTPUT)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   eco_report "after routing, extracted"
+} else {
+  write_db $::env(ECO_OUTPUT)
 }
 
-write_db $::env(ECO_OUTPUT)
 if {[file normalize $::env(ECO_INPUT)] ne [file normalize $::env(ECO_OUTPUT)]} {
   file copy -force [file rootname $::env(ECO_INPUT)].sdc [file rootname $::env(ECO_OUTPUT)].sdc
 }

@@ -76,3 +76,9 @@ switchover-netlist-r8,2026-12-21,2d39730,switchover,,,,,,,,"run_switchover.sh --
 handoff-2,2026-12-21,2d39730,handoff,,,,,,,,"make handoff on route-8 and make handoff-check with the SPEF of signoff-3: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing; the timing check fails on the early clock-to-output of ahb_hreadyout (0.751 ns at ss, 0.258 ns at ff) in all six models"
 signoff-4,2026-12-21,051ceb9,signoff,-0.910,-20.25,-0.071,,0,494473,37786,"whole signoff run -D variant=r8 --record on route-8 (-j 8, 40 min, DRC 39 min): SIGNOFF FAIL, 24 passed: DRC 0, LVS, equiv (5,675 registers), gatesim 24 of 24, crossings, routing, grid, macros pass; slack, clocks, electrical open as in signoff-3; antenna fails (4 nets); IR stopped on feed points of route-7's die (see signoff-ir-r8); record written to runs/signoff.csv"
 signoff-ir-r8,2026-12-21,051ceb9,signoff,,,,,,,,"signoff run -D variant=r8 --only ir with the feed points of route-8 from make power-sources: 0.563% VSS and 0.559% VDD (limit 3%), 10.1 mV at tx store 1; power 181.7 mW (signoff-4)"
+eco-8a,2026-12-21,d9fb580,eco,,,,28,,,,"make eco on route-8 (repair sessions then one incremental routing session; no SRAM-pin buffers yet): 602 cells changed, 9,603 nets rerouted, first detailed route 0 violations in about 35 min; the first antenna round stopped on DRT-0352 (guides marked congested by repair_antennas); see eco-8.rst"
+eco-8b,2026-12-21,d9fb580,eco,-1.915,,-0.140,0,,,,"the eco-8a repair routed in full: 0 violations and 0 antenna nets after three rounds in 2 h 20 min, session extraction setup -1.915 ns, hold -0.140 ns; stopped before writing its database as flow/eco.tcl was edited while it ran"
+eco-8c,2026-12-21,07ae639,eco,,,,28,,,,"make eco on route-8 with SRAM-pin buffers and guide renewal before antenna rounds: 389 cells added (259 gate clones, 16 clkbuf_16 leaves, 4 SRAM-pin buffers, 120 repair buffers), 34 shift hold buffers; 9,602 nets rerouted, detailed route 0 violations, antenna rounds 116, 18, 2, 1, 0; one buf_6 became an excluded probec_p_8; see eco-8.rst"
+signoff-5,2026-12-21,07ae639,signoff,-2.133,-53.87,-0.056,,,,,"signoff run -D variant=eco8c --only slack,clocks,electrical,antenna,placement,routing: antenna pass (0 nets), clock slew at tt 38 pins (153.8 ps), HO port skew 0.510 ns (1 register); setup -2.133 ns (63), output -5.437 ns (9), hold -0.056 ns (shift, ff); 667 slew and 38 capacitance pins at ss on new long-wire buffer nets; routing fails (1,044 met3 minimum area: patches dropped by extraction before the write; 2 shorts at the probe cell); see eco-8.rst"
+clock-eco8c,2026-12-21,07ae639,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-8c: insertion 3.91 to 4.37 ns sys and 4.91 to 5.62 ns HO (missed), skew 0.463 ns sys (met) and 0.714 ns HO (missed)"
+ci-7,2026-12-21,5561006,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 33 minutes"
