@@ -240,9 +240,10 @@ image-clock:
 # ECO round on the routed database, in a variant of its own whose 6_1_fill
 # feeds that variant's final report and GDS. Each sign-off mode gets a
 # repair session (flow/eco.tcl): in mode10g the clock leaves, the SRAM pins
-# over the antenna limit, design, setup and hold, then hold in shift and in mode2g5. A last session routes once
-# for all of them, incrementally (ECO_ROUTING=incremental, the changed nets
-# and their neighbours) or every signal net again (ECO_ROUTING=full).
+# over the antenna limit, setup and hold (ECO_FIRST_REPAIR), then hold in
+# shift and in mode2g5. A last session routes once for all of them,
+# incrementally (ECO_ROUTING=incremental, the changed nets and their
+# neighbours) or every signal net again (ECO_ROUTING=full).
 # ECO_FROM names the routed input. The make variables differ from the
 # environment names that flow/eco.tcl reads, as a variable set on make's
 # command line reaches every session's environment.
@@ -252,7 +253,12 @@ ECO_VARIANT ?= eco
 ECO_FROM ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(VARIANT)/parasitics
 ECO_ROUTING ?= incremental
-ECO_FIRST_REPAIR ?= clock antenna design setup hold
+# Repair reads sign-off's SPEF, and takes wire-load models for the nets it
+# makes (EST-0027): placement estimates, before or after the SPEF, stopped
+# repair on EST-0104, and read alone they put the worst setup path at
+# +0.25 ns against -0.91 ns routed (eco-8e). Design repair is left out, as
+# its long-wire buffers, seen light, routed into 300 fF loads (eco-8c).
+ECO_FIRST_REPAIR ?= clock antenna setup hold
 ECO_ANTENNA_ROUNDS ?= 10
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
 ECO_REPAIRED ?= $(ECO_RESULTS)/eco_mode2g5.odb

@@ -327,11 +327,6 @@ proc load_parasitics {first} {
   if {!$first} {
     estimate_parasitics -placement
   } elseif {[info exists ::env(ECO_SPEF_DIR)] && [file exists [file join $::env(ECO_SPEF_DIR) ss_100C_1v60.spef]]} {
-    # Placement estimates first, so that repair estimates the nets it makes
-    # or changes from placement; the SPEF then holds every routed net. With
-    # the SPEF alone, repair took wire-load models for new nets (EST-0027),
-    # and eco-8c routed its new long-wire buffers into 300 fF loads.
-    estimate_parasitics -placement
     foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
       read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
     }
@@ -348,16 +343,12 @@ if {$first} {
 
 # Repair
 # Fillers go, so that repair has room; the routing session places them
-# again. The tiles along the SRAM edges may keep global-route overflow,
-# which the incremental steps refuse unless told to accept it.
+# again.
 if {$eco_repair ne ""} {
   load_parasitics $first
   eco_report before
   remove_fillers
   set snapshot [placement_snapshot]
-  if {$first} {
-    global_route -start_incremental -allow_congestion
-  }
   set before [sta::network_leaf_instance_count]
   if {"clock" in $eco_repair} {
     eco_clock_leaves
@@ -385,8 +376,10 @@ if {$eco_repair ne ""} {
   detailed_placement
   lock_cells PLACED
   check_placement -verbose
-  # The incremental global route is left open: the routing session routes
-  # the whole design. Ending it here stopped on GRT-0029 at a new buffer.
+  # No incremental global route here: the routing session routes what
+  # changed. Ending one in this session stopped on GRT-0029 at a new buffer,
+  # and with placement estimates under the SPEF, repair_design stopped on
+  # EST-0104 inside one (eco-8e).
   estimate_parasitics -placement
   eco_report "after repair, placement estimate"
 }
