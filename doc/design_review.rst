@@ -105,13 +105,13 @@ ODTU slice design review
    * - R19
      - Skew met at the tree (0.33 and 0.39 ns) grew to 0.84 and 1.13 ns on routed wires, as the balance ran on placement parasitics.
      - high
-     - The leaf stage is balanced at the tree and again on global-route parasitics in the flow's global routing stage. The routed figure is measured after detailed routing, and the ECO round corrects what remains.
-     - cts-11, grt-8 and the routed run of variant r8 (``scripts/check_clock_tree.tcl``)
+     - The leaf stage is balanced at the tree and again on global-route parasitics in the flow's global routing stage. Routed, route-8 has 0.49 ns (sys, met) and 0.67 ns (HO, missed) against 0.39 and 0.42 ns at global route. A balance in the ECO round on the routed parasitics was tried and dropped: the nets from which the new gate clones take loads keep stale parasitics until rerouted, and it padded 555 of 761 HO leaves. The HO skew stays open (0.71 ns on eco-8c).
+     - cts-11, grt-8, clock-r8, clock-eco8c (``scripts/check_clock_tree.tcl``), ``runs/eco-8.rst``
    * - R20
      - 2,156 of 5,696 clock pins were over 150 ps at tt behind clkbuf_4 split buffers, the HO mux leg registers had no tree, and one sys port register lay 0.59 ns from the mean.
      - medium
-     - No clkbuf_2 or clkbuf_4 drives clock pins any more: leaves are clkbuf_8 over at most 20 pins within 120 um, gate clones over 12, and builder nets over 0.25 pF are split. A clkbuf_4 with its own small tree takes each leg's registers.
-     - sign-off ``clocks`` of the routed run of variant r8
+     - No clkbuf_2 or clkbuf_4 drives clock pins any more: leaves are clkbuf_8 over at most 20 pins within 120 um, gate clones over 12, and builder nets over 0.25 pF are split. A clkbuf_4 with its own small tree takes each leg's registers. Route-8 left 1,149 pins over 150 ps at tt (185.6 ps), 856 of them behind gate clones of 11 or 12 registers and 293 behind clkbuf_8 leaves of 20 pins; the port skew passed. The ECO round clones every gate over 8 registers and makes 20-pin leaves clkbuf_16: on eco-8c 38 pins stay over (153.8 ps), and one HO port register lies 0.51 ns from the mean (limit 0.5 ns).
+     - signoff-3, signoff-4 (route-8), signoff-5 (eco-8c)
    * - R21
      - In shift the HO tree landed about 1 ns after the sys tree, so every crossing became a path of one clock and hold failed by 0.71 ns on 113 endpoints.
      - medium
@@ -140,8 +140,8 @@ ODTU slice design review
    * - R26
      - ``make eco`` had never run on a routed database.
      - medium
-     - It ran four times on route-7. With sign-off's SPEF its timing matched sign-off's (-1.705 ns setup, -0.086 ns hold) and setup repair reached -0.544 ns. The trials stopped in detailed routing on wires of moved cells (DRT-1010), in detailed placement on locked resized cells, and in detailed routing on an untouched flop without pin access (DRT-1231). The round now locks only unchanged cells and reroutes the nets of changed cells and of their neighbours within 3 um. The fourth trial rerouted 9,362 nets and was still routing after 1 h 35 min. It stays open: no ECO round has finished.
-     - eco-7a to eco-7d
+     - It ran four times on route-7 and stopped in placement or routing each time (eco-7a to 7d). It now has repair sessions that route nothing and one routing session for all, which writes its database after the first detailed route and renews the guides before each antenna round. On route-8 it finished (eco-8c): the clock slew at tt fell from 1,149 pins to 38 and antenna passed, but setup, slew and routing rules got worse. Repair took wire-load models for the nets it made, so design repair's long-wire buffers routed into 300 fF loads, extraction ran before the write and dropped the router's patches, and setup repair used an excluded probe cell. Each cause is fixed or avoided in the round (``runs/eco-8.rst``); placement estimates could not stand in for the wire-load models (EST-0104). The round's last trial is eco-8f. No ECO database has passed sign-off, and route-8 stays the reference.
+     - eco-7a to 7d, eco-8a to 8f, signoff-5
    * - R27
      - RTL simulation from a random start showed early ``ho_tx_data``, ``lo_rx_valid`` and sticky bits in ``jc2g5`` and ``jc10g``.
      - medium
@@ -160,12 +160,12 @@ ODTU slice design review
    * - R30
      - The glitch-free switchover was shown only on the RTL with its cell wrappers.
      - high
-     - The same scenarios run on the routed netlist with SDF at ss and ff. On route-7 no runt appeared, but the 6.0 ns limit was missed in steady 10G running by the clock path's duty-cycle distortion (5,544 ps low phase at the root at ss), since the source has exactly 6.0 ns phases. The limit leaves no room for any real path. This stays open.
-     - ``runs/switchover-netlist.rst``
+     - The same scenarios run on the routed netlist with SDF at ss and ff. On route-7 no runt appeared, but the 6.0 ns limit was missed in steady 10G running by the clock path's duty-cycle distortion (5,544 ps low phase at the root at ss), since the source has exactly 6.0 ns phases. With the NAND roots of 78b5786, route-8 holds the root within 63 ps at ss and 9 ps at ff, in all seven parts at both corners, with no runt and framing in time; the trees below take the deepest flop to 5,616 ps at ss. The limit leaves no room for any real path, and this stays open. The deepest-branch flop probe sits behind a store clock gate that closes in each reset, which the check counts as an interrupted clock.
+     - ``runs/switchover-netlist.rst`` (switchover-netlist-r8-all)
    * - R31
      - ``make signoff`` had never run in one piece from a clean checkout.
      - medium
-     - Open: the flow of variant r8 ran stage by stage on this checkout, and no clean-checkout run of the whole target was made.
+     - Open: the flow of variant r8 ran stage by stage on this checkout, and no clean-checkout run of the whole target was made. The target now takes about eight hours (flow about 4.5 h, ECO round about 2 h, sign-off 40 min, netlist switchover 35 min), longer than the rest of the work allowed.
      - none yet
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.

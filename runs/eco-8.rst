@@ -70,11 +70,14 @@ light, and routed they load their drivers with 312 to 365 fF against an
 -2.13 ns) and the output misses (``lo_rx_data``, -5.44 ns) run through such
 nets. Setup repair's +0.012 ns in session rested on the same estimate.
 
-Since then the first session estimates every net from placement before it
-reads the SPEF, so that the SPEF holds the routed nets and repair
-estimates the nets it makes from placement. Read so, the session's timing of
-eco-8c before repair was -5.354 ns, against sign-off's -5.437 ns on the same
-output path.
+Placement estimates do not serve instead. Read before the SPEF, so that
+the SPEF holds the routed nets, they gave the session's timing of eco-8c
+as -5.354 ns before repair (sign-off -5.437 ns on the same output path),
+but ``repair_design`` then stopped on EST-0104 (inconsistent parasitics
+state); read after it, the same stop; read alone, they put route-8's worst
+setup path at +0.25 ns against -0.91 ns routed, so setup repair would see
+nothing (trial eco-8e). The round therefore keeps the SPEF with wire-load
+models for new nets, and leaves design repair out of its default steps.
 
 The routing check failed on 1,044 met3 minimum-area violations. Sign-off
 notes that no wire has a patch: the routing session extracted its
@@ -107,4 +110,10 @@ Trials
   are now ``ECO_FROM`` and ``ECO_ROUTING``.
 - eco-8d, a second round on eco-8c (``dontuse design setup hold``), stopped
   in its first session on a call that the swap step did not need.
-- eco-8e: the round from route-8 again, with every fix above.
+- eco-8e: the round from route-8 with placement estimates, stopped twice on
+  EST-0104 as above.
+- eco-8f: the round from route-8 with the SPEF and the steps ``clock
+  antenna setup hold``: the same clock and SRAM-pin changes, setup repair
+  from -0.910 to -0.149 ns in session (32 resized, 3 cloned), 3 hold
+  buffers, 269 cells added in mode10g; then the shift and mode2g5 hold
+  sessions and the incremental routing session.

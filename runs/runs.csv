@@ -82,3 +82,4 @@ eco-8c,2026-12-21,07ae639,eco,,,,28,,,,"make eco on route-8 with SRAM-pin buffer
 signoff-5,2026-12-21,07ae639,signoff,-2.133,-53.87,-0.056,,,,,"signoff run -D variant=eco8c --only slack,clocks,electrical,antenna,placement,routing: antenna pass (0 nets), clock slew at tt 38 pins (153.8 ps), HO port skew 0.510 ns (1 register); setup -2.133 ns (63), output -5.437 ns (9), hold -0.056 ns (shift, ff); 667 slew and 38 capacitance pins at ss on new long-wire buffer nets; routing fails (1,044 met3 minimum area: patches dropped by extraction before the write; 2 shorts at the probe cell); see eco-8.rst"
 clock-eco8c,2026-12-21,07ae639,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-8c: insertion 3.91 to 4.37 ns sys and 4.91 to 5.62 ns HO (missed), skew 0.463 ns sys (met) and 0.714 ns HO (missed)"
 ci-7,2026-12-21,5561006,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 33 minutes"
+switchover-netlist-r8-all,2026-12-21,e84a149,switchover,,,,,,,,"scripts/run_switchover.sh --netlist r8 at ss and ff, all seven parts: no runt, framing within its limit everywhere; shortest phase ss 5,937 ps root, 5,784 ps rx SRAM, 5,616 ps flop; ff 5,991 ps root, 5,936 ps tx SRAM, 5,988 ps flop, all in steady 10G; the flop probe behind rx store 3's clock gate stops 270 to 552 ns in each reset (counted as errors); SWITCHOVER FAIL at both corners; see switchover-netlist.rst"

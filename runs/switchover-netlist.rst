@@ -238,6 +238,42 @@ split) shortens every high phase by another 0.59 ns. Why the runt ends on
 that branch in the simulation was not looked into; the flop probe alone
 would have caught this fault only by the shortened first phase.
 
+Route-8, every part at ss and ff (switchover-netlist-r8-all)
+-------------------------------------------------------------
+
+::
+
+   scripts/run_switchover.sh --netlist build/flow/results/sky130hd/odtu_slice/r8 --corner ss
+   scripts/run_switchover.sh --netlist build/flow/results/sky130hd/odtu_slice/r8 --corner ff
+
+All seven parts ran at both corners on the route-8 netlist (RTL 78b5786,
+NAND clock roots) with its SDF. Shortest phase in ps, high (H) or low (L):
+
+==========  =========  =========  =========  =========
+Corner      root       tx_sram    rx_sram    flop
+==========  =========  =========  =========  =========
+ss          5,937 H    5,892 H    5,784 H    5,616 H
+ff          5,991 H    5,936 L    5,967 L    5,988 L
+==========  =========  =========  =========  =========
+
+- No runt at any probe in any scenario: the shortest phase anywhere is the
+  steady 10G phase shortened by the path's rise-to-fall difference, and the
+  2.5G phases stay within 64 ps of 24.0 ns.
+- Framing came back within its limit in every scenario at both corners.
+- At ss all 26 scenario runs fail (seven parts, each starting with
+  ``reset_and_program_10g``); at ff 25 of 26, as
+  ``switch_10g_to_2g5_old_stopped_high`` passes. Each scenario that runs
+  10G fails the 6.0 ns limit on its steady phases. The NAND roots keep the
+  root within 63 ps (ss) and 9 ps (ff) of 6.0 ns; the trees below take the
+  rest.
+- The reset scenarios also fail on "HO clock interrupted" at the flop
+  probe, ``u_rx_path/gen_store[3].u_write/write_pointer_gray[9]``, for
+  270 to 552 ns during each reset. That flop lies behind receive store 3's
+  clock gate, which closes while the store is held in reset; the root and
+  SRAM probes run on through the same resets. The check counts it as an
+  error as written, and it stays a listed miss: the probe was chosen as the
+  deepest branch and was not changed.
+
 Not run
 -------
 

@@ -8,19 +8,19 @@ The picture shows the routed design of run route-8 (variant r8, RTL 78b5786): th
 
 ## Status
 
-The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The current database is route-8 (variant r8, RTL 78b5786: NAND clock roots, delay-script synthesis, region clock leaves, SRAM edges on tile boundaries), judged by `signoff run -D variant=r8 --only slack,clocks,electrical,antenna` (run signoff-3, `runs/route-8.rst`). DRC, LVS, IR, gate-level simulation, equivalence and the record have not run on it; their figures below are route-7's (RTL 604ea9b, whole run `runs/signoff-2.rst`).
+The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The reference database is route-8 (variant r8, RTL 78b5786: NAND clock roots, delay-script synthesis, region clock leaves, SRAM edges on tile boundaries), judged by a whole `signoff run -D variant=r8 --record` (signoff-4, SIGNOFF FAIL with 24 checks passed, record in `runs/signoff.csv`) and by `--only ir` with its own feed points (signoff-ir-r8). ECO rounds on route-8 are in `runs/eco-8.rst`: eco-8c finished and passed antenna with 38 clock pins over 150 ps, but its setup, slew and routing got worse, and it is not the reference.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL 604ea9b and 78b5786; on the synthesized and final netlists of route-7 | function-3, gatesim-3 (0c2e69c); CI ci-6 (632c175) | met (netlists of route-8 not run) |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of route-8, 24 of 24 from four starts each | signoff-4 (051ceb9); CI ci-7 (5561006) | met |
 | Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-6 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c | met, survivors answered in `runs/bench-mutants.rst` |
 | Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3 | met |
 | HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | switchover-rtl-8, 78b5786 | met |
-| HO clock switchover on the routed netlist | 6.000 ns | route-8 at ss (one part of three scenarios): 5,937 ps at the root, 5,616 ps at the deepest flop, in steady 10G running, no runt; route-7: 5,544 ps (ss) and 5,831 ps (ff) | switchover-netlist-r8; switchover-netlist-ss and -ff | **missed** |
-| Framing back after channel reset | two frames | within two frames in every scenario, RTL and route-7 netlist | same runs | met |
-| No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-6 | met |
+| HO clock switchover on the routed netlist | 6.000 ns | route-8, all seven parts: shortest phase 5,937 ps at the root, 5,784 ps at an SRAM pin and 5,616 ps at the deepest flop at ss (5,991, 5,936 and 5,988 ps at ff), each in steady 10G running; no runt; the deepest flop's clock gate stops it during resets, counted as an error | switchover-netlist-r8-all (e84a149) | **missed** |
+| Framing back after channel reset | two frames | within its limit in every scenario, RTL and route-8 netlist at ss and ff | switchover-rtl-8, switchover-netlist-r8-all | met |
+| No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-7 | met |
 | Placed instances | about 35,000 (ceiling 70,000) | 35,785 standard cells and 8 SRAMs at the end, 2,001 diodes, taps and fill not counted | route-8 | met |
 | Utilization, cells and macros over core less keep-out | 45% | 46.8% | floorplan-r8 (`make check-floorplan`), ece545f | met |
 | Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r8 | met |
@@ -28,14 +28,14 @@ The block is **not signed off**. The table gives each target of the specificatio
 | Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | floorplan-r8 | met |
 | Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | floorplan-r8 | met |
 | Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains, 0 errors | scan-2, route-8 | met |
-| Insertion delay, every flop and SRAM clock pin | 3.5 ns | 4.50 ns sys, 5.57 ns HO (route-7: 5.47 and 6.72 ns) | clock-r8; `runs/cts-regions.rst` | **missed** after four attempts |
-| Skew per domain | 0.6 ns | 0.49 ns sys, 0.67 ns HO (0.39 and 0.42 ns at global route) | clock-r8, grt-8 | **missed** (HO) |
+| Insertion delay, every flop and SRAM clock pin | 3.5 ns | route-8: 4.50 ns sys, 5.57 ns HO; eco-8c: 4.37 and 5.62 ns (route-7: 5.47 and 6.72 ns) | clock-r8, clock-eco8c; `runs/cts-regions.rst` | **missed** after four attempts |
+| Skew per domain | 0.6 ns | route-8: 0.49 ns sys, 0.67 ns HO (0.39 and 0.42 ns at global route); eco-8c: 0.46 and 0.71 ns | clock-r8, grt-8, clock-eco8c | **missed** (HO) |
 | Global route | no overflow | none in any route of the stage | grt-8, e032763 | met |
-| Detailed routing | no violation | 0 | route-8 | met |
-| Antennas | no violation | 4 nets at SRAM address pins on met3 after five repair rounds | signoff-3 | **missed** |
-| Setup and hold at both corners in three modes, extracted | 0 | setup -0.910 ns (39 endpoints, AHB channel enables into the transmit store write pointers), output -0.130 ns (`lo_rx_data[53]`), hold -0.071 ns in shift (4 endpoints) | signoff-3 | **missed** |
-| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | tree and port skew pass; 1,149 of 5,675 clock pins over 150 ps at tt, worst 185.6 ps | signoff-3 | **missed** (slew) |
-| Slew and capacitance | 0.75 ns | 194 pins over at ss, worst 1.63 ns | signoff-3 | **missed** |
+| Detailed routing | no violation | route-8: 0, and sign-off's routing check passes; eco-8c: 0 from the router, but 1,044 met3 minimum-area violations at sign-off (patches dropped) | route-8, signoff-4, signoff-5 | met on route-8 |
+| Antennas | no violation | route-8: 4 nets at SRAM address pins on met3 after five repair rounds; eco-8c: 0, with a buffer beside each of those pins | signoff-4, signoff-5 | **missed** on route-8, met on eco-8c |
+| Setup and hold at both corners in three modes, extracted | 0 | route-8: setup -0.910 ns (39 endpoints, AHB channel enables into the transmit store write pointers), output -0.130 ns (`lo_rx_data[53]`), hold -0.071 ns in shift (4 endpoints); eco-8c: setup -2.133 ns, output -5.437 ns, hold -0.056 ns | signoff-4, signoff-5 | **missed** |
+| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | route-8: tree and port skew pass, 1,149 of 5,675 clock pins over 150 ps at tt (185.6 ps); eco-8c: 38 pins over (153.8 ps), one HO port register at 0.51 ns | signoff-4, signoff-5 | **missed** (slew) |
+| Slew and capacitance | 0.75 ns | route-8: 194 pins over at ss, worst 1.63 ns, capacitance met; eco-8c: 667 slew and 38 capacitance pins | signoff-4, signoff-5 | **missed** |
 | Static IR drop | 3% per rail | route-8: 0.563% VSS, 0.559% VDD at 181.7 mW | signoff-ir-r8 with the feed points of c681d93; signoff-4 | met on route-8 |
 | LVS, DRC | clean | route-8: clean (DRC 0 in 236 rules, LVS 0 opens and shorts), equivalence of 5,675 registers, gate-level simulation 24 of 24 | signoff-4 (051ceb9) | met on route-8 |
 | Hand-off views and their checks | all pass | route-8: layout 7 of 7, SPEF as sign-off's, every model timed beside a small top; the timing check fails on the early clock-to-output of `ahb_hreadyout` (0.75 ns at ss) | handoff-2 | **missed** (one arc) |
@@ -43,10 +43,10 @@ The block is **not signed off**. The table gives each target of the specificatio
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
 - Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.31 and 0.41 ns routed), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves about 4 ns (sys) and 5 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
-- The timing, clock slew, slew and antenna misses of route-8 are small next to route-7's (`runs/route-8.rst`), and were meant for the ECO round. The ECO round has run four times on route-7 and stopped each time in placement or routing; the last change to it has not finished a run.
-- The netlist switchover of route-7 misses the 6.0 ns phase in steady 10G running: the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears. The limit leaves no room for a real clock path.
+- The timing, clock slew, slew and antenna misses of route-8 are small next to route-7's (`runs/route-8.rst`), and were meant for the ECO round. The round now finishes on route-8 (`runs/eco-8.rst`): its clock changes took the clock pins over 150 ps at tt from 1,149 to 38 and its SRAM-pin buffers cleared the antennas, but its repair saw the nets it made on wire-load models, and eco-8c came out with worse setup and slew. The causes found so far are fixed in `flow/eco.tcl`, and the last trial (eco-8f) is recorded there.
+- The netlist switchover of route-8 misses the 6.0 ns phase in steady 10G running at ss and ff in all seven parts: the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears, and framing comes back in time. The limit leaves no room for a real clock path.
 - The early clock-to-output of `ahb_hreadyout` in the timing models is up to 0.75 ns shorter than the model's single arc on route-8 (0.91 ns on route-7), so the chip's hold check on that pin is optimistic.
-- `make signoff` has not run in one piece from a clean checkout. Each stage has run separately on this checkout.
+- `make signoff` has not run in one piece from a clean checkout. Each stage has run separately on this checkout; the whole target takes about eight hours. No release record is written, as no database is signed off.
 
 ## RTL freeze
 
