@@ -273,7 +273,8 @@ eco-repair:
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \
 	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
-	cp $(dir $(ECO_FROM))1_2_yosys.v $(dir $(ECO_FROM))1_2_yosys.sdc $(ECO_RESULTS)/
+	cp $(dir $(ECO_FROM))1_2_yosys.v $(dir $(ECO_FROM))1_2_yosys.sdc $(dir $(ECO_FROM))scan_chains.txt \
+	  $(ECO_RESULTS)/
 	ECO_INPUT=$(ECO_FROM) ECO_OUTPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="$(ECO_FIRST_REPAIR)" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode10g
@@ -291,7 +292,7 @@ eco-route:
 	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
 	@if [ "$(ECO_REPAIRED)" != "$(ECO_RESULTS)/eco_mode2g5.odb" ]; then \
 	  cp $(dir $(ECO_REPAIRED))1_2_yosys.v $(dir $(ECO_REPAIRED))1_2_yosys.sdc \
-	    $(dir $(ECO_REPAIRED))eco_snapshot.txt $(ECO_RESULTS)/; \
+	    $(dir $(ECO_REPAIRED))scan_chains.txt $(dir $(ECO_REPAIRED))eco_snapshot.txt $(ECO_RESULTS)/; \
 	fi
 	ECO_INPUT=$(ECO_REPAIRED) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="" ECO_ROUTE=$(ECO_ROUTING) \
