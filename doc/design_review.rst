@@ -140,8 +140,8 @@ ODTU slice design review
    * - R26
      - ``make eco`` had never run on a routed database.
      - medium
-     - It ran four times on route-7 and stopped in placement or routing each time (eco-7a to 7d). It now has repair sessions that route nothing and one routing session for all, which writes its database after the first detailed route and renews the guides before each antenna round. On route-8 it finished (eco-8c): the clock slew at tt fell from 1,149 pins to 38 and antenna passed, but setup, slew and routing rules got worse. Repair took wire-load models for the nets it made, so design repair's long-wire buffers routed into 300 fF loads, extraction ran before the write and dropped the router's patches, and setup repair used an excluded probe cell. Each cause is fixed or avoided in the round (``runs/eco-8.rst``); placement estimates could not stand in for the wire-load models (EST-0104). The round's last trial is eco-8f. No ECO database has passed sign-off, and route-8 stays the reference.
-     - eco-7a to 7d, eco-8a to 8f, signoff-5
+     - It ran four times on route-7 and stopped in placement or routing each time (eco-7a to 7d). It now has repair sessions that route nothing and one routing session for all, which writes its database after the first detailed route and renews the guides before each antenna round. On route-8 it finished (eco-8c): the clock slew at tt fell from 1,149 pins to 38 and antenna passed, but setup, slew and routing rules got worse. Repair took wire-load models for the nets it made, so design repair's long-wire buffers routed into 300 fF loads, extraction ran before the write and dropped the router's patches, and setup repair used an excluded probe cell. Each cause is fixed or avoided in the round (``runs/eco-8.rst``); placement estimates could not stand in for the wire-load models (EST-0104), so the round leaves design repair out. Its last form, eco-8f, is the best database: antenna and routing pass, setup -0.43 ns (20 endpoints) against -0.91 ns, outputs met, hold -0.044 ns, 38 clock pins over 150 ps at tt, but 355 slew pins against 194. It is not signed off.
+     - eco-7a to 7d, eco-8a to 8f, signoff-5, signoff-6
    * - R27
      - RTL simulation from a random start showed early ``ho_tx_data``, ``lo_rx_valid`` and sticky bits in ``jc2g5`` and ``jc10g``.
      - medium

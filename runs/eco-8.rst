@@ -8,11 +8,11 @@ What ran
 of ``flow/eco.tcl`` at 07ae639 and later: repair sessions that route
 nothing, then one routing session. The first session reads sign-off's SPEF
 of route-8 (signoff-3), so that its timing before repair equals sign-off's
-(-0.910 ns setup, 39 endpoints). Sign-off judged the result with
+(-0.910 ns setup, 39 endpoints). Sign-off judged eco-8c with
 ``signoff run -D variant=eco8c --only slack,clocks,electrical,antenna,placement,routing``
-(signoff-5) and ``scripts/check_clock_tree.tcl`` measured its trees
-(clock-eco8c). DRC, LVS, IR, equivalence and gate-level simulation were not
-run on it.
+(signoff-5), and eco-8f, the last round, with a whole ``signoff run -D variant=eco8f``
+(signoff-6, without ``--record``). ``scripts/check_clock_tree.tcl``
+measured the trees of both (clock-eco8c, clock-eco8f).
 
 Repair sessions (eco-8c)
 ------------------------
@@ -84,6 +84,56 @@ notes that no wire has a patch: the routing session extracted its
 parasitics before writing the database, and extraction drops the router's
 patches. The session now writes the database first. The two shorts are
 the probe cell's met4 and met5 shapes (below).
+
+Round eco-8f
+------------
+
+The round from route-8 with the SPEF and the steps ``clock antenna setup
+hold``:
+
+::
+
+   mode10g  259 gate clones, 16 clkbuf_16 leaves, 4 SRAM-pin buffers;
+            setup -0.910 to -0.149 ns in session (32 resized, 3 cloned), 3 hold buffers;
+            269 cells added
+   shift    33 hold buffers
+   mode2g5  no hold violation
+   routing  338 cells changed, 2,956 with their neighbours, 6,328 nets rerouted;
+            detailed route to 0 violations, antenna rounds 66, 8, 2, 0 nets;
+            54 min on 10 threads
+
+====================================  ===================  ===================
+Figure                                route-8 (signoff-4)  eco-8f (signoff-6)
+====================================  ===================  ===================
+antenna nets                          4                    0 (pass)
+clock pins over 150 ps at tt          1,149 (185.6 ps)     38 (161.8 ps)
+port skew                             pass                 pass
+worst setup, ss (ns)                  -0.910 (39)          -0.433 (20)
+worst output setup, ss (ns)           -0.130 (1)           pass
+worst hold, shift, ff (ns)            -0.071 (4)           -0.044 (3)
+slew pins over 0.75 ns at ss          194 (1.63 ns)        355 (1.62 ns)
+capacitance pins over at ss           0                    0
+DRC, LVS, routing, IR, gatesim        pass                 pass (IR 0.57%)
+insertion sys / HO (ns)               4.50 / 5.57          4.51 / 5.59
+skew sys / HO (ns)                    0.49 / 0.67          0.50 / 0.68
+scan shift, 8 chains                  0 errors             0 errors
+====================================  ===================  ===================
+
+Sign-off's verdict on eco-8f is SIGNOFF FAIL with 26 checks passed: slack,
+clocks and electrical are open, and the record check fails because the run
+compares its figures with ``runs/signoff.csv``, which holds route-8's
+(setup -0.433 ns against the recorded -0.910 ns). The run was made without
+``--record``.
+
+The setup misses left are the same AHB channel-enable paths into the
+transmit store write pointers, now 20 endpoints at -0.43 ns; the hold
+misses are three Gray pointer bits into their synchronizers in ``shift``,
+where both trees take ``scan_clk``. Without design repair the slew pins
+grew from 194 to 355, with the same worst pin (a diode on tx channel 1
+``fill[12]``): the added cells and their wires load nets that were near
+the limit. The in-session extraction of the routing session read setup
++1.96 ns and hold -0.45 ns, as in eco-8c, and does not agree with
+sign-off's; only sign-off's figures are used.
 
 Trials
 ------

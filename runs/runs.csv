@@ -83,3 +83,8 @@ signoff-5,2026-12-21,07ae639,signoff,-2.133,-53.87,-0.056,,,,,"signoff run -D va
 clock-eco8c,2026-12-21,07ae639,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-8c: insertion 3.91 to 4.37 ns sys and 4.91 to 5.62 ns HO (missed), skew 0.463 ns sys (met) and 0.714 ns HO (missed)"
 ci-7,2026-12-21,5561006,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, 33 minutes"
 switchover-netlist-r8-all,2026-12-21,e84a149,switchover,,,,,,,,"scripts/run_switchover.sh --netlist r8 at ss and ff, all seven parts: no runt, framing within its limit everywhere; shortest phase ss 5,937 ps root, 5,784 ps rx SRAM, 5,616 ps flop; ff 5,991 ps root, 5,936 ps tx SRAM, 5,988 ps flop, all in steady 10G; the flop probe behind rx store 3's clock gate stops 270 to 552 ns in each reset (counted as errors); SWITCHOVER FAIL at both corners; see switchover-netlist.rst"
+eco-8f,2026-12-21,e84a149,eco,,,,12,0,501442,38238,"make eco on route-8 with sign-off's SPEF and the steps clock antenna setup hold (no design repair): 269 cells added in mode10g (259 gate clones, 16 clkbuf_16 leaves, 4 SRAM-pin buffers, setup -0.910 to -0.149 ns in session), 33 shift hold buffers; 6,328 nets rerouted, 0 violations, antenna rounds 66, 8, 2, 0; 54 min on 10 threads; see eco-8.rst"
+signoff-6,2026-12-21,def57c0,signoff,-0.433,-5.445,-0.044,,0,501442,38238,"whole signoff run -D variant=eco8f (no --record): SIGNOFF FAIL, 26 passed: DRC 0, LVS, antenna, routing, IR (0.57%), equiv, gatesim 24 of 24, port skew pass; slack open (setup -0.433 ns, 20 endpoints, AHB channel enables; hold -0.044 ns in shift at ff, 3 endpoints; outputs met), clocks open (38 pins over 150 ps at tt, 161.8 ps), electrical open (355 slew pins at ss, worst 1.62 ns); record fails as its setup differs from route-8's recorded -0.910 ns; see eco-8.rst"
+clock-eco8f,2026-12-21,def57c0,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-8f: insertion 4.01 to 4.51 ns sys and 4.91 to 5.59 ns HO (missed), skew 0.496 ns sys (met) and 0.679 ns HO (missed)"
+scan-eco8f,2026-12-21,def57c0,scan,,,,,,,,"scripts/run_scan_shift.sh --db eco8f/6_final.odb: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors"
+ci-8,2026-12-21,a87fb70,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, about 35 minutes beside ECO routing and sign-off"

@@ -8,11 +8,11 @@ The picture shows the routed design of run route-8 (variant r8, RTL 78b5786): th
 
 ## Status
 
-The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The reference database is route-8 (variant r8, RTL 78b5786: NAND clock roots, delay-script synthesis, region clock leaves, SRAM edges on tile boundaries), judged by a whole `signoff run -D variant=r8 --record` (signoff-4, SIGNOFF FAIL with 24 checks passed, record in `runs/signoff.csv`) and by `--only ir` with its own feed points (signoff-ir-r8). ECO rounds on route-8 are in `runs/eco-8.rst`: eco-8c finished and passed antenna with 38 clock pins over 150 ps, but its setup, slew and routing got worse, and it is not the reference.
+The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The best database is eco-8f, an ECO round (`make eco`) on route-8 (variant r8, RTL 78b5786: NAND clock roots, delay-script synthesis, region clock leaves, SRAM edges on tile boundaries), judged by a whole `signoff run -D variant=eco8f` (signoff-6, `runs/eco-8.rst`): SIGNOFF FAIL with 26 checks passed (DRC, LVS, antenna, routing, IR, equivalence, gate-level simulation among them), slack, clocks and electrical open, and the record check failing because its setup differs from route-8's recorded figure. Route-8 itself has the whole run with its record (signoff-4, `runs/signoff.csv`); eco-8f's run was made without `--record`, and the hand-off views, the netlist switchover and the release record were made on route-8 only.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of route-8, 24 of 24 from four starts each | signoff-4 (051ceb9); CI ci-7 (5561006) | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of route-8 and eco-8f, 24 of 24 from four starts each | signoff-4 (051ceb9), signoff-6 (def57c0); CI ci-8 (a87fb70) | met |
 | Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-6 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c | met, survivors answered in `runs/bench-mutants.rst` |
@@ -20,30 +20,30 @@ The block is **not signed off**. The table gives each target of the specificatio
 | HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | switchover-rtl-8, 78b5786 | met |
 | HO clock switchover on the routed netlist | 6.000 ns | route-8, all seven parts: shortest phase 5,937 ps at the root, 5,784 ps at an SRAM pin and 5,616 ps at the deepest flop at ss (5,991, 5,936 and 5,988 ps at ff), each in steady 10G running; no runt; the deepest flop's clock gate stops it during resets, counted as an error | switchover-netlist-r8-all (e84a149) | **missed** |
 | Framing back after channel reset | two frames | within its limit in every scenario, RTL and route-8 netlist at ss and ff | switchover-rtl-8, switchover-netlist-r8-all | met |
-| No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-7 | met |
-| Placed instances | about 35,000 (ceiling 70,000) | 35,785 standard cells and 8 SRAMs at the end, 2,001 diodes, taps and fill not counted | route-8 | met |
+| No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-8 | met |
+| Placed instances | about 35,000 (ceiling 70,000) | eco-8f: 38,238 placed cells with diodes; route-8: 37,786, of them 35,785 standard cells and 2,001 diodes; 8 SRAMs; taps and fill not counted | signoff-6, route-8 | met |
 | Utilization, cells and macros over core less keep-out | 45% | 46.8% | floorplan-r8 (`make check-floorplan`), ece545f | met |
 | Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r8 | met |
 | Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | floorplan-r8 | met |
 | Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | floorplan-r8 | met |
 | Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | floorplan-r8 | met |
-| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains, 0 errors | scan-2, route-8 | met |
-| Insertion delay, every flop and SRAM clock pin | 3.5 ns | route-8: 4.50 ns sys, 5.57 ns HO; eco-8c: 4.37 and 5.62 ns (route-7: 5.47 and 6.72 ns) | clock-r8, clock-eco8c; `runs/cts-regions.rst` | **missed** after four attempts |
-| Skew per domain | 0.6 ns | route-8: 0.49 ns sys, 0.67 ns HO (0.39 and 0.42 ns at global route); eco-8c: 0.46 and 0.71 ns | clock-r8, grt-8, clock-eco8c | **missed** (HO) |
+| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains, 0 errors on route-8 and on eco-8f | scan-2, scan-eco8f | met |
+| Insertion delay, every flop and SRAM clock pin | 3.5 ns | eco-8f: 4.51 ns sys, 5.59 ns HO; route-8: 4.50 and 5.57 ns (route-7: 5.47 and 6.72 ns) | clock-eco8f, clock-r8; `runs/cts-regions.rst` | **missed** after four attempts |
+| Skew per domain | 0.6 ns | eco-8f: 0.50 ns sys, 0.68 ns HO; route-8: 0.49 and 0.67 ns (0.39 and 0.42 ns at global route) | clock-eco8f, clock-r8, grt-8 | **missed** (HO) |
 | Global route | no overflow | none in any route of the stage | grt-8, e032763 | met |
-| Detailed routing | no violation | route-8: 0, and sign-off's routing check passes; eco-8c: 0 from the router, but 1,044 met3 minimum-area violations at sign-off (patches dropped) | route-8, signoff-4, signoff-5 | met on route-8 |
-| Antennas | no violation | route-8: 4 nets at SRAM address pins on met3 after five repair rounds; eco-8c: 0, with a buffer beside each of those pins | signoff-4, signoff-5 | **missed** on route-8, met on eco-8c |
-| Setup and hold at both corners in three modes, extracted | 0 | route-8: setup -0.910 ns (39 endpoints, AHB channel enables into the transmit store write pointers), output -0.130 ns (`lo_rx_data[53]`), hold -0.071 ns in shift (4 endpoints); eco-8c: setup -2.133 ns, output -5.437 ns, hold -0.056 ns | signoff-4, signoff-5 | **missed** |
-| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | route-8: tree and port skew pass, 1,149 of 5,675 clock pins over 150 ps at tt (185.6 ps); eco-8c: 38 pins over (153.8 ps), one HO port register at 0.51 ns | signoff-4, signoff-5 | **missed** (slew) |
-| Slew and capacitance | 0.75 ns | route-8: 194 pins over at ss, worst 1.63 ns, capacitance met; eco-8c: 667 slew and 38 capacitance pins | signoff-4, signoff-5 | **missed** |
-| Static IR drop | 3% per rail | route-8: 0.563% VSS, 0.559% VDD at 181.7 mW | signoff-ir-r8 with the feed points of c681d93; signoff-4 | met on route-8 |
-| LVS, DRC | clean | route-8: clean (DRC 0 in 236 rules, LVS 0 opens and shorts), equivalence of 5,675 registers, gate-level simulation 24 of 24 | signoff-4 (051ceb9) | met on route-8 |
+| Detailed routing | no violation | eco-8f and route-8: 0, and sign-off's routing check passes (eco-8c failed it: patches dropped before the write) | signoff-4, signoff-6 | met |
+| Antennas | no violation | eco-8f: 0, with a buffer beside each SRAM address pin that route-8 left over the rule (4 nets after five repair rounds) | signoff-6, signoff-4 | met on eco-8f |
+| Setup and hold at both corners in three modes, extracted | 0 | eco-8f: setup -0.433 ns (20 endpoints, AHB channel enables into the transmit store write pointers), outputs met, hold -0.044 ns in shift at ff (3 endpoints); route-8: -0.910 ns (39), `lo_rx_data[53]` -0.130 ns, hold -0.071 ns | signoff-6, signoff-4 | **missed** |
+| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | eco-8f: tree and port skew pass, 38 of 5,675 clock pins over 150 ps at tt (161.8 ps); route-8: 1,149 pins (185.6 ps) | signoff-6, signoff-4 | **missed** (slew) |
+| Slew and capacitance | 0.75 ns | eco-8f: 355 pins over at ss, worst 1.62 ns, capacitance met; route-8: 194 pins, worst 1.63 ns | signoff-6, signoff-4 | **missed** |
+| Static IR drop | 3% per rail | eco-8f: 0.570% VSS, 0.566% VDD at 184.2 mW; route-8: 0.56% at 181.7 mW | signoff-6, signoff-ir-r8 | met |
+| LVS, DRC | clean | eco-8f and route-8: clean (DRC 0 in 236 rules, LVS 0 opens and shorts), equivalence of 5,675 registers, gate-level simulation 24 of 24 | signoff-6 (def57c0), signoff-4 (051ceb9) | met |
 | Hand-off views and their checks | all pass | route-8: layout 7 of 7, SPEF as sign-off's, every model timed beside a small top; the timing check fails on the early clock-to-output of `ahb_hreadyout` (0.75 ns at ss) | handoff-2 | **missed** (one arc) |
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
 - Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.31 and 0.41 ns routed), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves about 4 ns (sys) and 5 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
-- The timing, clock slew, slew and antenna misses of route-8 are small next to route-7's (`runs/route-8.rst`), and were meant for the ECO round. The round now finishes on route-8 (`runs/eco-8.rst`): its clock changes took the clock pins over 150 ps at tt from 1,149 to 38 and its SRAM-pin buffers cleared the antennas, but its repair saw the nets it made on wire-load models, and eco-8c came out with worse setup and slew. The causes found so far are fixed in `flow/eco.tcl`, and the last trial (eco-8f) is recorded there.
+- The ECO round now finishes on route-8 (`runs/eco-8.rst`). Its last form, eco-8f, cleared the antennas, took the clock pins over 150 ps at tt from 1,149 to 38, setup from -0.91 to -0.43 ns and the output misses to none, but its repair sees the nets it makes on wire-load models, so setup repair falls short and design repair is left out, and the slew pins grew from 194 to 355.
 - The netlist switchover of route-8 misses the 6.0 ns phase in steady 10G running at ss and ff in all seven parts: the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears, and framing comes back in time. The limit leaves no room for a real clock path.
 - The early clock-to-output of `ahb_hreadyout` in the timing models is up to 0.75 ns shorter than the model's single arc on route-8 (0.91 ns on route-7), so the chip's hold check on that pin is optimistic.
 - `make signoff` has not run in one piece from a clean checkout. Each stage has run separately on this checkout; the whole target takes about eight hours. No release record is written, as no database is signed off.
