@@ -88,3 +88,4 @@ signoff-6,2026-12-21,def57c0,signoff,-0.433,-5.445,-0.044,,0,501442,38238,"whole
 clock-eco8f,2026-12-21,def57c0,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-8f: insertion 4.01 to 4.51 ns sys and 4.91 to 5.59 ns HO (missed), skew 0.496 ns sys (met) and 0.679 ns HO (missed)"
 scan-eco8f,2026-12-21,def57c0,scan,,,,,,,,"scripts/run_scan_shift.sh --db eco8f/6_final.odb: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors"
 ci-8,2026-12-21,a87fb70,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, about 35 minutes beside ECO routing and sign-off"
+switchover-netlist-eco8f,2026-12-21,0b9e022,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco8f at ss and ff, all seven parts: no runt, framing within its limit; shortest phase ss 5,936 ps root, 5,697 ps rx SRAM, 5,632 ps flop; ff 5,991 ps root, 5,930 ps tx SRAM, 5,980 ps flop, in steady 10G; SWITCHOVER FAIL at both corners (ff: one scenario passes); the flop probe behind rx store 3's clock gate again counts as interrupted in resets"

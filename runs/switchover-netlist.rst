@@ -274,6 +274,26 @@ ff          5,991 H    5,936 L    5,967 L    5,988 L
   error as written, and it stays a listed miss: the probe was chosen as the
   deepest branch and was not changed.
 
+Eco-8f, every part at ss and ff (switchover-netlist-eco8f)
+------------------------------------------------------------
+
+The same runs on the netlist of the ECO round eco-8f (gate clones and
+larger leaf drivers below the same roots). The deepest-branch flop probe is
+now ``u_rx_path/gen_store[3].u_write/ram_write_enable``, behind the same
+store clock gate.
+
+==========  =========  =========  =========  =========
+Corner      root       tx_sram    rx_sram    flop
+==========  =========  =========  =========  =========
+ss          5,936 H    5,901 H    5,697 H    5,632 H
+ff          5,991 H    5,930 L    5,973 L    5,980 L
+==========  =========  =========  =========  =========
+
+No runt and framing in time, as on route-8. Both corners fail the check
+for the same two reasons: the steady 10G phases under 6.0 ns, and the
+probe flop's stopped clock in resets (408 ns in ``sys_reset_2g5``).
+At ff ``switch_10g_to_2g5_old_stopped_high`` passes.
+
 Not run
 -------
 

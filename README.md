@@ -8,7 +8,7 @@ The picture shows the routed design of run route-8 (variant r8, RTL 78b5786): th
 
 ## Status
 
-The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The best database is eco-8f, an ECO round (`make eco`) on route-8 (variant r8, RTL 78b5786: NAND clock roots, delay-script synthesis, region clock leaves, SRAM edges on tile boundaries), judged by a whole `signoff run -D variant=eco8f` (signoff-6, `runs/eco-8.rst`): SIGNOFF FAIL with 26 checks passed (DRC, LVS, antenna, routing, IR, equivalence, gate-level simulation among them), slack, clocks and electrical open, and the record check failing because its setup differs from route-8's recorded figure. Route-8 itself has the whole run with its record (signoff-4, `runs/signoff.csv`); eco-8f's run was made without `--record`, and the hand-off views, the netlist switchover and the release record were made on route-8 only.
+The block is **not signed off**. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The best database is eco-8f, an ECO round (`make eco`) on route-8 (variant r8, RTL 78b5786: NAND clock roots, delay-script synthesis, region clock leaves, SRAM edges on tile boundaries), judged by a whole `signoff run -D variant=eco8f` (signoff-6, `runs/eco-8.rst`): SIGNOFF FAIL with 26 checks passed (DRC, LVS, antenna, routing, IR, equivalence, gate-level simulation among them), slack, clocks and electrical open, and the record check failing because its setup differs from route-8's recorded figure. Route-8 itself has the whole run with its record (signoff-4, `runs/signoff.csv`); eco-8f's run was made without `--record`, and the hand-off views were made on route-8 only; no release record is written.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -18,7 +18,7 @@ The block is **not signed off**. The table gives each target of the specificatio
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c | met, survivors answered in `runs/bench-mutants.rst` |
 | Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3 | met |
 | HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | switchover-rtl-8, 78b5786 | met |
-| HO clock switchover on the routed netlist | 6.000 ns | route-8, all seven parts: shortest phase 5,937 ps at the root, 5,784 ps at an SRAM pin and 5,616 ps at the deepest flop at ss (5,991, 5,936 and 5,988 ps at ff), each in steady 10G running; no runt; the deepest flop's clock gate stops it during resets, counted as an error | switchover-netlist-r8-all (e84a149) | **missed** |
+| HO clock switchover on the routed netlist | 6.000 ns | eco-8f, all seven parts: shortest phase 5,936 ps at the root, 5,697 ps at an SRAM pin and 5,632 ps at the deepest flop at ss (5,991, 5,930 and 5,980 ps at ff), each in steady 10G running; route-8 alike (5,937 and 5,616 ps at ss); no runt; the deepest flop's clock gate stops it during resets, counted as an error | switchover-netlist-eco8f, switchover-netlist-r8-all | **missed** |
 | Framing back after channel reset | two frames | within its limit in every scenario, RTL and route-8 netlist at ss and ff | switchover-rtl-8, switchover-netlist-r8-all | met |
 | No unknown control output after reset | none | none | `scripts/run_xcheck.sh`, ci-8 | met |
 | Placed instances | about 35,000 (ceiling 70,000) | eco-8f: 38,238 placed cells with diodes; route-8: 37,786, of them 35,785 standard cells and 2,001 diodes; 8 SRAMs; taps and fill not counted | signoff-6, route-8 | met |
