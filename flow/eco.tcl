@@ -227,19 +227,22 @@ proc eco_clock_leaves {} {
 
 # Excluded cells already placed
 # A cell on the platform's excluded list, left by an earlier round, becomes
-# the allowed cell of the same function and width with the largest drive,
-# so that it keeps its place.
+# an allowed cell of the same function and width, so that it keeps its
+# place; of several, the last by name, so that the choice repeats.
+proc excluded_master {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_dont_use {} {
   set swapped 0
   foreach inst [[db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    set excluded 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $master]} {
-        set excluded 1
-      }
-    }
-    if {!$excluded} {
+    if {![excluded_master $master]} {
       continue
     }
     set width [[$inst getMaster] getWidth]
@@ -247,13 +250,7 @@ proc eco_dont_use {} {
     foreach cell [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {
       set name [get_name $cell]
       set candidate [[ord::get_db] findMaster $name]
-      set allowed 1
-      foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-          set allowed 0
-        }
-      }
-      if {$candidate eq "NULL" || [$candidate getWidth] != $width || !$allowed} {
+      if {$candidate eq "NULL" || [$candidate getWidth] != $width || [excluded_master $name]} {
         continue
       }
       if {$best eq "" || [string compare $name $best] > 0} {
