@@ -247,7 +247,11 @@ proc eco_dont_use {} {
     }
     set width [[$inst getMaster] getWidth]
     set best ""
-    foreach cell [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {
+    # find_equiv_cells crashes unless the library's equivalence classes
+    # are made first, which repair otherwise does only later in the session
+    set cell [lindex [get_lib_cells */$master] 0]
+    sta::make_equiv_cells [$cell liberty_library]
+    foreach cell [sta::find_equiv_cells $cell] {
       set name [get_name $cell]
       set candidate [[ord::get_db] findMaster $name]
       if {$candidate eq "NULL" || [$candidate getWidth] != $width || [excluded_master $name]} {
