@@ -135,6 +135,9 @@ the limit. The in-session extraction of the routing session read setup
 +1.96 ns and hold -0.45 ns, as in eco-8c, and does not agree with
 sign-off's; only sign-off's figures are used.
 
+The routed picture of eco-8f is ``runs/eco-8f.png`` (``make image-route
+VARIANT=eco8f``).
+
 Trials
 ------
 
@@ -159,7 +162,12 @@ Trials
   reached every session and made the first one route. The make variables
   are now ``ECO_FROM`` and ``ECO_ROUTING``.
 - eco-8d, a second round on eco-8c (``dontuse design setup hold``), stopped
-  in its first session on a call that the swap step did not need.
+  in its first session: the swap step's call that makes the library's
+  equivalence classes was given every library at once (a type error). The
+  call was then dropped, which left ``find_equiv_cells`` to crash
+  (signal 11) before any repair; it now takes the cell's own library. The
+  step was run alone on eco-8c's database afterwards and swapped its
+  ``probec_p_8`` for ``buf_8``; no ECO round has run it.
 - eco-8e: the round from route-8 with placement estimates, stopped twice on
   EST-0104 as above.
 - eco-8f: the round from route-8 with the SPEF and the steps ``clock

@@ -89,3 +89,5 @@ clock-eco8f,2026-12-21,def57c0,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-8
 scan-eco8f,2026-12-21,def57c0,scan,,,,,,,,"scripts/run_scan_shift.sh --db eco8f/6_final.odb: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors"
 ci-8,2026-12-21,a87fb70,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, about 35 minutes beside ECO routing and sign-off"
 switchover-netlist-eco8f,2026-12-21,0b9e022,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco8f at ss and ff, all seven parts: no runt, framing within its limit; shortest phase ss 5,936 ps root, 5,697 ps rx SRAM, 5,632 ps flop; ff 5,991 ps root, 5,930 ps tx SRAM, 5,980 ps flop, in steady 10G; SWITCHOVER FAIL at both corners (ff: one scenario passes); the flop probe behind rx store 3's clock gate again counts as interrupted in resets"
+eco-8d,2026-12-21,07ae639,eco,,,,,,,,"second round on eco-8c (dontuse design setup hold): stopped in its first session, as the swap step made the equivalence classes of every library at once (type error); the call was then dropped, which made find_equiv_cells crash, and now takes the cell's own library; see eco-8.rst"
+eco-8e,2026-12-21,112dc2b,eco,,,,,,,,"round from route-8 with placement estimates for repair: read before sign-off's SPEF or after it, repair_design stopped on EST-0104; read alone they put the worst setup path at +0.25 ns against -0.91 ns routed; the round keeps the SPEF and leaves design repair out; see eco-8.rst"

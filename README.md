@@ -2,9 +2,9 @@
 
 `odtu_slice` is the line-side ODTU multiplexer and demultiplexer of one line port of our OTN switch chip. On transmit it takes four 32-bit fabric channels on `sys_clk`, buffers each in an elastic store and maps it by asynchronous mapping into the tributary slots of a 128-bit OPU stream for the line framer. On receive it extracts each channel's slot bytes, removes justification and hands the bytes back to the fabric through four more stores. In 10G mode the HO is ODU2 carrying up to four ODU1, and in 2.5G mode it is ODU1 carrying two ODU0 on ganged store pairs. The block is sky130hd at 83.33 MHz with eight 512x32 SRAMs, behind a glitch-free mux of the two HO clocks, and it is signed off in `mode10g`, `mode2g5` and `shift` on one routed database.
 
-![Routed layout](runs/route-8.png)
+![Routed layout](runs/eco-8f.png)
 
-The picture shows the routed design of run route-8 (variant r8, RTL 78b5786): the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. The clock trees of the same variant are drawn over its floorplan in `runs/cts-11-clock.png`.
+The picture shows the routed design of eco-8f, the ECO round on route-8 (variant r8, RTL 78b5786; route-8 itself is `runs/route-8.png`): the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. The clock trees of variant r8 are drawn over its floorplan in `runs/cts-11-clock.png`.
 
 ## Status
 
