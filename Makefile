@@ -260,12 +260,29 @@ ECO_ROUTING ?= incremental
 # its long-wire buffers, seen light, routed into 300 fF loads (eco-8c).
 ECO_FIRST_REPAIR ?= clock antenna setup hold
 ECO_ANTENNA_ROUNDS ?= 10
+# A second round on a database that sign-off has judged (eco-9 on eco-8f)
+# takes ECO_FIRST_REPAIR="clock straighten slew hold" and ECO_SPEF_LATER=1,
+# so that the shift and mode2g5 sessions read sign-off's SPEF too, and
+# ECO_CLOCK_LEAF_SLEW=0.20; the defaults below leave round one as it ran.
+ECO_SPEF_LATER ?= 0
+# The repair of the shift and mode2g5 sessions; empty for a round that
+# only mends what an earlier round's routing left (eco-9b: SRAM antennas)
+ECO_LATER_REPAIR ?= hold
+ECO_CLOCK_LEAF_SLEW ?= 1e9
+ECO_SLEW_GOAL ?= 0.65
+ECO_REPEATER_SPACING ?= 600
+ECO_STRAIGHTEN_BELOW ?= 0.1
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
+# OpenROAD reads the script as it runs, so a round may run from a copy of
+# flow/ while the script is edited
+ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
 ECO_REPAIRED ?= $(ECO_RESULTS)/eco_mode2g5.odb
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+  ECO_SPEF_ALL=$(ECO_SPEF_LATER) ECO_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_SLEW_TARGET=$(ECO_SLEW_GOAL) \
+  ECO_REPEATER_UM=$(ECO_REPEATER_SPACING) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) \
+  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT)
 
 eco: eco-repair eco-route
 
@@ -275,14 +292,14 @@ eco-repair:
 	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
 	cp $(dir $(ECO_FROM))1_2_yosys.v $(dir $(ECO_FROM))1_2_yosys.sdc $(dir $(ECO_FROM))scan_chains.txt \
 	  $(ECO_RESULTS)/
-	ECO_INPUT=$(ECO_FROM) ECO_OUTPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	ECO_INPUT=$(ECO_FROM) ECO_OUTPUT=$(ECO_RESULTS)/eco_mode10g.odb \
 	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="$(ECO_FIRST_REPAIR)" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode10g
 	ECO_INPUT=$(ECO_RESULTS)/eco_mode10g.odb ECO_OUTPUT=$(ECO_RESULTS)/eco_shift.odb \
-	  ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR="hold" ECO_ROUTE=none \
+	  ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_REPAIR="$(ECO_LATER_REPAIR)" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_shift
 	ECO_INPUT=$(ECO_RESULTS)/eco_shift.odb ECO_OUTPUT=$(ECO_RESULTS)/eco_mode2g5.odb \
-	  ECO_SDC=$(CURDIR)/constraints/mode2g5.sdc ECO_REPAIR="hold" ECO_ROUTE=none \
+	  ECO_SDC=$(CURDIR)/constraints/mode2g5.sdc ECO_REPAIR="$(ECO_LATER_REPAIR)" ECO_ROUTE=none \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode2g5
 
 # The routing session; ECO_REPAIRED may name another variant's repaired

@@ -1,7 +1,8 @@
 # ECO round on the routed database, one session per step
 #
 # A repair session reads one sign-off mode's SDC, repairs what ECO_REPAIR
-# names (clock, antenna, dontuse, design, setup, hold) and legalizes the changed cells. It
+# names (clock, antenna, dontuse, straighten, slew, design, setup, hold) and
+# legalizes the changed cells. It
 # routes nothing: the round's last session (ECO_ROUTE incremental or full)
 # routes once for all of them. ECO_SNAPSHOT keeps the place and master of
 # every cell of the routed input, written by the first session and read by
@@ -167,8 +168,14 @@ proc signal_nets {} {
 # The leaves are not balanced again here: the nets that the clones take
 # loads from keep stale parasitics until they are routed, and a balance on
 # them padded 555 of 761 HO leaves (trial eco-8a).
+# A clkbuf_8 leaf whose sinks see more than eco_leaf_slew at the slow
+# corner becomes a clkbuf_16 too: on eco-8f's sign-off parasitics the tt
+# slew at the sinks was 0.62 times the ss slew, and the three leaves over
+# 150 ps at tt (38 pins, signoff-6) had 0.25 to 0.26 ns at ss with 10 and
+# 19 pins; the next worst leaf had 0.20 ns at ss (128 ps at tt).
 set ::eco_gate_size 8
 set ::eco_leaf_size 20
+set ::eco_leaf_slew [expr {[info exists ::env(ECO_LEAF_SLEW)] ? $::env(ECO_LEAF_SLEW) : 1e9}]
 
 proc eco_clock_leaves {} {
   set block [db_block]
@@ -217,7 +224,7 @@ proc eco_clock_leaves {} {
         incr pins
       }
     }
-    if {$pins >= $::eco_leaf_size} {
+    if {$pins >= $::eco_leaf_size || [net_worst_slew [[$leaf findITerm X] getNet]] > $::eco_leaf_slew} {
       replace_cell [get_cells [$leaf getName]] $big
       incr sized
     }
@@ -319,13 +326,331 @@ proc eco_antenna_buffers {} {
   puts "eco_antenna_buffers: $index SRAM pins over the antenna limit, each behind a buf_4"
 }
 
+# Slews from the session's parasitics
+# The worst slew at the inputs on a net, and the nets with an input over a
+# target, both from STA at the slow corner of the parasitics loaded.
+proc iterm_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    error "iterm_slew: no STA pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set slew [get_property $pin slew_max]
+  return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [iterm_slew $iterm])}]
+    }
+  }
+  return $worst
+}
+
+proc slow_nets {target} {
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getId] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The largest allowed cell of a cell's own family (the name without its
+# drive suffix) among the library's equivalent cells, or "" if none is larger
+proc largest_of_family {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$cell eq ""} {
+    return ""
+  }
+  sta::make_equiv_cells [$cell liberty_library]
+  set best ""
+  set best_drive $drive
+  foreach candidate [sta::find_equiv_cells $cell] {
+    set name [get_name $candidate]
+    if {![regexp {^(.*)_(\d+)$} $name -> other size] || $other ne $family || [excluded_master $name]} {
+      continue
+    }
+    if {$size > $best_drive} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+# Nets over the slew limit
+# Sign-off of eco-8f (signoff-6) counts 355 pins over the 0.75 ns limit at
+# ss on 78 nets: long nets of 700 to 2,000 um behind buf_12, buf_16 and
+# clkbuf_16 repeaters, whose far inputs see the wire's RC, and weak drivers
+# (buf_2, gates of drive 1 to 4) into 100 to 300 fF. With sign-off's
+# parasitics read, each net with an input over ECO_SLEW_TARGET gets its
+# driver sized up to the largest cell of its family, and if the net is still
+# over, a chain of repeaters from the driver towards its far inputs, one
+# each ECO_REPEATER_UM at most, placed on the line between them (buf_8, or
+# clkbuf_16 on a clock net). repair_design is not used: the nets that it
+# makes have no parasitics in the session, and its long-wire buffers, seen
+# light, routed into 300 fF loads (trial eco-8c). A net with a pin on a
+# cell that this session changed before is left, as its parasitics are
+# stale.
+proc eco_slew_nets {snapshot} {
+  set target $::env(ECO_SLEW_TARGET)
+  set step [to_dbu $::env(ECO_REPEATER_UM)]
+  set block [db_block]
+  set data_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+  set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set nets [slow_nets $target]
+  set sized 0
+  set repeaters 0
+  set skipped 0
+  set index 0
+  foreach net $nets {
+    set stale 0
+    foreach iterm [$net getITerms] {
+      if {![cell_unchanged $snapshot [$iterm getInst]]} {
+        set stale 1
+      }
+    }
+    if {$stale} {
+      incr skipped
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 0} {
+        error "eco_slew_nets: [$net getName] has no driver"
+      }
+      set box [[lindex $bterms 0] getBBox]
+      set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      set from [iterm_center $driver]
+      set bigger [largest_of_family [[[$driver getInst] getMaster] getName]]
+      if {$bigger ne "" && [[[$driver getInst] getMaster] getType] eq "CORE"} {
+        replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */$bigger] 0]
+        incr sized
+        if {[net_worst_slew $net] <= $target} {
+          continue
+        }
+      }
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set master [expr {$clock ? $clock_master : $data_master}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list {*}[iterm_center $iterm] $iterm]
+      }
+    }
+    set current $net
+    # Repeaters towards the far inputs until the last one reaches them
+    # within a step; a driver that sizing could not help, with its inputs
+    # within a step, gets one repeater beside it
+    set first 1
+    while {[llength $loads] > 0} {
+      set far_point [points_centroid $loads]
+      set distance [manhattan $from $far_point]
+      set count [expr {int(ceil(double($distance) / $step))}]
+      if {$count <= 1 && !$first} {
+        break
+      }
+      if {$count <= 1} {
+        set at $from
+      } else {
+        set at [list [expr {[lindex $from 0] + ([lindex $far_point 0] - [lindex $from 0]) / $count}] \
+          [expr {[lindex $from 1] + ([lindex $far_point 1] - [lindex $from 1]) / $count}]]
+      }
+      set name "eco_slew_$index"
+      incr index
+      set buffer [odb::dbInst_create $block $master $name]
+      place_centered $buffer {*}$at
+      set out [odb::dbNet_create $block ${name}_out]
+      $out setSigType [$current getSigType]
+      [$buffer findITerm A] connect $current
+      [$buffer findITerm X] connect $out
+      set far {}
+      foreach load $loads {
+        if {$count <= 1 || [manhattan $at $load] < [manhattan $from $load]} {
+          lappend far $load
+        }
+      }
+      move_loads $far $out
+      incr repeaters
+      set from [iterm_center [$buffer findITerm X]]
+      set loads $far
+      set current $out
+      set first 0
+      if {$count <= 1} {
+        break
+      }
+    }
+  }
+  puts "eco_slew_nets: [llength $nets] nets over $target ns, $skipped left as stale, $sized drivers sized up, $repeaters repeaters"
+}
+
+# Repeaters straightened along failing paths
+# Sign-off of eco-8f misses setup on 20 endpoints, 19 of them on one path
+# from u_ahb_regs/channel_enable[1] into the transmit store 1 write
+# pointers. Its repeaters wander: three buf_16 and clkbuf_16 between
+# (571, 1058) and (1988, 1428) run 3,420 um where the two ends lie 1,790 um
+# apart, and the wire takes 2.8 ns of the path. Along each path with less
+# than ECO_STRAIGHTEN_SLACK of setup slack, a run of buffers whose outputs
+# each drive one input is spread evenly on the straight line between the
+# cells before and after the run, where that cuts the run's wire by at
+# least a fifth and 100 um.
+proc is_buffer_master {name} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $name]
+}
+
+proc single_load {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1}]
+}
+
+proc movable_cell {cell moved} {
+  lassign $cell inst in out
+  return [expr {$in ne "" && $out ne "" && [is_buffer_master [[$inst getMaster] getName]] \
+    && [single_load $out] && ![dict exists $moved [$inst getName]]}]
+}
+
+proc eco_straighten {} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_STRAIGHTEN_SLACK)]
+  set moved {}
+  set runs 0
+  set saved 0
+  foreach path_end $paths {
+    # The path's data cells in order, each with its input and output pin:
+    # the path lists its pins from the endpoint back through the launch
+    # clock's tree, whose nets are CLOCK nets
+    set cells {}
+    set previous ""
+    set data 0
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[catch {$iterm getInst} inst]} {
+        # a port
+        set previous ""
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        set previous ""
+        continue
+      }
+      if {!$data && [$iterm isOutputSignal]} {
+        # the launching register's output
+        set data 1
+        lappend cells [list $inst "" $iterm]
+      } elseif {[$iterm isOutputSignal] && $previous ne "" && [$previous getInst] eq $inst} {
+        lappend cells [list $inst $previous $iterm]
+      }
+      set previous $iterm
+    }
+    if {$previous ne "" && [$previous isInputSignal]} {
+      # the capturing register's input
+      lappend cells [list [$previous getInst] $previous ""]
+    }
+    # Runs of movable buffers between two fixed cells
+    set count [llength $cells]
+    set i 0
+    while {$i < $count} {
+      lassign [lindex $cells $i] inst in out
+      if {![movable_cell [lindex $cells $i] $moved] || $i == 0} {
+        incr i
+        continue
+      }
+      set start $i
+      while {$i < $count} {
+        if {![movable_cell [lindex $cells $i] $moved]} {
+          break
+        }
+        incr i
+      }
+      if {$i >= $count} {
+        break
+      }
+      set run [lrange $cells $start [expr {$i - 1}]]
+      set anchor_from [iterm_center [lindex [lindex $cells [expr {$start - 1}]] 2]]
+      set anchor_to [iterm_center [lindex [lindex $cells $i] 1]]
+      set before 0
+      set point $anchor_from
+      foreach cell $run {
+        set here [iterm_center [lindex $cell 1]]
+        set before [expr {$before + [manhattan $point $here]}]
+        set point [iterm_center [lindex $cell 2]]
+      }
+      set before [expr {$before + [manhattan $point $anchor_to]}]
+      set after [manhattan $anchor_from $anchor_to]
+      if {$after > 0.8 * $before || $before - $after < [to_dbu 100.0]} {
+        continue
+      }
+      set n [llength $run]
+      set k 1
+      foreach cell $run {
+        set inst [lindex $cell 0]
+        set x [expr {[lindex $anchor_from 0] + ([lindex $anchor_to 0] - [lindex $anchor_from 0]) * $k / ($n + 1)}]
+        set y [expr {[lindex $anchor_from 1] + ([lindex $anchor_to 1] - [lindex $anchor_from 1]) * $k / ($n + 1)}]
+        place_centered $inst $x $y
+        dict set moved [$inst getName] 1
+        incr k
+      }
+      incr runs
+      set saved [expr {$saved + $before - $after}]
+      puts "eco_straighten: [join [lmap cell $run {[lindex $cell 0] getName}] { }]: [to_um $before] um -> [to_um $after] um"
+    }
+  }
+  puts "eco_straighten: [llength $paths] paths, $runs runs of [dict size $moved] buffers moved, [to_um $saved] um of wire saved"
+}
+
 # Parasitics
 # The first session reads sign-off's SPEF of the routed input where
 # sign-off has run on it, else extracts the routed wires. Later repair
 # sessions see cells that the earlier ones placed without wires, and
-# estimate every net from placement.
+# estimate every net from placement, or with ECO_SPEF_ALL read the same SPEF,
+# which leaves the nets of earlier sessions' cells stale or on wire-load
+# models but every other net as sign-off sees it (hold in shift on eco-8f:
+# -0.026 ns read so, where placement estimates had said +0.05 ns after
+# repair and sign-off found -0.044 ns).
 proc load_parasitics {first} {
-  if {!$first} {
+  set spef_all [expr {[info exists ::env(ECO_SPEF_ALL)] && $::env(ECO_SPEF_ALL)}]
+  if {!$first && !$spef_all} {
     estimate_parasitics -placement
   } elseif {[info exists ::env(ECO_SPEF_DIR)] && [file exists [file join $::env(ECO_SPEF_DIR) ss_100C_1v60.spef]]} {
     foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
@@ -359,6 +684,12 @@ if {$eco_repair ne ""} {
   }
   if {"dontuse" in $eco_repair} {
     eco_dont_use
+  }
+  if {"straighten" in $eco_repair} {
+    eco_straighten
+  }
+  if {"slew" in $eco_repair} {
+    eco_slew_nets $snapshot
   }
   if {"design" in $eco_repair} {
     repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
@@ -441,6 +772,22 @@ if {$eco_route ne "none"} {
   write_db $::env(ECO_OUTPUT)
 }
 
+# The input's SDC goes with the output. An earlier round's 6_final.odb and
+# its checkpoint after the first detailed route (6_1_fill_routed.odb) have
+# none of their own: that round's 6_1_fill.sdc or, where its routing session
+# stopped early, its last repair session's SDC stands for it.
 if {[file normalize $::env(ECO_INPUT)] ne [file normalize $::env(ECO_OUTPUT)]} {
-  file copy -force [file rootname $::env(ECO_INPUT)].sdc [file rootname $::env(ECO_OUTPUT)].sdc
+  set folder [file dirname $::env(ECO_INPUT)]
+  set sdc ""
+  foreach candidate [list [file rootname $::env(ECO_INPUT)].sdc [file join $folder 6_1_fill.sdc] \
+      [file join $folder eco_mode2g5.sdc]] {
+    if {[file exists $candidate]} {
+      set sdc $candidate
+      break
+    }
+  }
+  if {$sdc eq ""} {
+    error "eco: no SDC beside $::env(ECO_INPUT)"
+  }
+  file copy -force $sdc [file rootname $::env(ECO_OUTPUT)].sdc
 }
