@@ -278,6 +278,23 @@ proc eco_dont_use {} {
   puts "eco_dont_use: $swapped cells swapped"
 }
 
+# A cell name of the form base_N that no cell of the database has yet: a
+# later round on a database that an earlier round changed finds that
+# round's names taken, and dbInst_create gives no cell for a name in use
+# (trial eco-9b stopped so at antenna_buffer_0)
+proc unique_inst_name {base} {
+  if {![info exists ::unique_inst_next($base)]} {
+    set ::unique_inst_next($base) 0
+  }
+  while {[[db_block] findInst "${base}_$::unique_inst_next($base)"] ne "NULL" || \
+    [[db_block] findNet "${base}_$::unique_inst_next($base)_out"] ne "NULL"} {
+    incr ::unique_inst_next($base)
+  }
+  set name "${base}_$::unique_inst_next($base)"
+  incr ::unique_inst_next($base)
+  return $name
+}
+
 # SRAM pins over the antenna limit
 # The SRAM's LEF gives its inputs a small gate area, and four address nets
 # of route-8 kept met3 antennas at the SRAM pin after five repair rounds, as
@@ -313,8 +330,11 @@ proc eco_antenna_buffers {} {
       error "eco_antenna_buffers: no pin $pin"
     }
     set net [$iterm getNet]
-    set name "antenna_buffer_$index"
+    set name [unique_inst_name antenna_buffer]
     set buffer [odb::dbInst_create $block $master $name]
+    if {$buffer eq "NULL"} {
+      error "eco_antenna_buffers: no cell made as $name"
+    }
     place_centered $buffer {*}[iterm_center $iterm]
     set out [odb::dbNet_create $block ${name}_out]
     $iterm disconnect
@@ -487,9 +507,12 @@ proc eco_slew_nets {snapshot} {
         set at [list [expr {[lindex $from 0] + ([lindex $far_point 0] - [lindex $from 0]) / $count}] \
           [expr {[lindex $from 1] + ([lindex $far_point 1] - [lindex $from 1]) / $count}]]
       }
-      set name "eco_slew_$index"
+      set name [unique_inst_name eco_slew]
       incr index
       set buffer [odb::dbInst_create $block $master $name]
+      if {$buffer eq "NULL"} {
+        error "eco_slew_nets: no cell made as $name"
+      }
       place_centered $buffer {*}$at
       set out [odb::dbNet_create $block ${name}_out]
       $out setSigType [$current getSigType]
