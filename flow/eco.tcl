@@ -547,7 +547,8 @@ proc eco_slew_nets {snapshot} {
 # than ECO_STRAIGHTEN_SLACK of setup slack, a run of buffers whose outputs
 # each drive one input is spread evenly on the straight line between the
 # cells before and after the run, where that cuts the run's wire by at
-# least a fifth and 100 um.
+# least a fifth and 100 um, or where the run's first buffer stands more than
+# 50 um from a weak driver.
 proc is_buffer_master {name} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $name]
 }
@@ -641,22 +642,33 @@ proc eco_straighten {} {
       }
       set before [expr {$before + [manhattan $point $anchor_to]}]
       set after [manhattan $anchor_from $anchor_to]
-      if {$after > 0.8 * $before || $before - $after < [to_dbu 100.0]} {
+      # Behind a driver weaker than buf_8 (a register or a gate), the run's
+      # first buffer goes beside the driver and the others share the rest
+      # of the line: spread evenly in trial eco-9c, the first buffer behind
+      # u_ahb_regs/control_mode left the register 390 um of wire, and that
+      # path went from met to -0.41 ns
+      set driver_master [[[lindex [lindex $cells [expr {$start - 1}]] 0] getMaster] getName]
+      set weak [expr {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(8|12|16)$} $driver_master]}]
+      set gap [manhattan $anchor_from [iterm_center [lindex [lindex $run 0] 1]]]
+      set shorter [expr {$after <= 0.8 * $before && $before - $after >= [to_dbu 100.0]}]
+      set stranded [expr {$weak && $gap > [to_dbu 50.0]}]
+      if {!$shorter && !$stranded} {
         continue
       }
       set n [llength $run]
-      set k 1
+      set k [expr {$weak ? 0 : 1}]
+      set parts [expr {$weak ? $n : $n + 1}]
       foreach cell $run {
         set inst [lindex $cell 0]
-        set x [expr {[lindex $anchor_from 0] + ([lindex $anchor_to 0] - [lindex $anchor_from 0]) * $k / ($n + 1)}]
-        set y [expr {[lindex $anchor_from 1] + ([lindex $anchor_to 1] - [lindex $anchor_from 1]) * $k / ($n + 1)}]
+        set x [expr {[lindex $anchor_from 0] + ([lindex $anchor_to 0] - [lindex $anchor_from 0]) * $k / $parts}]
+        set y [expr {[lindex $anchor_from 1] + ([lindex $anchor_to 1] - [lindex $anchor_from 1]) * $k / $parts}]
         place_centered $inst $x $y
         dict set moved [$inst getName] 1
         incr k
       }
       incr runs
       set saved [expr {$saved + $before - $after}]
-      puts "eco_straighten: [join [lmap cell $run {[lindex $cell 0] getName}] { }]: [to_um $before] um -> [to_um $after] um"
+      puts "eco_straighten: [join [lmap cell $run {[lindex $cell 0] getName}] { }] behind $driver_master: [to_um $before] um -> [to_um $after] um"
     }
   }
   puts "eco_straighten: [llength $paths] paths, $runs runs of [dict size $moved] buffers moved, [to_um $saved] um of wire saved"
