@@ -91,3 +91,12 @@ ci-8,2026-12-21,a87fb70,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 
 switchover-netlist-eco8f,2026-12-21,0b9e022,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco8f at ss and ff, all seven parts: no runt, framing within its limit; shortest phase ss 5,936 ps root, 5,697 ps rx SRAM, 5,632 ps flop; ff 5,991 ps root, 5,930 ps tx SRAM, 5,980 ps flop, in steady 10G; SWITCHOVER FAIL at both corners (ff: one scenario passes); the flop probe behind rx store 3's clock gate again counts as interrupted in resets"
 eco-8d,2026-12-21,07ae639,eco,,,,,,,,"second round on eco-8c (dontuse design setup hold): stopped in its first session, as the swap step made the equivalence classes of every library at once (type error); the call was then dropped, which made find_equiv_cells crash, and now takes the cell's own library; see eco-8.rst"
 eco-8e,2026-12-21,112dc2b,eco,,,,,,,,"round from route-8 with placement estimates for repair: read before sign-off's SPEF or after it, repair_design stopped on EST-0104; read alone they put the worst setup path at +0.25 ns against -0.91 ns routed; the round keeps the SPEF and leaves design repair out; see eco-8.rst"
+eco-9a,2026-12-21,fd72ded,eco,,,,49,0,,,"make eco on eco-8f with sign-off's SPEF in every session (ECO_SPEF_LATER=1) and the steps clock straighten slew hold, leaves over 0.20 ns made clkbuf_16: 5 leaves, 13 buffers moved (3,762 um of wire less), 180 repeaters and 135 drivers sized on 255 slew nets, 13 shift hold buffers; 346 cells changed, 3,635 nets rerouted, 49 overflowed edges, detailed route 0 in 19 min; stopped after antenna rounds 90, 3, 3; see eco-9.rst"
+signoff-eco9p,2026-12-21,fd72ded,signoff,-0.621,,-0.057,,,,,"signoff run -D variant=eco9p --only slack,electrical,clocks on eco-9a's first detailed route: setup -0.621 ns (21), output lo_rx_data[57] -0.610 ns through a slew repeater, hold -0.057 ns in shift at ff (30), 302 slew pins (2.29 ns), 3 capacitance pins (177.4 fF), clock slew pass, HO port skew 0.534 ns; rerouted AHB nets of about 1,000 um at 300 to 540 fF; not kept"
+eco-9b,2026-12-21,fd72ded,eco,,,,,,,,"antenna round on eco-9a's checkpoint: stopped at once, as the name antenna_buffer_0 was taken (new names are unique since 820688d)"
+eco-9c,2026-12-21,fd72ded,eco,,,,,0,502036,,"make eco on eco-8f, SPEF in every session, steps clock straighten hold, leaves over 0.20 ns made clkbuf_16: 5 leaves, 13 buffers moved, 3 hold buffers in mode10g, 40 in shift; 61 cells changed, 548 nets rerouted, detailed route 0, antenna rounds 21, 1, 0; about 45 min on 12 threads; see eco-9.rst"
+signoff-7,2026-12-21,fd72ded,signoff,-0.407,,0.045,,,502036,,"whole signoff run -D variant=eco9c -j 11 --record on eco-9c (record in runs/signoff.csv): 24 checks read as passed, clocks check with every item passed (open only by its pending row), slack open (setup -0.407 ns, 20 endpoints, u_ahb_regs/control_mode into tx store 3 write pointers; hold and outputs met), electrical open (433 slew pins at ss, worst 1.852 ns at u_ahb_regs/place22035/A; 1 capacitance pin, 142.8 fF); DRC result and verdict not read before the machine was replaced; power 184.4 mW"
+clock-eco9c,2026-12-21,fd72ded,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-9c: insertion 4.49 ns sys and 5.58 to 5.61 ns HO (missed), skew 0.484 ns sys (met) and 0.670 ns HO (missed); 24 items, 9 failed"
+scan-eco9c,2026-12-21,fd72ded,final,,,,,,,,"scripts/run_scan_shift.sh on eco-9c: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
+eco-9d,2026-12-21,d747663,eco,,,,,,,,"make eco on eco-9c with the SPEF of signoff-7, steps straighten hold: 8 runs of 19 buffers moved (the control_mode run back beside its register), no hold buffer, 26 cells changed, 292 nets rerouted, first detailed route 0; lost with the machine in its antenna round, before sign-off"
+ci-9,2026-12-21,d747663,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, about 35 minutes beside the flow of variant r8 rebuilt from synthesis"
