@@ -204,7 +204,13 @@ OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floo
 SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 
+# The ECO round repairs on sign-off's own parasitics of the routed
+# database, so sign-off extracts them first (build/signoff/VARIANT) and
+# reports the slack that the round starts from; that slack fails on the
+# routed database before the round, so only a missing SPEF stops here.
 signoff: final
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --only parasitics,slack \
+	  --out build/signoff/$(VARIANT) || test -f $(ECO_SPEF_DIR)/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory eco
 	@status=0; \
 	for script in $(OWN_CHECKS); do \
@@ -258,17 +264,23 @@ ECO_ROUTING ?= incremental
 # repair on EST-0104, and read alone they put the worst setup path at
 # +0.25 ns against -0.91 ns routed (eco-8e). Design repair is left out, as
 # its long-wire buffers, seen light, routed into 300 fF loads (eco-8c).
-ECO_FIRST_REPAIR ?= clock antenna setup hold
+# The steps run in the order given. Setup repair comes before straighten,
+# so that it works on the routed parasitics and the runs that it leaves
+# failing are then laid straight (round 10 on route-8, in one round what
+# eco-8f and eco-9c took two for). Leaves whose measured slew at ss is over
+# ECO_CLOCK_LEAF_SLEW are made clkbuf_16 (eco-9c: clock slew at tt passed).
+ECO_FIRST_REPAIR ?= clock antenna setup straighten hold
 ECO_ANTENNA_ROUNDS ?= 10
-# A second round on a database that sign-off has judged (eco-9 on eco-8f)
-# takes ECO_FIRST_REPAIR="clock straighten slew hold" and ECO_SPEF_LATER=1,
-# so that the shift and mode2g5 sessions read sign-off's SPEF too, and
-# ECO_CLOCK_LEAF_SLEW=0.20; the defaults below leave round one as it ran.
-ECO_SPEF_LATER ?= 0
+# With ECO_SPEF_LATER=1 the shift and mode2g5 sessions read sign-off's SPEF
+# too (hold in shift on eco-8f: -0.026 ns so, +0.05 ns on placement
+# estimates, -0.044 ns at sign-off). The slew step (eco-9a) is left out:
+# its repeaters' nets were rerouted round the wires kept and loaded their
+# drivers with 300 to 540 fF.
+ECO_SPEF_LATER ?= 1
 # The repair of the shift and mode2g5 sessions; empty for a round that
 # only mends what an earlier round's routing left (eco-9b: SRAM antennas)
 ECO_LATER_REPAIR ?= hold
-ECO_CLOCK_LEAF_SLEW ?= 1e9
+ECO_CLOCK_LEAF_SLEW ?= 0.20
 ECO_SLEW_GOAL ?= 0.65
 ECO_REPEATER_SPACING ?= 600
 ECO_STRAIGHTEN_BELOW ?= 0.1

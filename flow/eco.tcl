@@ -711,31 +711,29 @@ if {$eco_repair ne ""} {
   remove_fillers
   set snapshot [placement_snapshot]
   set before [sta::network_leaf_instance_count]
-  if {"clock" in $eco_repair} {
-    eco_clock_leaves
-  }
-  if {"antenna" in $eco_repair} {
-    eco_antenna_buffers
-  }
-  if {"dontuse" in $eco_repair} {
-    eco_dont_use
-  }
-  if {"straighten" in $eco_repair} {
-    eco_straighten
-  }
-  if {"slew" in $eco_repair} {
-    eco_slew_nets $snapshot
-  }
-  if {"design" in $eco_repair} {
-    repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
-      -cap_margin $::env(CAP_MARGIN)
-  }
-  if {"setup" in $eco_repair} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-      -max_iterations 400
-  }
-  if {"hold" in $eco_repair} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # The steps run in the order listed, so that a round can repair setup on
+  # the routed parasitics before it straightens the runs (round 10)
+  foreach step $eco_repair {
+    switch -exact -- $step {
+      clock { eco_clock_leaves }
+      antenna { eco_antenna_buffers }
+      dontuse { eco_dont_use }
+      straighten { eco_straighten }
+      slew { eco_slew_nets $snapshot }
+      design {
+        repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+          -cap_margin $::env(CAP_MARGIN)
+      }
+      setup {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+          -max_iterations 400
+      }
+      hold { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) }
+      default { error "eco: unknown repair step $step" }
+    }
+    puts "eco: after $step"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
   }
   puts "eco: [expr {[sta::network_leaf_instance_count] - $before}] cells added"
   source $::env(FLOW_DIR)/hooks/padding.tcl
