@@ -269,7 +269,9 @@ ECO_ROUTING ?= incremental
 # failing are then laid straight (round 10 on route-8, in one round what
 # eco-8f and eco-9c took two for). Leaves whose measured slew at ss is over
 # ECO_CLOCK_LEAF_SLEW are made clkbuf_16 (eco-9c: clock slew at tt passed).
-ECO_FIRST_REPAIR ?= clock antenna setup straighten hold
+# isolate puts a buf_16 between a register or gate on a failing path and
+# its long net of several loads (eco-10a: u_ahb_regs/control_mode).
+ECO_FIRST_REPAIR ?= clock antenna isolate setup straighten hold
 ECO_ANTENNA_ROUNDS ?= 10
 # With ECO_SPEF_LATER=1 the shift and mode2g5 sessions read sign-off's SPEF
 # too (hold in shift on eco-8f: -0.026 ns so, +0.05 ns on placement
@@ -284,6 +286,7 @@ ECO_CLOCK_LEAF_SLEW ?= 0.20
 ECO_SLEW_GOAL ?= 0.65
 ECO_REPEATER_SPACING ?= 600
 ECO_STRAIGHTEN_BELOW ?= 0.1
+ECO_ISOLATE_ABOVE ?= 0.5
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
 # OpenROAD reads the script as it runs, so a round may run from a copy of
 # flow/ while the script is edited
@@ -293,7 +296,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
   ECO_SPEF_ALL=$(ECO_SPEF_LATER) ECO_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_SLEW_TARGET=$(ECO_SLEW_GOAL) \
-  ECO_REPEATER_UM=$(ECO_REPEATER_SPACING) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) \
+  ECO_REPEATER_UM=$(ECO_REPEATER_SPACING) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) ECO_ISOLATE_SLEW=$(ECO_ISOLATE_ABOVE) \
   $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT)
 
 eco: eco-repair eco-route

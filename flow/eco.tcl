@@ -1,7 +1,8 @@
 # ECO round on the routed database, one session per step
 #
 # A repair session reads one sign-off mode's SDC, repairs what ECO_REPAIR
-# names (clock, antenna, dontuse, straighten, slew, design, setup, hold) and
+# names (clock, antenna, dontuse, isolate, straighten, slew, design, setup,
+# hold), in that list's order, and
 # legalizes the changed cells. It
 # routes nothing: the round's last session (ECO_ROUTE incremental or full)
 # routes once for all of them. ECO_SNAPSHOT keeps the place and master of
@@ -674,6 +675,67 @@ proc eco_straighten {} {
   puts "eco_straighten: [llength $paths] paths, $runs runs of [dict size $moved] buffers moved, [to_um $saved] um of wire saved"
 }
 
+# Drivers isolated from long nets on failing paths
+# Sign-off of the first detailed route of round 10 (eco-10a) misses setup on
+# u_ahb_regs/control_mode: the sdfrbp_2 register drives 171 fF over six
+# loads across the die, at a slew of 1.56 ns and 1.96 ns of delay, and
+# repair_timing could not buffer it (RSZ-0075, makeBufferedNet failed); the
+# library has no stronger scan flop. Along each path with negative setup
+# slack, a register or gate (not a buffer, which setup repair sizes) whose
+# output slew exceeds ECO_ISOLATE_SLEW and whose net has more than one load
+# gets a buf_16 beside it that takes the whole net over, so that the driver
+# sees only the buffer's input. The net keeps its parasitics in the session
+# with the buffer as its driver.
+proc eco_isolate_drivers {} {
+  set limit $::env(ECO_ISOLATE_SLEW)
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 0]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  set block [db_block]
+  set done {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[catch {$iterm getInst} inst] || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $done [$net getId]]
+          || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver_master [[$inst getMaster] getName]
+      if {[is_buffer_master $driver_master] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      set slew [get_property $pin slew_max]
+      if {$loads < 2 || $slew eq "" || $slew <= $limit} {
+        continue
+      }
+      set name [unique_inst_name eco_isolate]
+      set buffer [odb::dbInst_create $block $master $name]
+      if {$buffer eq "NULL"} {
+        error "eco_isolate_drivers: no cell made as $name"
+      }
+      place_centered $buffer {*}[iterm_center $iterm]
+      set input [odb::dbNet_create $block ${name}_in]
+      $iterm disconnect
+      $iterm connect $input
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $net
+      dict set done [$net getId] 1
+      puts "eco_isolate_drivers: [$inst getName] ($driver_master, slew [format %.3f $slew] ns, $loads loads) behind $name"
+    }
+  }
+  puts "eco_isolate_drivers: [llength $paths] failing paths, [dict size $done] drivers isolated"
+}
+
 # Parasitics
 # The first session reads sign-off's SPEF of the routed input where
 # sign-off has run on it, else extracts the routed wires. Later repair
@@ -719,6 +781,7 @@ if {$eco_repair ne ""} {
       antenna { eco_antenna_buffers }
       dontuse { eco_dont_use }
       straighten { eco_straighten }
+      isolate { eco_isolate_drivers }
       slew { eco_slew_nets $snapshot }
       design {
         repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
