@@ -40,8 +40,26 @@ proc eco_report {label} {
 }
 
 # A cell's place and master, kept before repair and compared after
+# The pins' nets count too: setup repair swaps the pins of commutative
+# gates in place, and in round 10 (eco-10a) four swapped cells kept the old
+# wires, which reached the other pin; sign-off found their nets open. The
+# orientation counts, as legalization may flip a cell in place.
 proc cell_state {inst} {
-  return [list [$inst getLocation] [[$inst getMaster] getName]]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient] $pins]
+}
+
+# Cells that repair and legalization may touch: logic and the antenna
+# diodes, which the flow's routing placed (eco-10a: a diode that
+# legalization moved a row kept its old wire and left its net open)
+proc eco_cell {inst} {
+  return [expr {[[$inst getMaster] getType] in {CORE CORE_ANTENNACELL}}]
 }
 
 proc placement_snapshot {} {
@@ -84,7 +102,7 @@ proc read_snapshot {file} {
 # Unchanged cells stay where they are: only new and resized cells move
 proc lock_cells {status {snapshot {}}} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+    if {![eco_cell $inst] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
       continue
     }
     if {$status eq "LOCKED" && ![cell_unchanged $snapshot $inst]} {
@@ -105,7 +123,7 @@ proc changed_nets {snapshot} {
   set buckets {}
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
+    if {![eco_cell $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -846,8 +864,30 @@ if {$eco_route ne "none"} {
   # DRT-0352 (trial eco-8a, 23 edges of overflow left by the wires kept). A
   # global route that accepts it renews the guides before each round.
   set rounds 0
+  # A cell that the diodes' legalization moves loses its wires' reach, so
+  # its nets are routed again with the round's
   while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    set before_round [placement_snapshot]
     repair_antennas
+    set moved_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[eco_cell $inst] && [dict exists $before_round [$inst getName]]
+          && ![cell_unchanged $before_round $inst]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set moved_nets [$net getId] $net
+          }
+        }
+      }
+    }
+    foreach net [dict values $moved_nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: antenna round [expr {$rounds + 1}], [dict size $moved_nets] nets of moved cells to route again"
     global_route {*}$grt_args -allow_congestion
     detailed_route {*}$drt_args
     incr rounds
