@@ -55,9 +55,11 @@ proc cell_state {inst} {
   return [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient] $pins]
 }
 
-# Cells that repair and legalization may touch: logic and the antenna
-# diodes, which the flow's routing placed (eco-10a: a diode that
-# legalization moved a row kept its old wire and left its net open)
+# Cells whose change reroutes their nets: logic and the antenna diodes,
+# which legalization may move (eco-10a: a diode moved a row kept its old
+# wire and left its net open). Diodes are not locked: locked, two of them
+# broke the padding of their new neighbours and legalization stopped
+# (DPL-0033, first try of eco-10c).
 proc eco_cell {inst} {
   return [expr {[[$inst getMaster] getType] in {CORE CORE_ANTENNACELL}}]
 }
@@ -102,7 +104,7 @@ proc read_snapshot {file} {
 # Unchanged cells stay where they are: only new and resized cells move
 proc lock_cells {status {snapshot {}}} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![eco_cell $inst] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
       continue
     }
     if {$status eq "LOCKED" && ![cell_unchanged $snapshot $inst]} {
