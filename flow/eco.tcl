@@ -124,15 +124,39 @@ proc changed_nets {snapshot} {
   set reach [expr {3 * $units}]
   set buckets {}
   set changed {}
+  set rewired {}
+  set rewired_cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![eco_cell $inst]} {
       continue
     }
     set box [$inst getBBox]
     dict lappend buckets "[expr {[$box xMin] / $step}] [expr {[$box yMin] / $step}]" $inst
-    if {![cell_unchanged $snapshot $inst]} {
-      lappend changed $inst
+    if {[cell_unchanged $snapshot $inst]} {
+      continue
     }
+    # A cell that only changed its pins' nets (a gate clone's register, a
+    # swapped pin) stays where it was: the old and new nets of those pins
+    # go, and its neighbours keep their wires
+    set name [$inst getName]
+    set state [cell_state $inst]
+    if {[dict exists $snapshot $name] && [lrange [dict get $snapshot $name] 0 2] eq [lrange $state 0 2]} {
+      set old_pins [lindex [dict get $snapshot $name] 3]
+      set new_pins [lindex $state 3]
+      foreach {pin net_name} [concat $old_pins $new_pins] {
+        if {[dict exists $old_pins $pin] && [dict exists $new_pins $pin]
+            && [dict get $old_pins $pin] eq [dict get $new_pins $pin]} {
+          continue
+        }
+        set net [[ord::get_db_block] findNet $net_name]
+        if {$net ne "NULL"} {
+          dict set rewired [$net getId] $net
+        }
+      }
+      incr rewired_cells
+      continue
+    }
+    lappend changed $inst
   }
   set touched {}
   foreach inst $changed {
@@ -165,7 +189,13 @@ proc changed_nets {snapshot} {
       }
     }
   }
-  puts "eco: [llength $changed] cells changed, [dict size $touched] with their neighbours"
+  dict for {id net} $rewired {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $id $net
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $touched] with their neighbours;\
+    $rewired_cells cells rewired in place"
   return [dict values $nets]
 }
 
