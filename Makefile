@@ -266,7 +266,7 @@ ECO_ROUTING ?= incremental
 # its long-wire buffers, seen light, routed into 300 fF loads (eco-8c).
 # The steps run in the order given. Setup repair comes before straighten,
 # so that it works on the routed parasitics and the runs that it leaves
-# failing are then laid straight (round 10 on route-8, in one round what
+# failing are then laid straight (round 10 on route-9, in one round what
 # eco-8f and eco-9c took two for). Leaves whose measured slew at ss is over
 # ECO_CLOCK_LEAF_SLEW are made clkbuf_16 (eco-9c: clock slew at tt passed).
 # isolate puts a buf_16 between a register or gate on a failing path and
