@@ -100,3 +100,13 @@ clock-eco9c,2026-12-21,fd72ded,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-9
 scan-eco9c,2026-12-21,fd72ded,final,,,,,,,,"scripts/run_scan_shift.sh on eco-9c: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
 eco-9d,2026-12-21,d747663,eco,,,,,,,,"make eco on eco-9c with the SPEF of signoff-7, steps straighten hold: 8 runs of 19 buffers moved (the control_mode run back beside its register), no hold buffer, 26 cells changed, 292 nets rerouted, first detailed route 0; lost with the machine in its antenna round, before sign-off"
 ci-9,2026-12-21,d747663,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, about 35 minutes beside the flow of variant r8 rebuilt from synthesis"
+route-9,2026-12-21,d747663,final,-0.658,-14.93,-0.039,0,0,,37969,"make final VARIANT=r8 NUM_CORES=11 from an empty build/ on a new machine (RTL 78b5786): 3 h 14 min, detailed routing 2 h 33 min, first pass 34,870 violations (route-8 34,341), 0 at the end, antenna rounds 719, 84, 22, 6, 5 nets; 35,783 standard cells and 2,186 diodes; slack from signoff-r9; see route-9.rst"
+signoff-r9,2026-12-21,d747663,signoff,-0.658,,-0.039,,,,,"signoff run -D variant=r8 --only parasitics,slack on route-9 (4 min, the SPEF of round 10): setup -0.658 ns (46, u_ahb_regs/channel_enable[1] into tx store 1 write pointer), lo_rx_data[53] -0.371 ns, hold -0.039 ns in shift at ff (10, event synchronizer 23)"
+eco-10a,2026-12-21,d552492,eco,,,,40,0,,,"make eco on route-9 with the new defaults (clock antenna setup straighten hold, SPEF in every session, leaves over 0.20 ns): setup -0.658 to -0.032 ns in session, 31 buffers straightened (7,112 um less), 48 hold buffers; 6,820 nets rerouted, antenna rounds 68, 9, 0; 48 min on 14 threads; six nets left open (swapped pins, a moved diode), found by sign-off's parasitics check; not kept; see eco-10.rst"
+signoff-eco10p,2026-12-21,d552492,signoff,-0.396,,-0.003,,,,,"signoff run --only slack,electrical,clocks on eco-10a's first detailed route: setup -0.396 ns (27, u_ahb_regs/control_mode, an sdfrbp_2 at 171 fF and 1.56 ns slew), hold -0.003 ns, 386 slew pins at ss (1.85 ns), 4 capacitance pins, 10 clock pins over 150 ps at tt (253.8 ps)"
+eco-10b,2026-12-21,e30588a,eco,,,,,,,,second round on eco-10a with the isolate step: stopped in its first session once eco-10a's open nets were found
+eco-10c,2026-12-21,84c19a5,eco,-0.286,-2.362,-0.003,48,0,,,"make eco on route-9 with isolate (buf_16 behind control_mode and channel_enable[1]), setup -0.729 to +0.032 ns in session, 24 buffers straightened, 48 hold buffers; first routing session stopped (14,505 nets), then make eco-route with rewired cells sending only their changed pins' nets: 6,846 nets, detailed route 0, antenna rounds 65, 10, 1, 0; 41 min on 14 threads; see eco-10.rst"
+signoff-8,2026-12-21,84c19a5,signoff,-0.286,-2.362,-0.003,,0,,,"whole signoff run -D variant=eco10c -j 12 --record on eco-10c: SIGNOFF FAIL with 26 checks passed (DRC 0 in 33 min, LVS, IR 0.569%, power 184.3 mW, 38,441 placed cells); slack open (setup -0.286 ns, 15 endpoints; hold -0.003 ns, 1), electrical open (481 slew pins at ss, worst 1.72 ns; 1 capacitance pin, 119.2 fF), clocks fail (11 pins over 150 ps at tt, 266.9 ps; its pending row had been taken out); LVS, parasitics, antenna, routing, IR, equiv, gatesim 24 of 24 pass"
+clock-eco10c,2026-12-21,84c19a5,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-10c with signoff-8's SPEF: insertion 4.66 ns sys and 5.57 ns HO (5.60 ns in mode2g5), missed; skew 0.572 ns sys (met) and 0.729 ns HO (missed)"
+scan-eco10c,2026-12-21,84c19a5,final,,,,,,,,"scripts/run_scan_shift.sh on eco-10c: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
+ci-10,2026-12-21,84c19a5,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, beside ECO routing (at nice 19)"
