@@ -5,8 +5,8 @@
 # hold), in that list's order, and
 # legalizes the changed cells. It
 # routes nothing: the round's last session (ECO_ROUTE incremental or full)
-# routes once for all of them. ECO_SNAPSHOT keeps the place and master of
-# every cell of the routed input, written by the first session and read by
+# routes once for all of them. ECO_SNAPSHOT keeps the place, master,
+# orientation and pin nets of every cell of the routed input, written by the first session and read by
 # the routing session to find the changed nets.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -39,8 +39,8 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# A cell's place and master, kept before repair and compared after
-# The pins' nets count too: setup repair swaps the pins of commutative
+# A cell's place, master, orientation and pins' nets, kept before repair
+# and compared after. The pins' nets count: setup repair swaps the pins of commutative
 # gates in place, and in round 10 (eco-10a) four swapped cells kept the old
 # wires, which reached the other pin; sign-off found their nets open. The
 # orientation counts, as legalization may flip a cell in place.
@@ -184,13 +184,13 @@ proc changed_nets {snapshot} {
   foreach inst [dict values $touched] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      if {[routed_net $net]} {
         dict set nets [$net getId] $net
       }
     }
   }
   dict for {id net} $rewired {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {[routed_net $net]} {
       dict set nets $id $net
     }
   }
@@ -199,10 +199,15 @@ proc changed_nets {snapshot} {
   return [dict values $nets]
 }
 
+# A net that the router routes: not a supply, not special
+proc routed_net {net} {
+  return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
 proc signal_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {[routed_net $net]} {
       lappend nets $net
     }
   }
@@ -346,6 +351,35 @@ proc unique_inst_name {base} {
   return $name
 }
 
+# A new buffer of the master beside a pin, on a net of its own: at a load
+# pin it takes the pin off its net (NAME_out between buffer and pin); at a
+# driver pin it takes the whole net over (NAME_in between pin and buffer)
+proc buffer_at_pin {iterm master base side} {
+  set block [db_block]
+  set name [unique_inst_name $base]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$buffer eq "NULL"} {
+    error "buffer_at_pin: no cell made as $name"
+  }
+  place_centered $buffer {*}[iterm_center $iterm]
+  set net [$iterm getNet]
+  $iterm disconnect
+  if {$side eq "load"} {
+    set out [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $iterm connect $out
+  } elseif {$side eq "driver"} {
+    set in [odb::dbNet_create $block ${name}_in]
+    $iterm connect $in
+    [$buffer findITerm A] connect $in
+    [$buffer findITerm X] connect $net
+  } else {
+    error "buffer_at_pin: side is $side, expected load or driver"
+  }
+  return $buffer
+}
+
 # SRAM pins over the antenna limit
 # The SRAM's LEF gives its inputs a small gate area, and four address nets
 # of route-8 kept met3 antennas at the SRAM pin after five repair rounds, as
@@ -380,18 +414,7 @@ proc eco_antenna_buffers {} {
     if {$iterm eq "NULL"} {
       error "eco_antenna_buffers: no pin $pin"
     }
-    set net [$iterm getNet]
-    set name [unique_inst_name antenna_buffer]
-    set buffer [odb::dbInst_create $block $master $name]
-    if {$buffer eq "NULL"} {
-      error "eco_antenna_buffers: no cell made as $name"
-    }
-    place_centered $buffer {*}[iterm_center $iterm]
-    set out [odb::dbNet_create $block ${name}_out]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    $iterm connect $out
+    buffer_at_pin $iterm $master antenna_buffer load
     incr index
   }
   puts "eco_antenna_buffers: $index SRAM pins over the antenna limit, each behind a buf_4"
@@ -431,7 +454,7 @@ proc slow_nets {target} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {[routed_net $net]} {
       dict set nets [$net getId] $net
     }
   }
@@ -604,18 +627,22 @@ proc is_buffer_master {name} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $name]
 }
 
-proc single_load {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return 0
-  }
+proc input_count {net} {
   set loads 0
   foreach other [$net getITerms] {
     if {[$other isInputSignal]} {
       incr loads
     }
   }
-  return [expr {$loads == 1}]
+  return $loads
+}
+
+proc single_load {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  return [expr {[input_count $net] == 1}]
 }
 
 proc movable_cell {cell moved} {
@@ -741,7 +768,6 @@ proc eco_isolate_drivers {} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max 0]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
-  set block [db_block]
   set done {}
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
@@ -758,29 +784,14 @@ proc eco_isolate_drivers {} {
       if {[is_buffer_master $driver_master] || [[$inst getMaster] getType] ne "CORE"} {
         continue
       }
-      set loads 0
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          incr loads
-        }
-      }
+      set loads [input_count $net]
       set slew [get_property $pin slew_max]
       if {$loads < 2 || $slew eq "" || $slew <= $limit} {
         continue
       }
-      set name [unique_inst_name eco_isolate]
-      set buffer [odb::dbInst_create $block $master $name]
-      if {$buffer eq "NULL"} {
-        error "eco_isolate_drivers: no cell made as $name"
-      }
-      place_centered $buffer {*}[iterm_center $iterm]
-      set input [odb::dbNet_create $block ${name}_in]
-      $iterm disconnect
-      $iterm connect $input
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm X] connect $net
+      set buffer [buffer_at_pin $iterm $master eco_isolate driver]
       dict set done [$net getId] 1
-      puts "eco_isolate_drivers: [$inst getName] ($driver_master, slew [format %.3f $slew] ns, $loads loads) behind $name"
+      puts "eco_isolate_drivers: [$inst getName] ($driver_master, slew [format %.3f $slew] ns, $loads loads) behind [$buffer getName]"
     }
   }
   puts "eco_isolate_drivers: [llength $paths] failing paths, [dict size $done] drivers isolated"
@@ -907,7 +918,7 @@ if {$eco_route ne "none"} {
           && ![cell_unchanged $before_round $inst]} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          if {[routed_net $net]} {
             dict set moved_nets [$net getId] $net
           }
         }
