@@ -76,7 +76,10 @@ stopped in its first session once the open nets were found.
 Round eco-10c
 -------------
 
-The same round with the script of 75222b4 and the step ``isolate`` before
+Its first try, with diodes locked as well as tracked, stopped in the
+``mode10g`` session: two locked diodes broke their new neighbours' padding
+and legalization ended on DPL-0033. Diodes are tracked but not locked
+since 18f908a. The round then ran with the step ``isolate`` before
 setup repair: along each path with negative setup slack, a register or
 gate whose output slew exceeds 0.5 ns and whose net has more than one load
 gets a buf_16 beside it, which takes the net over.

@@ -110,3 +110,5 @@ signoff-8,2026-12-21,84c19a5,signoff,-0.286,-2.362,-0.003,,0,,,"whole signoff ru
 clock-eco10c,2026-12-21,84c19a5,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-10c with signoff-8's SPEF: insertion 4.66 ns sys and 5.57 ns HO (5.60 ns in mode2g5), missed; skew 0.572 ns sys (met) and 0.729 ns HO (missed)"
 scan-eco10c,2026-12-21,84c19a5,final,,,,,,,,"scripts/run_scan_shift.sh on eco-10c: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
 ci-10,2026-12-21,84c19a5,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, beside ECO routing (at nice 19)"
+eco-10r,2026-12-21,4b6ee35,eco,,,,,,,,make eco-repair on route-9 with flow/eco.tcl after its buffer insertion and net tests became shared helpers: the three repair sessions logged exactly what eco-10c's did and wrote the same snapshot; the routing session was not rerun
+ci-11,2026-12-21,4b6ee35,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed"
