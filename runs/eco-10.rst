@@ -86,7 +86,7 @@ gets a buf_16 beside it, which takes the net over.
 
 ::
 
-   make eco VARIANT=r8 ECO_VARIANT=eco10c NUM_CORES=14 (script of 75222b4)
+   make eco VARIANT=r8 ECO_VARIANT=eco10c NUM_CORES=14 (repair sessions: script of 18f908a)
 
    mode10g  clock: as eco-10a -> setup -0.729 ns
             isolate: u_ahb_regs/channel_enable[1] (0.544 ns, 4 loads) and
