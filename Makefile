@@ -271,7 +271,10 @@ ECO_ROUTING ?= incremental
 # ECO_CLOCK_LEAF_SLEW are made clkbuf_16 (eco-9c: clock slew at tt passed).
 # isolate puts a buf_16 between a register or gate on a failing path and
 # its long net of several loads (eco-10a: u_ahb_regs/control_mode).
-ECO_FIRST_REPAIR ?= clock antenna isolate setup straighten hold
+# drive sizes up or buffers the weak drivers of nets over the slew goal,
+# first, while every net still has its routed parasitics (round 11: on
+# eco-10c 59 of the 110 nets over the limit had a driver over it)
+ECO_FIRST_REPAIR ?= drive clock antenna isolate setup straighten hold
 ECO_ANTENNA_ROUNDS ?= 10
 # With ECO_SPEF_LATER=1 the shift and mode2g5 sessions read sign-off's SPEF
 # too (hold in shift on eco-8f: -0.026 ns so, +0.05 ns on placement
@@ -287,6 +290,15 @@ ECO_SLEW_GOAL ?= 0.65
 ECO_REPEATER_SPACING ?= 600
 ECO_STRAIGHTEN_BELOW ?= 0.1
 ECO_ISOLATE_ABOVE ?= 0.5
+# A driver sized by the drive step comes under this slew at ss
+ECO_DRIVE_GOAL ?= 0.5
+# Layer adjustment of the routing session's global route, on met1 to met4
+# (the flow's are 0.2, 0.15, 0.1 and 0.1; flow/eco.tcl says why not here)
+ECO_ROUTE_ADJUST ?= 0
+# Nets whose wire is longer than this many times their pin box's half
+# perimeter plus this many um are routed again with the round's
+ECO_DETOUR_TIMES ?= 1.5
+ECO_DETOUR_LENGTH ?= 100
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
 # OpenROAD reads the script as it runs, so a round may run from a copy of
 # flow/ while the script is edited
@@ -297,6 +309,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
   ECO_SPEF_ALL=$(ECO_SPEF_LATER) ECO_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_SLEW_TARGET=$(ECO_SLEW_GOAL) \
   ECO_REPEATER_UM=$(ECO_REPEATER_SPACING) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) ECO_ISOLATE_SLEW=$(ECO_ISOLATE_ABOVE) \
+  ECO_DRIVE_SLEW=$(ECO_DRIVE_GOAL) ECO_ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUST) ECO_DETOUR_RATIO=$(ECO_DETOUR_TIMES) \
+  ECO_DETOUR_UM=$(ECO_DETOUR_LENGTH) \
   $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT)
 
 eco: eco-repair eco-route

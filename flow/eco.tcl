@@ -1,8 +1,8 @@
 # ECO round on the routed database, one session per step
 #
 # A repair session reads one sign-off mode's SDC, repairs what ECO_REPAIR
-# names (clock, antenna, dontuse, isolate, straighten, slew, design, setup,
-# hold), in that list's order, and
+# names (clock, antenna, dontuse, drive, isolate, straighten, slew, design,
+# setup, hold), in that list's order, and
 # legalizes the changed cells. It
 # routes nothing: the round's last session (ECO_ROUTE incremental or full)
 # routes once for all of them. ECO_SNAPSHOT keeps the place, master,
@@ -197,6 +197,93 @@ proc changed_nets {snapshot} {
   puts "eco: [llength $changed] cells changed, [dict size $touched] with their neighbours;\
     $rewired_cells cells rewired in place"
   return [dict values $nets]
+}
+
+# Detours
+# The routed length of a net, from its wire's paths (vias add none)
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    # END_DECODE
+    if {$opcode == 12} {
+      break
+    }
+    # PATH, JUNCTION, SHORT and VWIRE start a new run of points
+    if {$opcode <= 3} {
+      set previous {}
+      continue
+    }
+    # POINT and POINT_EXT
+    if {$opcode == 4 || $opcode == 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne {}} {
+        set total [expr {$total + [manhattan $previous $point]}]
+      }
+      set previous $point
+    }
+  }
+  return $total
+}
+
+proc pin_box_half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Signal nets, not among those given, whose wire runs more than
+# ECO_DETOUR_RATIO times its pin box's half perimeter plus ECO_DETOUR_UM.
+# An earlier round's reroute left such detours (eco-10c: u_ahb_regs/net21933
+# 132 um on route-9, 730 um after the round, its buf_2 then at 1.41 ns of
+# slew; 215 nets over 1.5 times plus 100 um against 144 on route-9), and
+# they go again with the round's nets. Clock leaves go too (eco-10c: the
+# 11 clock pins over 150 ps at tt hang on two of them, a gate clone's
+# 417 um for a pin box of 57 um and a leaf's 382 um for 118 um); nets with
+# a non-default rule, the trees' trunks, keep their wires.
+proc detoured_nets {given} {
+  set skip {}
+  foreach net $given {
+    dict set skip [$net getId] 1
+  }
+  set ratio $::env(ECO_DETOUR_RATIO)
+  set extra [to_dbu $::env(ECO_DETOUR_UM)]
+  set nets {}
+  set excess 0
+  foreach net [signal_nets] {
+    if {[dict exists $skip [$net getId]] || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set length [wire_length $net]
+    set box [pin_box_half_perimeter $net]
+    if {$length > $ratio * $box + $extra} {
+      lappend nets $net
+      set excess [expr {$excess + $length - $box}]
+    }
+  }
+  puts "eco: [llength $nets] detoured nets to route again, [to_um $excess] um over their pin boxes"
+  return $nets
 }
 
 # A net that the router routes: not a supply, not special
@@ -797,6 +884,101 @@ proc eco_isolate_drivers {} {
   puts "eco_isolate_drivers: [llength $paths] failing paths, [dict size $done] drivers isolated"
 }
 
+# Weak drivers of slow nets
+# Sign-off of eco-10c (signoff-8) counts 481 pins over the 0.75 ns slew
+# limit at ss on 110 nets. On 59 of them the driver's own output is over the
+# limit (an a21boi_1 at 1.72 ns, sdfrbp_1 registers at 1.55 ns into 107 fF,
+# buf_2 repeaters into 100 to 166 fF), and those carry 409 of the pins; the
+# other 51 have strong drivers and slow far ends. With sign-off's parasitics
+# read, each signal net with an input over ECO_SLEW_TARGET whose driver's
+# output is over it too gets the next larger cell of the driver's family
+# that brings the driver's output under ECO_DRIVE_SLEW, or, where no size
+# does (a register, the largest gate), a buf_16 beside the driver that
+# takes the net over, as the isolate step does. The net keeps its wire and
+# parasitics in the session. Nets of a cell that this session changed
+# before are left, as their parasitics are stale, and so are clock nets.
+proc larger_of_family {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+    return {}
+  }
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$cell eq ""} {
+    return {}
+  }
+  sta::make_equiv_cells [$cell liberty_library]
+  set sizes {}
+  foreach candidate [sta::find_equiv_cells $cell] {
+    set name [get_name $candidate]
+    if {[regexp {^(.*)_(\d+)$} $name -> other size] && $other eq $family && $size > $drive
+        && ![excluded_master $name]} {
+      lappend sizes [list $size $name]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $sizes] {lindex $pair 1}]
+}
+
+proc eco_drive_nets {snapshot} {
+  set target $::env(ECO_SLEW_TARGET)
+  set goal $::env(ECO_DRIVE_SLEW)
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  set sized 0
+  set isolated 0
+  set strong 0
+  set skipped 0
+  set nets [slow_nets $target]
+  foreach net $nets {
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      incr skipped
+      continue
+    }
+    set stale 0
+    foreach iterm [$net getITerms] {
+      if {![cell_unchanged $snapshot [$iterm getInst]]} {
+        set stale 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$stale || $driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      incr skipped
+      continue
+    }
+    set inst [$driver getInst]
+    set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "eco_drive_nets: no STA pin for [$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} {
+      incr strong
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    set cell [get_cells [$inst getName]]
+    set done 0
+    foreach bigger [larger_of_family $old] {
+      replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+      set now [get_property $pin slew_max]
+      if {$now ne "" && $now <= $goal} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      incr sized
+      puts "eco_drive_nets: [$inst getName] $old -> [[$inst getMaster] getName], slew [format %.3f $slew] -> [format %.3f $now] ns"
+      continue
+    }
+    # No size serves: the driver goes back to its own cell behind a buffer
+    if {[[$inst getMaster] getName] ne $old} {
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+    }
+    set buffer [buffer_at_pin $driver $master eco_drive driver]
+    incr isolated
+    puts "eco_drive_nets: [$inst getName] ($old, slew [format %.3f $slew] ns, [input_count $net] loads) behind [$buffer getName]"
+  }
+  puts "eco_drive_nets: [llength $nets] nets over $target ns, $sized drivers sized up, $isolated behind a buf_16, $strong with a driver under it, $skipped left (clock, port, stale)"
+}
+
 # Parasitics
 # The first session reads sign-off's SPEF of the routed input where
 # sign-off has run on it, else extracts the routed wires. Later repair
@@ -844,6 +1026,7 @@ if {$eco_repair ne ""} {
       straighten { eco_straighten }
       isolate { eco_isolate_drivers }
       slew { eco_slew_nets $snapshot }
+      drive { eco_drive_nets $snapshot }
       design {
         repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
           -cap_margin $::env(CAP_MARGIN)
@@ -891,9 +1074,26 @@ if {$eco_route ne "none"} {
       odb::dbWire_destroy $wire
     }
   }
+  if {$eco_route eq "incremental"} {
+    set nets [concat $nets [detoured_nets $nets]]
+  }
   puts "eco: [llength $nets] nets to route again"
   remove_fillers
   source $::env(FLOW_DIR)/hooks/pre_global_route.tcl
+  # The flow's layer adjustments keep room for wires not yet routed. Here
+  # the kept wires already take their own tracks out of the capacity, and
+  # the adjustments, taken off what is left, made crowded tiles look full:
+  # on the repair of eco-10c the guides of the nets to route again ran
+  # 696,623 um with them and 665,693 um without (pin boxes 551,754 um), and
+  # the nets whose guides ran over twice their pin box fell from 62 to 22
+  # (u_ahb_regs/net22529: guide 1,877 um, 925 um without, wire 895 um
+  # before the round and 1,832 um after it)
+  if {$eco_route eq "incremental"} {
+    foreach layer {met1 met2 met3 met4} {
+      set_global_routing_layer_adjustment $layer $::env(ECO_ROUTE_ADJUSTMENT)
+    }
+    puts "eco: layer adjustment $::env(ECO_ROUTE_ADJUSTMENT) on met1 to met4"
+  }
   pin_access
   set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
