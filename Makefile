@@ -195,29 +195,46 @@ check-floorplan-fault:
 	@test $$(grep -c '^FAIL' $(REPORTS)/check_floorplan_fault.log) -eq 1
 	@echo "check-floorplan-fault: the check failed on the bad settings, as it should"
 
-# Sign-off from a clean checkout: the flow to GDS, the ECO round, then
-# sign-off of the ECO's database with its record, the netlist switchover at
-# both corners and the project's own checks. Every check runs, and a missing
-# script fails.
+# Sign-off from a clean checkout: the flow to GDS, ECO_ROUNDS ECO rounds,
+# then sign-off of the last round's database with its record, the netlist
+# switchover at both corners and the project's own checks. Every check
+# runs, and a missing script fails.
 OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floorplan.tcl \
   scripts/check_clock_tree.tcl scripts/run_scan_shift.sh
-SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
+# The rounds run in the variants eco1, eco2 and so on, each from the one
+# before. Three rounds on route-9 (eco-10c, eco-11a, eco-12a) made the best
+# database.
+ECO_ROUNDS ?= 3
+SIGNOFF_ECO = eco$(ECO_ROUNDS)
+SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(SIGNOFF_ECO)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 
-# The ECO round repairs on sign-off's own parasitics of the routed
-# database, so sign-off extracts them first (build/signoff/VARIANT) and
-# reports the slack that the round starts from; that slack fails on the
-# routed database before the round, so only a missing SPEF stops here.
+# Each ECO round repairs on sign-off's own parasitics of the database
+# before it, so sign-off extracts them first (build/signoff/VARIANT) and
+# reports the slack that the round starts from; that slack may fail before
+# the last round, so only a missing SPEF stops here.
 signoff: final
+	@from=$(RESULTS)/6_final.odb; spef=$(CURDIR)/build/signoff/$(VARIANT); \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --only parasitics,slack \
-	  --out build/signoff/$(VARIANT) || test -f $(ECO_SPEF_DIR)/ss_100C_1v60.spef
-	$(MAKE) --no-print-directory eco
+	  --out $$spef || test -f $$spef/parasitics/ss_100C_1v60.spef || exit 1; \
+	round=1; \
+	while [ $$round -le $(ECO_ROUNDS) ]; do \
+	  $(MAKE) --no-print-directory eco ECO_VARIANT=eco$$round ECO_FROM=$$from \
+	    ECO_SPEF_DIR=$$spef/parasitics || exit 1; \
+	  from=$(BUILD)/results/sky130hd/odtu_slice/eco$$round/6_final.odb; \
+	  spef=$(CURDIR)/build/signoff/eco$$round; \
+	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
+	    signoff run $(SIGNOFF_CONFIG) -D variant=eco$$round -j $(NUM_CORES) --only parasitics,slack \
+	      --out $$spef || test -f $$spef/parasitics/ss_100C_1v60.spef || exit 1; \
+	  fi; \
+	  round=$$((round + 1)); \
+	done
 	@status=0; \
 	for script in $(OWN_CHECKS); do \
 	  if [ ! -f $$script ]; then echo "signoff: $$script is missing"; status=1; fi; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) -j $(NUM_CORES) --record \
-	  --out build/signoff/$(ECO_VARIANT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -j $(NUM_CORES) --record \
+	  --out build/signoff/$(SIGNOFF_ECO) || status=1; \
 	bash scripts/run_switchover.sh || status=1; \
 	for corner in ss ff; do \
 	  bash scripts/run_switchover.sh --netlist $(SIGNOFF_RESULTS) --corner $$corner || status=1; \
@@ -273,15 +290,20 @@ ECO_ROUTING ?= incremental
 # its long net of several loads (eco-10a: u_ahb_regs/control_mode).
 # drive sizes up or buffers the weak drivers of nets over the slew goal,
 # first, while every net still has its routed parasitics (round 11: on
-# eco-10c 59 of the 110 nets over the limit had a driver over it)
-ECO_FIRST_REPAIR ?= drive clock antenna isolate setup straighten hold
+# eco-10c 59 of the 110 nets over the limit had a driver over it); slew
+# then splits long nets whose far inputs are over it behind strong drivers
+# (round 12: on eco-11a, 45 nets of 1,000 to 1,500 um behind buf_12 and
+# buf_16, most into SRAM data pins)
+ECO_FIRST_REPAIR ?= drive slew clock antenna isolate setup straighten hold
 ECO_ANTENNA_ROUNDS ?= 10
 # With ECO_SPEF_LATER=1 the shift and mode2g5 sessions read sign-off's SPEF
 # too (hold in shift on eco-8f: -0.026 ns so, +0.05 ns on placement
-# estimates, -0.044 ns at sign-off). The slew step (eco-9a) is left out:
-# its repeaters' nets were rerouted round the wires kept and loaded their
-# drivers with 300 to 540 fF.
+# estimates, -0.044 ns at sign-off). The slew step's repeaters (eco-9a)
+# had their nets rerouted round the wires kept, into 300 to 540 fF, while
+# the routing session's global route took the flow's layer adjustments;
+# since round 11 it takes none. Clock nets get no repeater.
 ECO_SPEF_LATER ?= 1
+ECO_SLEW_CLOCKS ?= 0
 # The repair of the shift and mode2g5 sessions; empty for a round that
 # only mends what an earlier round's routing left (eco-9b: SRAM antennas)
 ECO_LATER_REPAIR ?= hold
@@ -310,7 +332,7 @@ ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_
   ECO_SPEF_ALL=$(ECO_SPEF_LATER) ECO_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_SLEW_TARGET=$(ECO_SLEW_GOAL) \
   ECO_REPEATER_UM=$(ECO_REPEATER_SPACING) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) ECO_ISOLATE_SLEW=$(ECO_ISOLATE_ABOVE) \
   ECO_DRIVE_SLEW=$(ECO_DRIVE_GOAL) ECO_ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUST) ECO_DETOUR_RATIO=$(ECO_DETOUR_TIMES) \
-  ECO_DETOUR_UM=$(ECO_DETOUR_LENGTH) \
+  ECO_DETOUR_UM=$(ECO_DETOUR_LENGTH) ECO_SLEW_CLOCK_NETS=$(ECO_SLEW_CLOCKS) \
   $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT)
 
 eco: eco-repair eco-route

@@ -600,7 +600,9 @@ proc largest_of_family {master} {
 # makes have no parasitics in the session, and its long-wire buffers, seen
 # light, routed into 300 fF loads (trial eco-8c). A net with a pin on a
 # cell that this session changed before is left, as its parasitics are
-# stale.
+# stale. Clock nets are left unless ECO_SLEW_CLOCK_NETS is 1: a repeater on
+# a trunk net adds a stage to its branches alone, and the HO tree's skew is
+# over its limit already (round 12).
 proc eco_slew_nets {snapshot} {
   set target $::env(ECO_SLEW_TARGET)
   set step [to_dbu $::env(ECO_REPEATER_UM)]
@@ -612,6 +614,7 @@ proc eco_slew_nets {snapshot} {
   set repeaters 0
   set skipped 0
   set index 0
+  set clocks [expr {[info exists ::env(ECO_SLEW_CLOCK_NETS)] && $::env(ECO_SLEW_CLOCK_NETS)}]
   foreach net $nets {
     set stale 0
     foreach iterm [$net getITerms] {
@@ -619,7 +622,7 @@ proc eco_slew_nets {snapshot} {
         set stale 1
       }
     }
-    if {$stale} {
+    if {$stale || (!$clocks && [$net getSigType] eq "CLOCK")} {
       incr skipped
       continue
     }
@@ -696,7 +699,7 @@ proc eco_slew_nets {snapshot} {
       }
     }
   }
-  puts "eco_slew_nets: [llength $nets] nets over $target ns, $skipped left as stale, $sized drivers sized up, $repeaters repeaters"
+  puts "eco_slew_nets: [llength $nets] nets over $target ns, $skipped left (stale or clock), $sized drivers sized up, $repeaters repeaters"
 }
 
 # Repeaters straightened along failing paths
@@ -1065,6 +1068,9 @@ if {$eco_route ne "none"} {
   set snapshot [read_snapshot $::env(ECO_SNAPSHOT)]
   if {$eco_route eq "incremental"} {
     set nets [changed_nets $snapshot]
+    # measured before any wire goes (round 11 measured them after, and its
+    # detoured nets kept their wires)
+    set nets [concat $nets [detoured_nets $nets]]
   } else {
     set nets [signal_nets]
   }
@@ -1073,9 +1079,6 @@ if {$eco_route ne "none"} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-  }
-  if {$eco_route eq "incremental"} {
-    set nets [concat $nets [detoured_nets $nets]]
   }
   puts "eco: [llength $nets] nets to route again"
   remove_fillers
