@@ -304,6 +304,8 @@ ECO_ANTENNA_ROUNDS ?= 10
 # since round 11 it takes none. Clock nets get no repeater.
 ECO_SPEF_LATER ?= 1
 ECO_SLEW_CLOCKS ?= 0
+# Nets with less setup slack than this (ns) get no repeater
+ECO_SLEW_MIN_SLACK ?= 1.0
 # The repair of the shift and mode2g5 sessions; empty for a round that
 # only mends what an earlier round's routing left (eco-9b: SRAM antennas)
 ECO_LATER_REPAIR ?= hold
@@ -321,6 +323,9 @@ ECO_ROUTE_ADJUST ?= 0
 # perimeter plus this many um are routed again with the round's
 ECO_DETOUR_TIMES ?= 1.5
 ECO_DETOUR_LENGTH ?= 100
+# A net of an unchanged neighbour of a changed cell keeps its wire when
+# that wire is longer than this many um
+ECO_NEIGHBOUR_KEEP ?= 300
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
 # OpenROAD reads the script as it runs, so a round may run from a copy of
 # flow/ while the script is edited
@@ -333,6 +338,7 @@ ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_
   ECO_REPEATER_UM=$(ECO_REPEATER_SPACING) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) ECO_ISOLATE_SLEW=$(ECO_ISOLATE_ABOVE) \
   ECO_DRIVE_SLEW=$(ECO_DRIVE_GOAL) ECO_ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUST) ECO_DETOUR_RATIO=$(ECO_DETOUR_TIMES) \
   ECO_DETOUR_UM=$(ECO_DETOUR_LENGTH) ECO_SLEW_CLOCK_NETS=$(ECO_SLEW_CLOCKS) \
+  ECO_NEIGHBOUR_KEEP_UM=$(ECO_NEIGHBOUR_KEEP) ECO_SLEW_SLACK=$(ECO_SLEW_MIN_SLACK) \
   $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT)
 
 eco: eco-repair eco-route

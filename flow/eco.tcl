@@ -72,6 +72,33 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+# A net whose parasitics still hold in the session: none of its cells moved,
+# changed master or flipped, and each of its pins was on it before. A cell
+# that changed another pin's net leaves this net as it was: in round 12 a
+# repeater on one SRAM data net made its SRAM count as changed, and the
+# slew step left the SRAM's other slow nets (46 nets) as stale.
+proc net_unchanged {snapshot net} {
+  set name [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set key [$inst getName]
+    if {![dict exists $snapshot $key]} {
+      return 0
+    }
+    set old [dict get $snapshot $key]
+    set now [cell_state $inst]
+    if {[lrange $old 0 2] ne [lrange $now 0 2]} {
+      return 0
+    }
+    set pin [[$iterm getMTerm] getName]
+    set old_pins [lindex $old 3]
+    if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $name} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc cell_unchanged {snapshot inst} {
   set name [$inst getName]
   return [expr {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [cell_state $inst]}]
@@ -180,8 +207,30 @@ proc changed_nets {snapshot} {
       }
     }
   }
+  # A neighbour's long nets keep their wires: rerouted, they came back 75
+  # to 88% longer in round 12 (u_ahb_regs/net22960: 984 um to 1,849 um
+  # behind the same buf_16), while the pins that the new cells crowd are
+  # reached again by the neighbour's short nets
+  set long [to_dbu $::env(ECO_NEIGHBOUR_KEEP_UM)]
+  set kept 0
   set nets {}
   foreach inst [dict values $touched] {
+    set changed_cell [expr {![cell_unchanged $snapshot $inst]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![routed_net $net] || [dict exists $nets [$net getId]]} {
+        continue
+      }
+      if {!$changed_cell && [wire_length $net] > $long} {
+        incr kept
+        continue
+      }
+      dict set nets [$net getId] $net
+    }
+  }
+  puts "eco: $kept long nets of neighbours keep their wires"
+  # a long net kept for one neighbour goes if a changed cell has a pin on it
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[routed_net $net]} {
@@ -336,6 +385,13 @@ proc eco_clock_leaves {} {
   foreach gate $gates {
     set sinks [gate_sinks $gate]
     set count [expr {([llength $sinks] + $::eco_gate_size - 1) / $::eco_gate_size}]
+    # A gate of fewer registers whose gated clock is over eco_leaf_slew at
+    # the slow corner is split too: sdlclkp_4 is the largest gate (eco-12a:
+    # a clone of six registers over 115 um at 0.33 ns, 186 ps at tt)
+    if {$count < 2 && [llength $sinks] >= 2
+        && [net_worst_slew [[$gate findITerm GCLK] getNet]] > $::eco_leaf_slew} {
+      set count 2
+    }
     if {$count < 2} {
       continue
     }
@@ -345,8 +401,12 @@ proc eco_clock_leaves {} {
     set test_enable [[$gate findITerm SCE] getNet]
     set copy 1
     foreach group [lrange $groups 1 end] {
-      set name "[$gate getName]_eco_$copy"
+      # an earlier round's clone may hold the name _eco_1
+      set name [unique_inst_name "[$gate getName]_eco"]
       set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      if {$clone eq "NULL"} {
+        error "eco_clock_leaves: no cell made as $name"
+      }
       place_centered $clone {*}[points_centroid $group]
       [$clone findITerm CLK] connect $clock
       [$clone findITerm GATE] connect $enable
@@ -613,15 +673,11 @@ proc eco_slew_nets {snapshot} {
   set sized 0
   set repeaters 0
   set skipped 0
+  set critical 0
   set index 0
   set clocks [expr {[info exists ::env(ECO_SLEW_CLOCK_NETS)] && $::env(ECO_SLEW_CLOCK_NETS)}]
   foreach net $nets {
-    set stale 0
-    foreach iterm [$net getITerms] {
-      if {![cell_unchanged $snapshot [$iterm getInst]]} {
-        set stale 1
-      }
-    }
+    set stale [expr {![net_unchanged $snapshot $net]}]
     if {$stale || (!$clocks && [$net getSigType] eq "CLOCK")} {
       incr skipped
       continue
@@ -637,12 +693,30 @@ proc eco_slew_nets {snapshot} {
     } else {
       set from [iterm_center $driver]
       set bigger [largest_of_family [[[$driver getInst] getMaster] getName]]
+      # A buf_8 or stronger is left as it is: sizing it reroutes the whole
+      # long net, and in round 12 such nets came back 35 to 85% longer
+      # (u_config_sync/net21704: 1,388 um to 1,868 um behind the buf_16 it
+      # became), while their far ends are slow from the wire, not the driver
+      if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} {
+        set bigger ""
+      }
       if {$bigger ne "" && [[[$driver getInst] getMaster] getType] eq "CORE"} {
         replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */$bigger] 0]
         incr sized
         if {[net_worst_slew $net] <= $target} {
           continue
         }
+      }
+    }
+    # No repeater on a net with less than ECO_SLEW_SLACK of setup slack:
+    # the session sees the repeaters' nets without wires, and in round 12
+    # two of them on the chain to lo_rx_data[99] took it to -0.17 ns
+    if {$driver ne ""} {
+      set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
+      if {$slack ne "" && $slack < $::env(ECO_SLEW_SLACK)} {
+        incr critical
+        continue
       }
     }
     set clock [expr {[$net getSigType] eq "CLOCK"}]
@@ -699,7 +773,7 @@ proc eco_slew_nets {snapshot} {
       }
     }
   }
-  puts "eco_slew_nets: [llength $nets] nets over $target ns, $skipped left (stale or clock), $sized drivers sized up, $repeaters repeaters"
+  puts "eco_slew_nets: [llength $nets] nets over $target ns, $skipped left (stale or clock), $sized drivers sized up, $critical left for their setup slack, $repeaters repeaters"
 }
 
 # Repeaters straightened along failing paths
@@ -934,12 +1008,7 @@ proc eco_drive_nets {snapshot} {
       incr skipped
       continue
     }
-    set stale 0
-    foreach iterm [$net getITerms] {
-      if {![cell_unchanged $snapshot [$iterm getInst]]} {
-        set stale 1
-      }
-    }
+    set stale [expr {![net_unchanged $snapshot $net]}]
     set driver [net_driver $net]
     if {$stale || $driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
       incr skipped
