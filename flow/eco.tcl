@@ -971,7 +971,8 @@ proc eco_isolate_drivers {} {
 # output is over it too gets the next larger cell of the driver's family
 # that brings the driver's output under ECO_DRIVE_SLEW, or, where no size
 # does (a register, the largest gate), a buf_16 beside the driver that
-# takes the net over, as the isolate step does. The net keeps its wire and
+# takes the net over, as the isolate step does, the driver keeping the
+# largest size tried. The net keeps its wire and
 # parasitics in the session. Nets of a cell that this session changed
 # before are left, as their parasitics are stale, and so are clock nets.
 proc larger_of_family {master} {
@@ -1040,13 +1041,12 @@ proc eco_drive_nets {snapshot} {
       puts "eco_drive_nets: [$inst getName] $old -> [[$inst getMaster] getName], slew [format %.3f $slew] -> [format %.3f $now] ns"
       continue
     }
-    # No size serves: the driver goes back to its own cell behind a buffer
-    if {[[$inst getMaster] getName] ne $old} {
-      replace_cell $cell [lindex [get_lib_cells */$old] 0]
-    }
+    # No size serves: the driver keeps the largest size tried and goes
+    # behind a buffer (round 13 put back the nor4b_1 it had tried to size,
+    # and behind the buf_16 it still made 1.24 ns)
     set buffer [buffer_at_pin $driver $master eco_drive driver]
     incr isolated
-    puts "eco_drive_nets: [$inst getName] ($old, slew [format %.3f $slew] ns, [input_count $net] loads) behind [$buffer getName]"
+    puts "eco_drive_nets: [$inst getName] ($old, now [[$inst getMaster] getName], slew [format %.3f $slew] ns, [input_count $net] loads) behind [$buffer getName]"
   }
   puts "eco_drive_nets: [llength $nets] nets over $target ns, $sized drivers sized up, $isolated behind a buf_16, $strong with a driver under it, $skipped left (clock, port, stale)"
 }

@@ -112,3 +112,13 @@ scan-eco10c,2026-12-21,84c19a5,final,,,,,,,,"scripts/run_scan_shift.sh on eco-10
 ci-10,2026-12-21,84c19a5,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed, beside ECO routing (at nice 19)"
 eco-10r,2026-12-21,4b6ee35,eco,,,,,,,,make eco-repair on route-9 with flow/eco.tcl after its buffer insertion and net tests became shared helpers: the three repair sessions logged exactly what eco-10c's did and wrote the same snapshot; the routing session was not rerun
 ci-11,2026-12-21,4b6ee35,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed"
+grt-eco10c-adj,2026-12-21,4fa0453,global_route,,,,,,,,"experiment on eco-10c's repaired database: the routing session's global route alone (6,846 nets) with the flow's layer adjustments and with none: guides 696,623 against 665,693 um (pin boxes 551,754 um), nets over twice their box plus 50 um 62 against 22, over three times plus 100 um 10 against 0; see eco-11.rst"
+eco-11a,2026-12-21,868eaec,eco,0.013,,0.019,0,0,,,"make eco from eco-10c on signoff-8's SPEF with the drive step (89 drivers sized up, 52 behind a buf_16) and no layer adjustment in the routing session's global route: 3,176 nets rerouted, detailed route 0, antenna rounds 47, 6, 0; the 110 detoured nets listed kept their wires (list made after the wires went); 52 min on 12 threads; see eco-11.rst"
+signoff-eco11a,2026-12-21,868eaec,signoff,0.013,,0.019,,,,,"signoff run -D variant=eco11a --only parasitics,slack,electrical,clocks: slack passes in every mode and corner; 117 slew pins at ss (2.47 ns, u_ahb_regs/_2399_ rerouted from 46 to 582 um), 6 at tt, 1 capacitance pin; 12 clock pins over 150 ps at tt (271.4 ps)"
+eco-12a,2026-12-21,58bdd40,eco,-0.169,,0.039,6,0,,,"make eco from eco-11a with the detour list made before the wires go and the slew step (92 repeaters): 1,448 nets rerouted (129 detoured), detailed route 0, antenna rounds 44, 5, 0; 40 min on 12 threads; see eco-11.rst"
+signoff-eco12a,2026-12-21,58bdd40,signoff,-0.169,,0.039,,,,,"signoff run -D variant=eco12a --only parasitics,slack,electrical,clocks: setup -0.030 ns (1) and lo_rx_data[99] -0.169 ns through two of the round's repeaters; 104 slew pins at ss on 41 nets, 39 at tt, 19 at ff; 1 capacitance pin; 6 clock pins over 150 ps at tt (186.3 ps)"
+eco-13a,2026-12-21,08e7105,eco,0.033,,0.037,0,0,,,"make eco from eco-12a: nets stale only by their own cells and pins, no repeater under 1 ns of slack, long nets of neighbours kept, gates split by slew (7 clones), 73 repeaters, 23 buffers straightened; 1,159 nets rerouted (129 detoured, 315 long neighbour nets kept), detailed route 0, antenna rounds 12, 0; 31 min on 12 threads; see eco-11.rst"
+signoff-eco13a,2026-12-21,08e7105,signoff,0.033,,0.037,,,,,"signoff run -D variant=eco13a --only parasitics,slack,electrical,clocks: slack passes in every mode and corner (setup +0.033 ns, hold +0.037 ns), every clock item passes; 68 slew pins at ss on 11 nets (1.64 ns), 42 at tt, 12 at ff; no capacitance pin"
+scan-eco13a,2026-12-21,08e7105,final,,,,,,,,"scripts/run_scan_shift.sh on eco-13a: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
+xcheck-9,2026-12-21,08e7105,rtl,,,,,,,,"scripts/run_xcheck.sh on RTL 78b5786: XCHECK PASS in 26 s"
+floorplan-r9,2026-12-21,08e7105,place,,,,,,,,"make check-floorplan on route-9's placement (variant r8, 3_place.odb): 14 items pass; utilization 46.8%, die 2,916.86 x 2,083.52 um, 8 chains of 565 to 793 flops"
