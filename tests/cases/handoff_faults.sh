@@ -7,18 +7,26 @@ design=odtu_slice
 python=${PYTHON_EXE:-python3}
 mkdir -p "$faults"
 
-# An east pin moved up by one track in the LEF alone
-sed -e '/^  PIN ho_tx_data\[0\]$/,/^  END ho_tx_data\[0\]$/s/RECT  2923.68 533.99 2924.68 534.29/RECT  2923.68 534.33 2924.68 534.63/' \
-  "$views/$design.lef" > "$faults/pin_moved.lef"
+# An east pin moved up by one track (0.34 um) in the LEF alone; the
+# rectangle is read from the LEF, as the die changed since the case was
+# first written
+awk '/^  PIN ho_tx_data\[0\]$/ { inside = 1 }
+     inside && !moved && $1 == "RECT" { printf "        RECT  %s %.2f %s %.2f ;\n", $2, $3 + 0.34, $4, $5 + 0.34; moved = 1; next }
+     /^  END ho_tx_data\[0\]$/ { inside = 0 }
+     { print }' "$views/$design.lef" > "$faults/pin_moved.lef"
 if cmp -s "$views/$design.lef" "$faults/pin_moved.lef"; then echo "handoff_faults: ho_tx_data[0] not found in the LEF"; exit 1; fi
 
-# The abstract as write_abstract_lef gives it, with every layer obstructed over the whole die
-awk '/^  OBS$/ { inside = 1 }
-     inside && /RECT/ { if (done[layer]++) next; sub(/RECT .*/, "RECT  0 0 2924.68 2088.96 ;") }
+# The abstract as write_abstract_lef gives it, with every layer obstructed
+# over the whole die, whose size the LEF's SIZE line gives
+size=$(awk '$1 == "SIZE" { print $2, $4; exit }' "$views/$design.lef")
+[ -n "$size" ] || { echo "handoff_faults: no SIZE in the LEF"; exit 1; }
+set -- $size
+awk -v width="$1" -v height="$2" '/^  OBS$/ { inside = 1 }
+     inside && /RECT/ { if (done[layer]++) next; sub(/RECT .*/, "RECT  0 0 " width " " height " ;") }
      inside && /LAYER/ { layer = $2 }
      /^  END$/ { inside = 0 }
      { print }' "$views/$design.lef" > "$faults/keepout_blocked.lef"
-grep -q 'RECT  0 0 2924.68 2088.96' "$faults/keepout_blocked.lef"
+grep -q "RECT  0 0 $1 $2 ;" "$faults/keepout_blocked.lef"
 
 # Two pins of the pin order swapped by name
 awk 'BEGIN { n = 0 } !/^#/ && $2 == "E" && n < 2 { names[n] = $1; lines[n] = $0; n++; if (n < 2) next;
