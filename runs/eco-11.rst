@@ -244,3 +244,59 @@ round 12 put after it (the isolation put the gate back to its own size,
 and the HO trunk net ``clknet_4_13_0_clock_trunk_ho_out_split_0_out``
 (a clkbuf_16 into 450 fF over 2,340 um, 0.81 ns at its driver, the same
 wire since route-9), which no step touches.
+
+Sign-off of eco-13a
+-------------------
+
+signoff-9, ``signoff run signoff/odtu_slice.toml -D variant=eco13a -j 12
+--record`` (commit 5b78a8a, 37 min, record in ``runs/signoff.csv``):
+SIGNOFF OPEN with 28 checks passed and electrical open on its pending row.
+
+====================================  ===================  ===================
+Figure                                eco-10c (signoff-8)  eco-13a (signoff-9)
+====================================  ===================  ===================
+setup, worst of all modes (ns)        -0.286 (15)          +0.033
+hold, worst of all modes (ns)         -0.003 (1)           +0.037
+clock checks                          slew fails           21 of 21 pass (119.6 ps, port skew 0.32 ns)
+slew pins over 0.75 ns at ss          481                  68 on 11 nets (1.64 ns)
+capacitance pins                      1                    0
+DRC, LVS                              0, 10 of 10          0, 10 of 10
+IR drop, power                        0.569%, 184.3 mW     0.570% (10.26 mV), 184.7 mW
+placed cells (with diodes)            38,441               38,905
+routed wire (um)                      3,598,699            3,595,794
+====================================  ===================  ===================
+
+The project's own checks on eco-13a:
+
+- ``scripts/check_clock_tree.tcl`` with signoff-9's SPEF (clock-eco13a):
+  insertion 4.66 ns sys, 5.61 ns HO (5.64 ns in ``mode2g5``), missed;
+  skew 0.482 ns sys, met, and 0.772 ns HO, missed.
+- ``scripts/run_scan_shift.sh`` (scan-eco13a): 8 chains, 0 errors.
+- ``scripts/run_switchover.sh --netlist ... --corner ss|ff``
+  (switchover-netlist-eco13a): 26 scenarios at each corner, no runt,
+  framing in time in all; the 6.0 ns phase missed in steady 10G running
+  (5,938 ps at the root at ss, 5,992 ps at ff).
+- ``make handoff``, ``make handoff-check`` and ``make handoff-check-fault``
+  (handoff-3): layout, SPEF and top checks pass; the timing check fails on
+  the early clock-to-output of ``ahb_hreadyout`` (0.750 ns at ss, 0.258 ns
+  at ff) and, in ``shift`` at ss, on 204 ``ho_tx_data`` and 10 ``scan_out``
+  arcs by at most 0.021 ns against the 0.02 ns tolerance. The fault cases
+  had stopped before any check: they held route-7's die size, and now read
+  the die and the pin's rectangle from the LEF.
+- ``scripts/run_xcheck.sh`` (xcheck-9) and ``make check-floorplan`` on
+  route-9's placement (floorplan-r9) pass.
+
+Trial eco-14a
+-------------
+
+A fifth round from eco-13a on signoff-eco13a's SPEF, with the drive step
+keeping the largest size it tried when it buffers a driver: 4 drivers sized
+up, 7 behind a buf_16 (the ``nor4b`` of ``u_rx_path/gen_channel[1]`` went
+behind a second one, as its ``nor4b_4`` still missed 0.5 ns into the first),
+12 repeaters, 2 gate clones. Its routing session (507 nets) stopped in the
+first pass of detailed routing on DRT-1231: the ``RESET_B`` pin of
+``gen_event_sync[26].u_event_sync/dst_primed[1]`` had no access point. No
+cell within 3 um of that register had changed, and the stop came again
+after the 91 long nets kept for neighbours were routed as well, so the
+cause was not found in the time left; the round was not repeated and
+eco-13a stays the best database. The retry was taken out of the script.

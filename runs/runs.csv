@@ -122,3 +122,8 @@ signoff-eco13a,2026-12-21,08e7105,signoff,0.033,,0.037,,,,,"signoff run -D varia
 scan-eco13a,2026-12-21,08e7105,final,,,,,,,,"scripts/run_scan_shift.sh on eco-13a: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
 xcheck-9,2026-12-21,08e7105,rtl,,,,,,,,"scripts/run_xcheck.sh on RTL 78b5786: XCHECK PASS in 26 s"
 floorplan-r9,2026-12-21,08e7105,place,,,,,,,,"make check-floorplan on route-9's placement (variant r8, 3_place.odb): 14 items pass; utilization 46.8%, die 2,916.86 x 2,083.52 um, 8 chains of 565 to 793 flops"
+eco-14a,2026-12-21,5b78a8a,eco,,,,,,,,"trial: make eco from eco-13a on signoff-eco13a's SPEF (drive: 4 sized up, 7 behind a buf_16; slew: 12 repeaters; 2 gate clones; 27 cells added); the routing session stopped on DRT-1231 (RESET_B of gen_event_sync[26] dst_primed[1] without an access point) on 507 nets, and again after the 91 long nets kept for neighbours were routed as well; not repeated, eco-13a kept; see eco-11.rst"
+signoff-9,2026-12-21,5b78a8a,signoff,0.033,,0.037,,0,,38905,"whole signoff run -D variant=eco13a -j 12 --record on eco-13a: SIGNOFF OPEN, 28 checks passed, electrical open on its pending row (68 slew pins at ss on 11 nets, 1.64 ns; 42 at tt, 12 at ff; no capacitance pin); slack 69 of 69 (setup +0.033 ns, hold +0.037 ns), clocks 21 of 21 (clock slew 119.6 ps, port skew 0.32 ns), DRC 0 in 37 min, LVS 10 of 10, IR 0.570% (10.26 mV), power 184.7 mW, gatesim 24 of 24; record in runs/signoff.csv"
+clock-eco13a,2026-12-21,5b78a8a,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-13a with signoff-9's SPEF: insertion 4.66 ns sys, 5.61 ns HO in mode10g and 5.64 ns in mode2g5 (6.76 and 6.95 ns from scan_clk in shift), missed; skew 0.482 ns sys (met) and 0.772 ns HO (missed); 9 of 24 items fail"
+switchover-netlist-eco13a,2026-12-21,5b78a8a,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco13a at ss and ff, all seven parts, 26 scenarios each: no runt, framing within its limit in all 26 at both corners; shortest phase ss 5,938 ps root, 5,687 ps rx SRAM, 5,898 ps tx SRAM, 5,598 ps flop; ff 5,992, 5,932, 5,998 and 5,934 ps; 6.0 ns missed in every 10G scenario; 10 interrupted-clock errors at each corner from the flop probe's store clock gate in resets; SWITCHOVER FAIL"
+handoff-3,2026-12-21,17e9a16,handoff,,,,,,,,"make handoff on eco-13a, make handoff-check with signoff-9's SPEF and make handoff-check-fault: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing; the timing check fails on the early clock-to-output of ahb_hreadyout (0.750 ns at ss, 0.258 ns at ff) in all six models and in shift at ss on 204 ho_tx_data and 10 scan_out arcs (0.021 ns at most); every check fails on its bad input after the fault cases read the die from the LEF"
