@@ -214,20 +214,15 @@ FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 # reports the slack that the round starts from; that slack may fail before
 # the last round, so only a missing SPEF stops here.
 signoff: final
-	@from=$(RESULTS)/6_final.odb; spef=$(CURDIR)/build/signoff/$(VARIANT); \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --only parasitics,slack \
-	  --out $$spef || test -f $$spef/parasitics/ss_100C_1v60.spef || exit 1; \
-	round=1; \
+	@variant=$(VARIANT); round=1; \
 	while [ $$round -le $(ECO_ROUNDS) ]; do \
-	  $(MAKE) --no-print-directory eco ECO_VARIANT=eco$$round ECO_FROM=$$from \
+	  spef=$(CURDIR)/build/signoff/$$variant; \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -j $(NUM_CORES) --only parasitics,slack \
+	    --out $$spef || test -f $$spef/parasitics/ss_100C_1v60.spef || exit 1; \
+	  $(MAKE) --no-print-directory eco ECO_VARIANT=eco$$round \
+	    ECO_FROM=$(BUILD)/results/sky130hd/odtu_slice/$$variant/6_final.odb \
 	    ECO_SPEF_DIR=$$spef/parasitics || exit 1; \
-	  from=$(BUILD)/results/sky130hd/odtu_slice/eco$$round/6_final.odb; \
-	  spef=$(CURDIR)/build/signoff/eco$$round; \
-	  if [ $$round -lt $(ECO_ROUNDS) ]; then \
-	    signoff run $(SIGNOFF_CONFIG) -D variant=eco$$round -j $(NUM_CORES) --only parasitics,slack \
-	      --out $$spef || test -f $$spef/parasitics/ss_100C_1v60.spef || exit 1; \
-	  fi; \
-	  round=$$((round + 1)); \
+	  variant=eco$$round; round=$$((round + 1)); \
 	done
 	@status=0; \
 	for script in $(OWN_CHECKS); do \

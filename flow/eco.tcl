@@ -399,7 +399,6 @@ proc eco_clock_leaves {} {
     set clock [[$gate findITerm CLK] getNet]
     set enable [[$gate findITerm GATE] getNet]
     set test_enable [[$gate findITerm SCE] getNet]
-    set copy 1
     foreach group [lrange $groups 1 end] {
       # an earlier round's clone may hold the name _eco_1
       set name [unique_inst_name "[$gate getName]_eco"]
@@ -414,7 +413,6 @@ proc eco_clock_leaves {} {
       set net [new_clock_net "${name}_gclk"]
       [$clone findITerm GCLK] connect $net
       move_loads $group $net
-      incr copy
       incr clones
     }
   }
@@ -567,11 +565,16 @@ proc eco_antenna_buffers {} {
   puts "eco_antenna_buffers: $index SRAM pins over the antenna limit, each behind a buf_4"
 }
 
+# The STA pin of an odb pin, or "" where STA has none
+proc iterm_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 # Slews from the session's parasitics
 # The worst slew at the inputs on a net, and the nets with an input over a
 # target, both from STA at the slow corner of the parasitics loaded.
 proc iterm_slew {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set pin [iterm_pin $iterm]
   if {$pin eq ""} {
     error "iterm_slew: no STA pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
@@ -624,27 +627,7 @@ proc manhattan {a b} {
 # The largest allowed cell of a cell's own family (the name without its
 # drive suffix) among the library's equivalent cells, or "" if none is larger
 proc largest_of_family {master} {
-  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
-    return ""
-  }
-  set cell [lindex [get_lib_cells -quiet */$master] 0]
-  if {$cell eq ""} {
-    return ""
-  }
-  sta::make_equiv_cells [$cell liberty_library]
-  set best ""
-  set best_drive $drive
-  foreach candidate [sta::find_equiv_cells $cell] {
-    set name [get_name $candidate]
-    if {![regexp {^(.*)_(\d+)$} $name -> other size] || $other ne $family || [excluded_master $name]} {
-      continue
-    }
-    if {$size > $best_drive} {
-      set best $name
-      set best_drive $size
-    }
-  }
-  return $best
+  return [lindex [larger_of_family $master] end]
 }
 
 # Nets over the slew limit
@@ -697,7 +680,7 @@ proc eco_slew_nets {snapshot} {
       # long net, and in round 12 such nets came back 35 to 85% longer
       # (u_config_sync/net21704: 1,388 um to 1,868 um behind the buf_16 it
       # became), while their far ends are slow from the wire, not the driver
-      if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(8|12|16)$} [[[$driver getInst] getMaster] getName]]} {
+      if {[is_strong_buffer_master [[[$driver getInst] getMaster] getName]]} {
         set bigger ""
       }
       if {$bigger ne "" && [[[$driver getInst] getMaster] getType] eq "CORE"} {
@@ -712,7 +695,7 @@ proc eco_slew_nets {snapshot} {
     # the session sees the repeaters' nets without wires, and in round 12
     # two of them on the chain to lo_rx_data[99] took it to -0.17 ns
     if {$driver ne ""} {
-      set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set pin [iterm_pin $driver]
       set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
       if {$slack ne "" && $slack < $::env(ECO_SLEW_SLACK)} {
         incr critical
@@ -789,6 +772,11 @@ proc eco_slew_nets {snapshot} {
 # 50 um from a weak driver.
 proc is_buffer_master {name} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $name]
+}
+
+# buf_8 and stronger: their nets are slow from the wire, not the driver
+proc is_strong_buffer_master {name} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(8|12|16)$} $name]
 }
 
 proc input_count {net} {
@@ -890,7 +878,7 @@ proc eco_straighten {} {
       # u_ahb_regs/control_mode left the register 390 um of wire, and that
       # path went from met to -0.41 ns
       set driver_master [[[lindex [lindex $cells [expr {$start - 1}]] 0] getMaster] getName]
-      set weak [expr {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_(8|12|16)$} $driver_master]}]
+      set weak [expr {![is_strong_buffer_master $driver_master]}]
       set gap [manhattan $anchor_from [iterm_center [lindex [lindex $run 0] 1]]]
       set shorter [expr {$after <= 0.8 * $before && $before - $after >= [to_dbu 100.0]}]
       set stranded [expr {$weak && $gap > [to_dbu 50.0]}]
@@ -983,7 +971,18 @@ proc larger_of_family {master} {
   if {$cell eq ""} {
     return {}
   }
-  sta::make_equiv_cells [$cell liberty_library]
+  # A cell with no other size in its library has no equivalent cells, and
+  # find_equiv_cells then crashed OpenROAD (a222oi_1, the only size of its
+  # family)
+  set library [$cell liberty_library]
+  if {[llength [get_lib_cells -quiet "[$library name]/${family}_*"]] < 2} {
+    return {}
+  }
+  # The equivalent cells are made once per library and session
+  if {![info exists ::eco_equiv_made($library)]} {
+    sta::make_equiv_cells $library
+    set ::eco_equiv_made($library) 1
+  }
   set sizes {}
   foreach candidate [sta::find_equiv_cells $cell] {
     set name [get_name $candidate]
@@ -1016,7 +1015,7 @@ proc eco_drive_nets {snapshot} {
       continue
     }
     set inst [$driver getInst]
-    set pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+    set pin [iterm_pin $driver]
     if {$pin eq ""} {
       error "eco_drive_nets: no STA pin for [$inst getName]/[[$driver getMTerm] getName]"
     }
