@@ -128,3 +128,4 @@ clock-eco13a,2026-12-21,5b78a8a,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-
 switchover-netlist-eco13a,2026-12-21,5b78a8a,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco13a at ss and ff, all seven parts, 26 scenarios each: no runt, framing within its limit in all 26 at both corners; shortest phase ss 5,938 ps root, 5,687 ps rx SRAM, 5,898 ps tx SRAM, 5,598 ps flop; ff 5,992, 5,932, 5,998 and 5,934 ps; 6.0 ns missed in every 10G scenario; 10 interrupted-clock errors at each corner from the flop probe's store clock gate in resets; SWITCHOVER FAIL"
 handoff-3,2026-12-21,17e9a16,handoff,,,,,,,,"make handoff on eco-13a, make handoff-check with signoff-9's SPEF and make handoff-check-fault: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing; the timing check fails on the early clock-to-output of ahb_hreadyout (0.750 ns at ss, 0.258 ns at ff) in all six models and in shift at ss on 204 ho_tx_data and 10 scan_out arcs (0.021 ns at most); every check fails on its bad input after the fault cases read the die from the LEF"
 ci-12,2026-12-22,b00a540,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed in 26 min 30 s (a first try ran two copies of .ci/run in one clone at once, which broke each other's builds, and was stopped)"
+ci-13,2026-12-22,3e1f6e7,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO helper clean-up: 9 passed, 0 failed in 25 min 25 s"
