@@ -288,8 +288,13 @@ ECO_ROUTING ?= incremental
 # eco-10c 59 of the 110 nets over the limit had a driver over it); slew
 # then splits long nets whose far inputs are over it behind strong drivers
 # (round 12: on eco-11a, 45 nets of 1,000 to 1,500 um behind buf_12 and
-# buf_16, most into SRAM data pins)
-ECO_FIRST_REPAIR ?= drive slew clock antenna isolate setup straighten hold
+# buf_16, most into SRAM data pins); since round 14 its repeaters follow
+# the routed wire (eco-13a: three nets whose repeaters stood on the
+# straight line ran round the SRAM array, 2,000 um for 500 to 1,070 um),
+# and the drive step leaves buf_8 and stronger to it. trunk clones a
+# clkbuf_16 beside itself for half the loads of a clock net over the goal
+# (eco-13a: an HO trunk net of 2,340 um at 0.88 ns)
+ECO_FIRST_REPAIR ?= drive slew trunk clock antenna isolate setup straighten hold
 ECO_ANTENNA_ROUNDS ?= 10
 # With ECO_SPEF_LATER=1 the shift and mode2g5 sessions read sign-off's SPEF
 # too (hold in shift on eco-8f: -0.026 ns so, +0.05 ns on placement
@@ -355,7 +360,13 @@ eco-repair:
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_mode2g5
 
 # The routing session; ECO_REPAIRED may name another variant's repaired
-# database, with its snapshot, to route the same repair both ways.
+# database, with its snapshot, to route the same repair both ways. A
+# session that stops on DRT-1231 (a pin without access point) runs again
+# from the same database, up to ECO_ROUTE_TRIES sessions in all, with the
+# nets of the cells that the stopped sessions' logs name routed again too
+# (flow/eco.tcl says why).
+ECO_ROUTE_TRIES ?= 3
+ECO_LOGS = $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT)
 eco-route:
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \
 	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
@@ -363,9 +374,17 @@ eco-route:
 	  cp $(dir $(ECO_REPAIRED))1_2_yosys.v $(dir $(ECO_REPAIRED))1_2_yosys.sdc \
 	    $(dir $(ECO_REPAIRED))scan_chains.txt $(dir $(ECO_REPAIRED))eco_snapshot.txt $(ECO_RESULTS)/; \
 	fi
-	ECO_INPUT=$(ECO_REPAIRED) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="" ECO_ROUTE=$(ECO_ROUTING) \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=eco_route
+	@logs=""; attempt=1; \
+	while :; do \
+	  stem=eco_route; [ $$attempt -gt 1 ] && stem=eco_route_$$attempt; \
+	  ECO_DRT_LOGS="$$logs" ECO_INPUT=$(ECO_REPAIRED) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    ECO_SDC=$(CURDIR)/constraints/mode10g.sdc ECO_REPAIR="" ECO_ROUTE=$(ECO_ROUTING) \
+	    $(ECO_RUN) RUN_LOG_NAME_STEM=$$stem && break; \
+	  log=$(ECO_LOGS)/$$stem.log; \
+	  if [ $$attempt -ge $(ECO_ROUTE_TRIES) ] || ! grep -q 'DRT-1231' $$log; then exit 1; fi; \
+	  echo "eco-route: $$stem stopped on DRT-1231, routing again with its pins' nets"; \
+	  logs="$$logs $$log"; attempt=$$((attempt + 1)); \
+	done
 	$(ECO_ORFS) do-6_report do-gds
 
 # IR-drop feed points of the final database, for [power] in the sign-off configuration

@@ -1,8 +1,8 @@
 # ECO round on the routed database, one session per step
 #
 # A repair session reads one sign-off mode's SDC, repairs what ECO_REPAIR
-# names (clock, antenna, dontuse, drive, isolate, straighten, slew, design,
-# setup, hold), in that list's order, and
+# names (clock, antenna, dontuse, drive, isolate, straighten, slew, trunk,
+# design, setup, hold), in that list's order, and
 # legalizes the changed cells. It
 # routes nothing: the round's last session (ECO_ROUTE incremental or full)
 # routes once for all of them. ECO_SNAPSHOT keeps the place, master,
@@ -630,6 +630,165 @@ proc largest_of_family {master} {
   return [lindex [larger_of_family $master] end]
 }
 
+# Routed wires as graphs
+# A net's wire as a graph of its points, with each path's run split where
+# another path starts on it. Paths that meet on a pin shape end up to 2 um
+# apart (eco-13a: u_ahb_regs/net22612 fell into four parts without this), so
+# parts within 2 um of each other are joined there.
+proc wire_graph {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set nodes {}
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == 12} {
+      break
+    }
+    if {$opcode <= 3} {
+      set previous {}
+      continue
+    }
+    if {$opcode == 4 || $opcode == 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict set nodes $point 1
+      if {$previous ne {} && $previous ne $point} {
+        lappend segments [list $previous $point]
+      }
+      set previous $point
+    }
+  }
+  set graph {}
+  foreach node [dict keys $nodes] {
+    dict set graph $node {}
+  }
+  foreach segment $segments {
+    lassign $segment a b
+    lassign $a ax ay
+    lassign $b bx by
+    set on [list $a $b]
+    foreach node [dict keys $nodes] {
+      lassign $node x y
+      if {($ax == $bx && $x == $ax && $y > min($ay, $by) && $y < max($ay, $by))
+          || ($ay == $by && $y == $ay && $x > min($ax, $bx) && $x < max($ax, $bx))} {
+        lappend on $node
+      }
+    }
+    set on [lsort -integer -index [expr {$ax == $bx ? 1 : 0}] [lsort -unique $on]]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      graph_edge graph [lindex $on [expr {$i - 1}]] [lindex $on $i]
+    }
+  }
+  set parts [graph_parts $graph]
+  if {[llength [lsort -unique [dict values $parts]]] > 1} {
+    set reach [to_dbu 2.0]
+    set keys [dict keys $graph]
+    foreach a $keys {
+      foreach b $keys {
+        if {[dict get $parts $a] < [dict get $parts $b] && [manhattan $a $b] <= $reach} {
+          graph_edge graph $a $b
+        }
+      }
+    }
+  }
+  return $graph
+}
+
+proc graph_edge {graph_name a b} {
+  upvar 1 $graph_name graph
+  set length [manhattan $a $b]
+  dict lappend graph $a [list $b $length]
+  dict lappend graph $b [list $a $length]
+}
+
+# Each node's connected part, numbered from 1
+proc graph_parts {graph} {
+  set parts {}
+  set count 0
+  foreach node [dict keys $graph] {
+    if {[dict exists $parts $node]} {
+      continue
+    }
+    incr count
+    dict set parts $node $count
+    set stack [list $node]
+    while {[llength $stack] > 0} {
+      set here [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach edge [dict get $graph $here] {
+        set next [lindex $edge 0]
+        if {![dict exists $parts $next]} {
+          dict set parts $next $count
+          lappend stack $next
+        }
+      }
+    }
+  }
+  return $parts
+}
+
+proc nearest_node {graph point} {
+  set best ""
+  foreach node [dict keys $graph] {
+    set distance [manhattan $node $point]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $node]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Distances along the wire from a node, and each node's predecessor
+# (Dijkstra; the graphs have a few hundred nodes)
+proc graph_distances {graph source} {
+  set distance [dict create $source 0]
+  set previous [dict create $source ""]
+  set open [dict create $source 0]
+  set done {}
+  while {[dict size $open] > 0} {
+    set here ""
+    dict for {node value} $open {
+      if {$here eq "" || $value < $best} {
+        set here $node
+        set best $value
+      }
+    }
+    dict unset open $here
+    dict set done $here 1
+    foreach edge [dict get $graph $here] {
+      lassign $edge next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set through [expr {$best + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set previous $next $here
+        dict set open $next $through
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+
+# The point at a distance along a path of nodes from its first
+proc point_along {path at} {
+  set walked 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    set a [lindex $path [expr {$i - 1}]]
+    set b [lindex $path $i]
+    set length [manhattan $a $b]
+    if {$walked + $length >= $at && $length > 0} {
+      set part [expr {double($at - $walked) / $length}]
+      return [list [expr {round([lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $part)}] \
+        [expr {round([lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $part)}]]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return [lindex $path end]
+}
+
 # Nets over the slew limit
 # Sign-off of eco-8f (signoff-6) counts 355 pins over the 0.75 ns limit at
 # ss on 78 nets: long nets of 700 to 2,000 um behind buf_12, buf_16 and
@@ -646,6 +805,85 @@ proc largest_of_family {master} {
 # stale. Clock nets are left unless ECO_SLEW_CLOCK_NETS is 1: a repeater on
 # a trunk net adds a stage to its branches alone, and the HO tree's skew is
 # over its limit already (round 12).
+# Repeaters along the wire
+# Round 13 put its repeaters on the straight line from a driver to its far
+# inputs, and three of its nets there ran round the SRAM array: eco_slew_96
+# (buf_8) stood in the channel between rx stores 0 and 2 with its inputs
+# 545 um west, and its net came back 2,098 um long by the channel under rx
+# store 0, the far inputs at 1.64 ns (signoff-9). The AHB nets
+# u_ahb_regs/net22612 and net23979 (buf_16, 1,070 um apart, 1,986 and
+# 2,026 um of wire) did the same. The horizontal tracks of that channel are
+# taken, so the reroute finds the same way round: the repeaters go on the
+# wire that routing found, evenly by length from the driver to the far
+# input, one each step at most, and an input goes behind the last repeater
+# before the point where its branch leaves that path. Returns the count
+# made, 0 where the wire to the far input is within a step.
+proc route_repeaters {net driver loads master step} {
+  set graph [wire_graph $net]
+  set source [nearest_node $graph [iterm_center $driver]]
+  lassign [graph_distances $graph $source] distance previous
+  set far ""
+  set far_length 0
+  set load_nodes {}
+  foreach load $loads {
+    set node [nearest_node $graph [lrange $load 0 1]]
+    if {![dict exists $distance $node]} {
+      puts "route_repeaters: [$net getName] has an input off its driver's wire, left to the straight line"
+      return 0
+    }
+    lappend load_nodes $node
+    if {$far eq "" || [dict get $distance $node] > $far_length} {
+      set far $node
+      set far_length [dict get $distance $node]
+    }
+  }
+  set count [expr {int(ceil(double($far_length) / $step))}]
+  if {$count <= 1} {
+    return 0
+  }
+  set path {}
+  for {set node $far} {$node ne ""} {set node [dict get $previous $node]} {
+    lappend path $node
+  }
+  set path [lreverse $path]
+  set on_path {}
+  foreach node $path {
+    dict set on_path $node [dict get $distance $node]
+  }
+  set block [db_block]
+  set chain [list $net]
+  set current $net
+  for {set k 1} {$k < $count} {incr k} {
+    set at [point_along $path [expr {$far_length * $k / $count}]]
+    set name [unique_inst_name eco_slew]
+    set buffer [odb::dbInst_create $block $master $name]
+    if {$buffer eq "NULL"} {
+      error "route_repeaters: no cell made as $name"
+    }
+    place_centered $buffer {*}$at
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType [$net getSigType]
+    [$buffer findITerm A] connect $current
+    [$buffer findITerm X] connect $out
+    lappend chain $out
+    set current $out
+  }
+  foreach load $loads node $load_nodes {
+    set branch $node
+    while {![dict exists $on_path $branch]} {
+      set branch [dict get $previous $branch]
+    }
+    set index [expr {int(ceil(double([dict get $on_path $branch]) * $count / $far_length)) - 1}]
+    set index [expr {min(max($index, 0), $count - 1)}]
+    if {$index > 0} {
+      move_loads [list $load] [lindex $chain $index]
+    }
+  }
+  puts "route_repeaters: [$net getName] [format %.1f [to_um $far_length]] um of wire to its far input,\
+    [expr {$count - 1}] repeaters along it"
+  return [expr {$count - 1}]
+}
+
 proc eco_slew_nets {snapshot} {
   set target $::env(ECO_SLEW_TARGET)
   set step [to_dbu $::env(ECO_REPEATER_UM)]
@@ -663,6 +901,9 @@ proc eco_slew_nets {snapshot} {
     set stale [expr {![net_unchanged $snapshot $net]}]
     if {$stale || (!$clocks && [$net getSigType] eq "CLOCK")} {
       incr skipped
+      if {$stale} {
+        puts "eco_slew_nets: [$net getName] left, stale"
+      }
       continue
     }
     set driver [net_driver $net]
@@ -699,6 +940,7 @@ proc eco_slew_nets {snapshot} {
       set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
       if {$slack ne "" && $slack < $::env(ECO_SLEW_SLACK)} {
         incr critical
+        puts "eco_slew_nets: [$net getName] left, setup slack [format %.3f $slack] ns"
         continue
       }
     }
@@ -708,6 +950,15 @@ proc eco_slew_nets {snapshot} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lappend loads [list {*}[iterm_center $iterm] $iterm]
+      }
+    }
+    # A routed net longer than a step to its far input gets its repeaters
+    # along its wire; the rest take the straight line below
+    if {$driver ne "" && [$net getWire] ne "NULL"} {
+      set placed [route_repeaters $net $driver $loads $master $step]
+      if {$placed > 0} {
+        incr repeaters $placed
+        continue
       }
     }
     set current $net
@@ -757,6 +1008,79 @@ proc eco_slew_nets {snapshot} {
     }
   }
   puts "eco_slew_nets: [llength $nets] nets over $target ns, $skipped left (stale or clock), $sized drivers sized up, $critical left for their setup slack, $repeaters repeaters"
+}
+
+# Clock nets over the slew limit
+# The HO trunk net clknet_4_13_0_clock_trunk_ho_out_split_0_out is a
+# clkbuf_16 into 450 fF over 2,340 um, with loads on both sides of the
+# SRAM array (a leaf at x = 301 um, a balance buffer at 1,089 um, two
+# leaves and a load cell at 1,828 to 1,923 um); sign-off of eco-13a reads
+# 0.81 ns at its driver and 0.88 ns at the far leaf at ss (signoff-9). The
+# slew step leaves clock nets, and the driver is the largest clock buffer.
+# A clock net with an input over ECO_SLEW_TARGET behind a clkbuf gets the
+# largest clkbuf, and if it is still over, a clone of that buffer beside it
+# on the same input net takes the half of the loads that a cut across the
+# longer side of their box gives, on a net of the same non-default rule.
+# Both halves then start at the same point of the tree, one buffer deep as
+# before. Nets of a cell that this session changed before are left.
+proc eco_trunk_clones {snapshot} {
+  set target $::env(ECO_SLEW_TARGET)
+  set block [db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set largest [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_16] 0]
+  set nets [slow_nets $target]
+  set sized 0
+  set clones 0
+  foreach net $nets {
+    if {[$net getSigType] ne "CLOCK" || ![net_unchanged $snapshot $net]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set old [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} $old]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list {*}[iterm_center $iterm] $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set before [net_worst_slew $net]
+    if {$old ne [$master getName]} {
+      replace_cell [get_cells [$inst getName]] $largest
+      incr sized
+      if {[net_worst_slew $net] <= $target} {
+        puts "eco_trunk_clones: [$inst getName] $old -> clkbuf_16, [format %.3f $before] ns"
+        continue
+      }
+    }
+    set groups [bisect_points $loads 2]
+    set name [unique_inst_name "[$inst getName]_eco"]
+    set clone [odb::dbInst_create $block $master $name]
+    if {$clone eq "NULL"} {
+      error "eco_trunk_clones: no cell made as $name"
+    }
+    place_centered $clone {*}[iterm_center $driver]
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    set out [new_clock_net "${name}_out"]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $out setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$clone findITerm X] connect $out
+    move_loads [lindex $groups 1] $out
+    incr clones
+    puts "eco_trunk_clones: [$net getName] ([llength $loads] loads, [format %.3f $before] ns) split,\
+      [llength [lindex $groups 1]] loads behind $name"
+  }
+  puts "eco_trunk_clones: [llength $nets] nets over $target ns, $sized clock buffers sized up, $clones clones"
 }
 
 # Repeaters straightened along failing paths
@@ -1020,11 +1344,15 @@ proc eco_drive_nets {snapshot} {
       error "eco_drive_nets: no STA pin for [$inst getName]/[[$driver getMTerm] getName]"
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $target} {
+    set old [[$inst getMaster] getName]
+    # A buf_8 or stronger goes to the slew step, whose repeaters along the
+    # wire cut its load too: sized here, its net was stale for that step
+    # (round 14's first try made eco_slew_96 and eco_slew_160 buf_16, and
+    # their far inputs stayed behind 2,000 um of wire)
+    if {$slew eq "" || $slew <= $target || [is_strong_buffer_master $old]} {
       incr strong
       continue
     }
-    set old [[$inst getMaster] getName]
     set cell [get_cells [$inst getName]]
     set done 0
     foreach bigger [larger_of_family $old] {
@@ -1047,7 +1375,7 @@ proc eco_drive_nets {snapshot} {
     incr isolated
     puts "eco_drive_nets: [$inst getName] ($old, now [[$inst getMaster] getName], slew [format %.3f $slew] ns, [input_count $net] loads) behind [$buffer getName]"
   }
-  puts "eco_drive_nets: [llength $nets] nets over $target ns, $sized drivers sized up, $isolated behind a buf_16, $strong with a driver under it, $skipped left (clock, port, stale)"
+  puts "eco_drive_nets: [llength $nets] nets over $target ns, $sized drivers sized up, $isolated behind a buf_16, $strong with a driver under it or of buf_8 and up, $skipped left (clock, port, stale)"
 }
 
 # Parasitics
@@ -1098,6 +1426,7 @@ if {$eco_repair ne ""} {
       isolate { eco_isolate_drivers }
       slew { eco_slew_nets $snapshot }
       drive { eco_drive_nets $snapshot }
+      trunk { eco_trunk_clones $snapshot }
       design {
         repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
           -cap_margin $::env(CAP_MARGIN)
@@ -1127,6 +1456,52 @@ if {$eco_repair ne ""} {
   eco_report "after repair, placement estimate"
 }
 
+# Pins without access point
+# Detailed routing of round 14's first try (eco-14a) stopped on DRT-1231:
+# gen_event_sync[26].u_event_sync/dst_primed[1]'s RESET_B had no access
+# point, on a register whose place, nets and neighbours the round had not
+# changed, and routing the neighbours' long nets as well in the same
+# session stopped on the same pin. The make recipe runs the routing
+# session again from the same repaired database with the logs of the
+# stopped tries in ECO_DRT_LOGS; every signal net of a cell named there
+# then loses its wire with the round's nets.
+proc access_failed_nets {given} {
+  if {![info exists ::env(ECO_DRT_LOGS)] || [string trim $::env(ECO_DRT_LOGS)] eq ""} {
+    return {}
+  }
+  set skip {}
+  foreach net $given {
+    dict set skip [$net getId] 1
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach log $::env(ECO_DRT_LOGS) {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "eco: $log names no pin without access point"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for $pin of $log"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[routed_net $net] && ![dict exists $skip [$net getId]]} {
+          dict set nets [$net getId] $net
+        }
+      }
+      puts "eco: $pin had no access point in [file tail $log]"
+    }
+  }
+  puts "eco: [dict size $nets] nets of cells whose pins had no access point route again"
+  return [dict values $nets]
+}
+
 # Routing
 # incremental: the wires of the changed nets and their neighbours go and the
 # rest stay; full: every signal wire goes. Global routing then runs on the
@@ -1142,6 +1517,7 @@ if {$eco_route ne "none"} {
   } else {
     set nets [signal_nets]
   }
+  set nets [concat $nets [access_failed_nets $nets]]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
