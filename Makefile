@@ -292,7 +292,7 @@ ECO_ROUTING ?= incremental
 # the routed wire (eco-13a: three nets whose repeaters stood on the
 # straight line ran round the SRAM array, 2,000 um for 500 to 1,070 um),
 # and the drive step leaves buf_8 and stronger to it. trunk clones a
-# clkbuf_16 beside itself for half the loads of a clock net over the goal
+# clkbuf_16 beside itself for the far loads of a clock net over the goal
 # (eco-13a: an HO trunk net of 2,340 um at 0.88 ns)
 ECO_FIRST_REPAIR ?= drive slew trunk clock antenna isolate setup straighten hold
 ECO_ANTENNA_ROUNDS ?= 10
@@ -304,8 +304,13 @@ ECO_ANTENNA_ROUNDS ?= 10
 # since round 11 it takes none. Clock nets get no repeater.
 ECO_SPEF_LATER ?= 1
 ECO_SLEW_CLOCKS ?= 0
-# Nets with less setup slack than this (ns) get no repeater
-ECO_SLEW_MIN_SLACK ?= 1.0
+# Nets with less setup slack than this (ns) get no repeater. 1.0 from
+# round 12, whose straight-line repeaters on the chain to lo_rx_data[99]
+# took it to -0.17 ns; since round 14 the repeaters follow the wire and
+# take its delay's place, and 0.8 lets u_ahb_regs/net22612 have them
+# (0.953 ns on eco-13a, 0.895 ns on eco-14b; 1,991 um of wire, far inputs
+# at 1.13 ns)
+ECO_SLEW_MIN_SLACK ?= 0.8
 # The repair of the shift and mode2g5 sessions; empty for a round that
 # only mends what an earlier round's routing left (eco-9b: SRAM antennas)
 ECO_LATER_REPAIR ?= hold
@@ -324,8 +329,12 @@ ECO_ROUTE_ADJUST ?= 0
 ECO_DETOUR_TIMES ?= 1.5
 ECO_DETOUR_LENGTH ?= 100
 # A net of an unchanged neighbour of a changed cell keeps its wire when
-# that wire is longer than this many um
-ECO_NEIGHBOUR_KEEP ?= 300
+# that wire is longer than this many um: 300 until round 14, whose reroute
+# of neighbours' nets of 114 to 296 um in the AHB registers brought them
+# back 50 to 230% longer (u_ahb_regs/data_select[8]: 220 um to 723 um,
+# its register then at 1.48 ns of slew); a pin that a kept wire leaves
+# without access point is freed by the routing session's next try
+ECO_NEIGHBOUR_KEEP ?= 100
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
 # OpenROAD reads the script as it runs, so a round may run from a copy of
 # flow/ while the script is edited
@@ -365,7 +374,7 @@ eco-repair:
 # from the same database, up to ECO_ROUTE_TRIES sessions in all, with the
 # nets of the cells that the stopped sessions' logs name routed again too
 # (flow/eco.tcl says why).
-ECO_ROUTE_TRIES ?= 3
+ECO_ROUTE_TRIES ?= 4
 ECO_LOGS = $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT)
 eco-route:
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \

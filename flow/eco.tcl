@@ -797,8 +797,9 @@ proc point_along {path at} {
 # parasitics read, each net with an input over ECO_SLEW_TARGET gets its
 # driver sized up to the largest cell of its family, and if the net is still
 # over, a chain of repeaters from the driver towards its far inputs, one
-# each ECO_REPEATER_UM at most, placed on the line between them (buf_8, or
-# clkbuf_16 on a clock net). repair_design is not used: the nets that it
+# each ECO_REPEATER_UM at most (buf_8, or clkbuf_16 on a clock net): along
+# the routed wire where that runs more than a step to the far input
+# (route_repeaters), else on the straight line between them. repair_design is not used: the nets that it
 # makes have no parasitics in the session, and its long-wire buffers, seen
 # light, routed into 300 fF loads (trial eco-8c). A net with a pin on a
 # cell that this session changed before is left, as its parasitics are
@@ -825,10 +826,18 @@ proc route_repeaters {net driver loads master step} {
   set far ""
   set far_length 0
   set load_nodes {}
+  # Each input takes the nearest point that the driver's wire reaches: a
+  # pin whose own nearest point lay on a part of the wire more than 2 um
+  # off (u_ahb_regs/net22612 on eco-14b) reaches the rest through its pin
+  # shape
+  set reached [dict create]
+  dict for {node length} $distance {
+    dict set reached $node {}
+  }
   foreach load $loads {
-    set node [nearest_node $graph [lrange $load 0 1]]
-    if {![dict exists $distance $node]} {
-      puts "route_repeaters: [$net getName] has an input off its driver's wire, left to the straight line"
+    set node [nearest_node $reached [lrange $load 0 1]]
+    if {[manhattan $node [lrange $load 0 1]] > [to_dbu 20.0]} {
+      puts "route_repeaters: [$net getName] has an input 20 um or more off its driver's wire, left to the straight line"
       return 0
     }
     lappend load_nodes $node
@@ -1019,10 +1028,37 @@ proc eco_slew_nets {snapshot} {
 # slew step leaves clock nets, and the driver is the largest clock buffer.
 # A clock net with an input over ECO_SLEW_TARGET behind a clkbuf gets the
 # largest clkbuf, and if it is still over, a clone of that buffer beside it
-# on the same input net takes the half of the loads that a cut across the
-# longer side of their box gives, on a net of the same non-default rule.
+# on the same input net takes the loads beyond the widest gap along the
+# longer side of their box, on a net of the same non-default rule.
 # Both halves then start at the same point of the tree, one buffer deep as
 # before. Nets of a cell that this session changed before are left.
+# Two groups of points, cut at the widest gap between neighbours along the
+# longer side of their box. An even cut by count left round 14's first try
+# with the loads at x = 301, 1,089 and 1,828 um on the original trunk net
+# (2,282 um of wire) and the two at 1,853 and 1,923 um on the clone.
+proc split_at_widest_gap {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
 proc eco_trunk_clones {snapshot} {
   set target $::env(ECO_SLEW_TARGET)
   set block [db_block]
@@ -1062,7 +1098,7 @@ proc eco_trunk_clones {snapshot} {
         continue
       }
     }
-    set groups [bisect_points $loads 2]
+    set groups [split_at_widest_gap $loads]
     set name [unique_inst_name "[$inst getName]_eco"]
     set clone [odb::dbInst_create $block $master $name]
     if {$clone eq "NULL"} {
@@ -1284,7 +1320,8 @@ proc eco_isolate_drivers {} {
 # that brings the driver's output under ECO_DRIVE_SLEW, or, where no size
 # does (a register, the largest gate), a buf_16 beside the driver that
 # takes the net over, as the isolate step does, the driver keeping the
-# largest size tried. The net keeps its wire and
+# largest size tried. A driver of buf_8 or stronger is left to the slew
+# step. The net keeps its wire and
 # parasitics in the session. Nets of a cell that this session changed
 # before are left, as their parasitics are stale, and so are clock nets.
 proc larger_of_family {master} {
