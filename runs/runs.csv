@@ -129,3 +129,9 @@ switchover-netlist-eco13a,2026-12-21,5b78a8a,switchover,,,,,,,,"scripts/run_swit
 handoff-3,2026-12-21,17e9a16,handoff,,,,,,,,"make handoff on eco-13a, make handoff-check with signoff-9's SPEF and make handoff-check-fault: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing; the timing check fails on the early clock-to-output of ahb_hreadyout (0.750 ns at ss, 0.258 ns at ff) in all six models and in shift at ss on 204 ho_tx_data and 10 scan_out arcs (0.021 ns at most); every check fails on its bad input after the fault cases read the die from the LEF"
 ci-12,2026-12-22,b00a540,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: 9 passed, 0 failed in 26 min 30 s (a first try ran two copies of .ci/run in one clone at once, which broke each other's builds, and was stopped)"
 ci-13,2026-12-22,3e1f6e7,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO helper clean-up: 9 passed, 0 failed in 25 min 25 s"
+eco-14b,2026-12-22,d092bd8,eco,0.038,,0.032,,0,,,"make eco from eco-13a on signoff-9's SPEF: repeaters along the routed wire (23 on 13 nets), drive 2 sized up and 7 behind a buf_16, 2 HO trunk clones, 2 gate clones, 50 cells; shift hold -0.364 ns before, 5 buffers; the first routing session stopped on DRT-1231 at the RESET_B of gen_event_sync[26] dst_primed[1] as in eco-14a, the second with that register's 5 nets routed 763 nets to 0 violations; 41 min on 12 threads; see eco-14.rst"
+signoff-eco14b,2026-12-22,d092bd8,signoff,0.038,,0.032,,,,,"signoff run -D variant=eco14b --only parasitics,slack,electrical,clocks: slack passes (setup +0.038 ns, hold +0.032 ns); 69 slew pins at ss (1.944 ns), 26 at tt, 5 at ff, 1 capacitance pin (and2_1 u_ahb_regs/_4239_ 129.5 fF); clocks fail on clock slew at tt (10 pins, 151.8 ps); eco-13a's slow nets gone but two, new ones from AHB nets the reroute made 50 to 600% longer"
+eco-15a,2026-12-22,4249bc2,eco,0.042,,-0.028,0,0,,,"make eco from eco-14b on signoff-eco14b's SPEF: trunk clone by widest gap, neighbours' nets kept from 100 um, repeaters from 0.8 ns of slack; drive 1 sized up and 6 behind a buf_16, 13 repeaters along 6 wires, 1 HO trunk clone, 19 cells; 402 nets rerouted in one session, global route without overflow, detailed route 0; 25 min on 12 threads; see eco-14.rst"
+signoff-eco15a,2026-12-22,4249bc2,signoff,0.042,,-0.028,,,,,"signoff run -D variant=eco15a --only parasitics,slack,electrical,clocks: every clock item passes; 2 slew pins at ss on one net (u_ahb_regs/_4882_, 0.7514 ns), none at tt or ff, no capacitance pin; hold -0.028 ns in shift at ff on 9 crossings of rx store 2's write pointer, setup +0.042 ns"
+eco-16a,2026-12-22,4249bc2,eco,0.047,,0.031,5,0,,,"make eco from eco-15a on signoff-eco15a's SPEF, steps of round 15: drive 4 sized up, 2 repeaters along one wire, no clone; shift hold -0.028 ns before, 9 buffers; 324 nets rerouted in one session, global route 5 overflowed edges cleared by detailed routing, 0 violations; 22 min on 12 threads; see eco-14.rst"
+signoff-eco16a,2026-12-22,4249bc2,signoff,0.047,,0.031,,,,,"signoff run -D variant=eco16a --only parasitics,slack,electrical,clocks: slack passes (setup +0.047 ns, hold +0.031 ns), every clock item passes; 3 slew pins at ss on one net (a22oi_1 u_rx_path/gen_channel[1].u_extract/_444_, 0.801 ns), none at tt or ff, no capacitance pin"
