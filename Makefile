@@ -202,9 +202,10 @@ check-floorplan-fault:
 OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floorplan.tcl \
   scripts/check_clock_tree.tcl scripts/run_scan_shift.sh
 # The rounds run in the variants eco1, eco2 and so on, each from the one
-# before. Four rounds on route-9 (eco-10c, eco-11a, eco-12a, eco-13a) made
-# the best database.
-ECO_ROUNDS ?= 4
+# before. Eight rounds on route-9 (eco-10c, eco-11a, eco-12a, eco-13a,
+# eco-14b, eco-15a, eco-16a, eco-17a) made the best database, each with
+# the steps of its time (runs/eco-11.rst, runs/eco-14.rst).
+ECO_ROUNDS ?= 8
 SIGNOFF_ECO = eco$(ECO_ROUNDS)
 SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(SIGNOFF_ECO)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
