@@ -105,13 +105,13 @@ ODTU slice design review
    * - R19
      - Skew met at the tree (0.33 and 0.39 ns) grew to 0.84 and 1.13 ns on routed wires, as the balance ran on placement parasitics.
      - high
-     - The leaf stage is balanced at the tree and again on global-route parasitics in the flow's global routing stage. Routed, route-8 has 0.49 ns (sys, met) and 0.67 ns (HO, missed) against 0.39 and 0.42 ns at global route. A balance in the ECO round on the routed parasitics was tried and dropped: the nets from which the new gate clones take loads keep stale parasitics until rerouted, and it padded 555 of 761 HO leaves. The HO skew stays open (0.71 ns on eco-8c, 0.77 ns on eco-13a, where the sys tree has 0.48 ns).
-     - cts-11, grt-8, clock-r8, clock-eco8c, clock-eco13a (``scripts/check_clock_tree.tcl``), ``runs/eco-8.rst``
+     - The leaf stage is balanced at the tree and again on global-route parasitics in the flow's global routing stage. Routed, route-8 has 0.49 ns (sys, met) and 0.67 ns (HO, missed) against 0.39 and 0.42 ns at global route. A balance in the ECO round on the routed parasitics was tried and dropped: the nets from which the new gate clones take loads keep stale parasitics until rerouted, and it padded 555 of 761 HO leaves. The HO skew stays open (0.71 ns on eco-8c, 0.77 ns on eco-13a, 0.70 ns on eco-17a, whose trunk clones took the HO tree's latest sinks from 5.61 to 5.29 ns; the sys tree has 0.48 ns).
+     - cts-11, grt-8, clock-r8, clock-eco8c, clock-eco13a, clock-eco17a (``scripts/check_clock_tree.tcl``), ``runs/eco-8.rst``
    * - R20
      - 2,156 of 5,696 clock pins were over 150 ps at tt behind clkbuf_4 split buffers, the HO mux leg registers had no tree, and one sys port register lay 0.59 ns from the mean.
      - medium
-     - No clkbuf_2 or clkbuf_4 drives clock pins any more: leaves are clkbuf_8 over at most 20 pins within 120 um, gate clones over 12, and builder nets over 0.25 pF are split. A clkbuf_4 with its own small tree takes each leg's registers. Route-8 left 1,149 pins over 150 ps at tt (185.6 ps), 856 of them behind gate clones of 11 or 12 registers and 293 behind clkbuf_8 leaves of 20 pins; the port skew passed. The ECO round clones every gate over 8 registers and makes 20-pin leaves clkbuf_16: on eco-8c 38 pins stay over (153.8 ps), and one HO port register lies 0.51 ns from the mean (limit 0.5 ns). A second round that sizes leaves by their slew measured on the first round's routed SPEF passed every clock item (eco-9c, signoff-7). One round from the routed database (eco-10c) cannot measure the clones and leaves it makes itself, and leaves 11 pins over 150 ps at tt (266.9 ps). Those pins hung on two clock nets that the round's reroute had taken round the kept wires (a gate clone's 417 um for a pin box of 57 um) and, after them, on a clone of six registers at 0.33 ns at ss. Since round 12 the routing session routes detoured nets again, clock leaves included, and since round 13 a gate over the leaf slew is split however few its registers: eco-13a passes every clock item, and the clocks row left ``signoff/pending``.
-     - signoff-3, signoff-4 (route-8), signoff-5 (eco-8c), signoff-7 (eco-9c), signoff-8 (eco-10c), signoff-eco12a, signoff-9 (eco-13a), ``runs/eco-11.rst``
+     - No clkbuf_2 or clkbuf_4 drives clock pins any more: leaves are clkbuf_8 over at most 20 pins within 120 um, gate clones over 12, and builder nets over 0.25 pF are split. A clkbuf_4 with its own small tree takes each leg's registers. Route-8 left 1,149 pins over 150 ps at tt (185.6 ps), 856 of them behind gate clones of 11 or 12 registers and 293 behind clkbuf_8 leaves of 20 pins; the port skew passed. The ECO round clones every gate over 8 registers and makes 20-pin leaves clkbuf_16: on eco-8c 38 pins stay over (153.8 ps), and one HO port register lies 0.51 ns from the mean (limit 0.5 ns). A second round that sizes leaves by their slew measured on the first round's routed SPEF passed every clock item (eco-9c, signoff-7). One round from the routed database (eco-10c) cannot measure the clones and leaves it makes itself, and leaves 11 pins over 150 ps at tt (266.9 ps). Those pins hung on two clock nets that the round's reroute had taken round the kept wires (a gate clone's 417 um for a pin box of 57 um) and, after them, on a clone of six registers at 0.33 ns at ss. Since round 12 the routing session routes detoured nets again, clock leaves included, and since round 13 a gate over the leaf slew is split however few its registers: eco-13a passes every clock item, and the clocks row left ``signoff/pending``. Round 14's reroute left 10 pins at 151.8 ps at tt (eco-14b); rounds 15 to 17 pass every clock item again (signoff-10 on eco-17a).
+     - signoff-3, signoff-4 (route-8), signoff-5 (eco-8c), signoff-7 (eco-9c), signoff-8 (eco-10c), signoff-eco12a, signoff-9 (eco-13a), signoff-eco14b, signoff-10 (eco-17a), ``runs/eco-11.rst``, ``runs/eco-14.rst``
    * - R21
      - In shift the HO tree landed about 1 ns after the sys tree, so every crossing became a path of one clock and hold failed by 0.71 ns on 113 endpoints.
      - medium
@@ -130,8 +130,8 @@ ODTU slice design review
    * - R24
      - 858 pins were over the 0.75 ns slew limit at ss, worst 2.50 ns on long AHB wires, with no design repair after global routing.
      - medium
-     - Design repair runs with a 1,500 um wire limit and 20% slew and capacitance margins after the tree, at global routing and in the ECO round. A 600 um limit filled the SRAM channels with buffers and global routing overflowed 11,935 edges (grt-8a). Route-8 kept 194 pins over the limit, most of them diodes and inputs on long nets that the antenna rounds loaded after the last repair; the ECO round repairs them on the routed parasitics. Without design repair in the ECO round the slew pins grow with each round (355 on eco-8f, 433 on eco-9c, 481 on eco-10c): the round reroutes the changed nets around the wires it keeps, and long AHB and justification nets come back longer. A repeater step in the round (eco-9a) put repeaters on the line to the far loads, but their nets were rerouted the same way and loaded their drivers with 300 to 540 fF. Read net by net against route-9, the cause was the routing session's global route: it counts the kept wires out of the capacity and then took the flow's layer adjustments off what was left, so crowded tiles looked full and rerouted nets went round them (``u_ahb_regs/net21933``: 132 um on route-9, 730 um after round 10). Rounds 11 to 13 route without the adjustments, route gross detours again, size up or buffer weak drivers on sign-off's SPEF, split long nets behind strong drivers where setup allows, and keep the wires of neighbours' long nets: the pins went from 481 to 117, 104 and 68 (eco-13a, on 11 nets). What is left is listed in the pending row, among it an HO trunk net unchanged since route-9, which no step touches. Open.
-     - sign-off ``electrical`` of the routed run of variant r8, eco-9a, signoff-7, signoff-8, grt-eco10c-adj, signoff-eco11a to signoff-9 (``runs/eco-11.rst``)
+     - Design repair runs with a 1,500 um wire limit and 20% slew and capacitance margins after the tree, at global routing and in the ECO round. A 600 um limit filled the SRAM channels with buffers and global routing overflowed 11,935 edges (grt-8a). Route-8 kept 194 pins over the limit, most of them diodes and inputs on long nets that the antenna rounds loaded after the last repair; the ECO round repairs them on the routed parasitics. Without design repair in the ECO round the slew pins grow with each round (355 on eco-8f, 433 on eco-9c, 481 on eco-10c): the round reroutes the changed nets around the wires it keeps, and long AHB and justification nets come back longer. A repeater step in the round (eco-9a) put repeaters on the line to the far loads, but their nets were rerouted the same way and loaded their drivers with 300 to 540 fF. Read net by net against route-9, the cause was the routing session's global route: it counts the kept wires out of the capacity and then took the flow's layer adjustments off what was left, so crowded tiles looked full and rerouted nets went round them (``u_ahb_regs/net21933``: 132 um on route-9, 730 um after round 10). Rounds 11 to 13 route without the adjustments, route gross detours again, size up or buffer weak drivers on sign-off's SPEF, split long nets behind strong drivers where setup allows, and keep the wires of neighbours' long nets: the pins went from 481 to 117, 104 and 68 (eco-13a, on 11 nets). Read on eco-13a, three of the last nets had repeaters that stood on the straight line in the channel between the rx stores, whose horizontal tracks are taken, and their nets ran 2,000 um round the SRAM array. Rounds 14 to 17 (``runs/eco-14.rst``) put the repeaters along the routed wire, split the HO trunk net (2,345 um behind a clkbuf_16) with a clone of its buffer for the loads beyond the widest gap, leave buf_8 and stronger drivers to the repeaters, and keep neighbours' nets from 100 um, as round 14's reroute had made short AHB nets up to seven times longer: 69, 2, 3 and 0 pins. eco-17a passes every slew and capacitance item at ss, tt and ff, and the electrical row left ``signoff/pending``.
+     - sign-off ``electrical`` of the routed run of variant r8, eco-9a, signoff-7, signoff-8, grt-eco10c-adj, signoff-eco11a to signoff-9 (``runs/eco-11.rst``), signoff-eco14b to signoff-eco16a, signoff-10 (``runs/eco-14.rst``)
    * - R25
      - Detailed routing started with 318 overflowed edges above the read-port edges of SRAM rows 2 and 3, where the top edges lay 1.27 um above a tile boundary.
      - medium
@@ -140,8 +140,8 @@ ODTU slice design review
    * - R26
      - ``make eco`` had never run on a routed database.
      - medium
-     - It ran four times on route-7 and stopped in placement or routing each time (eco-7a to 7d). It now has repair sessions that route nothing and one routing session for all, which writes its database after the first detailed route and renews the guides before each antenna round. On route-8 it finished (eco-8c): the clock slew at tt fell from 1,149 pins to 38 and antenna passed, but setup, slew and routing rules got worse. Repair took wire-load models for the nets it made, so design repair's long-wire buffers routed into 300 fF loads, extraction ran before the write and dropped the router's patches, and setup repair used an excluded probe cell. Each cause is fixed or avoided in the round (``runs/eco-8.rst``); placement estimates could not stand in for the wire-load models (EST-0104), so the round leaves design repair out. Its last form, eco-8f, is the best database: antenna and routing pass, setup -0.43 ns (20 endpoints) against -0.91 ns, outputs met, hold -0.044 ns, 38 clock pins over 150 ps at tt, but 355 slew pins against 194. It is not signed off. Round 9 on eco-8f straightened the runs of buffers on failing paths (13 buffers, 3,762 um of wire less) and repaired hold on sign-off's SPEF in every session: eco-9c reached setup -0.41 ns on one path, hold met and every clock item passed (signoff-7). That database was lost with its machine. Round 10 on route-9, the same variant rebuilt, does in one round what took two: setup repair before straightening, a buf_16 behind weak drivers of long nets on failing paths, leaves sized by measured slew. Its first trial (eco-10a) left six nets open, as the round's snapshot missed swapped pins and moved diodes; the snapshot now holds each cell's pins and orientation, and moved diodes' nets are routed again. Eco-10c: setup -0.29 ns (15 endpoints), hold -0.003 ns, 481 slew pins, 11 clock pins over 150 ps; DRC, LVS, antenna, routing and IR pass (signoff-8), and it is not signed off. Rounds 11 to 13 on eco-10c (``runs/eco-11.rst``) add the drive and slew steps, route without layer adjustments and route detours again: eco-13a meets setup and hold in every mode and corner and passes every clock item, with 68 slew pins left. A fifth round (eco-14a) stopped in detailed routing on DRT-1231, a register's reset pin left without an access point beside a new cell, and was not repeated.
-     - eco-7a to 7d, eco-8a to 8f, signoff-5, signoff-6, eco-9a to 9d, signoff-7, eco-10a, eco-10c, signoff-8, eco-11a to eco-14a, signoff-9 (``runs/eco-9.rst``, ``runs/eco-10.rst``, ``runs/eco-11.rst``)
+     - It ran four times on route-7 and stopped in placement or routing each time (eco-7a to 7d). It now has repair sessions that route nothing and one routing session for all, which writes its database after the first detailed route and renews the guides before each antenna round. On route-8 it finished (eco-8c): the clock slew at tt fell from 1,149 pins to 38 and antenna passed, but setup, slew and routing rules got worse. Repair took wire-load models for the nets it made, so design repair's long-wire buffers routed into 300 fF loads, extraction ran before the write and dropped the router's patches, and setup repair used an excluded probe cell. Each cause is fixed or avoided in the round (``runs/eco-8.rst``); placement estimates could not stand in for the wire-load models (EST-0104), so the round leaves design repair out. Its last form, eco-8f, is the best database: antenna and routing pass, setup -0.43 ns (20 endpoints) against -0.91 ns, outputs met, hold -0.044 ns, 38 clock pins over 150 ps at tt, but 355 slew pins against 194. It is not signed off. Round 9 on eco-8f straightened the runs of buffers on failing paths (13 buffers, 3,762 um of wire less) and repaired hold on sign-off's SPEF in every session: eco-9c reached setup -0.41 ns on one path, hold met and every clock item passed (signoff-7). That database was lost with its machine. Round 10 on route-9, the same variant rebuilt, does in one round what took two: setup repair before straightening, a buf_16 behind weak drivers of long nets on failing paths, leaves sized by measured slew. Its first trial (eco-10a) left six nets open, as the round's snapshot missed swapped pins and moved diodes; the snapshot now holds each cell's pins and orientation, and moved diodes' nets are routed again. Eco-10c: setup -0.29 ns (15 endpoints), hold -0.003 ns, 481 slew pins, 11 clock pins over 150 ps; DRC, LVS, antenna, routing and IR pass (signoff-8), and it is not signed off. Rounds 11 to 13 on eco-10c (``runs/eco-11.rst``) add the drive and slew steps, route without layer adjustments and route detours again: eco-13a meets setup and hold in every mode and corner and passes every clock item, with 68 slew pins left. A fifth round (eco-14a) stopped in detailed routing on DRT-1231, a register's reset pin left without an access point, though no cell near it had changed. The routing session now runs again from the same repaired database with the nets of each cell that the stopped log names, which routed round 14 (eco-14b) clean at the second try. Rounds 14 to 17 take the slew pins to none, with setup and hold met and every clock item passing on eco-17a (signoff-10, ``runs/eco-14.rst``).
+     - eco-7a to 7d, eco-8a to 8f, signoff-5, signoff-6, eco-9a to 9d, signoff-7, eco-10a, eco-10c, signoff-8, eco-11a to eco-14a, signoff-9, eco-14b to eco-17a, signoff-10 (``runs/eco-9.rst``, ``runs/eco-10.rst``, ``runs/eco-11.rst``, ``runs/eco-14.rst``)
    * - R27
      - RTL simulation from a random start showed early ``ho_tx_data``, ``lo_rx_valid`` and sticky bits in ``jc2g5`` and ``jc10g``.
      - medium
@@ -165,7 +165,7 @@ ODTU slice design review
    * - R31
      - ``make signoff`` had never run in one piece from a clean checkout.
      - medium
-     - Open: ``make signoff`` has not run in one piece. On a new machine, whose ``build/`` began empty, the steps that it runs up to sign-off ran one command at a time on this checkout: ``make final`` in 3 h 14 min (route-9; detailed routing 2 h 33 min on 11 threads), sign-off's extraction and slack in 4 min, the ECO round (now the default of ``make eco``) in about 50 min, and the whole sign-off in about 45 min. The target now starts the round with sign-off's extraction of the routed database, which it lacked. Route-9 did not reproduce route-8 exactly (34,870 against 34,341 violations after the first routing pass; the thread counts of route-8's earlier stages were not recorded), so figures are compared by class, not equal. The netlist switchover, X check and floorplan check after sign-off were not run on eco-10c. The target now runs four ECO rounds, each on sign-off's extraction of the database before it, as the best database took (eco-10c to eco-13a, ``runs/eco-11.rst``); in one piece that is about 3 h 14 min of flow, four rounds of 35 to 55 min with 4 min of extraction between them, and about 45 min of sign-off, and it has not been run so. On eco-13a its later steps ran one at a time: the netlist switchover at both corners, the X check on the RTL, the floorplan check on route-9's placement, the clock check and the scan shift.
-     - route-9, eco-10c, signoff-8, eco-13a, signoff-9 (``runs/route-9.rst``, ``runs/eco-10.rst``, ``runs/eco-11.rst``)
+     - Open: ``make signoff`` has not run in one piece. On a new machine, whose ``build/`` began empty, the steps that it runs up to sign-off ran one command at a time on this checkout: ``make final`` in 3 h 14 min (route-9; detailed routing 2 h 33 min on 11 threads), sign-off's extraction and slack in 4 min, the ECO round (now the default of ``make eco``) in about 50 min, and the whole sign-off in about 45 min. The target now starts the round with sign-off's extraction of the routed database, which it lacked. Route-9 did not reproduce route-8 exactly (34,870 against 34,341 violations after the first routing pass; the thread counts of route-8's earlier stages were not recorded), so figures are compared by class, not equal. The netlist switchover, X check and floorplan check after sign-off were not run on eco-10c. The target now runs eight ECO rounds, each on sign-off's extraction of the database before it, as the best database took (eco-10c to eco-17a, ``runs/eco-11.rst``, ``runs/eco-14.rst``); in one piece that is about 3 h 14 min of flow, eight rounds of 20 to 55 min with 4 to 8 min of extraction between them, and about 40 min of sign-off, over eight hours, and it has not been run so. The rounds ran with the steps of their time, so a clean run, whose every round has today's steps, need not repeat them. On eco-17a its later steps ran one at a time: the netlist switchover at both corners, the clock check and the scan shift; the X check and the floorplan check read the RTL and route-9's placement, which the rounds do not change.
+     - route-9, eco-10c, signoff-8, eco-13a, signoff-9, eco-17a, signoff-10 (``runs/route-9.rst``, ``runs/eco-10.rst``, ``runs/eco-11.rst``, ``runs/eco-14.rst``)
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.

@@ -188,3 +188,25 @@ electrical is open on 3 pins at ss on one net, none at tt or ff, no
 capacitance pin: ``u_rx_path/gen_channel[1].u_extract/_444_`` (a22oi_1)
 at 0.801 ns into two inputs, next to two gates of the same unit that the
 drive step sized up in this round.
+
+Round 17 (4249bc2)
+------------------
+
+The same steps on eco-16a with signoff-eco16a's SPEF:
+
+::
+
+   make eco ECO_VARIANT=eco17a ECO_FROM=.../eco16a/6_final.odb \
+     ECO_SPEF_DIR=build/signoff/eco16a/parasitics NUM_CORES=12
+
+   mode10g  before: setup +0.047 ns, hold +0.055 ns
+            drive: 3 nets over 0.65 ns; 2 drivers sized up
+              (u_rx_path/gen_channel[1].u_extract/_444_ a22oi_1 to a22oi_4,
+              0.801 to 0.351 ns, and _434_ o21bai_1 to o21bai_2)
+            slew: 1 net over 0.65 ns, left for its setup slack (0.240 ns);
+            trunk, clock: nothing; no cell added
+   shift    hold +0.055 ns, no buffer; mode2g5 none
+   routing  2 cells changed, 27 with their neighbours; 19 long nets of
+            neighbours kept; 123 detoured nets; 175 nets in all; global
+            route without overflow; detailed route 0 violations in one
+            session; no antenna violation; 22 min on 12 threads
