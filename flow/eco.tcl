@@ -250,14 +250,18 @@ proc changed_nets {snapshot} {
 
 # Detours
 # The routed length of a net, from its wire's paths (vias add none)
-proc wire_length {net} {
+# A net's wire as its points and its runs, each run a pair of points, from
+# its paths (vias add no run, and a run of no length is left out). A path
+# of one point, a via down to a pin, keeps its point.
+proc wire_runs {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return 0
+    return {{} {}}
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set total 0
+  set points {}
+  set segments {}
   set previous {}
   while {1} {
     set opcode [$decoder next]
@@ -273,11 +277,20 @@ proc wire_length {net} {
     # POINT and POINT_EXT
     if {$opcode == 4 || $opcode == 5} {
       set point [lrange [$decoder getPoint] 0 1]
-      if {$previous ne {}} {
-        set total [expr {$total + [manhattan $previous $point]}]
+      dict set points $point 1
+      if {$previous ne {} && $previous ne $point} {
+        lappend segments [list $previous $point]
       }
       set previous $point
     }
+  }
+  return [list [dict keys $points] $segments]
+}
+
+proc wire_length {net} {
+  set total 0
+  foreach segment [lindex [wire_runs $net] 1] {
+    set total [expr {$total + [manhattan {*}$segment]}]
   }
   return $total
 }
@@ -636,28 +649,10 @@ proc largest_of_family {master} {
 # apart (eco-13a: u_ahb_regs/net22612 fell into four parts without this), so
 # parts within 2 um of each other are joined there.
 proc wire_graph {net} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  set segments {}
+  lassign [wire_runs $net] points segments
   set nodes {}
-  set previous {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == 12} {
-      break
-    }
-    if {$opcode <= 3} {
-      set previous {}
-      continue
-    }
-    if {$opcode == 4 || $opcode == 5} {
-      set point [lrange [$decoder getPoint] 0 1]
-      dict set nodes $point 1
-      if {$previous ne {} && $previous ne $point} {
-        lappend segments [list $previous $point]
-      }
-      set previous $point
-    }
+  foreach point $points {
+    dict set nodes $point 1
   }
   set graph {}
   foreach node [dict keys $nodes] {
