@@ -801,6 +801,23 @@ proc point_along {path at} {
 # stale. Clock nets are left unless ECO_SLEW_CLOCK_NETS is 1: a repeater on
 # a trunk net adds a stage to its branches alone, and the HO tree's skew is
 # over its limit already (round 12).
+# A repeater of the slew step at a point, driven by a net, with a new net
+# of the same kind on its output; returns the cell and that net
+proc new_repeater {master at input} {
+  set block [db_block]
+  set name [unique_inst_name eco_slew]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$buffer eq "NULL"} {
+    error "new_repeater: no cell made as $name"
+  }
+  place_centered $buffer {*}$at
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType [$input getSigType]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $out
+  return [list $buffer $out]
+}
+
 # Repeaters along the wire
 # Round 13 put its repeaters on the straight line from a driver to its far
 # inputs, and three of its nets there ran round the SRAM array: eco_slew_96
@@ -854,21 +871,11 @@ proc route_repeaters {net driver loads master step} {
   foreach node $path {
     dict set on_path $node [dict get $distance $node]
   }
-  set block [db_block]
   set chain [list $net]
   set current $net
   for {set k 1} {$k < $count} {incr k} {
     set at [point_along $path [expr {$far_length * $k / $count}]]
-    set name [unique_inst_name eco_slew]
-    set buffer [odb::dbInst_create $block $master $name]
-    if {$buffer eq "NULL"} {
-      error "route_repeaters: no cell made as $name"
-    }
-    place_centered $buffer {*}$at
-    set out [odb::dbNet_create $block ${name}_out]
-    $out setSigType [$net getSigType]
-    [$buffer findITerm A] connect $current
-    [$buffer findITerm X] connect $out
+    set out [lindex [new_repeater $master $at $current] 1]
     lappend chain $out
     set current $out
   }
@@ -891,7 +898,6 @@ proc route_repeaters {net driver loads master step} {
 proc eco_slew_nets {snapshot} {
   set target $::env(ECO_SLEW_TARGET)
   set step [to_dbu $::env(ECO_REPEATER_UM)]
-  set block [db_block]
   set data_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set nets [slow_nets $target]
@@ -983,17 +989,8 @@ proc eco_slew_nets {snapshot} {
         set at [list [expr {[lindex $from 0] + ([lindex $far_point 0] - [lindex $from 0]) / $count}] \
           [expr {[lindex $from 1] + ([lindex $far_point 1] - [lindex $from 1]) / $count}]]
       }
-      set name [unique_inst_name eco_slew]
       incr index
-      set buffer [odb::dbInst_create $block $master $name]
-      if {$buffer eq "NULL"} {
-        error "eco_slew_nets: no cell made as $name"
-      }
-      place_centered $buffer {*}$at
-      set out [odb::dbNet_create $block ${name}_out]
-      $out setSigType [$current getSigType]
-      [$buffer findITerm A] connect $current
-      [$buffer findITerm X] connect $out
+      lassign [new_repeater $master $at $current] buffer out
       set far {}
       foreach load $loads {
         if {$count <= 1 || [manhattan $at $load] < [manhattan $from $load]} {
