@@ -3,7 +3,7 @@ Integration notes for the ODTU slice
 
 The chip carries four copies of ``odtu_slice``, one per line port. Each copy is a hardened block of 2916.86 x 2083.52 um (*ODTU slice*, section Status, from the floorplan check of route-9's placement) with eight SRAMs, its own clock roots and a keep-out for the chip's process monitor in its south-east corner. It faces its line framer on the east edge, the switch fabric on the west edge and the AHB bus and the test controller on the north edge. The port behaviour is specified in *Interface of the ODTU slice*, the structure in *ODTU slice design plan* and the constraints in *ODTU slice timing constraints*.
 
-The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The views in hand now are those of eco-13a, four ECO rounds on route-9, built from RTL 78b5786. The block is not signed off (sign-off leaves its electrical check open), and the open items that concern the chip are listed at the end.
+The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The views in hand now are those of eco-17a, eight ECO rounds on route-9, built from RTL 78b5786. Sign-off passes on eco-17a (SIGNOFF PASS, run signoff-10); the targets that the project's own checks miss, and the open items that concern the chip, are listed at the end.
 
 Clocks and modes
 ----------------
@@ -260,10 +260,10 @@ Hand-off views
    * - ``odtu_slice.pins``, ``odtu_slice_pins.tcl``
      - pin order as a table and as ``place_pin`` commands
 
-On eco-13a the layout check and the top check pass, the SPEFs equal sign-off's extraction and every late arc of the models lies within 0.011 ns of the routed database (run handoff-3 in ``runs/runs.csv``; the method is in *Hand-off views of route-7*, section Checks). The chip top must allow for the following.
+On eco-17a the layout check and the top check pass, the SPEFs equal sign-off's extraction and every late arc of the models lies within 0.011 ns of the routed database (run handoff-4 in ``runs/runs.csv``; the method is in *Hand-off views of route-7*, section Checks). The chip top must allow for the following.
 
-- Each model has one clock-to-output arc per pin, the latest path, which the chip top also uses for hold. The earliest path to ``ahb_hreadyout`` is 0.750 ns (ss) and 0.258 ns (ff) shorter on eco-13a, so the chip's hold check on it is optimistic by that much. The timing check fails on this in all six models and stays a listed miss. The chip needs a hold margin on ``ahb_hreadyout``. In ``shift`` at ss, 204 ``ho_tx_data`` and 10 ``scan_out`` arcs are early by up to 0.021 ns, just over the check's 0.02 ns tolerance.
-- The models carry clock latency as ``max_clock_tree_path`` of 5.22 ns and ``min_clock_tree_path`` of 0.64 ns on ``ho_clk_a`` in ``mode10g`` at ss (4.36 and 3.89 ns on ``sys_clk``). The minimum on ``ho_clk_a`` is taken to be the leg registers of the HO clock mux beside the pin, but the latencies were not checked, and a chip tree balanced on the minimum would be wrong.
+- Each model has one clock-to-output arc per pin, the latest path, which the chip top also uses for hold. The earliest paths to ``ahb_hreadyout`` and ``ahb_hresp`` are up to 0.749 ns (ss) and 0.258 ns (ff) shorter on eco-17a, so the chip's hold check on them is optimistic by that much. The timing check fails on this in all six models and stays a listed miss. The chip needs a hold margin on ``ahb_hreadyout`` and ``ahb_hresp``. In ``shift`` at ss, ``ho_tx_data`` and ``scan_out`` arcs are early by up to 0.021 ns, just over the check's 0.02 ns tolerance.
+- The models carry clock latency as ``max_clock_tree_path`` of 4.92 ns and ``min_clock_tree_path`` of 0.64 ns on ``ho_clk_a`` in ``mode10g`` at ss (4.37 and 3.90 ns on ``sys_clk``). The minimum on ``ho_clk_a`` is taken to be the leg registers of the HO clock mux beside the pin, but the latencies were not checked, and a chip tree balanced on the minimum would be wrong.
 - The setup and hold arcs are single values with no slew axis, so a slow input edge at the chip top is not seen.
 - The models leave the driving cells and the derates to the chip top, and the chip top's own derates on the models were not compared with sign-off's derated slacks.
 - There is no model at the typical corner.
@@ -272,10 +272,9 @@ On eco-13a the layout check and the top check pass, the SPEFs equal sign-off's e
 Open items
 ----------
 
-The current figures stand in the status table of *ODTU slice*, section Status, with their runs, and in ``signoff/pending``. On eco-13a setup and hold are met in every mode at both corners, the ``lo_rx_data`` outputs within their 6.0 ns budget. The items that concern integration are these, with eco-13a's figures.
+The current figures stand in the status table of *ODTU slice*, section Status, with their runs, and in ``signoff/pending``. On eco-17a sign-off passes: setup and hold are met in every mode at ss, tt and ff, the ``lo_rx_data`` outputs within their 6.0 ns budget, and no pin is over the slew or capacitance limit. The items that concern integration are these, with eco-17a's figures.
 
-- Insertion delay on both trees is above the 3.5 ns target (4.66 ns sys and 5.61 ns HO on eco-13a), so the chip tree has more latency to match than the plan assumed.
-- The HO tree's skew (0.77 ns) misses the plan's 0.6 ns; the sys tree (0.48 ns), the port skew and the clock slew at tt pass.
-- The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path (5,938 ps at the root at ss), with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
-- 68 pins stay over the 0.75 ns slew limit at ss on 11 nets inside the block, one of them an HO clock trunk net (0.88 ns at its loads); sign-off's timing counts these slews.
+- Insertion delay on both trees is above the 3.5 ns target (4.66 ns sys and 5.29 ns HO on eco-17a), so the chip tree has more latency to match than the plan assumed.
+- The HO tree's skew (0.70 ns) misses the plan's 0.6 ns; the sys tree (0.48 ns), the port skew and the clock slew at tt pass.
+- The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path (5,937 ps at the root at ss on eco-17a), with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
 - The chain order file is not among the hand-off views, and capture in ``scan_mode`` is not constrained.

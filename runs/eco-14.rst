@@ -210,3 +210,73 @@ The same steps on eco-16a with signoff-eco16a's SPEF:
             neighbours kept; 123 detoured nets; 175 nets in all; global
             route without overflow; detailed route 0 violations in one
             session; no antenna violation; 22 min on 12 threads
+
+Sign-off of eco-17a
+-------------------
+
+A preview of eco-17a passed every electrical item, and sign-off then asked
+for the electrical row to leave ``signoff/pending`` (its check fails while
+a pending row has nothing under it). With the row gone (commit 5bdab92),
+signoff-10, ``signoff run signoff/odtu_slice.toml -D variant=eco17a -j 12
+--record`` (41 min, record in ``runs/signoff.csv``), gives **SIGNOFF PASS**
+with 29 checks passed; frozen, rebuilt, levels, faults and record have
+nothing to judge.
+
+====================================  ===================  ===================
+Figure                                eco-13a (signoff-9)  eco-17a (signoff-10)
+====================================  ===================  ===================
+verdict                               SIGNOFF OPEN         SIGNOFF PASS
+setup, worst of all modes (ns)        +0.033               +0.042
+hold, worst of all modes (ns)         +0.037               +0.027 (shift, ff)
+clock checks                          21 of 21             21 of 21 (118.9 ps, port skew 0.25 ns sys, 0.23 ns HO)
+slew pins over 0.75 ns (ss, tt, ff)   68, 42, 12           0, 0, 0 (worst 0.649 ns)
+capacitance pins                      0                    0
+DRC, LVS                              0, 10 of 10          0, 10 of 10
+IR drop, power                        0.570%, 184.7 mW     0.570% (10.27 mV), 185.0 mW
+placed cells (with diodes)            38,905               39,007
+utilization                           47.1%                47.1%
+routed wire (um)                      3,595,794            3,600,076
+====================================  ===================  ===================
+
+The project's own checks on eco-17a:
+
+- ``scripts/check_clock_tree.tcl`` with signoff-10's SPEF (clock-eco17a):
+  insertion 4.66 ns sys, 5.29 ns HO in ``mode10g`` and 5.32 ns in
+  ``mode2g5``, missed; skew 0.480 ns sys, met, and 0.696 ns HO, missed.
+  The HO tree's latest sinks came 0.32 ns earlier than on eco-13a, from the
+  trunk clones.
+- ``scripts/run_scan_shift.sh`` (scan-eco17a): 8 chains, 0 errors.
+- ``scripts/run_switchover.sh --netlist ... --corner ss|ff``
+  (switchover-netlist-eco17a): 26 scenarios at each corner, no runt,
+  framing in time in all; the 6.0 ns phase missed in steady 10G running
+  (ss: 5,937 ps at the root, 5,793 ps at an rx SRAM pin, 5,831 ps at the
+  deepest flop; ff: 5,991, 5,965 and 5,999 ps), and the deepest flop's
+  store clock gate stops it in each reset (10 errors at each corner).
+- ``make handoff``, ``make handoff-check`` with signoff-10's SPEF and
+  ``make handoff-check-fault`` (handoff-4): layout, SPEF and top checks
+  pass, and every late arc lies within 0.011 ns; the timing check fails on
+  the early clock-to-output of ``ahb_hreadyout`` and ``ahb_hresp`` (0.749 ns
+  at ss, 0.258 ns at ff) and, in ``shift`` at ss, on ``ho_tx_data`` and
+  ``scan_out`` arcs by at most 0.021 ns against the 0.02 ns tolerance;
+  every check fails on its bad input.
+- Not run again: the X check and the floorplan check, whose inputs (the
+  RTL and route-9's placement) the rounds do not change (xcheck-9,
+  floorplan-r9).
+
+The routed picture of eco-17a is ``runs/eco-17a.png`` (``make image-route
+VARIANT=eco17a``).
+
+Script clean-up after the rounds
+--------------------------------
+
+``duplicates --change`` on the rounds' diff found the wire decoder loop
+written twice (``wire_length`` and ``wire_graph``) and the repeater
+insertion written twice (``route_repeaters`` and the straight-line chain);
+each is now one helper (f7f943c, ef8c2a4). Checked on eco-17a, the new
+``wire_length`` gives the same length on all 37,203 signal nets and
+``wire_graph`` the same edges on 921 routed nets (every 40th); the drive
+and slew steps on eco-13a log the same lines and write a byte-equal
+database before and after. Left as is: ``split_at_widest_gap`` and the
+flow's ``bisect_points`` compute the longer side of a box in the same
+lines, and sharing them would change the flow's clock tree script, which
+would restart the flow from its tree stage.

@@ -139,3 +139,5 @@ eco-17a,2026-12-22,4249bc2,eco,,,,0,0,,,"make eco from eco-16a on signoff-eco16a
 signoff-10,2026-12-22,5bdab92,signoff,0.042,,0.027,,0,,39007,"whole signoff run -D variant=eco17a -j 12 --record on eco-17a: SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable); slack 69 of 69 (setup +0.042 ns, hold +0.027 ns in shift at ff), electrical 0 pins over (worst slew 0.649 ns at an SRAM address pin), clocks 21 of 21 (clock slew 118.9 ps at tt, port skew 0.25 ns sys and 0.23 ns HO at ss), DRC 0 in 236 rules, LVS 10 of 10, IR 0.570% (10.27 mV), power 185.0 mW, gatesim 24 of 24, mutants 27 of 30 and 19 of 20, utilization 47.1%; 41 min; record in runs/signoff.csv; see eco-14.rst"
 clock-eco17a,2026-12-22,5bdab92,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-17a with signoff-10's SPEF: insertion 4.66 ns sys, 5.29 ns HO in mode10g and 5.32 ns in mode2g5 (6.76 and 6.63 ns from scan_clk in shift), missed; skew 0.480 ns sys (met) and 0.696 ns HO (missed); 9 of 24 items fail"
 scan-eco17a,2026-12-22,5bdab92,final,,,,,,,,"scripts/run_scan_shift.sh on eco-17a: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
+handoff-4,2026-12-22,5119899,handoff,,,,,,,,"make handoff on eco-17a, make handoff-check with signoff-10's SPEF and make handoff-check-fault: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing, every late arc within 0.011 ns; the timing check fails on the early clock-to-output of ahb_hreadyout and ahb_hresp (0.749 ns at ss, 0.258 ns at ff) in all six models and in shift at ss on ho_tx_data and scan_out arcs by 0.021 ns at most (210 arcs in all); every check fails on its bad input; model latency on ho_clk_a 4.92 ns max and 0.64 ns min, on sys_clk 4.37 and 3.90 ns, in mode10g at ss"
+switchover-netlist-eco17a,2026-12-22,5bdab92,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco17a at ss and ff, all seven parts, 26 scenarios each: no runt, framing within its limit in all 26 at both corners; shortest phase ss 5,937 ps root, 5,793 ps rx SRAM, 5,896 ps tx SRAM, 5,831 ps flop; ff 5,991, 5,965, 5,997 and 5,999 ps; 6.0 ns missed in every 10G scenario; 10 interrupted-clock errors at each corner from the flop probe's store clock gate in resets; SWITCHOVER FAIL"
