@@ -47,7 +47,8 @@ Open items stand in `signoff/pending`, one row each with its figure and reason. 
 - Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.31 and 0.41 ns routed), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves about 4 ns (sys) and 5 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other. The trunk clones of rounds 14 and 15 took the HO tree's latest sinks from 5.61 to 5.29 ns. The HO skew (0.70 ns on eco-17a) misses its 0.6 ns too; sign-off's clock checks (tree, port skew, clock slew) pass.
 - The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff in all seven parts (eco-17a: 5,937 ps at the root at ss): the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears, and framing comes back in time in all 26 scenarios. The limit leaves no room for a real clock path.
 - The early clock-to-output of `ahb_hreadyout` and `ahb_hresp` in the timing models is up to 0.75 ns shorter than the model's single arc (eco-17a, as on eco-13a and route-8), so the chip's hold check on those pins is optimistic; `write_timing_model` writes no early arcs.
-- `make signoff` has not run in one piece from a clean checkout. It now runs eight ECO rounds, as the signed-off database took, over eight hours in all; on this machine its stages ran one command at a time from an empty `build/` (`make final` in 3 h 14 min, rounds of 22 to 52 min, extraction 4 to 8 min, the whole sign-off 41 min), and the rounds ran with the steps of their time, so a clean run need not repeat them. No release record is written yet.
+- `make signoff` has not run in one piece from a clean checkout. It now runs eight ECO rounds, as the signed-off database took, over eight hours in all; on this machine its stages ran one command at a time from an empty `build/` (`make final` in 3 h 14 min, rounds of 22 to 52 min, extraction 4 to 8 min, the whole sign-off 41 min), and the rounds ran with the steps of their time, so a clean run need not repeat them.
+- Release: `runs/release-1.0-rc1.rst` (`make release-record`) names the hand-off views of eco-17a with their SHA-256 sums, the commit and the sign-off run (signoff-10). It is a release candidate, not release 1.0: the netlist switchover, the models' early arcs, insertion delay and the HO skew are missed, and `make signoff` has not run in one piece.
 
 ## RTL freeze
 
