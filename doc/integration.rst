@@ -260,7 +260,7 @@ Hand-off views
    * - ``odtu_slice.pins``, ``odtu_slice_pins.tcl``
      - pin order as a table and as ``place_pin`` commands
 
-On eco-17a the layout check and the top check pass, the SPEFs equal sign-off's extraction and every late arc of the models lies within 0.011 ns of the routed database (run handoff-4 in ``runs/runs.csv``; the method is in *Hand-off views of route-7*, section Checks). The chip top must allow for the following.
+On eco-17a the layout check and the top check pass, the SPEFs equal sign-off's extraction and every late arc of the models lies within 0.011 ns of the routed database (run handoff-4 in ``runs/runs.csv``; the method is in *Hand-off views of route-7*, section Checks). The views of eco-17a are listed with their SHA-256 sums in the release candidate record ``runs/release-1.0-rc1.rst``. The chip top must allow for the following.
 
 - Each model has one clock-to-output arc per pin, the latest path, which the chip top also uses for hold. The earliest paths to ``ahb_hreadyout`` and ``ahb_hresp`` are up to 0.749 ns (ss) and 0.258 ns (ff) shorter on eco-17a, so the chip's hold check on them is optimistic by that much. The timing check fails on this in all six models and stays a listed miss. The chip needs a hold margin on ``ahb_hreadyout`` and ``ahb_hresp``. In ``shift`` at ss, ``ho_tx_data`` and ``scan_out`` arcs are early by up to 0.021 ns, just over the check's 0.02 ns tolerance.
 - The models carry clock latency as ``max_clock_tree_path`` of 4.92 ns and ``min_clock_tree_path`` of 0.64 ns on ``ho_clk_a`` in ``mode10g`` at ss (4.37 and 3.90 ns on ``sys_clk``). The minimum on ``ho_clk_a`` is taken to be the leg registers of the HO clock mux beside the pin, but the latencies were not checked, and a chip tree balanced on the minimum would be wrong.
