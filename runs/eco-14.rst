@@ -280,3 +280,8 @@ database before and after. Left as is: ``split_at_widest_gap`` and the
 flow's ``bisect_points`` compute the longer side of a box in the same
 lines, and sharing them would change the flow's clock tree script, which
 would restart the flow from its tree stage.
+
+The clock trees of eco-17a over its floorplan are ``runs/eco-17a-clock.png``
+(``flow/layout_dump.tcl`` with ``IMAGE_CLOCK=1`` on eco-17a's
+``6_final.odb``, then ``flow/layout_image.py``, as ``make image-clock``
+does for the tree stage).

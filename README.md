@@ -4,7 +4,7 @@
 
 ![Routed layout](runs/eco-17a.png)
 
-The picture shows the routed design of eco-17a, eight ECO rounds on route-9 (variant r8, RTL 78b5786, rebuilt from an empty `build/` on a new machine; `runs/route-9.rst`, `runs/eco-10.rst`, `runs/eco-11.rst`, `runs/eco-14.rst`): the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. The clock trees of variant r8 are drawn over its floorplan in `runs/cts-11-clock.png`. Earlier pictures (`runs/eco-13a.png`, `runs/eco-10c.png`; `runs/route-8.png` and `runs/eco-8f.png`, whose databases were lost with the machine that held them) show earlier databases.
+The picture shows the routed design of eco-17a, eight ECO rounds on route-9 (variant r8, RTL 78b5786, rebuilt from an empty `build/` on a new machine; `runs/route-9.rst`, `runs/eco-10.rst`, `runs/eco-11.rst`, `runs/eco-14.rst`): the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. The clock trees of eco-17a are drawn over its floorplan in `runs/eco-17a-clock.png` (a line from each clock driver to each of its loads, sys blue and HO red, with the trunk clones of rounds 14 and 15), and those of variant r8 at its tree stage in `runs/cts-11-clock.png`. Earlier pictures (`runs/eco-13a.png`, `runs/eco-10c.png`; `runs/route-8.png` and `runs/eco-8f.png`, whose databases were lost with the machine that held them) show earlier databases.
 
 ## Status
 
