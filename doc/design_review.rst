@@ -160,8 +160,8 @@ ODTU slice design review
    * - R30
      - The glitch-free switchover was shown only on the RTL with its cell wrappers.
      - high
-     - The same scenarios run on the routed netlist with SDF at ss and ff. On route-7 no runt appeared, but the 6.0 ns limit was missed in steady 10G running by the clock path's duty-cycle distortion (5,544 ps low phase at the root at ss), since the source has exactly 6.0 ns phases. With the NAND roots of 78b5786, route-8 holds the root within 63 ps at ss and 9 ps at ff, in all seven parts at both corners, with no runt and framing in time; the trees below take the deepest flop to 5,616 ps at ss. The limit leaves no room for any real path, and this stays open. The deepest-branch flop probe sits behind a store clock gate that closes in each reset, which the check counts as an interrupted clock.
-     - ``runs/switchover-netlist.rst`` (switchover-netlist-r8-all)
+     - The same scenarios run on the routed netlist with SDF at ss and ff. On route-7 no runt appeared, but the 6.0 ns limit was missed in steady 10G running by the clock path's duty-cycle distortion (5,544 ps low phase at the root at ss), since the source has exactly 6.0 ns phases. With the NAND roots of 78b5786, route-8 holds the root within 63 ps at ss and 9 ps at ff, in all seven parts at both corners, with no runt and framing in time; the trees below take the deepest flop to 5,616 ps at ss. The limit leaves no room for any real path, and this stays open. The deepest-branch flop probe sits behind a store clock gate that closes in each reset, which the check counts as an interrupted clock. The signed-off eco-17a gives the same picture: 5,937 ps at the root and 5,793 ps at an rx SRAM pin at ss, no runt, framing in time in all 26 scenarios at both corners.
+     - ``runs/switchover-netlist.rst`` (switchover-netlist-r8-all), switchover-netlist-eco13a, switchover-netlist-eco17a (``runs/eco-14.rst``)
    * - R31
      - ``make signoff`` had never run in one piece from a clean checkout.
      - medium
