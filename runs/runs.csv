@@ -142,3 +142,4 @@ scan-eco17a,2026-12-22,5bdab92,final,,,,,,,,"scripts/run_scan_shift.sh on eco-17
 handoff-4,2026-12-22,5119899,handoff,,,,,,,,"make handoff on eco-17a, make handoff-check with signoff-10's SPEF and make handoff-check-fault: layout 7 of 7, both SPEF as sign-off's, each model timed beside a small top with no pin missing, every late arc within 0.011 ns; the timing check fails on the early clock-to-output of ahb_hreadyout and ahb_hresp (0.749 ns at ss, 0.258 ns at ff) in all six models and in shift at ss on ho_tx_data and scan_out arcs by 0.021 ns at most (210 arcs in all); every check fails on its bad input; model latency on ho_clk_a 4.92 ns max and 0.64 ns min, on sys_clk 4.37 and 3.90 ns, in mode10g at ss"
 switchover-netlist-eco17a,2026-12-22,5bdab92,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco17a at ss and ff, all seven parts, 26 scenarios each: no runt, framing within its limit in all 26 at both corners; shortest phase ss 5,937 ps root, 5,793 ps rx SRAM, 5,896 ps tx SRAM, 5,831 ps flop; ff 5,991, 5,965, 5,997 and 5,999 ps; 6.0 ns missed in every 10G scenario; 10 interrupted-clock errors at each corner from the flop probe's store clock gate in resets; SWITCHOVER FAIL"
 release-1.0-rc1,2026-12-22,8597d6b,release,,,,,,,,"make release-record RELEASE=1.0-rc1 on build/handoff of eco-17a (handoff-4): 16 hand-off files with their SHA-256 sums, sign-off run signoff-10; a release candidate, since the own checks listed in signoff/pending miss"
+ci-14,2026-12-22,5119899,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO rounds 14 to 17 and eco-17a's sign-off record: 9 passed, 0 failed in about 32 min"
