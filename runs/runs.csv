@@ -143,4 +143,4 @@ handoff-4,2026-12-22,5119899,handoff,,,,,,,,"make handoff on eco-17a, make hando
 switchover-netlist-eco17a,2026-12-22,5bdab92,switchover,,,,,,,,"scripts/run_switchover.sh --netlist eco17a at ss and ff, all seven parts, 26 scenarios each: no runt, framing within its limit in all 26 at both corners; shortest phase ss 5,937 ps root, 5,793 ps rx SRAM, 5,896 ps tx SRAM, 5,831 ps flop; ff 5,991, 5,965, 5,997 and 5,999 ps; 6.0 ns missed in every 10G scenario; 10 interrupted-clock errors at each corner from the flop probe's store clock gate in resets; SWITCHOVER FAIL"
 release-1.0-rc1,2026-12-22,8597d6b,release,,,,,,,,"make release-record RELEASE=1.0-rc1 on build/handoff of eco-17a (handoff-4): 16 hand-off files with their SHA-256 sums, sign-off run signoff-10; a release candidate, since the own checks listed in signoff/pending miss"
 ci-14,2026-12-22,5119899,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO rounds 14 to 17 and eco-17a's sign-off record: 9 passed, 0 failed in about 32 min"
-ci-15,2026-12-22,2db8730,ci,,,,,,,,".ci/run on a clean clone with an empty HOME at the session's last code and records: 9 passed, 0 failed in 27 min (a first start beside a killed earlier copy was stopped and run again in a new clone)"
+ci-15,2026-12-22,2db8730,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO clean-up and the records of eco-17a: 9 passed, 0 failed in 27 min (a first start beside a killed earlier copy was stopped and run again in a new clone)"
