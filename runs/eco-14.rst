@@ -214,9 +214,11 @@ The same steps on eco-16a with signoff-eco16a's SPEF:
 Sign-off of eco-17a
 -------------------
 
-A preview of eco-17a passed every electrical item, and sign-off then asked
-for the electrical row to leave ``signoff/pending`` (its check fails while
-a pending row has nothing under it). With the row gone (commit 5bdab92),
+A first whole run with ``--record`` at commit 74d815c
+was stopped after 7 min, once its electrical check had reported: every
+slew and capacitance item passed, and the check failed only to ask for the
+electrical row to leave ``signoff/pending`` (it fails while a pending row
+has nothing under it). With the row gone (commit 5bdab92),
 signoff-10, ``signoff run signoff/odtu_slice.toml -D variant=eco17a -j 12
 --record`` (41 min, record in ``runs/signoff.csv``), gives **SIGNOFF PASS**
 with 29 checks passed; frozen, rebuilt, levels, faults and record have

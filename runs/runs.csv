@@ -136,6 +136,7 @@ signoff-eco15a,2026-12-22,4249bc2,signoff,0.042,,-0.028,,,,,"signoff run -D vari
 eco-16a,2026-12-22,4249bc2,eco,0.047,,0.031,5,0,,,"make eco from eco-15a on signoff-eco15a's SPEF, steps of round 15: drive 4 sized up, 2 repeaters along one wire, no clone; shift hold -0.028 ns before, 9 buffers; 324 nets rerouted in one session, global route 5 overflowed edges cleared by detailed routing, 0 violations; 22 min on 12 threads; see eco-14.rst"
 signoff-eco16a,2026-12-22,4249bc2,signoff,0.047,,0.031,,,,,"signoff run -D variant=eco16a --only parasitics,slack,electrical,clocks: slack passes (setup +0.047 ns, hold +0.031 ns), every clock item passes; 3 slew pins at ss on one net (a22oi_1 u_rx_path/gen_channel[1].u_extract/_444_, 0.801 ns), none at tt or ff, no capacitance pin"
 eco-17a,2026-12-22,4249bc2,eco,,,,0,0,,,"make eco from eco-16a on signoff-eco16a's SPEF, steps of round 15: drive 2 sized up (a22oi_1 _444_ of u_rx_path/gen_channel[1].u_extract to a22oi_4), no cell added, no hold buffer; 175 nets rerouted in one session, global route without overflow, detailed route 0, no antenna violation; 22 min on 12 threads; see eco-14.rst"
+signoff-eco17a,2026-12-22,74d815c,signoff,,,,,,,,"whole signoff run -D variant=eco17a -j 12 --record, stopped after 7 min: the checks that had finished passed, electrical failed only on its pending row (nothing fails under odtu_slice:electrical, remove the row), every slew and capacitance item passing; run again as signoff-10 once the row was gone"
 signoff-10,2026-12-22,5bdab92,signoff,0.042,,0.027,,0,,39007,"whole signoff run -D variant=eco17a -j 12 --record on eco-17a: SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable); slack 69 of 69 (setup +0.042 ns, hold +0.027 ns in shift at ff), electrical 0 pins over (worst slew 0.649 ns at an SRAM address pin), clocks 21 of 21 (clock slew 118.9 ps at tt, port skew 0.25 ns sys and 0.23 ns HO at ss), DRC 0 in 236 rules, LVS 10 of 10, IR 0.570% (10.27 mV), power 185.0 mW, gatesim 24 of 24, mutants 27 of 30 and 19 of 20, utilization 47.1%; 41 min; record in runs/signoff.csv; see eco-14.rst"
 clock-eco17a,2026-12-22,5bdab92,eco,,,,,,,,"scripts/check_clock_tree.tcl on eco-17a with signoff-10's SPEF: insertion 4.66 ns sys, 5.29 ns HO in mode10g and 5.32 ns in mode2g5 (6.76 and 6.63 ns from scan_clk in shift), missed; skew 0.480 ns sys (met) and 0.696 ns HO (missed); 9 of 24 items fail"
 scan-eco17a,2026-12-22,5bdab92,final,,,,,,,,"scripts/run_scan_shift.sh on eco-17a: 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors, SCAN PASS"
