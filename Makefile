@@ -337,6 +337,7 @@ ECO_DETOUR_LENGTH ?= 100
 # without access point is freed by the routing session's next try
 ECO_NEIGHBOUR_KEEP ?= 100
 ECO_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(ECO_VARIANT)
+ECO_LOGS = $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT)
 # OpenROAD reads the script as it runs, so a round may run from a copy of
 # flow/ while the script is edited
 ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
@@ -355,7 +356,7 @@ eco: eco-repair eco-route
 
 eco-repair:
 	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) \
 	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
 	cp $(dir $(ECO_FROM))1_2_yosys.v $(dir $(ECO_FROM))1_2_yosys.sdc $(dir $(ECO_FROM))scan_chains.txt \
 	  $(ECO_RESULTS)/
@@ -376,9 +377,8 @@ eco-repair:
 # nets of the cells that the stopped sessions' logs name routed again too
 # (flow/eco.tcl says why).
 ECO_ROUTE_TRIES ?= 4
-ECO_LOGS = $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT)
 eco-route:
-	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/sky130hd/odtu_slice/$(ECO_VARIANT) \
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) \
 	  $(BUILD)/reports/sky130hd/odtu_slice/$(ECO_VARIANT)
 	@if [ "$(ECO_REPAIRED)" != "$(ECO_RESULTS)/eco_mode2g5.odb" ]; then \
 	  cp $(dir $(ECO_REPAIRED))1_2_yosys.v $(dir $(ECO_REPAIRED))1_2_yosys.sdc \

@@ -650,20 +650,16 @@ proc largest_of_family {master} {
 # parts within 2 um of each other are joined there.
 proc wire_graph {net} {
   lassign [wire_runs $net] points segments
-  set nodes {}
-  foreach point $points {
-    dict set nodes $point 1
-  }
   set graph {}
-  foreach node [dict keys $nodes] {
-    dict set graph $node {}
+  foreach point $points {
+    dict set graph $point {}
   }
   foreach segment $segments {
     lassign $segment a b
     lassign $a ax ay
     lassign $b bx by
     set on [list $a $b]
-    foreach node [dict keys $nodes] {
+    foreach node $points {
       lassign $node x y
       if {($ax == $bx && $x == $ax && $y > min($ay, $by) && $y < max($ay, $by))
           || ($ay == $by && $y == $ay && $x > min($ax, $bx) && $x < max($ax, $bx))} {
@@ -723,6 +719,7 @@ proc graph_parts {graph} {
   return $parts
 }
 
+# The key of a dict keyed by points (a graph, or distances) nearest a point
 proc nearest_node {graph point} {
   set best ""
   foreach node [dict keys $graph] {
@@ -784,23 +781,17 @@ proc point_along {path at} {
   return [lindex $path end]
 }
 
-# Nets over the slew limit
-# Sign-off of eco-8f (signoff-6) counts 355 pins over the 0.75 ns limit at
-# ss on 78 nets: long nets of 700 to 2,000 um behind buf_12, buf_16 and
-# clkbuf_16 repeaters, whose far inputs see the wire's RC, and weak drivers
-# (buf_2, gates of drive 1 to 4) into 100 to 300 fF. With sign-off's
-# parasitics read, each net with an input over ECO_SLEW_TARGET gets its
-# driver sized up to the largest cell of its family, and if the net is still
-# over, a chain of repeaters from the driver towards its far inputs, one
-# each ECO_REPEATER_UM at most (buf_8, or clkbuf_16 on a clock net): along
-# the routed wire where that runs more than a step to the far input
-# (route_repeaters), else on the straight line between them. repair_design is not used: the nets that it
-# makes have no parasitics in the session, and its long-wire buffers, seen
-# light, routed into 300 fF loads (trial eco-8c). A net with a pin on a
-# cell that this session changed before is left, as its parasitics are
-# stale. Clock nets are left unless ECO_SLEW_CLOCK_NETS is 1: a repeater on
-# a trunk net adds a stage to its branches alone, and the HO tree's skew is
-# over its limit already (round 12).
+# A net's inputs as {x y iterm}, as move_loads and bisect_points take them
+proc input_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list {*}[iterm_center $iterm] $iterm]
+    }
+  }
+  return $points
+}
+
 # A repeater of the slew step at a point, driven by a net, with a new net
 # of the same kind on its output; returns the cell and that net
 proc new_repeater {master at input} {
@@ -838,16 +829,12 @@ proc route_repeaters {net driver loads master step} {
   set far ""
   set far_length 0
   set load_nodes {}
-  # Each input takes the nearest point that the driver's wire reaches: a
-  # pin whose own nearest point lay on a part of the wire more than 2 um
-  # off (u_ahb_regs/net22612 on eco-14b) reaches the rest through its pin
-  # shape
-  set reached [dict create]
-  dict for {node length} $distance {
-    dict set reached $node {}
-  }
+  # Each input takes the nearest point that the driver's wire reaches (the
+  # keys of its distances): a pin whose own nearest point lay on a part of
+  # the wire more than 2 um off (u_ahb_regs/net22612 on eco-14b) reaches the
+  # rest through its pin shape
   foreach load $loads {
-    set node [nearest_node $reached [lrange $load 0 1]]
+    set node [nearest_node $distance [lrange $load 0 1]]
     if {[manhattan $node [lrange $load 0 1]] > [to_dbu 20.0]} {
       puts "route_repeaters: [$net getName] has an input 20 um or more off its driver's wire, left to the straight line"
       return 0
@@ -895,6 +882,24 @@ proc route_repeaters {net driver loads master step} {
   return [expr {$count - 1}]
 }
 
+# Nets over the slew limit
+# Sign-off of eco-8f (signoff-6) counts 355 pins over the 0.75 ns limit at
+# ss on 78 nets: long nets of 700 to 2,000 um behind buf_12, buf_16 and
+# clkbuf_16 repeaters, whose far inputs see the wire's RC, and weak drivers
+# (buf_2, gates of drive 1 to 4) into 100 to 300 fF. With sign-off's
+# parasitics read, each net with an input over ECO_SLEW_TARGET gets its
+# driver sized up to the largest cell of its family, and if the net is still
+# over, a chain of repeaters from the driver towards its far inputs, one
+# each ECO_REPEATER_UM at most (buf_8, or clkbuf_16 on a clock net): along
+# the routed wire where that runs more than a step to the far input
+# (route_repeaters), else on the straight line between them.
+# repair_design is not used: the nets that it makes have no parasitics in
+# the session, and its long-wire buffers, seen
+# light, routed into 300 fF loads (trial eco-8c). A net with a pin on a
+# cell that this session changed before is left, as its parasitics are
+# stale. Clock nets are left unless ECO_SLEW_CLOCK_NETS is 1: a repeater on
+# a trunk net adds a stage to its branches alone, and the HO tree's skew is
+# over its limit already (round 12).
 proc eco_slew_nets {snapshot} {
   set target $::env(ECO_SLEW_TARGET)
   set step [to_dbu $::env(ECO_REPEATER_UM)]
@@ -956,12 +961,7 @@ proc eco_slew_nets {snapshot} {
     }
     set clock [expr {[$net getSigType] eq "CLOCK"}]
     set master [expr {$clock ? $clock_master : $data_master}]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [list {*}[iterm_center $iterm] $iterm]
-      }
-    }
+    set loads [input_points $net]
     # A routed net longer than a step to its far input gets its repeaters
     # along its wire; the rest take the straight line below
     if {$driver ne "" && [$net getWire] ne "NULL"} {
@@ -1011,19 +1011,6 @@ proc eco_slew_nets {snapshot} {
   puts "eco_slew_nets: [llength $nets] nets over $target ns, $skipped left (stale or clock), $sized drivers sized up, $critical left for their setup slack, $repeaters repeaters"
 }
 
-# Clock nets over the slew limit
-# The HO trunk net clknet_4_13_0_clock_trunk_ho_out_split_0_out is a
-# clkbuf_16 into 450 fF over 2,340 um, with loads on both sides of the
-# SRAM array (a leaf at x = 301 um, a balance buffer at 1,089 um, two
-# leaves and a load cell at 1,828 to 1,923 um); sign-off of eco-13a reads
-# 0.81 ns at its driver and 0.88 ns at the far leaf at ss (signoff-9). The
-# slew step leaves clock nets, and the driver is the largest clock buffer.
-# A clock net with an input over ECO_SLEW_TARGET behind a clkbuf gets the
-# largest clkbuf, and if it is still over, a clone of that buffer beside it
-# on the same input net takes the loads beyond the widest gap along the
-# longer side of their box, on a net of the same non-default rule.
-# Both halves then start at the same point of the tree, one buffer deep as
-# before. Nets of a cell that this session changed before are left.
 # Two groups of points, cut at the widest gap between neighbours along the
 # longer side of their box. An even cut by count left round 14's first try
 # with the loads at x = 301, 1,089 and 1,828 um on the original trunk net
@@ -1051,6 +1038,19 @@ proc split_at_widest_gap {points} {
   return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
+# Clock nets over the slew limit
+# The HO trunk net clknet_4_13_0_clock_trunk_ho_out_split_0_out is a
+# clkbuf_16 into 450 fF over 2,340 um, with loads on both sides of the
+# SRAM array (a leaf at x = 301 um, a balance buffer at 1,089 um, two
+# leaves and a load cell at 1,828 to 1,923 um); sign-off of eco-13a reads
+# 0.81 ns at its driver and 0.88 ns at the far leaf at ss (signoff-9). The
+# slew step leaves clock nets, and the driver is the largest clock buffer.
+# A clock net with an input over ECO_SLEW_TARGET behind a clkbuf gets the
+# largest clkbuf, and if it is still over, a clone of that buffer beside it
+# on the same input net takes the loads beyond the widest gap along the
+# longer side of their box, on a net of the same non-default rule.
+# Both halves then start at the same point of the tree, one buffer deep as
+# before. Nets of a cell that this session changed before are left.
 proc eco_trunk_clones {snapshot} {
   set target $::env(ECO_SLEW_TARGET)
   set block [db_block]
@@ -1072,12 +1072,7 @@ proc eco_trunk_clones {snapshot} {
     if {![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} $old]} {
       continue
     }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [list {*}[iterm_center $iterm] $iterm]
-      }
-    }
+    set loads [input_points $net]
     if {[llength $loads] < 2} {
       continue
     }
