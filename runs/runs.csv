@@ -145,3 +145,4 @@ switchover-netlist-eco17a,2026-12-22,5bdab92,switchover,,,,,,,,"scripts/run_swit
 release-1.0-rc1,2026-12-22,8597d6b,release,,,,,,,,"make release-record RELEASE=1.0-rc1 on build/handoff of eco-17a (handoff-4): 16 hand-off files with their SHA-256 sums, sign-off run signoff-10; a release candidate, since the own checks listed in signoff/pending miss"
 ci-14,2026-12-22,5119899,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO rounds 14 to 17 and eco-17a's sign-off record: 9 passed, 0 failed in about 32 min"
 ci-15,2026-12-22,2db8730,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO clean-up and the records of eco-17a: 9 passed, 0 failed in 27 min (a first start beside a killed earlier copy was stopped and run again in a new clone)"
+ci-16,2026-12-22,39a4875,ci,,,,,,,,".ci/run on a clean clone of 39a4875 with the ECO script and Makefile clean-up of the next commit applied: 9 passed, 0 failed in 30 min"

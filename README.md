@@ -12,7 +12,7 @@ Sign-off passes. The table gives each target of the specification against its la
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of eco-17a, 24 of 24 from four starts each (eco-13a, eco-10c, route-8 and eco-8f alike) | signoff-10 (5bdab92), signoff-9; CI ci-14 (5119899), ci-15 (2db8730) | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of eco-17a, 24 of 24 from four starts each (eco-13a, eco-10c, route-8 and eco-8f alike) | signoff-10 (5bdab92), signoff-9; CI ci-15 (2db8730), ci-16 (39a4875 with the clean-up after it) | met |
 | Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-6 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c; signoff-10 | met, survivors answered in `runs/bench-mutants.rst` |
