@@ -278,7 +278,7 @@ each is now one helper (f7f943c, ef8c2a4). Checked on eco-17a, the new
 ``wire_length`` gives the same length on all 37,203 signal nets and
 ``wire_graph`` the same edges on 921 routed nets (every 40th); the drive
 and slew steps on eco-13a log the same lines and write a byte-equal
-database before and after. Left as is: ``split_at_widest_gap`` and the
+database before and after. A second read (5ab9e03) put the new helpers ahead of the comment blocks that head the slew and trunk steps, made one ``input_points`` helper for the inputs both steps collected, and dropped a second dict in ``wire_graph`` and ``route_repeaters``; the drive, slew and trunk steps on eco-13a again wrote byte-equal databases, and CI passed (ci-16). Left as is: ``split_at_widest_gap`` and the
 flow's ``bisect_points`` compute the longer side of a box in the same
 lines, and sharing them would change the flow's clock tree script, which
 would restart the flow from its tree stage.
