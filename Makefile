@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-NUM_CORES ?= 8
+NUM_CORES ?= 14
 VARIANT ?= base
 export FLOW_HOME PDK_ROOT
 
@@ -57,15 +57,24 @@ place: macros
 cts: macros
 	$(ORFS) cts
 
-# The sign-off modes are repaired on the tree's database first, and the
-# clock leaves balanced again on a global route. The flow's own global
-# routing stage (flow/global_route.tcl) then writes 5_1_grt,
-# after which the stock stages take detailed routing on
+# From the tree to the guides, each session writing a database of its own:
+# the sign-off modes repaired on the tree's placement estimates
+# (4_2_modes), the clock stage's leaf and trunk steps and the leaf balance
+# on a global route (flow/leaf_balance.tcl, 4_3_clock), the flow's own
+# global routing stage with its repair (flow/global_route.tcl,
+# 4_4_grt_repair), the modes again on the global route (4_5_grt_modes),
+# and the antenna plan (flow/antenna_plan.tcl), which writes 5_1_grt. The
+# stock stages then take detailed routing on.
+GRT_RUN = $(ORFS) run
 grt: cts
 	@if [ ! -f $(RESULTS)/5_1_grt.odb ] || [ $(RESULTS)/4_cts.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
-	  $(MAKE) --no-print-directory modes MODE_STAGE=4_cts && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leaf_balance.tcl RUN_LOG_NAME_STEM=4_leaf_balance && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
+	  cp $(RESULTS)/4_cts.odb $(RESULTS)/4_2_modes.odb && \
+	  $(MAKE) --no-print-directory modes MODE_STAGE=4_2_modes && \
+	  $(GRT_RUN) RUN_SCRIPT=$(CURDIR)/flow/leaf_balance.tcl RUN_LOG_NAME_STEM=4_3_clock && \
+	  $(GRT_RUN) RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=4_4_grt_repair && \
+	  cp $(RESULTS)/4_4_grt_repair.odb $(RESULTS)/4_5_grt_modes.odb && \
+	  $(MAKE) --no-print-directory modes MODE_STAGE=4_5_grt_modes MODE_PARASITICS=global_route && \
+	  $(GRT_RUN) RUN_SCRIPT=$(CURDIR)/flow/antenna_plan.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	else \
 	  echo "grt: 5_1_grt.odb is newer than 4_cts.odb"; \
 	fi
@@ -281,7 +290,7 @@ ECO_ROUTING ?= incremental
 # so that it works on the routed parasitics and the runs that it leaves
 # failing are then laid straight (round 10 on route-9, in one round what
 # eco-8f and eco-9c took two for). Leaves whose measured slew at ss is over
-# ECO_CLOCK_LEAF_SLEW are made clkbuf_16 (eco-9c: clock slew at tt passed).
+# REPAIR_CLOCK_LEAF_SLEW are made clkbuf_16 (eco-9c: clock slew at tt passed).
 # isolate puts a buf_16 between a register or gate on a failing path and
 # its long net of several loads (eco-10a: u_ahb_regs/control_mode).
 # drive sizes up or buffers the weak drivers of nets over the slew goal,
@@ -302,28 +311,15 @@ ECO_ANTENNA_ROUNDS ?= 10
 # estimates, -0.044 ns at sign-off). The slew step's repeaters (eco-9a)
 # had their nets rerouted round the wires kept, into 300 to 540 fF, while
 # the routing session's global route took the flow's layer adjustments;
-# since round 11 it takes none. Clock nets get no repeater.
+# since round 11 it takes none. Clock nets get no repeater. The steps'
+# goals and limits are the flow's settings (flow/config.mk, Closure steps).
 ECO_SPEF_LATER ?= 1
-ECO_SLEW_CLOCKS ?= 0
-# Nets with less setup slack than this (ns) get no repeater. 1.0 from
-# round 12, whose straight-line repeaters on the chain to lo_rx_data[99]
-# took it to -0.17 ns; since round 14 the repeaters follow the wire and
-# take its delay's place, and 0.8 lets u_ahb_regs/net22612 have them
-# (0.953 ns on eco-13a, 0.895 ns on eco-14b; 1,991 um of wire, far inputs
-# at 1.13 ns)
-ECO_SLEW_MIN_SLACK ?= 0.8
 # The repair of the shift and mode2g5 sessions; empty for a round that
 # only mends what an earlier round's routing left (eco-9b: SRAM antennas)
 ECO_LATER_REPAIR ?= hold
-ECO_CLOCK_LEAF_SLEW ?= 0.20
-ECO_SLEW_GOAL ?= 0.65
-ECO_REPEATER_SPACING ?= 600
 ECO_STRAIGHTEN_BELOW ?= 0.1
-ECO_ISOLATE_ABOVE ?= 0.5
-# A driver sized by the drive step comes under this slew at ss
-ECO_DRIVE_GOAL ?= 0.5
 # Layer adjustment of the routing session's global route, on met1 to met4
-# (the flow's are 0.2, 0.15, 0.1 and 0.1; flow/eco.tcl says why not here)
+# (the flow's are in flow/hooks/pre_global_route.tcl; flow/eco.tcl says why not here)
 ECO_ROUTE_ADJUST ?= 0
 # Nets whose wire is longer than this many times their pin box's half
 # perimeter plus this many um are routed again with the round's
@@ -345,12 +341,8 @@ ECO_REPAIRED ?= $(ECO_RESULTS)/eco_mode2g5.odb
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_RUN = ECO_SNAPSHOT=$(ECO_RESULTS)/eco_snapshot.txt ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-  ECO_SPEF_ALL=$(ECO_SPEF_LATER) ECO_LEAF_SLEW=$(ECO_CLOCK_LEAF_SLEW) ECO_SLEW_TARGET=$(ECO_SLEW_GOAL) \
-  ECO_REPEATER_UM=$(ECO_REPEATER_SPACING) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) ECO_ISOLATE_SLEW=$(ECO_ISOLATE_ABOVE) \
-  ECO_DRIVE_SLEW=$(ECO_DRIVE_GOAL) ECO_ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUST) ECO_DETOUR_RATIO=$(ECO_DETOUR_TIMES) \
-  ECO_DETOUR_UM=$(ECO_DETOUR_LENGTH) ECO_SLEW_CLOCK_NETS=$(ECO_SLEW_CLOCKS) \
-  ECO_NEIGHBOUR_KEEP_UM=$(ECO_NEIGHBOUR_KEEP) ECO_SLEW_SLACK=$(ECO_SLEW_MIN_SLACK) \
-  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT)
+  ECO_SPEF_ALL=$(ECO_SPEF_LATER) ECO_STRAIGHTEN_SLACK=$(ECO_STRAIGHTEN_BELOW) ECO_ROUTE_ADJUSTMENT=$(ECO_ROUTE_ADJUST) ECO_DETOUR_RATIO=$(ECO_DETOUR_TIMES) \
+  ECO_DETOUR_UM=$(ECO_DETOUR_LENGTH) ECO_NEIGHBOUR_KEEP_UM=$(ECO_NEIGHBOUR_KEEP) $(ECO_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT)
 
 eco: eco-repair eco-route
 

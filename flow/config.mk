@@ -88,8 +88,11 @@ export CTS_ARGS ?= -sink_clustering_enable -sink_clustering_size 6 \
 
 # Routing
 # Global routing is the flow's own stage (flow/global_route.tcl), which
-# sources only the pre-route hook. Antennas are repaired after detailed
-# routing by the stock stage, in up to five rounds.
+# sources only the pre-route hook. Antennas are planned on the global route
+# with a ratio margin (flow/antenna_plan.tcl), and the stock stage repairs
+# what detailed routing leaves in one round.
+export ANTENNA_RATIO_MARGIN ?= 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 
 # Final report
@@ -112,3 +115,23 @@ export SETUP_SLACK_MARGIN ?= 0
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 20
 export MAX_WIRE_UM ?= 1500
+
+# Closure steps (flow/repair_steps.tcl)
+# The same steps serve the flow's stages on estimates and the ECO round on
+# sign-off's SPEF, with these goals. Clock leaves over the leaf slew at ss
+# become clkbuf_16; nets with an input over the slew goal get their weak
+# driver sized under the drive goal, or repeaters at most the spacing apart;
+# nets with less setup slack than the minimum (ns) get no repeater: 1.0
+# from round 12, whose straight-line repeaters on the chain to
+# lo_rx_data[99] took it to -0.17 ns; since round 14 the repeaters follow
+# the wire and take its delay's place, and 0.8 lets u_ahb_regs/net22612
+# have them (0.953 ns on eco-13a, 0.895 ns on eco-14b; 1,991 um of wire,
+# far inputs at 1.13 ns). A driver on a failing path whose output is over
+# the isolate slew goes behind a buf_16. Clock nets get no repeater.
+export REPAIR_CLOCK_LEAF_SLEW ?= 0.20
+export REPAIR_SLEW_GOAL ?= 0.65
+export REPAIR_DRIVE_GOAL ?= 0.5
+export REPAIR_REPEATER_UM ?= 600
+export REPAIR_SLEW_MIN_SLACK ?= 0.8
+export REPAIR_ISOLATE_SLEW ?= 0.5
+export REPAIR_SLEW_CLOCK_NETS ?= 0

@@ -53,3 +53,4 @@ if {$::env(MODE_REPAIR) ne ""} {
   mode_summary $mode after
   write_db $::env(MODE_ODB)
 }
+

@@ -1,11 +1,14 @@
 # Tie cell padding, then the routing capacity of each layer
 source $::env(FLOW_DIR)/hooks/padding.tcl
 
-# The channels between the SRAM rows overflow on met2 and met3 at the
-# platform's 0.2 on every layer (29 at the trial at placement), and more at
-# 0.45 and 0.35 on met1 and met2 (38). The horizontal channel layers get the
-# most room.
-foreach {layer adjustment} {met1 0.2 met2 0.15 met3 0.1 met4 0.1} {
+# Routing capacity kept back on each layer. Route-9, at 0.2, 0.15, 0.1 and
+# 0.1, routed globally without overflow, but its detailed routing left
+# 34,870 violations after the first pass and took 2 h 33 min
+# (runs/route-9.rst). A flat sky130hd block with six SRAMs routed with
+# 0.45, 0.35 and 0.1 (signoff help closing, sky130hd at size), which leaves
+# the detailed router room on the crowded lower layers; met3 and met4 keep
+# the channels between the SRAM rows open.
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
