@@ -212,9 +212,11 @@ OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floo
   scripts/check_clock_tree.tcl scripts/run_scan_shift.sh
 # The rounds run in the variants eco1, eco2 and so on, each from the one
 # before. Eight rounds on route-9 (eco-10c, eco-11a, eco-12a, eco-13a,
-# eco-14b, eco-15a, eco-16a, eco-17a) made the best database, each with
-# the steps of its time (runs/eco-11.rst, runs/eco-14.rst).
-ECO_ROUNDS ?= 8
+# eco-14b, eco-15a, eco-16a, eco-17a) made the signed-off database eco-17a,
+# each with the steps of its time (runs/eco-11.rst, runs/eco-14.rst). Their
+# steps now run in the flow's stages before detailed routing, and the
+# rounds here mend only the last violations, in two rounds at most.
+ECO_ROUNDS ?= 2
 SIGNOFF_ECO = eco$(ECO_ROUNDS)
 SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(SIGNOFF_ECO)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb

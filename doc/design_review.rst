@@ -1,7 +1,7 @@
 ODTU slice design review
 ========================
 
-*ODTU slice design plan* was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show, each with its failing case. Findings R12 to R17 came from a second reading of the plan, and R18 to R31 from a review of the first routed database and its sign-off run. Each fix below is in the plan, and the last column names the run that covers it.
+*ODTU slice design plan* was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show, each with its failing case. Findings R12 to R17 came from a second reading of the plan, R18 to R31 from a review of the first routed database and its sign-off run, and R32 to R36 from the review of the signed-off database eco-17a and how it was made. Each fix below is in the plan, and the last column names the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -167,5 +167,30 @@ ODTU slice design review
      - medium
      - Open: ``make signoff`` has not run in one piece. On a new machine, whose ``build/`` began empty, the steps that it runs up to sign-off ran one command at a time on this checkout: ``make final`` in 3 h 14 min (route-9; detailed routing 2 h 33 min on 11 threads), sign-off's extraction and slack in 4 min, the ECO round (now the default of ``make eco``) in about 50 min, and the whole sign-off in about 45 min. The target now starts the round with sign-off's extraction of the routed database, which it lacked. Route-9 did not reproduce route-8 exactly (34,870 against 34,341 violations after the first routing pass; the thread counts of route-8's earlier stages were not recorded), so figures are compared by class, not equal. The netlist switchover, X check and floorplan check after sign-off were not run on eco-10c. The target now runs eight ECO rounds, each on sign-off's extraction of the database before it, as the best database took (eco-10c to eco-17a, ``runs/eco-11.rst``, ``runs/eco-14.rst``); in one piece that is about 3 h 14 min of flow, eight rounds of 20 to 55 min with 4 to 8 min of extraction between them, and about 40 min of sign-off, over eight hours, and it has not been run so. The rounds ran with the steps of their time, so a clean run, whose every round has today's steps, need not repeat them. On eco-17a its later steps ran one at a time: the netlist switchover at both corners, the clock check and the scan shift; the X check and the floorplan check read the RTL and route-9's placement, which the rounds do not change.
      - route-9, eco-10c, signoff-8, eco-13a, signoff-9, eco-17a, signoff-10 (``runs/route-9.rst``, ``runs/eco-10.rst``, ``runs/eco-11.rst``, ``runs/eco-14.rst``)
+   * - R32
+     - The closure steps ran only in ECO rounds on the routed database, eight of them with steps that changed from round to round, so no committed script was known to rebuild the signed-off database.
+     - high
+     - Open. The steps moved into the flow stages where their causes arise (1628dff): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); the global routing stage puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets before its repair (eco-10a, signoff-8); the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` now runs at most two ECO rounds. The restructured flow had reached its mode pass on the global route when this was written; no routed database has come from it.
+     - flow-10 (``runs/flow-10.rst``)
+   * - R33
+     - Detailed routing of route-9 took 2 h 33 min: 34,870 violations after the first pass, then antenna rounds on 719, 84, 22, 6 and 5 nets.
+     - high
+     - Open. Global-route adjustments of 0.45 and 0.35 on met1 and met2, in place of 0.2 and 0.15, kept overflow through 20 of the router's 30 extra iterations in the clock stage's first global route (flow-10) and were taken back. Antennas are planned on the guides so that detailed routing keeps one repair round, and every stage and sign-off's ``-j`` run on 14 threads. The first pass's violations by rule, layer and place have not been read on the new flow, and no stage time of ``make signoff`` inside 6 hours is shown yet.
+     - flow-10 (``runs/flow-10.rst``)
+   * - R34
+     - A stopped ``make signoff`` could not resume: the mode pass and the leaf balance wrote the tree's database in place.
+     - medium
+     - Partly done. Each session from the tree to the guides now writes a database of its own (4_2_modes, 4_3_clock, 4_4_grt_repair, 4_5_grt_modes, 5_1_grt). The stages are still judged by file dates, not by their inputs' content, and the ECO rounds are not yet make targets of their own.
+     - flow-10 (``runs/flow-10.rst``)
+   * - R35
+     - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.
+     - medium
+     - Open. The sinks that set the spread on the routed database have not been read per region; the row stays in ``signoff/pending`` with eco-17a's figure.
+     - clock-eco17a (``runs/eco-14.rst``)
+   * - R36
+     - The switchover check counts the stop of the deepest-flop probe's store clock gate during each reset as an interrupted clock (10 errors at each corner), mixing a legal gated stop with a fault.
+     - medium
+     - Open. The probe has not been changed to be judged against its gate's enable; the 6.0 ns phase missed by the clock path's duty-cycle distortion stays listed with eco-17a's figures at ss and ff (5,937 ps and 5,991 ps at the root), beside the RTL simulation's pass.
+     - switchover-netlist-eco17a (``runs/eco-14.rst``)
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.

@@ -1,0 +1,71 @@
+Closure steps in the flow, first run to the guides (flow-10)
+============================================================
+
+Why
+---
+
+eco-17a passes sign-off (signoff-10), but it was made by eight ECO rounds
+on route-9 whose steps changed from round to round, so no committed script
+is known to rebuild it, and ``make signoff`` with eight rounds runs for over
+eight hours. The machine that held eco-17a was then replaced, and
+``build/`` went with it. The closure steps that each run needs therefore
+move into the flow stage where their cause arises, and the ECO stage keeps
+only the last violations, in at most two rounds.
+
+What changed (1628dff)
+----------------------
+
+- The ECO script's step procedures are one library,
+  ``flow/repair_steps.tcl``, sourced by the ECO session and by the flow's
+  stages; their goals are flow settings (``flow/config.mk``, Closure steps),
+  read by both.
+- Clock stage, on a global route (``flow/leaf_balance.tcl``, database
+  ``4_3_clock``): gate clones over eight registers or over the leaf slew are
+  split, leaf drivers of 20 pins or over the leaf slew become clkbuf_16
+  (eco-9c), and a clock net over the slew goal behind a clkbuf gets a
+  clkbuf_16 clone beside its driver for the loads beyond the widest gap
+  (eco-13a, the HO trunk net of 2,340 um). The leaf balance follows, so it
+  sees the leaves as they will be routed.
+- Global routing stage (``flow/global_route.tcl``, ``4_4_grt_repair``): a
+  driver on a failing path whose output is over 0.5 ns into a net of
+  several loads goes behind a buf_16 (eco-10a), and weak drivers of nets
+  over the slew goal are sized up or buffered (signoff-8), ahead of the
+  stage's design, setup and hold repair.
+- The three sign-off modes are repaired on the tree's estimates
+  (``4_2_modes``) and again on the global route (``4_5_grt_modes``).
+- Antenna plan (``flow/antenna_plan.tcl``, ``5_1_grt``): SRAM inputs over
+  the antenna limit on the guides go behind a buf_4, and
+  ``repair_antennas`` plans diodes with a 30% ratio margin; detailed
+  routing keeps one repair round (route-9 ran five, on 719, 84, 22, 6 and 5
+  nets).
+- Global-route layer adjustments 0.45, 0.35, 0.15 and 0.1 on met1 to met4
+  (0.2, 0.15, 0.1 and 0.1 before), meant to leave the detailed router room
+  on the crowded lower layers. Taken back after the first run (below).
+- Each session from the tree to the guides writes a database of its own,
+  where the mode pass and the leaf balance had written the tree's database
+  in place; ``NUM_CORES`` is 14 for every stage.
+- ``make signoff`` runs two ECO rounds.
+
+What ran
+--------
+
+``make place`` and ``make cts`` with ``NUM_CORES=14`` from an empty
+``build/`` (variant base, commit b93c62a's flow for those stages, which
+1628dff does not change): placement in about 10 minutes, the tree in 2.
+Then ``make grt NUM_CORES=14`` on 1628dff.
+
+``make grt`` on 1628dff:
+
+- the mode pass on the tree's estimates (``4_2_modes``), about 6 minutes:
+  ``mode2g5`` hold -0.012 ns before and +0.051 ns after repair, setup
+  +0.989 ns; ``shift`` hold -0.120 ns before and +0.050 ns after, setup
+  +4.558 ns; ``mode10g`` setup 0.000 ns and hold +0.051 ns, no repair
+  needed;
+- the clock stage's first global route, at the new layer adjustments:
+  met1 and met2 lost 48.7% and 38.4% of their tracks, and the router was
+  still in its extra iterations against overflow (20 of 30) after about
+  10 minutes. Every later session routes globally at least once, so the
+  adjustments were taken back to route-9's and the run stopped there.
+
+The clock stage and everything after it then ran again, one session at a
+time as the recipe runs them, with the adjustments of route-9.

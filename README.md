@@ -8,7 +8,7 @@ The picture shows the routed design of eco-17a, eight ECO rounds on route-9 (var
 
 ## Status
 
-Sign-off passes. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The signed-off database is eco-17a: eight ECO rounds (`make eco`, its steps as they stood in each round) on route-9, the flow of variant r8 rebuilt from synthesis after the machine holding route-8, eco-8f and eco-9c was replaced. A whole `signoff run -D variant=eco17a --record` (signoff-10 on commit 5bdab92, `runs/eco-14.rst`, record in `runs/signoff.csv`) gives **SIGNOFF PASS** with 29 checks passed in `mode10g`, `mode2g5` and `shift` at ss, tt and ff: setup and hold are met everywhere, no pin is over the slew or capacitance limit, every clock item passes, and DRC (0 violations), LVS, antenna, routing, parasitics, IR, equivalence, gate-level simulation and mutants are among the checks passed; frozen, rebuilt, levels, faults and record have nothing to judge. Targets that the project's own checks measure beside sign-off stay open where the table says missed: insertion delay, the HO skew, the 6.0 ns phase on the routed netlist and the hand-off models' early arcs, each with its row in `signoff/pending`, and `make signoff` has not run in one piece. Rows marked route-8 or eco-8f come from those lost databases and were not measured again.
+Sign-off passes. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`. The signed-off database is eco-17a: eight ECO rounds (`make eco`, its steps as they stood in each round) on route-9, the flow of variant r8 rebuilt from synthesis after the machine holding route-8, eco-8f and eco-9c was replaced. A whole `signoff run -D variant=eco17a --record` (signoff-10 on commit 5bdab92, `runs/eco-14.rst`, record in `runs/signoff.csv`) gives **SIGNOFF PASS** with 29 checks passed in `mode10g`, `mode2g5` and `shift` at ss, tt and ff: setup and hold are met everywhere, no pin is over the slew or capacitance limit, every clock item passes, and DRC (0 violations), LVS, antenna, routing, parasitics, IR, equivalence, gate-level simulation and mutants are among the checks passed; frozen, rebuilt, levels, faults and record have nothing to judge. Targets that the project's own checks measure beside sign-off stay open where the table says missed: insertion delay, the HO skew, the 6.0 ns phase on the routed netlist and the hand-off models' early arcs, each with its row in `signoff/pending`, and `make signoff` has not run in one piece. Rows marked route-8 or eco-8f come from those lost databases and were not measured again. The machine that held eco-17a was replaced in turn, and `build/` with it: the figures of eco-17a stand in the records, and its database must be rebuilt by the flow (`runs/flow-10.rst`).
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -47,7 +47,7 @@ Open items stand in `signoff/pending`, one row each with its figure and reason. 
 - Insertion delay misses 3.5 ns after four attempts. The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins (0.31 and 0.41 ns routed), put every clock pin one leaf below the tree with the clock gates cloned per region, and leaves about 4 ns (sys) and 5 ns (HO) in the tree itself. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other. The trunk clones of rounds 14 and 15 took the HO tree's latest sinks from 5.61 to 5.29 ns. The HO skew (0.70 ns on eco-17a) misses its 0.6 ns too; sign-off's clock checks (tree, port skew, clock slew) pass.
 - The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff in all seven parts (eco-17a: 5,937 ps at the root at ss): the source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. No runt appears, and framing comes back in time in all 26 scenarios. The limit leaves no room for a real clock path.
 - The early clock-to-output of `ahb_hreadyout` and `ahb_hresp` in the timing models is up to 0.75 ns shorter than the model's single arc (eco-17a, as on eco-13a and route-8), so the chip's hold check on those pins is optimistic; `write_timing_model` writes no early arcs.
-- `make signoff` has not run in one piece from a clean checkout. It now runs eight ECO rounds, as the signed-off database took, over eight hours in all; on this machine its stages ran one command at a time from an empty `build/` (`make final` in 3 h 14 min, rounds of 22 to 52 min, extraction 4 to 8 min, the whole sign-off 41 min), and the rounds ran with the steps of their time, so a clean run need not repeat them.
+- `make signoff` has not run in one piece from a clean checkout. eco-17a took eight ECO rounds whose steps changed from round to round, over eight hours in all. Those steps now run in the flow's stages before detailed routing (clock leaves and trunk clones in the clock stage on a global route, weak drivers at global routing, the modes repaired again on the global route, an antenna plan before detailed routing), and `make signoff` runs at most two ECO rounds (`runs/flow-10.rst`). This flow has not yet given a routed database, so its run time and its sign-off result are not known; eco-17a stays the signed-off database.
 - Release: `runs/release-1.0-rc1.rst` (`make release-record`) names the hand-off views of eco-17a with their SHA-256 sums, the commit and the sign-off run (signoff-10). It is a release candidate, not release 1.0: the netlist switchover, the models' early arcs, insertion delay and the HO skew are missed, and `make signoff` has not run in one piece.
 
 ## RTL freeze
@@ -87,9 +87,9 @@ Other targets:
 | `make timing` | slow-corner timing report of the placed design in `mode10g` |
 | `make check-floorplan` | utilization, keep-out, pins, SRAM rows, layers and scan chains of a placed database |
 | `make modes` | each sign-off mode read as sign-off reads it: repair of `mode2g5` and `shift`, then a report of all three (run by `make grt` on the tree's database) |
-| `make grt` | the mode pass, then the flow's own global routing stage (route, leaf balance, repair, route again), ahead of `make route` |
+| `make grt` | from the tree to the guides, each session with a database of its own: the mode pass on the tree's estimates (`4_2_modes`), the clock stage's leaf and trunk steps and leaf balance on a global route (`4_3_clock`), the flow's own global routing stage with its driver steps and repair (`4_4_grt_repair`), the mode pass on the global route (`4_5_grt_modes`) and the antenna plan (`5_1_grt`), ahead of `make route` |
 | `make eco` | an ECO round on the routed database in the variant `eco` (`flow/eco.tcl`), reading sign-off's SPEF of that database from `build/signoff/VARIANT`: repair sessions route nothing (in `mode10g`, in the order given by `ECO_FIRST_REPAIR`: weak drivers of slow nets sized up or buffered, long slow nets split by repeaters along their routed wire where setup allows, slow clock nets split by a clone of their clock buffer, clock gate clones and leaf drivers for clock slew, a buffer at each SRAM pin over the antenna limit, a buf_16 behind weak drivers of long nets on failing paths, setup repair, buffer runs laid straight along failing paths, and hold; hold in `shift` and `mode2g5`), then one routing session, incremental (the changed nets, their neighbours' short nets and every gross detour, with no layer adjustment) or with `ECO_ROUTING=full` every signal net, run again from the same repaired database with the cells' nets that its log names when it stops on a pin without access point (DRT-1231); `signoff run ... -D variant=eco` judges it; `ECO_FROM` and `ECO_SPEF_DIR` start a round on another round's database |
-| `make signoff` | every result from a clean checkout to GDS, then `ECO_ROUNDS` (8) ECO rounds in the variants eco1 to eco8, each on sign-off's extraction of the database before it, then `signoff run --record` on the last round's database and the project's own scripts |
+| `make signoff` | every result from a clean checkout to GDS, then `ECO_ROUNDS` (2) ECO rounds in the variants eco1 and eco2, each on sign-off's extraction of the database before it, then `signoff run --record` on the last round's database and the project's own scripts |
 | `make handoff`, `make handoff-check`, `make handoff-check-fault` | GDS, abstract LEF, netlist, a timing model per mode and corner, SPEF per corner, SDCs and pin order for the chip top in `build/handoff`, and the checks of those views with their bad inputs |
 | `make image`, `make image-clock`, `make image-route` | pictures of the placement, the clock trees over the floorplan and the routed GDS |
 | `scripts/run_switchover.sh` | four-state HO clock switchover and single-reset simulation on the RTL, or with `--netlist DIR --corner ss\|ff` on a routed netlist with SDF delays (shares `scripts/icarus_common.sh` with the X check) |
