@@ -5,25 +5,13 @@
 # then stops on any that is left). Setup and hold in the other modes, and
 # the antenna plan, follow in sessions of their own (Makefile, grt).
 #
-# Ahead of the flow's repair, two steps that ran in the ECO rounds on
-# sign-off's SPEF until round 17 (runs/eco-11.rst, runs/eco-14.rst) run
-# here on the global route, where their causes arise:
-# - isolate: a register or gate on a failing path whose output is over the
-#   isolate slew into a net of several loads goes behind a buf_16 (eco-10a:
-#   u_ahb_regs/control_mode and channel_enable[1] into the transmit store
-#   write pointers, the worst setup paths of route-8 and route-9);
-# - drive: the weak driver of a net with an input over the slew goal is
-#   sized under the drive goal, or goes behind a buf_16 (signoff-8: on 59 of
-#   110 nets over the limit the driver's own output was over it).
-# Repeaters along long nets come from repair_design's long-wire buffering,
-# on the same parasitics; the ECO round's slew step, which follows the
-# routed wire, is left for what detailed routing lengthens.
+# The driver steps ran just before, in a session of their own
+# (flow/grt_drivers.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
-load_design 4_3_clock.odb 4_cts.sdc
+load_design 4_4_grt_drivers.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
-source $::env(FLOW_DIR)/repair_steps.tcl
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_first.rpt \
@@ -37,9 +25,6 @@ report_worst_slack -min
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set snapshot [placement_snapshot]
-eco_isolate_drivers
-eco_drive_nets $snapshot
 repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN) -verbose
 # The setup repair is bounded: on the AHB enable paths into the transmit

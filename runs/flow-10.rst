@@ -69,3 +69,32 @@ Then ``make grt NUM_CORES=14`` on 1628dff.
 
 The clock stage and everything after it then ran again, one session at a
 time as the recipe runs them, with the adjustments of route-9.
+
+Clock stage (``4_3_clock``, 1 min 48 s on the tree's database after the
+mode pass, no overflow in its global routes):
+
+::
+
+   eco_clock_leaves: 570 gates, 277 clones added; 794 clkbuf_8 leaves, 26 made clkbuf_16
+   eco_trunk_clones: clknet_4_9_0_clock_trunk_ho_out_split_0_out (5 loads, 0.696 ns) split, 4 loads behind ..._eco_0
+   eco_trunk_clones: clknet_4_13_0_clock_trunk_ho_out_split_0_out (5 loads, 0.802 ns) split, 4 loads behind ..._eco_0
+   global route: Total 2596271 511780 19.71% 0 / 0 / 0
+   balance_clock_leaves: pass 1, sys tree, latest leaf pin 4.769 ns, 28 of 301 leaf drivers padded with 28 clkbuf_8
+   balance_clock_leaves: pass 1, ho tree, latest leaf pin 5.457 ns, 155 of 777 leaf drivers padded with 162 clkbuf_8
+
+The trunk step found on the global route the HO trunk net that eco-13a's
+sign-off had read at 0.88 ns (0.80 ns here), and a second one at 0.70 ns,
+and cloned both drivers in the clock stage.
+
+Global routing stage (``4_4_grt_repair``): setup -0.35 ns and hold
++0.04 ns on the first global route; the isolate step found 3 failing
+paths and isolated no driver, and the drive step sized 66 drivers and put
+15 behind a buf_16 of the 152 nets over 0.65 ns. repair_design then
+stopped on EST-0104 (inconsistent parasitics state), and again with a
+legalization and a new global route between the steps and the repair.
+The driver steps now run in a session of their own
+(``flow/grt_drivers.tcl``, ``4_4_grt_drivers``), as the leaf balance
+already did for the same error. That form was started from the clock
+stage's database and had not ended when this record was written, so
+nothing after the clock stage, no detailed routing and no stage time of
+``make signoff`` come from it yet.

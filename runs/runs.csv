@@ -146,3 +146,5 @@ release-1.0-rc1,2026-12-22,8597d6b,release,,,,,,,,"make release-record RELEASE=1
 ci-14,2026-12-22,5119899,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO rounds 14 to 17 and eco-17a's sign-off record: 9 passed, 0 failed in about 32 min"
 ci-15,2026-12-22,2db8730,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO clean-up and the records of eco-17a: 9 passed, 0 failed in 27 min (a first start beside a killed earlier copy was stopped and run again in a new clone)"
 ci-16,2026-12-22,39a4875,ci,,,,,,,,".ci/run on a clean clone of 39a4875 with the ECO script and Makefile clean-up of the next commit applied: 9 passed, 0 failed in 30 min"
+ci-17,2026-12-22,1628dff,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the closure steps moved into the flow: 9 passed, 0 failed in about 40 min beside the flow"
+flow-10,2026-12-22,53fe022,grt,-0.35,,0.04,0,,,35874,"make place and make cts on 14 threads from an empty build/, then make grt on 1628dff: mode pass on the tree 6 min, clock stage 1 min 48 s (277 gate clones, 26 leaves made clkbuf_16, 2 HO trunk clones, no overflow), global routing stage stopped twice on EST-0104 after the driver steps, which now run in a session of their own; slack is the first global route of the stage; see flow-10.rst"
