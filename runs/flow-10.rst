@@ -95,6 +95,9 @@ legalization and a new global route between the steps and the repair.
 The driver steps now run in a session of their own
 (``flow/grt_drivers.tcl``, ``4_4_grt_drivers``), as the leaf balance
 already did for the same error. That form was started from the clock
-stage's database and had not ended when this record was written, so
-nothing after the clock stage, no detailed routing and no stage time of
-``make signoff`` come from it yet.
+stage's database: the driver session ended with the same step lines and
+no overflow (about 10 minutes, most of it in the global route's extra
+iterations), and the global routing stage's repair_design was running
+past the point where it had stopped when this record was written. Nothing
+after that, no detailed routing and no stage time of ``make signoff``
+come from it yet.
