@@ -62,20 +62,20 @@ cts: macros
 # (4_2_modes), the clock stage's leaf and trunk steps and the leaf balance
 # on a global route (flow/leaf_balance.tcl, 4_3_clock), the driver steps
 # (flow/grt_drivers.tcl, 4_4_grt_drivers), the flow's own global routing
-# stage with its repair (flow/global_route.tcl, 4_4_grt_repair), the modes again on the global route (4_5_grt_modes),
-# and the antenna plan (flow/antenna_plan.tcl), which writes 5_1_grt. The
-# stock stages then take detailed routing on.
-GRT_RUN = $(ORFS) run
+# stage with its repair (flow/global_route.tcl, 4_4_grt_repair), the modes
+# again on the global route (4_5_grt_modes), and the antenna plan
+# (flow/antenna_plan.tcl), which writes 5_1_grt. The stock stages then take
+# detailed routing on.
 grt: cts
 	@if [ ! -f $(RESULTS)/5_1_grt.odb ] || [ $(RESULTS)/4_cts.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
 	  cp $(RESULTS)/4_cts.odb $(RESULTS)/4_2_modes.odb && \
 	  $(MAKE) --no-print-directory modes MODE_STAGE=4_2_modes && \
-	  $(GRT_RUN) RUN_SCRIPT=$(CURDIR)/flow/leaf_balance.tcl RUN_LOG_NAME_STEM=4_3_clock && \
-	  $(GRT_RUN) RUN_SCRIPT=$(CURDIR)/flow/grt_drivers.tcl RUN_LOG_NAME_STEM=4_4_grt_drivers && \
-	  $(GRT_RUN) RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=4_4_grt_repair && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leaf_balance.tcl RUN_LOG_NAME_STEM=4_3_clock && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_drivers.tcl RUN_LOG_NAME_STEM=4_4_grt_drivers && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=4_4_grt_repair && \
 	  cp $(RESULTS)/4_4_grt_repair.odb $(RESULTS)/4_5_grt_modes.odb && \
 	  $(MAKE) --no-print-directory modes MODE_STAGE=4_5_grt_modes MODE_PARASITICS=global_route && \
-	  $(GRT_RUN) RUN_SCRIPT=$(CURDIR)/flow/antenna_plan.tcl RUN_LOG_NAME_STEM=5_1_grt; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_plan.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	else \
 	  echo "grt: 5_1_grt.odb is newer than 4_cts.odb"; \
 	fi

@@ -196,10 +196,8 @@ proc place_sys_root {} {
   }
 }
 
-proc bisect_points {points count} {
-  if {$count <= 1} {
-    return [list $points]
-  }
+# The index of the longer side of the points' box: 0 for x, 1 for y
+proc longer_axis {points} {
   set xs {}
   set ys {}
   foreach point $points {
@@ -208,7 +206,14 @@ proc bisect_points {points count} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  return [expr {$width >= $height ? 0 : 1}]
+}
+
+proc bisect_points {points count} {
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [longer_axis $points] $points]
   set first_count [expr {$count / 2}]
   set cut [expr {round(double([llength $sorted]) * $first_count / $count)}]
   return [concat \

@@ -1,8 +1,7 @@
 # Global routing stage of odtu_slice, in place of the stock one
 # The stock stage's incremental steps fail on any overflow, so this stage
 # routes, repairs with the global-route parasitics, legalizes, and routes
-# again from the start, each time accepting overflow (the route stage
-# then stops on any that is left). Setup and hold in the other modes, and
+# again from the start, each time accepting overflow. Setup and hold in the other modes, and
 # the antenna plan, follow in sessions of their own (Makefile, grt).
 #
 # The driver steps ran just before, in a session of their own

@@ -53,4 +53,3 @@ if {$::env(MODE_REPAIR) ne ""} {
   mode_summary $mode after
   write_db $::env(MODE_ODB)
 }
-

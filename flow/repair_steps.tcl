@@ -992,15 +992,7 @@ proc eco_slew_nets {snapshot} {
 # with the loads at x = 301, 1,089 and 1,828 um on the original trunk net
 # (2,282 um of wire) and the two at 1,853 and 1,923 um on the clone.
 proc split_at_widest_gap {points} {
-  set xs {}
-  set ys {}
-  foreach point $points {
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
+  set axis [longer_axis $points]
   set sorted [lsort -integer -index $axis $points]
   set cut 1
   set widest -1
