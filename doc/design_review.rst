@@ -170,7 +170,7 @@ ODTU slice design review
    * - R32
      - The closure steps ran only in ECO rounds on the routed database, eight of them with steps that changed from round to round, so no committed script was known to rebuild the signed-off database.
      - high
-     - Open. The steps moved into the flow stages where their causes arise (1628dff): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); the global routing stage puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets before its repair (eco-10a, signoff-8); the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` now runs at most two ECO rounds. The restructured flow ran through the clock stage, which cloned the two slow HO trunk drivers (0.80 and 0.70 ns on the global route); the global routing stage stopped on EST-0104 after the driver steps, which now run in a session of their own. No routed database has come from it.
+     - Open. The steps moved into the flow stages where their causes arise (1628dff): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); the global routing stage puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets before its repair (eco-10a, signoff-8); the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` now runs at most two ECO rounds. The restructured flow ran through the clock stage, which cloned the two slow HO trunk drivers (0.80 and 0.70 ns on the global route); the global routing stage stopped on EST-0104 after the driver steps, which now run in a session of their own; so split, ``make grt`` ran through with every mode met on the global route, no overflow, and 18 SRAM pins buffered and 1,713 diodes planned (flow-10-grt). Detailed routing has not run on it.
      - flow-10 (``runs/flow-10.rst``)
    * - R33
      - Detailed routing of route-9 took 2 h 33 min: 34,870 violations after the first pass, then antenna rounds on 719, 84, 22, 6 and 5 nets.

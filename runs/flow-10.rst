@@ -101,3 +101,25 @@ iterations), and the global routing stage's repair_design was running
 past the point where it had stopped when this record was written. Nothing
 after that, no detailed routing and no stage time of ``make signoff``
 come from it yet.
+
+The rest of ``make grt``, one session at a time as the recipe runs them
+(driver session to antenna plan, about 35 minutes on 14 threads, 15:14 to
+15:48):
+
+::
+
+   4_4_grt_repair   setup +0.01 ns, hold +0.05 ns, tns 0.00 (mode10g, global route), no overflow
+   4_5_grt_modes    mode10g  setup +0.023, hold +0.055 ns
+                    mode2g5  setup +0.083 -> +0.072, hold +0.050 -> +0.055 ns
+                    shift    setup +4.526, hold -0.007 -> +0.010 ns
+   5_1_grt          eco_antenna_buffers: 18 SRAM pins over the antenna limit, each behind a buf_4
+                    repair_antennas: 1,189 violations found first; 860, 445, 237 and 171 diodes
+                    and 3 jumpers in its rounds; 1 net left by check_antennas
+                    global route Total 2596232 509165 19.61% 0 / 0 / 0
+                    setup 0.00 ns, hold +0.05 ns (mode10g)
+
+So ``make grt`` runs through on the committed scripts (613c058 with the
+later clean-up 3cb4844, which changes no step), with every mode met on
+the global route and no overflow. Detailed routing was not started: the
+session had too little time left for it. The placement picture is
+``runs/flow-10-place.png`` (``make image`` on ``3_place``).

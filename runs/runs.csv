@@ -148,3 +148,4 @@ ci-15,2026-12-22,2db8730,ci,,,,,,,,".ci/run on a clean clone with an empty HOME 
 ci-16,2026-12-22,39a4875,ci,,,,,,,,".ci/run on a clean clone of 39a4875 with the ECO script and Makefile clean-up of the next commit applied: 9 passed, 0 failed in 30 min"
 ci-17,2026-12-22,1628dff,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the closure steps moved into the flow: 9 passed, 0 failed in about 40 min beside the flow"
 flow-10,2026-12-22,53fe022,grt,-0.35,,0.04,0,,,35874,"make place and make cts on 14 threads from an empty build/, then make grt on 1628dff: mode pass on the tree 6 min, clock stage 1 min 48 s (277 gate clones, 26 leaves made clkbuf_16, 2 HO trunk clones, no overflow), global routing stage stopped twice on EST-0104 after the driver steps, which now run in a session of their own; slack is the first global route of the stage; see flow-10.rst"
+flow-10-grt,2026-12-22,613c058,grt,0.000,0.00,0.010,0,,,,"the rest of make grt, session by session: driver session, global routing stage (setup +0.01, hold +0.05 ns), modes on the global route (all met, shift hold -0.007 to +0.010 ns), antenna plan (18 SRAM pins buffered, 1,189 violations on the guides, 1,713 diodes in four rounds, 1 net left), no overflow, about 35 min on 14 threads; detailed routing not started; see flow-10.rst"
