@@ -42,49 +42,95 @@ $(MACROS)/$(SRAM).lef: $(SRAM_DIR)/lef/$(SRAM).lef
 	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@) -eq $$(grep -c 'DIRECTION INPUT' $@)
 
 # ORFS stages
-synth: macros
-	$(ORFS) synth
+# Each stage below is a target of the keyed recipe (Stage keys, after the
+# ECO rounds), which calls ORFS's unconditional do- steps in place of its
+# date-judged targets. Global placement is a stage of its own, so that
+# continuous integration stops there and place goes on from it.
+synth.key = $(RESULTS)/1_synth.key
+synth.inputs = flow/config.mk design.json $(wildcard rtl/*) $(SDC) $(MACROS)/$(SRAM).lib $(MACROS)/$(SRAM).lef
+# ORFS writes clock_period.txt only when it is older than the SDC, so it is
+# removed first to take the period that flow/config.mk sets now.
+synth.steps = rm -f $(RESULTS)/clock_period.txt && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-floorplan: macros
-	$(ORFS) floorplan
+# Settings, hooks and the Tcl that they source
+FLOW_INPUTS := flow/config.mk $(sort $(wildcard flow/hooks/*.tcl)) flow/setup.tcl flow/floorplan.tcl \
+  flow/scan.tcl flow/clock_tree.tcl flow/pdn.tcl flow/repair_steps.tcl $(SDC)
 
-global-place: macros
-	$(ORFS) 3_3_place_gp
+floorplan.key = $(RESULTS)/2_floorplan.key
+floorplan.after = synth
+floorplan.inputs = $(FLOW_INPUTS)
+floorplan.steps = $(ORFS) do-floorplan
 
-place: macros
-	$(ORFS) place
+global-place.key = $(RESULTS)/3_3_place_gp.key
+global-place.after = floorplan
+global-place.inputs = $(FLOW_INPUTS)
+global-place.steps = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-cts: macros
-	$(ORFS) cts
+place.key = $(RESULTS)/3_place.key
+place.after = global-place
+place.inputs = $(FLOW_INPUTS)
+place.steps = $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# From the tree to the guides, each session writing a database of its own:
-# the sign-off modes repaired on the tree's placement estimates
-# (4_2_modes), the clock stage's leaf and trunk steps and the leaf balance
-# on a global route (flow/leaf_balance.tcl, 4_3_clock), the driver steps
-# (flow/grt_drivers.tcl, 4_4_grt_drivers), the flow's own global routing
-# stage with its repair (flow/global_route.tcl, 4_4_grt_repair), the modes
-# again on the global route (4_5_grt_modes), and the antenna plan
-# (flow/antenna_plan.tcl), which writes 5_1_grt. The stock stages then take
-# detailed routing on.
-grt: cts
-	@if [ ! -f $(RESULTS)/5_1_grt.odb ] || [ $(RESULTS)/4_cts.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
-	  cp $(RESULTS)/4_cts.odb $(RESULTS)/4_2_modes.odb && \
-	  $(MAKE) --no-print-directory modes MODE_STAGE=4_2_modes && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leaf_balance.tcl RUN_LOG_NAME_STEM=4_3_clock && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_drivers.tcl RUN_LOG_NAME_STEM=4_4_grt_drivers && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=4_4_grt_repair && \
-	  cp $(RESULTS)/4_4_grt_repair.odb $(RESULTS)/4_5_grt_modes.odb && \
-	  $(MAKE) --no-print-directory modes MODE_STAGE=4_5_grt_modes MODE_PARASITICS=global_route && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_plan.tcl RUN_LOG_NAME_STEM=5_1_grt; \
-	else \
-	  echo "grt: 5_1_grt.odb is newer than 4_cts.odb"; \
-	fi
+cts.key = $(RESULTS)/4_cts.key
+cts.after = place
+cts.inputs = $(FLOW_INPUTS)
+cts.steps = $(ORFS) do-cts
 
-route: grt
-	$(ORFS) route
+# From the tree to the guides
+# Each session is a stage with a database of its own: the sign-off modes
+# repaired on the tree's placement estimates (4_2_modes), the clock
+# stage's leaf and trunk steps and the leaf balance on a global route
+# (flow/leaf_balance.tcl, 4_3_clock), the driver steps (flow/grt_drivers.tcl,
+# 4_4_grt_drivers), the flow's own global routing stage with its repair
+# (flow/global_route.tcl, 4_4_grt_repair), the modes again on the global
+# route (4_5_grt_modes), and the antenna plan (flow/antenna_plan.tcl),
+# which writes 5_1_grt for make grt. The stock stages then take detailed
+# routing on.
+MODE_SDCS := constraints/mode10g.sdc constraints/mode2g5.sdc constraints/shift.sdc
+GRT_INPUTS = $(FLOW_INPUTS) $(MODE_SDCS)
 
-final: route
-	$(ORFS) final
+4_2_modes.key = $(RESULTS)/4_2_modes.key
+4_2_modes.after = cts
+4_2_modes.inputs = $(GRT_INPUTS) flow/mode_timing.tcl
+4_2_modes.steps = cp $(RESULTS)/4_cts.odb $(RESULTS)/4_2_modes.odb && $(call mode_sessions,4_2_modes,placement)
+
+4_3_clock.key = $(RESULTS)/4_3_clock.key
+4_3_clock.after = 4_2_modes
+4_3_clock.inputs = $(GRT_INPUTS) flow/leaf_balance.tcl
+4_3_clock.steps = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leaf_balance.tcl RUN_LOG_NAME_STEM=4_3_clock
+
+4_4_grt_drivers.key = $(RESULTS)/4_4_grt_drivers.key
+4_4_grt_drivers.after = 4_3_clock
+4_4_grt_drivers.inputs = $(GRT_INPUTS) flow/grt_drivers.tcl
+4_4_grt_drivers.steps = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_drivers.tcl RUN_LOG_NAME_STEM=4_4_grt_drivers
+
+4_4_grt_repair.key = $(RESULTS)/4_4_grt_repair.key
+4_4_grt_repair.after = 4_4_grt_drivers
+4_4_grt_repair.inputs = $(GRT_INPUTS) flow/global_route.tcl
+4_4_grt_repair.steps = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=4_4_grt_repair
+
+4_5_grt_modes.key = $(RESULTS)/4_5_grt_modes.key
+4_5_grt_modes.after = 4_4_grt_repair
+4_5_grt_modes.inputs = $(GRT_INPUTS) flow/mode_timing.tcl
+4_5_grt_modes.steps = cp $(RESULTS)/4_4_grt_repair.odb $(RESULTS)/4_5_grt_modes.odb && \
+  $(call mode_sessions,4_5_grt_modes,global_route)
+
+grt.key = $(RESULTS)/5_1_grt.key
+grt.after = 4_5_grt_modes
+grt.inputs = $(GRT_INPUTS) flow/antenna_plan.tcl
+grt.steps = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_plan.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+# Detailed routing from the antenna plan's 5_1_grt, which ORFS's do-route
+# would write again with its own global route
+route.key = $(RESULTS)/5_route.key
+route.after = grt
+route.inputs = $(GRT_INPUTS)
+route.steps = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final.key = $(RESULTS)/6_final.key
+final.after = route
+final.inputs = $(GRT_INPUTS)
+final.steps = $(ORFS) do-finish && $(ORFS) do-gds
 
 # Sign-off modes on a stage's database
 # Each mode is read in a session of its own, as sign-off reads it. The flow
@@ -92,16 +138,17 @@ final: route
 # setup and hold in mode2g5 and hold in shift, and reports all three.
 MODE_STAGE ?= 4_cts
 MODE_PARASITICS ?= placement
-MODE_RUN = MODE_ODB=$(RESULTS)/$(MODE_STAGE).odb MODE_PARASITICS=$(MODE_PARASITICS) \
+LOGS := $(BUILD)/logs/sky130hd/odtu_slice/$(VARIANT)
+mode_run = MODE_ODB=$(RESULTS)/$(1).odb MODE_PARASITICS=$(2) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl
+mode_sessions = test -f $(RESULTS)/$(1).odb && \
+  MODE_SDC=$(CURDIR)/constraints/mode2g5.sdc MODE_REPAIR="setup hold" $(call mode_run,$(1),$(2)) RUN_LOG_NAME_STEM=$(1)_mode2g5 && \
+  MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_REPAIR="hold" $(call mode_run,$(1),$(2)) RUN_LOG_NAME_STEM=$(1)_shift && \
+  MODE_SDC=$(CURDIR)/constraints/mode10g.sdc MODE_REPAIR="setup hold" $(call mode_run,$(1),$(2)) RUN_LOG_NAME_STEM=$(1)_mode10g && \
+  grep -h -A3 '^mode_timing:' $(LOGS)/$(1)_mode*.log $(LOGS)/$(1)_shift.log
 
 modes:
-	test -f $(RESULTS)/$(MODE_STAGE).odb
-	MODE_SDC=$(CURDIR)/constraints/mode2g5.sdc MODE_REPAIR="setup hold" $(MODE_RUN) RUN_LOG_NAME_STEM=$(MODE_STAGE)_mode2g5
-	MODE_SDC=$(CURDIR)/constraints/shift.sdc MODE_REPAIR="hold" $(MODE_RUN) RUN_LOG_NAME_STEM=$(MODE_STAGE)_shift
-	MODE_SDC=$(CURDIR)/constraints/mode10g.sdc MODE_REPAIR="setup hold" $(MODE_RUN) RUN_LOG_NAME_STEM=$(MODE_STAGE)_mode10g
-	@grep -h -A3 '^mode_timing:' $(BUILD)/logs/sky130hd/odtu_slice/$(VARIANT)/$(MODE_STAGE)_mode*.log \
-	  $(BUILD)/logs/sky130hd/odtu_slice/$(VARIANT)/$(MODE_STAGE)_shift.log
+	$(call mode_sessions,$(MODE_STAGE),$(MODE_PARASITICS))
 
 # Timing at placement, slow corner, mode10g
 timing: place
@@ -222,21 +269,12 @@ SIGNOFF_ECO = eco$(ECO_ROUNDS)
 SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(SIGNOFF_ECO)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 
-# Each ECO round repairs on sign-off's own parasitics of the database
-# before it, so sign-off extracts them first (build/signoff/VARIANT) and
-# reports the slack that the round starts from; that slack may fail before
-# the last round, so only a missing SPEF stops here.
-signoff: final
-	@variant=$(VARIANT); round=1; \
-	while [ $$round -le $(ECO_ROUNDS) ]; do \
-	  spef=$(CURDIR)/build/signoff/$$variant; \
-	  signoff run $(SIGNOFF_CONFIG) -D variant=$$variant -j $(NUM_CORES) --only parasitics,slack \
-	    --out $$spef || test -f $$spef/parasitics/ss_100C_1v60.spef || exit 1; \
-	  $(MAKE) --no-print-directory eco ECO_VARIANT=eco$$round \
-	    ECO_FROM=$(BUILD)/results/sky130hd/odtu_slice/$$variant/6_final.odb \
-	    ECO_SPEF_DIR=$$spef/parasitics || exit 1; \
-	  variant=eco$$round; round=$$((round + 1)); \
-	done
+# The rounds are keyed stages (ECO rounds, after the ECO settings). The
+# checks call make through CHECK_MAKE so that make -n lists them and runs
+# none of them, as make runs every line that names the MAKE variable
+# itself, even under -n.
+CHECK_MAKE = $(MAKE) --no-print-directory
+signoff: $(SIGNOFF_ECO)
 	@status=0; \
 	for script in $(OWN_CHECKS); do \
 	  if [ ! -f $$script ]; then echo "signoff: $$script is missing"; status=1; fi; \
@@ -248,7 +286,7 @@ signoff: final
 	  bash scripts/run_switchover.sh --netlist $(SIGNOFF_RESULTS) --corner $$corner || status=1; \
 	done; \
 	bash scripts/run_xcheck.sh || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb CHAINS_EXPECTED=1 || status=1; \
+	$(CHECK_MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb CHAINS_EXPECTED=1 || status=1; \
 	CLOCK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl || status=1; \
 	bash scripts/run_scan_shift.sh --db $(FINAL_ODB) || status=1; \
 	exit $$status
@@ -391,6 +429,85 @@ eco-route:
 	  logs="$$logs $$log"; attempt=$$((attempt + 1)); \
 	done
 	$(ECO_ORFS) do-6_report do-gds
+
+# ECO rounds
+# Round N is the stage ecoN, which runs make eco in the variant ecoN from
+# the routed database of the variant before it (VARIANT for the first).
+# Before it, the stage spef-VARIANT has sign-off extract that database's
+# SPEF (build/signoff/VARIANT) and report the slack that the round starts
+# from. That slack may fail before the last round, so only a missing SPEF
+# stops the stage.
+ECO_ROUND_NUMBERS := $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9)
+ECO_SOURCES := $(VARIANT) $(addprefix eco,$(ECO_ROUND_NUMBERS))
+SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) signoff/odtu_slice.limits.toml $(MODE_SDCS)
+ECO_SETTINGS := $(foreach name,NUM_CORES ECO_ROUTING ECO_FIRST_REPAIR ECO_ANTENNA_ROUNDS ECO_SPEF_LATER \
+  ECO_LATER_REPAIR ECO_STRAIGHTEN_BELOW ECO_ROUTE_ADJUST ECO_DETOUR_TIMES ECO_DETOUR_LENGTH \
+  ECO_NEIGHBOUR_KEEP ECO_ROUTE_TRIES,$(name)=$($(name)))
+
+# $(1) round, $(2) variant that it starts from, $(3) stage before the SPEF
+define eco_round
+spef-$(2).key = $(CURDIR)/build/signoff/$(2)/spef.key
+spef-$(2).after = $(3)
+spef-$(2).inputs = $(SIGNOFF_INPUTS)
+spef-$(2).steps = signoff run $(SIGNOFF_CONFIG) -D variant=$(2) -j $(NUM_CORES) --only parasitics,slack \
+  --out $(CURDIR)/build/signoff/$(2) || test -f $(CURDIR)/build/signoff/$(2)/parasitics/ss_100C_1v60.spef
+eco$(1).key = $(BUILD)/results/sky130hd/odtu_slice/eco$(1)/6_final.key
+eco$(1).after = spef-$(2)
+eco$(1).inputs = $(GRT_INPUTS) $(ECO_SCRIPT)
+eco$(1).settings = $(ECO_SETTINGS)
+eco$(1).steps = $(MAKE) --no-print-directory eco ECO_VARIANT=eco$(1) \
+  ECO_FROM=$(BUILD)/results/sky130hd/odtu_slice/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(2)/parasitics
+endef
+$(foreach round,$(ECO_ROUND_NUMBERS),$(eval $(call eco_round,$(round),$(word $(round),$(ECO_SOURCES)),$(if \
+  $(filter 1,$(round)),final,$(word $(round),$(ECO_SOURCES))))))
+
+# Stage keys
+# A stage's key is the SHA-256 of the key of the stage before it, of its
+# commands and settings as make expands them, with any flow/config.mk
+# setting given to make, and of the content of its input files
+# (flow/stage_key.sh). The key is kept beside the stage's database, and a
+# stage whose key is unchanged is not run again, so file dates decide
+# nothing. A stage that runs removes its own key and every later one
+# first, and writes its key once its commands have finished, so a stopped
+# run resumes at the first stage not finished or whose inputs changed.
+# Paths are keyed relative to the checkout.
+STAGES := synth floorplan global-place place cts 4_2_modes 4_3_clock 4_4_grt_drivers 4_4_grt_repair \
+  4_5_grt_modes grt route final $(foreach round,$(ECO_ROUND_NUMBERS),spef-$(word $(round),$(ECO_SOURCES)) eco$(round))
+STAGE_KEY = bash flow/stage_key.sh
+CONFIG_NAMES := $(shell sed -n 's/^export \([A-Z0-9_]*\) *?=.*/\1/p' flow/config.mk)
+CONFIG_GIVEN = $(foreach name,$(CONFIG_NAMES),$(if $(filter-out undefined,$(origin $(name))),$(name)=$($(name))))
+stage_settings = '$(subst ','\'',$(strip $(subst $(CURDIR)/,,$($(1).steps) $($(1).settings) $(CONFIG_GIVEN))))'
+stage_inputs = $(subst $(CURDIR)/,,$($(1).inputs))
+
+# Key files of a stage and of every stage after it
+keys_from = $(if $(filter $(1),$(firstword $(2))),$(foreach stage,$(2),$($(stage).key)),$(if \
+  $(2),$(call keys_from,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+
+.PHONY: $(STAGES) stages
+synth: macros
+$(foreach stage,$(STAGES),$(eval $(stage): $($(stage).after)))
+
+$(STAGES):
+	@after=$(if $($@.after),$$(cat $($($@.after).key)),none) || exit 1; \
+	key=$$(STAGE_SETTINGS=$(call stage_settings,$@) $(STAGE_KEY) "$$after" $(call stage_inputs,$@)) || exit 1; \
+	if [ "$$key" = "$$(cat $($@.key) 2>/dev/null)" ]; then \
+	  echo "$@: key unchanged, not run again"; \
+	else \
+	  echo "$@: running, key $$key"; \
+	  rm -f $(call keys_from,$@,$(STAGES)) && mkdir -p $(dir $($@.key)) && \
+	  ( $($@.steps) ) && echo $$key > $($@.key); \
+	fi
+
+# Each stage as done, stale (an input changed or a stage before it is not
+# done) or not run
+stages: macros
+	@expected=none; before=done; \
+	$(foreach stage,$(STAGES),expected=$$(STAGE_SETTINGS=$(call stage_settings,$(stage)) \
+	  $(STAGE_KEY) "$$expected" $(call stage_inputs,$(stage))) || exit 1; \
+	  if [ ! -f $($(stage).key) ]; then state="not run"; \
+	  elif [ "$$before" = done ] && [ "$$(cat $($(stage).key))" = "$$expected" ]; then state=done; \
+	  else state=stale; fi; \
+	  printf '%-16s %s\n' $(stage) "$$state"; before=$$state;)
 
 # IR-drop feed points of the final database, for [power] in the sign-off configuration
 power-sources:
