@@ -253,6 +253,8 @@ Hand-off views
      - final netlist without fill, tap and decap cells
    * - ``odtu_slice_<mode>_<corner>.lib``
      - Liberty timing model for ``mode10g``, ``mode2g5`` and ``shift`` at ``ss_100C_1v60`` and ``ff_n40C_1v95``, six in all, without the SDC's driving cells and derates
+   * - ``odtu_slice_<mode>_<corner>_early.lib``
+     - early view of each model, read for hold (see Early timing view)
    * - ``odtu_slice_<mode>.sdc``
      - the SDC of each mode as sign-off reads it
    * - ``odtu_slice_<corner>.spef``
@@ -262,12 +264,87 @@ Hand-off views
 
 On eco-17a the layout check and the top check pass, the SPEFs equal sign-off's extraction and every late arc of the models lies within 0.011 ns of the routed database (run handoff-4 in ``runs/runs.csv``; the method is in *Hand-off views of route-7*, section Checks). The views of eco-17a are listed with their SHA-256 sums in the release candidate record ``runs/release-1.0-rc1.rst``. The chip top must allow for the following.
 
-- Each model has one clock-to-output arc per pin, the latest path, which the chip top also uses for hold. The earliest paths to ``ahb_hreadyout`` and ``ahb_hresp`` are up to 0.749 ns (ss) and 0.258 ns (ff) shorter on eco-17a, so the chip's hold check on them is optimistic by that much. The timing check fails on this in all six models and stays a listed miss. The chip needs a hold margin on ``ahb_hreadyout`` and ``ahb_hresp``. In ``shift`` at ss, ``ho_tx_data`` and ``scan_out`` arcs are early by up to 0.021 ns, just over the check's 0.02 ns tolerance.
+- Each model has one clock-to-output arc per pin, the latest path. On eco-17a the earliest paths to ``ahb_hreadyout`` and ``ahb_hresp`` were up to 0.749 ns (ss) and 0.258 ns (ff) shorter, and in ``shift`` at ss those to ``ho_tx_data`` and ``scan_out`` up to 0.021 ns. The chip must therefore time hold on the early views, as described under Early timing view. The views of eco-17a have none.
 - The models carry clock latency as ``max_clock_tree_path`` of 4.92 ns and ``min_clock_tree_path`` of 0.64 ns on ``ho_clk_a`` in ``mode10g`` at ss (4.37 and 3.90 ns on ``sys_clk``). The minimum on ``ho_clk_a`` is taken to be the leg registers of the HO clock mux beside the pin, but the latencies were not checked, and a chip tree balanced on the minimum would be wrong.
 - The setup and hold arcs are single values with no slew axis, so a slow input edge at the chip top is not seen.
 - The models leave the driving cells and the derates to the chip top, and the chip top's own derates on the models were not compared with sign-off's derated slacks.
 - There is no model at the typical corner.
 - The GDS holds layer 14/0 boxes from the floorplan's placement blockages, which the chip's merge should drop.
+
+Early timing view
+~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` times the latest path alone, so a chip that reads only the model would take the latest clock-to-output arc for hold as well. Where the block's earliest path to a pin is shorter, that hold check is optimistic. ``make handoff`` therefore writes an early view beside each model. The session that writes a model also times the earliest path to every output, at the SDC's load, with on-chip variation and without derates, as the timing check's reference times it. Where that path is more than 0.02 ns shorter than the model's arc, the early view moves the arc's delay table down by the difference. The pins come out of each run, so they can differ between modes, corners and databases. Everything else in the early view is the late model, including the setup and hold arcs. The early view's library is named ``odtu_slice_<mode>_<corner>_early``, and its cell is still ``odtu_slice``.
+
+The chip's OpenSTA reads both views of a corner into that corner, the model for max and the early view for min, beside the cell libraries of the corner. For ``mode10g`` this is:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max odtu_slice_mode10g_ss_100C_1v60.lib
+   read_liberty -corner ss -min odtu_slice_mode10g_ss_100C_1v60_early.lib
+   read_liberty -corner ff -max odtu_slice_mode10g_ff_n40C_1v95.lib
+   read_liberty -corner ff -min odtu_slice_mode10g_ff_n40C_1v95_early.lib
+
+Setup then takes the late arc and hold the early one. Two mistakes go unnoticed by the tool. An early view read without ``-min`` replaces the late arcs for setup too. OpenSTA also finds the early arcs by cell and pin name, and with a single corner it times hold on the late arcs, without a message, if the early view's cell has another name. With several corners ``link_design`` stops on such a view with STA-1112.
+
+``make handoff-check-timing`` compares each early view with the earliest paths of the routed database, within the same 0.02 ns, as it compares each model with the latest ones. ``make handoff-check-early-read`` reads the views as above into OpenROAD's OpenSTA and checks that setup takes the late arc and hold the early one. It does this first on a small top whose block has views of its own, and then for each mode and corner on a top that captures every moved pin of ``odtu_slice`` in a register.
+
+The figures below come from ``make handoff`` on the routed database of flow-11 before its ECO rounds (``base``, in ``runs/runs.csv``), and will be replaced by those of the release run. In every mode and corner the early views moved the arcs of ``ahb_hreadyout`` and ``ahb_hresp`` and no other, 4 of 604 clock-to-output arcs each. The times count from the clock's edge at the block's pin (``sys_clk`` in the functional modes and ``scan_clk`` in ``shift``) at the SDC's load of 15 fF and the pin's own capacitance, so they hold the block's insertion delay. ``mode10g`` and ``mode2g5`` gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 25 25
+
+   * - Pin
+     - Mode
+     - Corner
+     - Late, rise / fall, ns
+     - Early, rise / fall, ns
+   * - ``ahb_hreadyout``
+     - mode10g, mode2g5
+     - ss
+     - 6.404 / 6.248
+     - 5.791 / 5.497
+   * - ``ahb_hreadyout``
+     - mode10g, mode2g5
+     - ff
+     - 2.280 / 2.238
+     - 2.056 / 1.981
+   * - ``ahb_hreadyout``
+     - shift
+     - ss
+     - 8.168 / 8.011
+     - 7.547 / 7.253
+   * - ``ahb_hreadyout``
+     - shift
+     - ff
+     - 2.937 / 2.895
+     - 2.708 / 2.632
+   * - ``ahb_hresp``
+     - mode10g, mode2g5
+     - ss
+     - 5.577 / 6.151
+     - 5.436 / 5.997
+   * - ``ahb_hresp``
+     - mode10g, mode2g5
+     - ff
+     - 2.040 / 2.134
+     - 1.984 / 2.080
+   * - ``ahb_hresp``
+     - shift
+     - ss
+     - 7.341 / 7.914
+     - 7.192 / 7.753
+   * - ``ahb_hresp``
+     - shift
+     - ff
+     - 2.697 / 2.791
+     - 2.635 / 2.731
+
+On the same database every late arc of the models lies within 0.011 ns of the routed database and every arc of the early views within 0.019 ns. The largest difference in an early view is on ``ho_tx_data[59]`` in ``mode10g`` at ss, whose earliest path is 0.018 ns shorter than the late arc it keeps. The SPEFs were not compared with sign-off's extraction, of which this database had none, so the timing check failed on that alone. The moved arcs of each mode and corner are listed in ``build/handoff/work/<mode>_<corner>.early.arcs``, and the check's comparison in ``build/handoff_check/timing/<mode>_<corner>.early.arcs``.
+
+The early view has limits of its own. A moved table keeps the late path's slope along the load, and its output transitions are those of the late path, so away from the SDC's load (15 fF on the AHB outputs) the early delay is an estimate. The chip's hold margin on these pins should allow for that.
 
 Open items
 ----------

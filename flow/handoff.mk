@@ -9,6 +9,8 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES ?= mode10g mode2g5 shift
 HANDOFF_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 HANDOFF_JOBS ?= 3
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_TOLERANCE ?= 0.02
 
 # Corners
 # Each corner has its cell library and the kit's extraction rules of the
@@ -30,7 +32,8 @@ HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DESIGN=$(HANDOFF_DESIGN) HANDOF
 HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_MODELS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(scene).lib)
 HANDOFF_VIEWS := .gds .lef .v .pins _pins.tcl $(addsuffix .sdc,$(addprefix _,$(HANDOFF_MODES))) \
-  $(addsuffix .spef,$(addprefix _,$(HANDOFF_CORNERS))) $(addsuffix .lib,$(addprefix _,$(HANDOFF_SCENES)))
+  $(addsuffix .spef,$(addprefix _,$(HANDOFF_CORNERS))) $(addsuffix .lib,$(addprefix _,$(HANDOFF_SCENES))) \
+  $(addsuffix _early.lib,$(addprefix _,$(HANDOFF_SCENES)))
 
 .PHONY: handoff handoff-models
 
@@ -68,24 +71,27 @@ handoff:
 	ls -l $(HANDOFF_DIR); \
 	exit $$status
 
-# One timing model per mode and corner, each in an OpenROAD session of its own
+# One timing model per mode and corner, each in an OpenROAD session of its
+# own. The same session times the earliest path to each output, from which
+# the early view is written beside the model.
 handoff-models: $(HANDOFF_MODELS)
 
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib:
 	$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*))" \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(word 1,$(subst _, ,$*)).model.sdc \
+	  HANDOFF_EARLY_TIMING=$(HANDOFF_WORK)/$*.early.tsv \
 	  openroad -no_init -no_splash -exit flow/timing_model.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
 	@test -s $@
+	$(HANDOFF_PYTHON) flow/early_model.py $@ $(HANDOFF_WORK)/$*.early.tsv --tolerance $(HANDOFF_TOLERANCE) \
+	  --output $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$*_early.lib --table $(HANDOFF_WORK)/$*.early.arcs
 
 # Checks of the hand-off views
 # Each check can be pointed at another view by its CHECK_ variable, which
 # is how the fault cases run them.
 HANDOFF_CHECK_DIR ?= $(CURDIR)/build/handoff_check
 HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff/full
-HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_TOLERANCE ?= 0.02
 HANDOFF_CLOCK_PORTS ?= sys_clk ho_clk_a ho_clk_b scan_clk
 SRAM_KIT_LIB := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SIGNOFF_LIBS_ss_100C_1v60 := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_KIT_LIB)
@@ -95,17 +101,20 @@ CHECK_GDS ?= $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds
 CHECK_PINS ?= $(HANDOFF_DIR)/$(HANDOFF_DESIGN).pins
 CHECK_PLACE_PINS ?= $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_pins.tcl
 CHECK_MODEL_DIR ?= $(HANDOFF_DIR)
+CHECK_EARLY_DIR ?= $(HANDOFF_DIR)
 CHECK_SCENES ?= $(HANDOFF_SCENES)
 CHECK_OUT ?= $(HANDOFF_CHECK_DIR)
 
-.PHONY: handoff-check handoff-check-layout handoff-check-timing handoff-check-top handoff-check-fault
+.PHONY: handoff-check handoff-check-layout handoff-check-timing handoff-check-top handoff-check-early-read \
+  handoff-check-fault
 
-# All three checks run, and any failing fails the target
+# All four checks run, and any failing fails the target
 handoff-check:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-check-layout || status=1; \
 	$(MAKE) --no-print-directory handoff-check-timing || status=1; \
 	$(MAKE) --no-print-directory handoff-check-top || status=1; \
+	$(MAKE) --no-print-directory handoff-check-early-read || status=1; \
 	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL"; else echo "handoff-check: PASS"; fi; \
 	exit $$status
 
@@ -121,8 +130,9 @@ handoff-check-layout:
 	  | tee $(CHECK_OUT)/layout.rpt
 	@! grep -q '^FAIL' $(CHECK_OUT)/layout.rpt
 
-# Timing models against the port timing of the routed database. The
-# hand-off SPEF must first match sign-off's extraction of its corner.
+# Timing models and early views against the port timing of the routed
+# database. The hand-off SPEF must first match sign-off's extraction of its
+# corner.
 handoff-check-timing:
 	mkdir -p $(CHECK_OUT)/timing
 	rm -f $(foreach scene,$(CHECK_SCENES),$(CHECK_OUT)/timing/$(scene).tsv)
@@ -136,8 +146,9 @@ handoff-check-timing:
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach scene,$(CHECK_SCENES),$(CHECK_OUT)/timing/$(scene).tsv) || status=1; \
 	for scene in $(CHECK_SCENES); do \
 	  $(HANDOFF_PYTHON) scripts/check_handoff_timing.py $(CHECK_MODEL_DIR)/$(HANDOFF_DESIGN)_$$scene.lib \
-	    $(CHECK_OUT)/timing/$$scene.tsv --tolerance $(HANDOFF_TOLERANCE) --table $(CHECK_OUT)/timing/$$scene.arcs \
-	    || status=1; \
+	    $(CHECK_OUT)/timing/$$scene.tsv --early $(CHECK_EARLY_DIR)/$(HANDOFF_DESIGN)_$${scene}_early.lib \
+	    --tolerance $(HANDOFF_TOLERANCE) --table $(CHECK_OUT)/timing/$$scene.arcs \
+	    --early-table $(CHECK_OUT)/timing/$$scene.early.arcs || status=1; \
 	done; \
 	exit $$status
 
@@ -184,12 +195,50 @@ handoff-check-top:
 	done; \
 	exit $$status
 
+# Early views read by OpenSTA as the chip reads them, first on a small top
+# whose block has a late model and an early view of its own, then for each
+# mode and corner on a top with the block's moved pins
+CELL_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CHECK_EARLY_READ_LIB ?= $(CURDIR)/tests/cases/early_read_block_early.lib
+CHECK_EARLY_READ_SCENES ?= $(CHECK_SCENES)
+handoff-check-early-read:
+	mkdir -p $(CHECK_OUT)/early_read
+	@status=0; \
+	early_read() { \
+	  CHECK_LEFS="$(CELL_TECH_LEF) $(CELL_LEF) $$1" CHECK_LIBS=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$2.lib \
+	    CHECK_MODEL=$$3 CHECK_EARLY=$$4 CHECK_VERILOG=$$5.v CHECK_TOP=early_read_top CHECK_SDC=$$5.sdc \
+	    CHECK_PROBES=$$6 CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    openroad -no_init -no_splash -exit scripts/check_handoff_early_read.tcl > $$7 2>&1 || status=1; \
+	  grep '^PASS\|^FAIL\|^check_handoff_early_read' $$7; \
+	  if ! grep -q '^check_handoff_early_read:\|^FAIL' $$7; then \
+	    echo "FAIL $$7: the session stopped early"; tail -5 $$7; status=1; \
+	  fi; \
+	}; \
+	echo "small top:"; \
+	early_read tests/cases/early_read_block.lef ss_100C_1v60 tests/cases/early_read_block.lib $(CHECK_EARLY_READ_LIB) \
+	  tests/cases/early_read tests/cases/early_read_probes.tsv $(CHECK_OUT)/early_read/small.log; \
+	for scene in $(CHECK_EARLY_READ_SCENES); do \
+	  top=$(CHECK_OUT)/early_read/$$scene; \
+	  rm -f $$top.v $$top.sdc $$top.probes; \
+	  echo "$$scene:"; \
+	  $(HANDOFF_PYTHON) scripts/check_handoff_early_read.py $(CHECK_MODEL_DIR)/$(HANDOFF_DESIGN)_$$scene.lib \
+	    $(CHECK_EARLY_DIR)/$(HANDOFF_DESIGN)_$${scene}_early.lib --top early_read_top \
+	    --verilog $$top.v --sdc $$top.sdc --probes $$top.probes || { status=1; continue; }; \
+	  [ -s $$top.probes ] || continue; \
+	  early_read $(CHECK_LEF) $${scene#*_} $(CHECK_MODEL_DIR)/$(HANDOFF_DESIGN)_$$scene.lib \
+	    $(CHECK_EARLY_DIR)/$(HANDOFF_DESIGN)_$${scene}_early.lib $$top $$top.probes $$top.log; \
+	done; \
+	exit $$status
+
 # Fault cases
 # Passes only when each check fails on its bad input, for the reason the
 # input was made to show: a LEF pin off its GDS shape, an abstract that
 # obstructs the keep-out, a pin order with two pins swapped, a GDS whose
-# SRAM cell is empty, a model written with the SDC's driving cells, and a
-# model without the clock-to-output arcs of ho_tx_data.
+# SRAM cell is empty, a model written with the SDC's driving cells, an
+# early view that is a copy of the late model, a model without the
+# clock-to-output arcs of ho_tx_data, and an early view whose cell is named
+# apart from the late model's.
 HANDOFF_FAULTS := $(HANDOFF_CHECK_DIR)/faults
 HANDOFF_FAULT_SCENE := mode10g_ss_100C_1v60
 
@@ -208,6 +257,7 @@ handoff-check-fault:
 	ln -s $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_ss_100C_1v60.spef $(HANDOFF_FAULTS)/timing/
 	$(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_FAULTS)/timing HANDOFF_MODE=mode10g HANDOFF_CORNER=ss_100C_1v60 \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_ss_100C_1v60)" HANDOFF_MODEL_SDC=$(CURDIR)/constraints/mode10g.sdc \
+	  HANDOFF_EARLY_TIMING=$(HANDOFF_FAULTS)/timing/early.tsv \
 	  openroad -no_init -no_splash -exit flow/timing_model.tcl > $(HANDOFF_FAULTS)/timing/model.log 2>&1 \
 	  || { tail -20 $(HANDOFF_FAULTS)/timing/model.log; exit 1; }
 	$(call handoff_fault,pin_moved,handoff-check-layout CHECK_LEF=$(HANDOFF_FAULTS)/pin_moved.lef,^FAIL gds_pins ho_tx_data\[0\])
@@ -215,7 +265,9 @@ handoff-check-fault:
 	$(call handoff_fault,pins_swapped,handoff-check-layout CHECK_PINS=$(HANDOFF_FAULTS)/pins_swapped.pins,^FAIL pin_order)
 	$(call handoff_fault,sram_empty,handoff-check-layout CHECK_GDS=$(HANDOFF_FAULTS)/sram_empty.gds,^FAIL gds_macro)
 	$(call handoff_fault,driving_cell,handoff-check-timing CHECK_MODEL_DIR=$(HANDOFF_FAULTS)/timing CHECK_SCENES=$(HANDOFF_FAULT_SCENE),^FAIL .* off by)
+	$(call handoff_fault,early_late_copy,handoff-check-timing CHECK_EARLY_DIR=$(HANDOFF_FAULTS)/early CHECK_SCENES=$(HANDOFF_FAULT_SCENE),^FAIL early view: output .* early .* off by)
 	$(call handoff_fault,no_output_arcs,handoff-check-top CHECK_MODEL_DIR=$(HANDOFF_FAULTS)/top CHECK_SCENES=$(HANDOFF_FAULT_SCENE),^FAIL output ho_tx_data)
+	$(call handoff_fault,early_read_renamed,handoff-check-early-read CHECK_EARLY_READ_LIB=$(CURDIR)/tests/cases/early_read_block_renamed.lib CHECK_EARLY_READ_SCENES=,^FAIL link_design: STA-1112)
 	@echo "handoff-check-fault: every check failed on its bad input, as it should"
 
 # Release record: the commit, the sign-off run and the SHA-256 of each

@@ -1,4 +1,4 @@
-"""Port arcs of a timing model against the port timing of the routed block."""
+"""Port arcs of a timing model and of its early view against the port timing of the routed block."""
 
 import argparse
 import bisect
@@ -108,7 +108,7 @@ def interpolate(axis, values, load):
     return values[index] + (values[index + 1] - values[index]) * (load - x0) / (x1 - x0)
 
 
-def model_arcs(path):
+def model_arcs(path, output_role):
     library = parse_liberty(open(path).read())
     cells = library.find('cell')
     if len(cells) != 1:
@@ -146,10 +146,10 @@ def model_arcs(path):
                     axis = numbers(table.attributes['index_1'])
                     values = numbers(table.attributes['values'])
                     own = float(pin.attributes.get('capacitance', '0'))
-                    arcs[('output', name, 'late', edge, clock, 'rise')] = (axis, values, own)
+                    arcs[('output', name, output_role, edge, clock, 'rise')] = (axis, values, own)
             else:
                 raise ValueError(f'{name}: timing type {kind} is not handled by this check')
-    return arcs
+    return cells[0].arguments[0], arcs
 
 
 def reference_arcs(path):
@@ -181,24 +181,11 @@ def port_loads(path):
     return loads
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('model')
-    parser.add_argument('reference')
-    parser.add_argument('--tolerance', type=float, required=True)
-    parser.add_argument('--table', required=True)
-    options = parser.parse_args()
-
-    model = model_arcs(options.model)
-    reference = reference_arcs(options.reference)
-    loads = port_loads(options.reference + '.sdc')
-
+def compare(model, reference, loads, tolerance, output_role):
     rows = []
     misses = []
-    for key in sorted(set(model) | set(reference)):
+    for key in sorted(set(model) | {key for key in reference if key[0] == 'input' or key[2] == output_role}):
         direction, name, role, edge, clock, clock_edge = key
-        if direction == 'output' and role == 'early':
-            continue
         if key not in model:
             misses.append(f'{direction} {name} {role} {edge} {clock}: in the reference, not in the model')
             continue
@@ -206,22 +193,25 @@ def main():
             misses.append(f'{direction} {name} {role} {edge} {clock}: in the model, not in the reference')
             continue
         value, other, kind = reference[key]
+        early_gap = None
         if direction == 'output':
             axis, values, own = model[key]
-            load = own + loads.get(name, 0.0)
-            modelled = interpolate(axis, values, load)
+            modelled = interpolate(axis, values, own + loads.get(name, 0.0))
             early = reference.get(('output', name, 'early', edge, clock, clock_edge))
-            early_gap = modelled - early[0] if early else None
+            if role == 'late' and early:
+                early_gap = modelled - early[0]
         else:
             modelled = model[key]
-            early_gap = None
         difference = modelled - value
         rows.append((direction, name, role, edge, clock, modelled, value, difference, early_gap, other, kind))
-        if abs(difference) > options.tolerance:
+        if abs(difference) > tolerance:
             misses.append(f'{direction} {name} {role} {edge} {clock}: model {modelled:.4f} ns, '
                           f'reference {value:.4f} ns, off by {difference:+.4f} ns ({kind} at {other})')
+    return rows, misses
 
-    with open(options.table, 'w') as table:
+
+def write_table(path, rows):
+    with open(path, 'w') as table:
         table.write('# direction\tpin\tarc\tedge\tclock\tmodel_ns\treference_ns\tdifference_ns\t'
                     'model_less_earliest_ns\tother_end\tcheck\n')
         for row in rows:
@@ -230,25 +220,59 @@ def main():
             table.write(f'{direction}\t{name}\t{role}\t{edge}\t{clock}\t{modelled:.4f}\t{value:.4f}\t'
                         f'{difference:+.4f}\t{gap}\t{other}\t{kind}\n')
 
-    # Earliest clock to output
-    # The model has one clock-to-output arc, the latest path, which the chip
-    # top also takes for its hold checks.
-    early = [row for row in rows if row[8] is not None and row[8] > options.tolerance]
-    if early:
-        latest = max(early, key=lambda row: row[8])
-        misses.append(f'clock to output early: the model is later than the earliest path on {len(early)} arcs, '
-                      f'up to {latest[8]:.4f} ns at {latest[1]} {latest[3]} ({latest[4]})')
 
-    worst = max(rows, key=lambda row: abs(row[7])) if rows else None
-    print(f'{options.model}: {len(rows)} arcs compared, tolerance {options.tolerance} ns')
-    if worst:
+def summary(path, rows, tolerance):
+    print(f'{path}: {len(rows)} arcs compared, tolerance {tolerance} ns')
+    if rows:
+        worst = max(rows, key=lambda row: abs(row[7]))
         print(f'  largest difference {worst[7]:+.4f} ns, {worst[0]} {worst[1]} {worst[2]} {worst[3]} {worst[4]}')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('model')
+    parser.add_argument('reference')
+    parser.add_argument('--early', required=True)
+    parser.add_argument('--tolerance', type=float, required=True)
+    parser.add_argument('--table', required=True)
+    parser.add_argument('--early-table', required=True)
+    options = parser.parse_args()
+
+    cell, model = model_arcs(options.model, 'late')
+    early_cell, early_model = model_arcs(options.early, 'early')
+    reference = reference_arcs(options.reference)
+    loads = port_loads(options.reference + '.sdc')
+
+    # Late model
+    # Its setup and hold arcs and its latest clock-to-output arcs
+    rows, misses = compare(model, reference, loads, options.tolerance, 'late')
+    write_table(options.table, rows)
+
+    # Early view
+    # The chip reads it for hold alone, so its hold arcs and its
+    # clock-to-output arcs are compared with the block's earliest paths. Its
+    # cell must have the late model's name, or OpenSTA times hold on the
+    # late arcs without a word.
+    early_rows, early_misses = compare(early_model, reference, loads, options.tolerance, 'early')
+    write_table(options.early_table, early_rows)
+    if early_cell != cell:
+        early_misses.insert(0, f'cell {early_cell}, not {cell} as in the late model')
+
+    summary(options.model, rows, options.tolerance)
+    late = [row for row in rows if row[8] is not None and row[8] > options.tolerance]
+    if late:
+        latest = max(late, key=lambda row: row[8])
+        print(f'  later than the earliest path on {len(late)} clock-to-output arcs, up to {latest[8]:.4f} ns '
+              f'at {latest[1]} {latest[3]} ({latest[4]}), which the early view has to carry')
+    summary(options.early, early_rows, options.tolerance)
     for miss in misses:
         print(f'FAIL {miss}')
-    if not rows:
+    for miss in early_misses:
+        print(f'FAIL early view: {miss}')
+    if not rows or not early_rows:
         print('FAIL no arc compared')
         return 1
-    return 1 if misses else 0
+    return 1 if misses or early_misses else 0
 
 
 if __name__ == '__main__':

@@ -81,3 +81,14 @@ if removed == 0:
     sys.exit('no arc removed')
 print(f'{removed} arcs removed')
 EOF
+
+# The early view of mode10g at the slow corner as the late model under the
+# early view's library name, so without the earliest clock-to-output delays
+mkdir -p "$faults/early"
+early=${design}_mode10g_ss_100C_1v60_early.lib
+sed '1s/^library (\(.*\)) {$/library (\1_early) {/' "$views/${design}_mode10g_ss_100C_1v60.lib" > "$faults/early/$early"
+head -1 "$faults/early/$early" | grep -q '_early) {$' || { echo "handoff_faults: the model's first line is not its library"; exit 1; }
+if cmp -s "$views/$early" "$faults/early/$early"; then
+  echo "handoff_faults: the early view of mode10g at ss moves no arc, so a copy of the late model shows nothing"
+  exit 1
+fi
