@@ -55,7 +55,8 @@ netlist_run() {
   # Deliberate fault on copies of the netlist and the SDF
   cp "$verilog" "$work/routed.v" || cannot_run "cannot copy $verilog"
   if [ -n "$fault_script" ]; then
-    python3 "$fault_script" "$work/routed.v" "$work/odtu_slice.sdf" || cannot_run "fault $fault does not apply"
+    python3 "$fault_script" "$work/routed.v" "$work/odtu_slice.sdf" "$work/probes.txt" \
+      || cannot_run "fault $fault does not apply"
   fi
 
   # Netlist copy with its delays
@@ -179,22 +180,54 @@ for celltype, path, body in blocks:
     calls.append('$sdf_annotate("%s", dut.%s);' % (name, verilog_name(sdf_name(path))))
 open(os.path.join(work, 'netlist_annotate.vh'), 'w').write('\n'.join(calls) + '\n')
 
-# Probe points and insertion delays
+# Probe points, their clock gates and insertion delays
+# A gated probe also gets its gate's clock and enable pins and the delay
+# from the gate's clock pin to the probe, by which the bench lines up the
+# gate's latch with the probe's edges.
+roles = ['root', 'tx_sram', 'rx_sram', 'flop', 'ungated_flop']
+seen = []
+insertions = 0
 defines = []
 for line in open(os.path.join(work, 'probes.txt')):
     words = line.split()
-    if words[0] == 'insertion':
+    if words and words[0] == 'insertion' and len(words) == 4:
         name = 'SYS_INSERTION' if words[1] == 'sys_clk' else 'HO_INSERTION'
         defines.append('`define %s %d' % (name, round(float(words[2]) * 1000)))
+        insertions += 1
         print('NOTE mean clock arrival of %s %s ns over %s flops' % (words[1], words[2], words[3]))
         continue
-    role, cell, port, arrival = words
+    if len(words) not in (4, 8) or words[0] not in roles or words[0] in seen:
+        sys.exit('cannot read the probe line: ' + line.strip())
+    role, cell, port, arrival = words[:4]
+    seen.append(role)
     name = 'PROBE_' + role.upper()
     defines.append('`define %s dut.%s.%s' % (name, verilog_name(cell), port))
     defines.append('`define %s_PIN "%s/%s"' % (name, cell, port))
-    print('NOTE probe %s %s/%s, clock arrival %s ns' % (role, cell, port, arrival))
-if len(defines) != 10:
-    sys.exit('probes.txt does not name four probes and two insertion delays')
+    if len(words) == 4:
+        defines.append('`define %s_GATED 1\'b0' % name)
+        defines.append('`define %s_GATE ""' % name)
+        defines.append('`define %s_GATE_CLOCK 1\'b0' % name)
+        defines.append('`define %s_GATE_ENABLE 1\'b1' % name)
+        defines.append('`define %s_GATE_DELAY 0' % name)
+        print('NOTE probe %s %s/%s, clock arrival %s ns, no clock gate' % (role, cell, port, arrival))
+        continue
+    gate, clock_pin, enable_pins, gate_arrival = words[4:]
+    enable_pins = enable_pins.split(',')
+    for pin in [clock_pin] + enable_pins:
+        if (renamed.get(gate, gate), pin) not in pin_line:
+            sys.exit('no pin %s/%s in the netlist' % (gate, pin))
+    delay = round((float(arrival) - float(gate_arrival)) * 1000)
+    if delay < 0:
+        sys.exit('probe %s arrives before its gate %s' % (role, gate))
+    enable = ' | '.join('dut.%s.%s' % (verilog_name(gate), pin) for pin in enable_pins)
+    defines.append('`define %s_GATED 1\'b1' % name)
+    defines.append('`define %s_GATE "%s"' % (name, gate))
+    defines.append('`define %s_GATE_CLOCK dut.%s.%s' % (name, verilog_name(gate), clock_pin))
+    defines.append('`define %s_GATE_ENABLE (%s)' % (name, enable))
+    defines.append('`define %s_GATE_DELAY %d' % (name, delay))
+    print('NOTE probe %s %s/%s, clock arrival %s ns, %d ps after the clock pin of its gate %s' % (role, cell, port, arrival, delay, gate))
+if sorted(seen) != sorted(roles) or insertions != 2:
+    sys.exit('probes.txt does not name the five probes and two insertion delays')
 open(os.path.join(work, 'netlist_probes.vh'), 'w').write('\n'.join(defines) + '\n')
 
 print('NOTE %d names renamed, %d wire delays, %d cells annotated' % (len(renamed), len(assignments), len(calls)))

@@ -266,14 +266,24 @@ module switchover_tb;
 
   // HO clock probes
   // The RTL has the root only. The netlist adds an SRAM read clock of a
-  // transmit store, an SRAM write clock of a receive store and the flop of
-  // the latest clock arrival.
+  // transmit store, an SRAM write clock of a receive store, the flop of the
+  // latest clock arrival behind a clock gate and the flop of the latest
+  // arrival with no gate on its clock path.
 `ifdef NETLIST
-  localparam integer PROBES = 4;
-  wire [PROBES-1:0] probe_clock = {`PROBE_FLOP, `PROBE_RX_SRAM, `PROBE_TX_SRAM, `PROBE_ROOT};
+  localparam integer PROBES = 5;
+  wire [PROBES-1:0] probe_clock = {`PROBE_UNGATED_FLOP, `PROBE_FLOP, `PROBE_RX_SRAM, `PROBE_TX_SRAM, `PROBE_ROOT};
+  wire [PROBES-1:0] gate_clock = {`PROBE_UNGATED_FLOP_GATE_CLOCK, `PROBE_FLOP_GATE_CLOCK,
+                                  `PROBE_RX_SRAM_GATE_CLOCK, `PROBE_TX_SRAM_GATE_CLOCK, `PROBE_ROOT_GATE_CLOCK};
+  wire [PROBES-1:0] gate_enable = {`PROBE_UNGATED_FLOP_GATE_ENABLE, `PROBE_FLOP_GATE_ENABLE,
+                                   `PROBE_RX_SRAM_GATE_ENABLE, `PROBE_TX_SRAM_GATE_ENABLE, `PROBE_ROOT_GATE_ENABLE};
+  localparam [PROBES-1:0] GATED = {`PROBE_UNGATED_FLOP_GATED, `PROBE_FLOP_GATED, `PROBE_RX_SRAM_GATED,
+                                   `PROBE_TX_SRAM_GATED, `PROBE_ROOT_GATED};
 `else
   localparam integer PROBES = 1;
   wire [PROBES-1:0] probe_clock = `HO_ROOT;
+  wire [PROBES-1:0] gate_clock = 1'b0;
+  wire [PROBES-1:0] gate_enable = 1'b1;
+  localparam [PROBES-1:0] GATED = 1'b0;
 `endif
   wire ho_root = probe_clock[0];
 
@@ -283,6 +293,7 @@ module switchover_tb;
         1: probe_role = "tx_sram";
         2: probe_role = "rx_sram";
         3: probe_role = "flop";
+        4: probe_role = "ungated_flop";
         default: probe_role = "root";
       endcase
     end
@@ -295,11 +306,107 @@ module switchover_tb;
         1: probe_name = {"tx_sram ", `PROBE_TX_SRAM_PIN};
         2: probe_name = {"rx_sram ", `PROBE_RX_SRAM_PIN};
         3: probe_name = {"flop ", `PROBE_FLOP_PIN};
+        4: probe_name = {"ungated_flop ", `PROBE_UNGATED_FLOP_PIN};
         default: probe_name = {"root ", `PROBE_ROOT_PIN};
       endcase
 `else
       probe_name = "root";
 `endif
+    end
+  endfunction
+
+  function automatic string gate_name(input integer index);
+    begin
+`ifdef NETLIST
+      case (index)
+        1: gate_name = `PROBE_TX_SRAM_GATE;
+        2: gate_name = `PROBE_RX_SRAM_GATE;
+        3: gate_name = `PROBE_FLOP_GATE;
+        4: gate_name = `PROBE_UNGATED_FLOP_GATE;
+        default: gate_name = `PROBE_ROOT_GATE;
+      endcase
+`else
+      gate_name = "";
+`endif
+    end
+  endfunction
+
+  function automatic integer gate_delay(input integer index);
+    begin
+`ifdef NETLIST
+      case (index)
+        1: gate_delay = `PROBE_TX_SRAM_GATE_DELAY;
+        2: gate_delay = `PROBE_RX_SRAM_GATE_DELAY;
+        3: gate_delay = `PROBE_FLOP_GATE_DELAY;
+        4: gate_delay = `PROBE_UNGATED_FLOP_GATE_DELAY;
+        default: gate_delay = `PROBE_ROOT_GATE_DELAY;
+      endcase
+`else
+      gate_delay = 0;
+`endif
+    end
+  endfunction
+
+  // Clock gate of each probe
+  // The bench keeps its own copy of each gate's latch, open while the gate's
+  // clock pin is low, and marks every rising edge at that pin as passed or
+  // blocked. The marks are delayed by the insertion from the gate's clock
+  // pin to the probe, so that they line up with the probe's own edges.
+  realtime last_pass [PROBES];
+  realtime previous_pass [PROBES];
+  realtime last_block [PROBES];
+
+  initial begin
+    for (int index = 0; index < PROBES; index++) begin
+      last_pass[index] = -1.0e12;
+      previous_pass[index] = -1.0e12;
+      last_block[index] = -1.0e12;
+    end
+  end
+
+  for (genvar index = 0; index < PROBES; index++) begin : gen_gate
+    reg     latched = 1'bx;
+    integer passes = 0;
+    integer blocks = 0;
+    integer passes_late = 0;
+    integer blocks_late = 0;
+
+    always @(gate_clock[index] or gate_enable[index])
+      if (gate_clock[index] === 1'b0)
+        latched = gate_enable[index];
+
+    always @(posedge gate_clock[index])
+      if (latched === 1'b1)
+        passes = passes + 1;
+      else if (latched === 1'b0)
+        blocks = blocks + 1;
+
+    // Intra-assignment delays keep every mark, as the delay can exceed a phase
+    always @(passes)
+      passes_late <= #(gate_delay(index)) passes;
+
+    always @(blocks)
+      blocks_late <= #(gate_delay(index)) blocks;
+
+    always @(passes_late) begin
+      previous_pass[index] = last_pass[index];
+      last_pass[index] = $realtime;
+    end
+
+    always @(blocks_late)
+      last_block[index] = $realtime;
+  end
+
+  // A stopped clock at a gated probe is the gate at work when the gate
+  // blocked at least one rising edge in the stop and passed none. The
+  // margin covers the difference of the rise and fall insertion.
+  localparam integer GATE_MARGIN = 2000;
+
+  function automatic bit gated_stop(input integer index, input realtime start);
+    begin
+      gated_stop = GATED[index] && last_block[index] > start + GATE_MARGIN
+                   && (last_pass[index] <= start + GATE_MARGIN
+                       || (last_pass[index] >= $realtime - GATE_MARGIN && previous_pass[index] <= start + GATE_MARGIN));
     end
   endfunction
 
@@ -316,7 +423,14 @@ module switchover_tb;
   realtime           run_min_high [PROBES];
   realtime           run_min_low [PROBES];
   integer            run_short_count [PROBES];
+  integer            stop_count [PROBES];
+  integer            run_stop_count [PROBES];
+  integer            irregular_count [PROBES];
+  integer            run_irregular_count [PROBES];
   integer            short_phases = 0;
+  integer            irregular_phases = 0;
+  integer            interrupted_clocks = 0;
+  integer            gated_stops = 0;
 
   // Phase limit
   // +min_phase=PS sets another limit than the specification's, to tell a
@@ -333,6 +447,58 @@ module switchover_tb;
   // misses the limit still runs all scenarios.
   localparam integer SHORT_SHOWN = 3;
 
+  // Steady and irregular short phases
+  // With fixed cell delays every steady phase of a level repeats to the
+  // picosecond, so a short phase equal to the phase of the same level before
+  // or after it is the clock path's duty cycle distortion. Any other short
+  // phase, a runt or a cut phase, is listed on a line of its own. Both kinds
+  // fail the run.
+  localparam integer STEADY_TOLERANCE = 10;
+
+  realtime last_phase [2*PROBES];
+  realtime pending_phase [2*PROBES];
+  realtime pending_time [2*PROBES];
+  string   pending_scenario [2*PROBES];
+  reg [2*PROBES-1:0] pending = '0;
+
+  function automatic bit same_phase(input realtime first, input realtime second);
+    begin
+      same_phase = first - second <= STEADY_TOLERANCE && second - first <= STEADY_TOLERANCE;
+    end
+  endfunction
+
+  task automatic irregular_phase(input integer index, input integer slot);
+    begin
+      irregular_count[index] = irregular_count[index] + 1;
+      run_irregular_count[index] = run_irregular_count[index] + 1;
+      irregular_phases = irregular_phases + 1;
+      $display("ERROR %0.0f ps [%s] %s phase of %0.0f ps at %s, short outside steady running",
+               pending_time[slot], pending_scenario[slot], level_name(slot % 2), pending_phase[slot], probe_name(index));
+      pending[slot] = 1'b0;
+    end
+  endtask
+
+  // Slot 2 * index + 1 holds the high phases of a probe, 2 * index the low.
+  task automatic classify_phase(input integer index, input level, input realtime phase);
+    integer slot;
+    begin
+      slot = 2 * index + level;
+      if (pending[slot]) begin
+        if (same_phase(phase, pending_phase[slot]))
+          pending[slot] = 1'b0;
+        else
+          irregular_phase(index, slot);
+      end
+      if (phase < min_phase && !same_phase(phase, last_phase[slot])) begin
+        pending[slot] = 1'b1;
+        pending_phase[slot] = phase;
+        pending_time[slot] = $realtime;
+        pending_scenario[slot] = scenario;
+      end
+      last_phase[slot] = phase;
+    end
+  endtask
+
   task automatic clear_phase_stats;
     begin
       for (int index = 0; index < PROBES; index++) begin
@@ -342,6 +508,8 @@ module switchover_tb;
         max_low[index] = 0.0;
         phase_count[index] = 0;
         short_count[index] = 0;
+        stop_count[index] = 0;
+        irregular_count[index] = 0;
       end
     end
   endtask
@@ -352,6 +520,10 @@ module switchover_tb;
       run_min_high[index] = 1.0e12;
       run_min_low[index] = 1.0e12;
       run_short_count[index] = 0;
+      run_stop_count[index] = 0;
+      run_irregular_count[index] = 0;
+      last_phase[2 * index] = 0.0;
+      last_phase[2 * index + 1] = 0.0;
     end
   end
 
@@ -390,8 +562,23 @@ module switchover_tb;
               if (short_count[index] <= SHORT_SHOWN)
                 $display("ERROR %0.0f ps [%s] %s phase of %0.0f ps at %s", $realtime, scenario, level_name(!value), phase, probe_name(index));
             end
-            if (steady_limit > 0 && phase > interrupted_after(steady_limit))
-              fail($sformatf("%s phase of %0.0f ps at %s, HO clock interrupted", level_name(!value), phase, probe_name(index)));
+            classify_phase(index, !value, phase);
+            if (steady_limit > 0 && phase > interrupted_after(steady_limit)) begin
+              if (gated_stop(index, last_edge[index])) begin
+                stop_count[index] = stop_count[index] + 1;
+                run_stop_count[index] = run_stop_count[index] + 1;
+                gated_stops = gated_stops + 1;
+                $display("NOTE %0.0f ps [%s] %s phase of %0.0f ps at %s, stopped by its gate %s with the enable low",
+                         $realtime, scenario, level_name(!value), phase, probe_name(index), gate_name(index));
+              end else begin
+                interrupted_clocks = interrupted_clocks + 1;
+                if (GATED[index])
+                  fail($sformatf("%s phase of %0.0f ps at %s, HO clock interrupted while its gate %s was enabled",
+                                 level_name(!value), phase, probe_name(index), gate_name(index)));
+                else
+                  fail($sformatf("%s phase of %0.0f ps at %s, HO clock interrupted", level_name(!value), phase, probe_name(index)));
+              end
+            end
             if (value) begin
               if (phase < min_low[index])
                 min_low[index] = phase;
@@ -622,9 +809,9 @@ module switchover_tb;
                leg_on_text, lock_text, lock_limit / 1000.0, rx_words - scenario_rx_words);
       if (PROBES > 1)
         for (int index = 0; index < PROBES; index++)
-          $display("PROBE %-36s %-8s min_high %0.0f ps  min_low %0.0f ps  max_high %0.0f ps  max_low %0.0f ps  phases %0d  short %0d",
+          $display("PROBE %-36s %-12s min_high %0.0f ps  min_low %0.0f ps  max_high %0.0f ps  max_low %0.0f ps  phases %0d  short %0d  irregular %0d  gated_stops %0d",
                    scenario, probe_role(index), min_high[index], min_low[index], max_high[index], max_low[index],
-                   phase_count[index], short_count[index]);
+                   phase_count[index], short_count[index], irregular_count[index], stop_count[index]);
     end
   endtask
 
@@ -944,10 +1131,17 @@ module switchover_tb;
       fail({"no part ", part});
     end
 
+    // A short phase still waiting for its neighbour at the end has none
+    for (int slot = 0; slot < 2 * PROBES; slot++)
+      if (pending[slot])
+        irregular_phase(slot / 2, slot);
+
     for (int index = 0; index < PROBES && PROBES > 1; index++)
-      $display("MINIMUM %s  high %0.0f ps  low %0.0f ps  phases under %0d ps %0d",
-               probe_name(index), run_min_high[index], run_min_low[index], min_phase, run_short_count[index]);
-    $display("SUMMARY %0d scenarios, %0d failed, %0d errors, %0d short phases", scenario_count, failed_scenarios, errors, short_phases);
+      $display("MINIMUM %s  high %0.0f ps  low %0.0f ps  phases under %0d ps %0d  irregular %0d  gated stops %0d",
+               probe_name(index), run_min_high[index], run_min_low[index], min_phase, run_short_count[index],
+               run_irregular_count[index], run_stop_count[index]);
+    $display("SUMMARY %0d scenarios, %0d failed, %0d errors, %0d short phases (%0d irregular), %0d interrupted clocks, %0d gated stops",
+             scenario_count, failed_scenarios, errors, short_phases, irregular_phases, interrupted_clocks, gated_stops);
     if (errors == 0 && short_phases == 0)
       $display("SWITCHOVER PASS");
     else
