@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all macros synth floorplan place global-place cts modes grt route final gds \
+.PHONY: own-checks all macros synth floorplan place global-place cts modes grt route final gds \
   timing timing-cts timing-grt timing-final route-trial flow-ci ci-checks ci-checks-fault check-floorplan check-floorplan-fault signoff eco eco-repair eco-route power-sources handoff release-record image image-clock image-route clean
 
 all: place
@@ -274,6 +274,24 @@ FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
 # none of them, as make runs every line that names the MAKE variable
 # itself, even under -n.
 CHECK_MAKE = $(MAKE) --no-print-directory
+# The project's own checks on the signed-off database run side by side, at
+# two or three threads each, with a log each under build/own_checks. The
+# clock tree is measured on sign-off's extraction at ss.
+OWN_LOGS := $(CURDIR)/build/own_checks
+OWN_SPEF ?= $(CURDIR)/build/signoff/$(SIGNOFF_ECO)/parasitics/ss_100C_1v60.spef
+OWN_CHECK_NAMES := switchover_rtl switchover_ss switchover_ff xcheck floorplan clock_tree scan_shift
+own_check = case $(1) in \
+  switchover_rtl) bash scripts/run_switchover.sh ;; \
+  switchover_ss) bash scripts/run_switchover.sh --netlist $(SIGNOFF_RESULTS) --corner ss ;; \
+  switchover_ff) bash scripts/run_switchover.sh --netlist $(SIGNOFF_RESULTS) --corner ff ;; \
+  xcheck) bash scripts/run_xcheck.sh ;; \
+  floorplan) $(CHECK_MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb CHAINS_EXPECTED=1 ;; \
+  clock_tree) CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(OWN_SPEF) \
+    openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl ;; \
+  scan_shift) bash scripts/run_scan_shift.sh --db $(FINAL_ODB) ;; \
+  *) echo "no check $(1)"; false ;; \
+  esac
+
 signoff: $(SIGNOFF_ECO)
 	@status=0; \
 	for script in $(OWN_CHECKS); do \
@@ -281,14 +299,20 @@ signoff: $(SIGNOFF_ECO)
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_ECO) -j $(NUM_CORES) --record \
 	  --out build/signoff/$(SIGNOFF_ECO) || status=1; \
-	bash scripts/run_switchover.sh || status=1; \
-	for corner in ss ff; do \
-	  bash scripts/run_switchover.sh --netlist $(SIGNOFF_RESULTS) --corner $$corner || status=1; \
+	$(CHECK_MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	rm -rf $(OWN_LOGS) && mkdir -p $(OWN_LOGS) || exit 1; \
+	pids=""; \
+	for check in $(OWN_CHECK_NAMES); do \
+	  ( $(call own_check,$$check) ) > $(OWN_LOGS)/$$check.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	bash scripts/run_xcheck.sh || status=1; \
-	$(CHECK_MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_place.odb CHAINS_EXPECTED=1 || status=1; \
-	CLOCK_DB=$(FINAL_ODB) openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl || status=1; \
-	bash scripts/run_scan_shift.sh --db $(FINAL_ODB) || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for check in $(OWN_CHECK_NAMES); do \
+	  echo "== $$check"; tail -15 $(OWN_LOGS)/$$check.log; \
+	done; \
 	exit $$status
 
 # Picture of the placed design: cell density, SRAMs, keep-out and pins
