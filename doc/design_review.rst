@@ -170,27 +170,27 @@ ODTU slice design review
    * - R32
      - The closure steps ran only in ECO rounds on the routed database, eight of them with steps that changed from round to round, so no committed script was known to rebuild the signed-off database.
      - high
-     - Open. The steps moved into the flow stages where their causes arise (1628dff): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); the global routing stage puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets before its repair (eco-10a, signoff-8); the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` now runs at most two ECO rounds. The restructured flow ran through the clock stage, which cloned the two slow HO trunk drivers (0.80 and 0.70 ns on the global route); the global routing stage stopped on EST-0104 after the driver steps, which now run in a session of their own; so split, ``make grt`` ran through with every mode met on the global route, no overflow, and 18 SRAM pins buffered and 1,713 diodes planned (flow-10-grt). Detailed routing has not run on it.
-     - flow-10 (``runs/flow-10.rst``)
+     - Done in the flow; sign-off not yet passed. The steps moved into the flow stages where their causes arise (1628dff, 613c058): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); a driver session puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets (eco-10a, signoff-8), ahead of the global routing stage's repair; the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` runs two ECO rounds with the same committed steps on sign-off's extraction. In flow-11 the flow left setup at -0.900 ns, the first round met every slack (+0.104 ns) and the second kept it (+0.118 ns), but each round's reroute made new slew pins (123, then 107 at ss, 104 of them new), so sign-off fails on electrical alone.
+     - flow-10, flow-11 (``runs/flow-10.rst``, ``runs/flow-11.rst``), signoff-11
    * - R33
      - Detailed routing of route-9 took 2 h 33 min: 34,870 violations after the first pass, then antenna rounds on 719, 84, 22, 6 and 5 nets.
      - high
-     - Open. Global-route adjustments of 0.45 and 0.35 on met1 and met2, in place of 0.2 and 0.15, kept overflow through 20 of the router's 30 extra iterations in the clock stage's first global route (flow-10) and were taken back. Antennas are planned on the guides so that detailed routing keeps one repair round, and every stage and sign-off's ``-j`` run on 14 threads. The first pass's violations by rule, layer and place have not been read on the new flow, and no stage time of ``make signoff`` inside 6 hours is shown yet.
-     - flow-10 (``runs/flow-10.rst``)
+     - Done for run time. flow-11 ran ``make signoff`` from an empty ``build/`` to the end of the own scripts in 2 h 46 min on 14 threads, every stage and sign-off's ``-j`` pinned at 14, each stage's time in ``runs/flow-11.rst``. Detailed routing took 21 min with one antenna round (127 nets, 12 left for the ECO round) where route-9 took 2 h 33 min with five. The first pass's 35,992 violations were read by rule and layer (met1 shorts 17,503, half of them); their places were not read, as the router writes no report of its first pass. Global-route adjustments of 0.45 and 0.35 on met1 and met2 kept overflow through 20 of 30 extra iterations (flow-10) and were taken back.
+     - flow-10, flow-11 (``runs/flow-11.rst``)
    * - R34
      - A stopped ``make signoff`` could not resume: the mode pass and the leaf balance wrote the tree's database in place.
      - medium
-     - Partly done. Each session from the tree to the guides now writes a database of its own (4_2_modes, 4_3_clock, 4_4_grt_repair, 4_5_grt_modes, 5_1_grt). The stages are still judged by file dates, not by their inputs' content, and the ECO rounds are not yet make targets of their own.
-     - flow-10 (``runs/flow-10.rst``)
+     - Done. Every stage, each session from the tree to the guides, the sign-off extraction before each ECO round and each round are make targets keyed by the SHA-256 of their inputs' content, their expanded commands and settings and the key before them (2c63622); a stage whose key is unchanged is not run again whatever the file dates, and one that runs drops its own and every later key. ``make stages`` lists each as done, stale or not run. On synthesis the keyed stage gives the files of the old target byte for byte; the later keyed stages have not yet run in a ``make signoff``.
+     - stage key tests (``make synth`` twice, after ``touch``, after a content change, with an input missing), ``make -n signoff``
    * - R35
      - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.
      - medium
-     - Open. The sinks that set the spread on the routed database have not been read per region; the row stays in ``signoff/pending`` with eco-17a's figure.
-     - clock-eco17a (``runs/eco-14.rst``)
+     - Met on flow-11 (0.550 ns HO, 0.575 ns sys on eco2, sign-off's extraction at ss). On the routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row leaves ``signoff/pending``; the placement of the trunk clone stays the next lever if a later database misses.
+     - clock-flow11 (``runs/flow-11.rst``, ``scripts/check_clock_tree.tcl``)
    * - R36
      - The switchover check counts the stop of the deepest-flop probe's store clock gate during each reset as an interrupted clock (10 errors at each corner), mixing a legal gated stop with a fault.
      - medium
-     - Open. The probe has not been changed to be judged against its gate's enable; the 6.0 ns phase missed by the clock path's duty-cycle distortion stays listed with eco-17a's figures at ss and ff (5,937 ps and 5,991 ps at the root), beside the RTL simulation's pass.
-     - switchover-netlist-eco17a (``runs/eco-14.rst``)
+     - Done for the gated stops; the 6.0 ns miss stays. Each probe is judged against its clock gate's latched enable, a fifth probe watches the latest ungated HO flop, and short phases outside steady running have an error of their own (4879242). On flow-11's base netlist: 0 interrupted clocks and 10 gated stops at each corner; a fault netlist with an AND in place of the flop probe's gate fails on two short phases (1,426 and 3,217 ps). Steady 10G phases stay under 6.0 ns (ss 5,744 to 5,937 ps, ff 5,900 to 5,992 ps) from the clock path's duty-cycle distortion, beside the RTL simulation's pass (27 of 27).
+     - switchover-gated (``runs/switchover-gated.rst``)
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.

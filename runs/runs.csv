@@ -149,3 +149,10 @@ ci-16,2026-12-22,39a4875,ci,,,,,,,,".ci/run on a clean clone of 39a4875 with the
 ci-17,2026-12-22,1628dff,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the closure steps moved into the flow: 9 passed, 0 failed in about 40 min beside the flow"
 flow-10,2026-12-22,53fe022,grt,-0.35,,0.04,0,,,35874,"make place and make cts on 14 threads from an empty build/, then make grt on 1628dff: mode pass on the tree 6 min, clock stage 1 min 48 s (277 gate clones, 26 leaves made clkbuf_16, 2 HO trunk clones, no overflow), global routing stage stopped twice on EST-0104 after the driver steps, which now run in a session of their own; slack is the first global route of the stage; see flow-10.rst"
 flow-10-grt,2026-12-22,613c058,grt,0.000,0.00,0.010,0,,,,"the rest of make grt, session by session: driver session, global routing stage (setup +0.01, hold +0.05 ns), modes on the global route (all met, shift hold -0.007 to +0.010 ns), antenna plan (18 SRAM pins buffered, 1,189 violations on the guides, 1,713 diodes in four rounds, 1 net left), no overflow, about 35 min on 14 threads; detailed routing not started; see flow-10.rst"
+flow-11,2026-12-22,16a235b,final,-0.900,,-0.142,0,0,,,"make signoff from a fresh clone and an empty build/ on 14 threads: the flow to the routed base database in 57 min, detailed routing 21 min (first pass 35,992 violations, one antenna round, 12 nets left); slack is sign-off's extraction before the first ECO round; see flow-11.rst"
+flow-11-eco1,2026-12-22,16a235b,eco,0.104,,0.062,0,0,,,"first ECO round of flow-11 (203 cells added, 23 min): every slack met on sign-off's extraction; 123 pins over the slew limit at ss (signoff run --only parasitics,electrical after the run)"
+signoff-11,2026-12-22,16a235b,eco,0.118,,0.066,0,0,514101,40695,"whole sign-off with --record of flow-11's second ECO round (eco2): SIGNOFF FAIL on electrical alone, 107 pins over 0.75 ns at ss, 104 of them made by the round's reroute; 27 checks pass, DRC 0, LVS, antenna, IR 0.573%; instances are sign-off's placed cells; see flow-11.rst"
+clock-flow11,2026-12-22,717558d,eco,,,,,,,,"scripts/check_clock_tree.tcl on flow-11 eco2 with sign-off's SPEF at ss (make own-checks): skew 0.575 ns sys and 0.550 ns HO (met), insertion 4.63 and 5.65 ns (missed); on base 0.591 and 0.575 ns, on eco1 0.561 and 0.565 ns"
+scan-flow11,2026-12-22,16a235b,eco,,,,,,,,"scan shift on flow-11 eco2 in its make signoff: 8 of 8 chains, 0 errors; X check and floorplan check (14 of 14) pass"
+switchover-gated,2026-12-22,4879242,final,,,,,,,,"netlist switchover judged against each probe's clock gate on flow-11's base netlist: 0 interrupted clocks, 10 gated stops at each corner, steady 10G phases under 6.0 ns (ss 5,744 to 5,937 ps, ff 5,900 to 5,992 ps); the AND-gate fault fails on two short phases; see switchover-gated.rst"
+handoff-flow11,2026-12-22,6a9e8cd,final,,,,,,,,"make handoff with early views on flow-11's base database: 4 of 604 arcs moved per scene (ahb_hreadyout, ahb_hresp), early read check and fault cases pass; the SPEF comparison was not run (no sign-off extraction under build/signoff/full)"
