@@ -156,3 +156,5 @@ clock-flow11,2026-12-22,717558d,eco,,,,,,,,"scripts/check_clock_tree.tcl on flow
 scan-flow11,2026-12-22,16a235b,eco,,,,,,,,"scan shift on flow-11 eco2 in its make signoff: 8 of 8 chains, 0 errors; X check and floorplan check (14 of 14) pass"
 switchover-gated,2026-12-22,4879242,final,,,,,,,,"netlist switchover judged against each probe's clock gate on flow-11's base netlist: 0 interrupted clocks, 10 gated stops at each corner, steady 10G phases under 6.0 ns (ss 5,744 to 5,937 ps, ff 5,900 to 5,992 ps); the AND-gate fault fails on two short phases; see switchover-gated.rst"
 handoff-flow11,2026-12-22,6a9e8cd,final,,,,,,,,"make handoff with early views on flow-11's base database: 4 of 604 arcs moved per scene (ahb_hreadyout, ahb_hresp), early read check and fault cases pass; the SPEF comparison was not run (no sign-off extraction under build/signoff/full)"
+ci-18,2026-12-22,717558d,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the stages became keyed make targets and the own checks a target of their own: 9 passed, 0 failed"
+owncheck-flow11,2026-12-22,717558d,eco,,,,,,,,"make own-checks on flow-11 eco2, the checks side by side in 21 min: netlist switchover at ss and ff with no interrupted clock and 10 gated stops each, steady 10G phases under 6.0 ns (ss 5,771 to 5,935 ps, ff 5,881 to 5,992 ps); RTL switchover 27 of 27, X check, floorplan check and scan shift pass; clock tree as clock-flow11"

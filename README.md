@@ -10,6 +10,36 @@ The picture shows flow-11's last database, eco2 (commit 16a235b, `runs/flow-11.r
 
 Sign-off does not pass on the current flow. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`.
 
+| Target (specification) | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of flow-11 eco2, 24 of 24 from four starts each (eco-17a and earlier alike) | signoff-11 (16a235b), signoff-10; CI ci-18 (717558d) | met |
+| Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-6 | met |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c; signoff-10 | met, survivors answered in `runs/bench-mutants.rst` |
+| Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3 | met |
+| HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | switchover-rtl-8, 78b5786 | met |
+| HO clock switchover on the routed netlist | 6.000 ns | flow-11 eco2, 26 scenarios at ss and ff, each probe judged against its clock gate: no runt, no interrupted clock, no error, 10 gated stops of the gated flop probe in resets at each corner; every 10G scenario has steady phases under 6.0 ns, shortest 5,935 ps at the root, 5,771 ps at the gated flop and 5,867 ps at the ungated flop at ss (5,992, 5,881 and 5,949 ps at ff); flow-11 base and eco-17a alike | owncheck-flow11 (717558d, `make own-checks`), switchover-gated | **missed** |
+| Framing back after channel reset | two frames | within its limit in every scenario, on the RTL and on the flow-11 eco2 netlist at ss and ff (26 of 26 each); eco-17a alike | switchover-rtl-8, owncheck-flow11 | met |
+| No unknown control output after reset | none | none | xcheck-9 (`scripts/run_xcheck.sh`), ci-8 | met |
+| Placed instances | about 35,000 (ceiling 70,000) | flow-11 eco2: 40,695 placed cells by sign-off, diodes included, 22,811 cells without buffers and ties; 8 SRAMs; eco-17a 39,007 | signoff-11, signoff-10 | met |
+| Utilization, cells and macros over core less keep-out | 45% | 46.8% at placement (flow-11, as route-9); 47.1% on flow-11 eco2 by sign-off (eco-17a 47.1%) | flow-11 (`make check-floorplan`), signoff-11, signoff-10 | met |
+| Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r9, signoff-11, signoff-10 | met |
+| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow11, floorplan-r8 | met |
+| Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | owncheck-flow11, floorplan-r8 | met |
+| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | owncheck-flow11, floorplan-r8 | met |
+| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors on flow-11 eco2; eco-17a, eco-13a, eco-10c, route-8 and eco-8f alike | scan-flow11 (16a235b), owncheck-flow11, scan-eco17a | met |
+| Insertion delay, every flop and SRAM clock pin | 3.5 ns | flow-11 eco2: 4.63 ns sys, 5.65 ns HO in `mode10g` and 5.67 ns in `mode2g5`, on sign-off's extraction at ss; eco-17a 4.66 and 5.29 ns; route-8 4.50 and 5.57 ns (route-7: 5.47 and 6.72 ns) | clock-flow11 (717558d), clock-eco17a; `runs/cts-regions.rst` | **missed** after four attempts |
+| Skew per domain | 0.6 ns | flow-11 eco2: 0.575 ns sys, 0.550 ns HO (base 0.591 and 0.575, eco1 0.561 and 0.565); eco-17a 0.48 and 0.70 ns | clock-flow11 (717558d; `runs/flow-11.rst`), clock-eco17a | met |
+| Global route | no overflow | none in flow-11's global routes (clock stage, global routing stage, antenna plan); route-9 and route-8 alike | flow-11 (16a235b), route-9 | met |
+| Detailed routing | no violation | flow-11: 0 after 21 min (first pass 35,992), 0 after each ECO round, sign-off's routing and parasitics checks pass on eco2; eco-17a alike | flow-11, signoff-11 | met |
+| Antennas | no violation | flow-11 eco2: 0; the antenna plan left 1 net on the guides, detailed routing's one round 12, which the first ECO round mended (5 SRAM pins behind a buf_4); eco-17a 0 | signoff-11, flow-11 | met |
+| Setup and hold at both corners in three modes, extracted | 0 | flow-11 eco2: met in every mode at ss, tt and ff, setup +0.118 ns, hold +0.066 ns; flow-11 base before the ECO rounds -0.900 ns and -0.142 ns; eco-17a +0.042 and +0.027 ns | signoff-11 (16a235b), signoff-10 | met |
+| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | flow-11 eco2: every item passes (clock slew 114.1 ps, port skew 0.48 ns); eco-17a alike | signoff-11, signoff-10 | met |
+| Slew and capacitance | 0.75 ns | flow-11 eco2: 107 pins over at ss (worst 1.037 ns), none at tt and ff, no capacitance pin; 104 of them made by the second ECO round's reroute, 77 on two long nets with 44 and 33 diodes (eco1: 123 pins); eco-17a: none | signoff-11 (16a235b), signoff-10 | **missed** |
+| Static IR drop | 3% per rail | flow-11 eco2: 0.573% (10.3 mV) at 185.8 mW; eco-17a 0.570% at 185.0 mW | signoff-11, signoff-10 | met |
+| LVS, DRC | clean | flow-11 eco2: LVS 10 of 10, DRC 0; equivalence 294 of 294 outputs, gate-level simulation 24 of 24; eco-17a alike | signoff-11 (16a235b), signoff-10 | met |
+| Hand-off views and their checks | all pass | flow-11 base (before its ECO rounds): an early view beside each model moves 4 of 604 clock-to-output arcs (`ahb_hreadyout`, `ahb_hresp`, up to 0.76 ns at ss and 0.26 ns at ff), late models within 0.010 ns and early views within 0.018 ns of the routed database, OpenSTA takes the early arc for hold and the late one for setup, layout 7 of 7, top 6 of 6, every check fails on its bad input; the SPEF comparison did not run there, as sign-off had not extracted that database under `build/signoff/full`; eco-17a: all but the early arcs | handoff-flow11 (6a9e8cd), handoff-4 | open (no release database) |
+
 flow-11 is the first `make signoff` in one piece: a fresh clone of 16a235b with an empty `build/`, 14 threads for every stage and for sign-off, 2 h 46 min from synthesis through two ECO rounds, the whole sign-off with `--record` (signoff-11, `runs/signoff.csv`) and the project's own scripts (`runs/flow-11.rst`). The closure steps that eight ECO rounds once took now run in the flow's stages, and detailed routing takes 21 min with one antenna round, where route-9 took 2 h 33 min with five. Sign-off of its last database, eco2, gives **SIGNOFF FAIL** on one check: 107 pins over the 0.75 ns slew limit at ss, which the second ECO round's reroute made. Setup and hold are met in every mode at ss, tt and ff (+0.118 and +0.066 ns), and the clock checks, DRC (0), LVS, antenna, routing, parasitics, IR drop, equivalence, gate-level simulation and mutants pass. No release is named from it.
 
 eco-17a, the earlier database, passed sign-off (signoff-10 on 5bdab92, **SIGNOFF PASS**), but it was made by eight ECO rounds whose steps changed from round to round, and its database went with the machine that held it. Its figures stay in the table and the records as the earlier database, and its hand-off views in the release candidate record `runs/release-1.0-rc1.rst`. Rows marked route-8 or eco-8f come from databases lost earlier.
