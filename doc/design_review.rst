@@ -175,7 +175,7 @@ ODTU slice design review
    * - R33
      - Detailed routing of route-9 took 2 h 33 min: 34,870 violations after the first pass, then antenna rounds on 719, 84, 22, 6 and 5 nets.
      - high
-     - Done for run time. flow-11 ran ``make signoff`` from an empty ``build/`` to the end of the own scripts in 2 h 46 min on 14 threads, every stage and sign-off's ``-j`` pinned at 14, each stage's time in ``runs/flow-11.rst``. Detailed routing took 21 min with one antenna round (127 nets, 12 left for the ECO round) where route-9 took 2 h 33 min with five. The first pass's 35,992 violations were read by rule and layer (met1 shorts 17,503, half of them); their places were not read, as the router writes no report of its first pass. Global-route adjustments of 0.45 and 0.35 on met1 and met2 kept overflow through 20 of 30 extra iterations (flow-10) and were taken back.
+     - Done for run time. flow-11 ran ``make signoff`` from an empty ``build/`` to the end of the own scripts in 2 h 46 min on 14 threads, every stage and sign-off's ``-j`` pinned at 14, each stage's time in ``runs/flow-11.rst``. Detailed routing took 21 min with one antenna round (127 nets, 12 left for the ECO round) where route-9 took 2 h 33 min with five. The first pass's 35,992 violations were read by rule and layer (met1 shorts 17,503, half of them) and, from the pass run again alone, by place: 65% east of the array, 20% west of it, 13% in the channels and at SRAM pins, with the densest tiles at the AHB registers west of the array, where the slew pins of the ECO rounds also gather. Global-route adjustments of 0.45 and 0.35 on met1 and met2 kept overflow through 20 of 30 extra iterations (flow-10) and were taken back.
      - flow-10, flow-11 (``runs/flow-11.rst``)
    * - R34
      - A stopped ``make signoff`` could not resume: the mode pass and the leaf balance wrote the tree's database in place.

@@ -66,9 +66,27 @@ violations on the guides and left 1 net after five rounds of diodes at a
 30% ratio margin; after detailed routing 127 nets were over the rule, and
 the flow's one repair round left 12, which the first ECO round mended
 (5 SRAM pins behind a buf_4, then its own antenna rounds: 69, 2, 0 nets).
-The places of the first pass's violations were not read, as the router
-writes no report of its first pass and the run time no longer calls for
-it.
+The router writes no report of its first pass, so the pass was run again
+alone on flow-11's ``5_1_grt`` (``-droute_end_iter 0`` on 6 threads, the
+same 35,992 violations) with its report read by place. The report holds
+21,551 markers:
+
+==============================  =======  =====
+Place                           Markers  Share
+==============================  =======  =====
+east of the array (HO logic)    14,084   65.4%
+west of the array (sys logic)    4,206   19.5%
+channels inside the array        1,521    7.1%
+within 10 um of an SRAM          1,369    6.4%
+north or south of the array        371    1.7%
+==============================  =======  =====
+
+Met1 shorts and spacing east of the array lead (4,776 and 3,345), then
+met1 shorts west of it (1,956). The densest 100 um tile is at
+(200, 1500) with 883 markers and the next at (300, 1500) with 593, where
+the AHB registers sit west of the array. That is where the slew pins of the
+ECO rounds gather (below). SRAM pins and the channels take 13%, so the
+array itself is not the cause.
 
 ECO rounds and sign-off
 -----------------------
@@ -138,6 +156,7 @@ gates, is recorded in ``runs/switchover-gated.rst``.
 Not done
 --------
 
-- The places of the first pass's violations (above).
+- A cure for the crowding at the AHB registers, where both the first
+  routing pass and the slew pins gather.
 - A fix for the slew pins that the last round's reroute makes. Sign-off
   of this run is not a pass, so no release is named from it.

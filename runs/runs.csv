@@ -158,3 +158,4 @@ switchover-gated,2026-12-22,4879242,final,,,,,,,,"netlist switchover judged agai
 handoff-flow11,2026-12-22,6a9e8cd,final,,,,,,,,"make handoff with early views on flow-11's base database: 4 of 604 arcs moved per scene (ahb_hreadyout, ahb_hresp), early read check and fault cases pass; the SPEF comparison was not run (no sign-off extraction under build/signoff/full)"
 ci-18,2026-12-22,717558d,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the stages became keyed make targets and the own checks a target of their own: 9 passed, 0 failed"
 owncheck-flow11,2026-12-22,717558d,eco,,,,,,,,"make own-checks on flow-11 eco2, the checks side by side in 21 min: netlist switchover at ss and ff with no interrupted clock and 10 gated stops each, steady 10G phases under 6.0 ns (ss 5,771 to 5,935 ps, ff 5,881 to 5,992 ps); RTL switchover 27 of 27, X check, floorplan check and scan shift pass; clock tree as clock-flow11"
+drt0-flow11,2026-12-22,16a235b,route,,,,,35992,,,"the first detailed-routing pass of flow-11 run again alone on its 5_1_grt (-droute_end_iter 0, 6 threads, 7 min) for the report by place: 65% of the markers east of the array, 20% west, 13% in channels and at SRAM pins; densest tiles at the AHB registers (200 to 400 um, 1500 um); see flow-11.rst"
