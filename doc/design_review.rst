@@ -180,7 +180,7 @@ ODTU slice design review
    * - R34
      - A stopped ``make signoff`` could not resume: the mode pass and the leaf balance wrote the tree's database in place.
      - medium
-     - Done. Every stage, each session from the tree to the guides, the sign-off extraction before each ECO round and each round are make targets keyed by the SHA-256 of their inputs' content, their expanded commands and settings and the key before them (2c63622); a stage whose key is unchanged is not run again whatever the file dates, and one that runs drops its own and every later key. ``make stages`` lists each as done, stale or not run. On synthesis the keyed stage gives the files of the old target byte for byte; the later keyed stages have not yet run in a ``make signoff``.
+     - Done. Every stage, each session from the tree to the guides, the sign-off extraction before each ECO round and each round are make targets keyed by the SHA-256 of their inputs' content, their expanded commands and settings and the key before them (2c63622); a stage whose key is unchanged is not run again whatever the file dates, and one that runs drops its own and every later key. ``make stages`` lists each as done, stale or not run. On synthesis the keyed stage gives the files of the old target byte for byte, and CI ran the keyed stages through placement (ci-18); they have not yet run in a whole ``make signoff``.
      - stage key tests (``make synth`` twice, after ``touch``, after a content change, with an input missing), ``make -n signoff``
    * - R35
      - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.

@@ -52,7 +52,7 @@ Open items stand in `signoff/pending`, one row each with its figure and reason. 
 - The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` (up to 0.76 ns shorter at ss) now come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view).
 - Release 1.0 needs one `make signoff` from an empty `build/` at the release commit with SIGNOFF PASS. `runs/release-1.0-rc1.rst` names eco-17a's views as a release candidate only.
 
-The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed. The keyed form came after flow-11, which ran with stages judged by file dates, and has run only up to synthesis.
+The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed. The keyed form came after flow-11, which ran with stages judged by file dates, and has run through placement in CI (ci-18), not yet in a whole `make signoff`.
 
 ## RTL freeze
 
