@@ -126,6 +126,14 @@ routing stage's design repair driving one AND-OR input 1,100 um west with
 them 143 detours) and it came back with 0.29 pF of wire and 0.944 ns. Of the other
 30 pins, 26 are in the AHB registers as well.
 
+A second round routed in full was tried on eco1 (eco2f: the same repair
+sessions, then every signal net routed again from a new global route,
+``ECO_ROUTING=full``). It is worse on every count: the new routes broke the
+antenna rule on 435 nets, ten antenna rounds added diodes until one net was
+left, and sign-off's extraction reads 351 slew pins at ss (worst 1.58 ns at
+a diode pin), 42 at tt and 23 at ff, and setup -0.166 ns on the
+``u_ahb_regs/control_mode`` path. The incremental reroute stays.
+
 HO skew
 -------
 
