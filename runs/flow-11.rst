@@ -35,7 +35,7 @@ ECO round 1                       23 min    203 cells added
 sign-off extraction and slack     3.5 min   setup +0.104 ns, hold +0.062 ns, all met
 ECO round 2                       16 min    35 cells added
 sign-off and own scripts          62 min    sign-off FAIL (electrical only)
-**in all**                        **2 h 46 min**
+in all                            166 min
 ================================  ========  =========================================
 
 The database of each stage repeats flow-10's exactly where both ran (the
