@@ -38,7 +38,7 @@ Sign-off does not pass on the current flow. The table gives each target of the s
 | Slew and capacitance | 0.75 ns | flow-11 eco2: 107 pins over at ss (worst 1.037 ns), none at tt and ff, no capacitance pin; 104 of them made by the second ECO round's reroute, 77 on two long nets with 44 and 33 diodes (eco1: 123 pins); eco-17a: none | signoff-11 (16a235b), signoff-10 | **missed** |
 | Static IR drop | 3% per rail | flow-11 eco2: 0.573% (10.3 mV) at 185.8 mW; eco-17a 0.570% at 185.0 mW | signoff-11, signoff-10 | met |
 | LVS, DRC | clean | flow-11 eco2: LVS 10 of 10, DRC 0; equivalence 294 of 294 outputs, gate-level simulation 24 of 24; eco-17a alike | signoff-11 (16a235b), signoff-10 | met |
-| Hand-off views and their checks | all pass | flow-11 base (before its ECO rounds): an early view beside each model moves 4 of 604 clock-to-output arcs (`ahb_hreadyout`, `ahb_hresp`, up to 0.76 ns at ss and 0.26 ns at ff), late models within 0.010 ns and early views within 0.018 ns of the routed database, OpenSTA takes the early arc for hold and the late one for setup, layout 7 of 7, top 6 of 6, every check fails on its bad input; the SPEF comparison did not run there, as sign-off had not extracted that database under `build/signoff/full`; eco-17a: all but the early arcs | handoff-flow11 (6a9e8cd), handoff-4 | open (no release database) |
+| Hand-off views and their checks | all pass | flow-11 eco2: `make handoff-check` passes: layout, both SPEF line for line as sign-off's extraction, every late arc of the six models and every arc of their early views within 0.02 ns of the routed database (1,911 arcs each), the tops, and OpenSTA reading each early view with `-min` takes its arc for hold and the late one for setup; the early views move 4 of 604 clock-to-output arcs (`ahb_hreadyout`, `ahb_hresp`, up to 0.75 ns at ss and 0.26 ns at ff); eco-17a: all but the early arcs | handoff-flow11-eco2 (05cef12), handoff-flow11, handoff-4 | met on flow-11 eco2, which is no release database |
 
 flow-11 is the first `make signoff` in one piece: a fresh clone of 16a235b with an empty `build/`, 14 threads for every stage and for sign-off, 2 h 46 min from synthesis through two ECO rounds, the whole sign-off with `--record` (signoff-11, `runs/signoff.csv`) and the project's own scripts (`runs/flow-11.rst`). The closure steps that eight ECO rounds once took now run in the flow's stages, and detailed routing takes 21 min with one antenna round, where route-9 took 2 h 33 min with five. Sign-off of its last database, eco2, gives **SIGNOFF FAIL** on one check: 107 pins over the 0.75 ns slew limit at ss, which the second ECO round's reroute made. Setup and hold are met in every mode at ss, tt and ff (+0.118 and +0.066 ns), and the clock checks, DRC (0), LVS, antenna, routing, parasitics, IR drop, equivalence, gate-level simulation and mutants pass. No release is named from it.
 
