@@ -123,7 +123,7 @@ are diode pins on two nets, ``u_ahb_regs/net23098`` and
 routing stage's design repair driving one AND-OR input 1,100 um west with
 44 and 33 diodes beside that input. On eco1 the far input of net23098 saw
 0.607 ns; eco2's routing session rerouted the net (892 nets in all, among
-them 143 detours) and it came back with 0.29 pF of wire and 0.944 ns. Of the other
+them 143 detours) and it came back with 0.29 pF of wire and 0.944 ns. 36 of its 44 diodes stand about 1.8 um west of where they stood on eco1, although the round's repair sessions lock every unchanged cell around their legalization, so the diodes were most likely moved by the legalization inside the routing session's antenna rounds; that was not traced further. Of the other
 30 pins, 26 are in the AHB registers as well.
 
 A second round routed in full was tried on eco1 (eco2f: the same repair
