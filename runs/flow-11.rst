@@ -123,7 +123,15 @@ are diode pins on two nets, ``u_ahb_regs/net23098`` and
 routing stage's design repair driving one AND-OR input 1,100 um west with
 44 and 33 diodes beside that input. On eco1 the far input of net23098 saw
 0.607 ns; eco2's routing session rerouted the net (892 nets in all, among
-them 143 detours) and it came back with 0.29 pF of wire and 0.944 ns. 36 of its 44 diodes stand about 1.8 um west of where they stood on eco1, although the round's repair sessions lock every unchanged cell around their legalization, so the diodes were most likely moved by the legalization inside the routing session's antenna rounds; that was not traced further. Of the other
+them 143 detours) and it came back with 0.29 pF of wire and 0.944 ns. 36 of its 44 diodes stand about 1.8 um west of where they stood on eco1.
+They moved in the round's first repair session: ``lock_cells`` in
+``flow/repair_steps.tcl`` locks only masters of type ``CORE``, and a diode
+is ``CORE_ANTENNACELL``, so the legalization moved every diode it met and
+the routing session then routed their nets again. A trial round on eco1
+that locks every ``CORE*`` master (eco2d) stopped in that session on
+DPL-0033: the tie cell ``u_rx_path/gen_store[0].u_ram/macro_157``
+(conb_1, padded by one site each side) has a diode within its padding,
+which the legalization had moved aside before. The change was not kept. Of the other
 30 pins, 26 are in the AHB registers as well.
 
 A second round routed in full was tried on eco1 (eco2f: the same repair
@@ -166,5 +174,7 @@ Not done
 
 - A cure for the crowding at the AHB registers, where both the first
   routing pass and the slew pins gather.
+- Diodes locked through the ECO round's legalization, with the diodes
+  that sit inside a tie cell's padding moved first or left free.
 - A fix for the slew pins that the last round's reroute makes. Sign-off
   of this run is not a pass, so no release is named from it.
