@@ -104,13 +104,44 @@ proc read_snapshot {file} {
   return $snapshot
 }
 
-# Unchanged cells stay where they are: only new and resized cells move
-proc lock_cells {status {snapshot {}}} {
+# Unchanged cells stay where they are: only new and resized cells move.
+# Diodes are CORE_ANTENNACELL and are locked too, as the legalization moved
+# 36 of the 44 on u_ahb_regs/net23098 in flow-11's second round and sent the
+# long net back to the router. A diode within a tie cell's padding stays
+# free, or the placement check stops on it (DPL-0033, trial eco2d).
+proc padded_tie_boxes {} {
+  set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - 460}] [$box yMin] [expr {[$box xMax] + 460}] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc near_padded_tie {inst boxes} {
+  set box [$inst getBBox]
+  foreach tie $boxes {
+    lassign $tie x0 y0 x1 y1
+    if {[$box yMin] == $y0 && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc lock_cells {status {snapshot {}}} {
+  set ties [expr {$status eq "LOCKED" ? [padded_tie_boxes] : {}}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type ni {CORE CORE_ANTENNACELL} || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
       continue
     }
     if {$status eq "LOCKED" && ![cell_unchanged $snapshot $inst]} {
+      continue
+    }
+    if {$status eq "LOCKED" && $type eq "CORE_ANTENNACELL" && [near_padded_tie $inst $ties]} {
       continue
     }
     $inst setPlacementStatus $status

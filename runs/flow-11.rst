@@ -131,7 +131,26 @@ the routing session then routed their nets again. A trial round on eco1
 that locks every ``CORE*`` master (eco2d) stopped in that session on
 DPL-0033: the tie cell ``u_rx_path/gen_store[0].u_ram/macro_157``
 (conb_1, padded by one site each side) has a diode within its padding,
-which the legalization had moved aside before. The change was not kept. Of the other
+which the legalization had moved aside before. A diode within one site of
+a tie cell is therefore left free, and with that (eco2d, the same repair
+on eco1 in round 2) the round gives, on sign-off's extraction:
+
+==========================  =======  =====
+Round 2 on eco1             eco2     eco2d
+==========================  =======  =====
+slew pins over at ss        107      16
+setup, ns                   +0.118   +0.118
+hold, ns                    +0.066   +0.066
+antenna nets                0        0
+==========================  =======  =====
+
+The 16 left are eco2's pins that the round did not mend: the input of
+``eco_drive_60`` (1.037 ns, a buf_16 the first round put behind a
+a222oi_1), nine inputs on one AHB register net behind ``place21890``
+(0.872 ns), and five more pins of the AHB registers and a receive store
+read path (0.83 to 0.96 ns). The change is in ``flow/repair_steps.tcl``.
+It has not run in a whole ``make signoff``, where round 1 locks its diodes
+too. Of the other
 30 pins, 26 are in the AHB registers as well.
 
 A second round routed in full was tried on eco1 (eco2f: the same repair
@@ -174,7 +193,7 @@ Not done
 
 - A cure for the crowding at the AHB registers, where both the first
   routing pass and the slew pins gather.
-- Diodes locked through the ECO round's legalization, with the diodes
-  that sit inside a tie cell's padding moved first or left free.
+- A whole ``make signoff`` with the diodes locked in both rounds, and the
+  16 slew pins that eco2d leaves.
 - A fix for the slew pins that the last round's reroute makes. Sign-off
   of this run is not a pass, so no release is named from it.
