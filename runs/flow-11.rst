@@ -144,11 +144,11 @@ hold, ns                    +0.066   +0.066
 antenna nets                0        0
 ==========================  =======  =====
 
-The 16 left are eco2's pins that the round did not mend: the input of
-``eco_drive_60`` (1.037 ns, a buf_16 the first round put behind a
-a222oi_1), nine inputs on one AHB register net behind ``place21890``
-(0.872 ns), and five more pins of the AHB registers and a receive store
-read path (0.83 to 0.96 ns). The change is in ``flow/repair_steps.tcl``.
+The 16 pins are on five nets, each counted at its driver and its slow
+inputs: ``eco_drive_60_in`` (1.037 ns, an a222oi_1 into the buf_16 that
+the first round put behind it), the net of ``place21890`` with seven AHB
+register inputs (0.872 ns), two more AHB register nets (0.965 and
+0.855 ns) and one into a receive store's read path (0.834 ns). The change is in ``flow/repair_steps.tcl``.
 It has not run in a whole ``make signoff``, where round 1 locks its diodes
 too. Of the other
 30 pins, 26 are in the AHB registers as well.
