@@ -46,7 +46,7 @@ eco-17a, the earlier database, passed sign-off (signoff-10 on 5bdab92, **SIGNOFF
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
-- Slew at ss on flow-11 eco2: each ECO round mends the slew pins of the database before it and its incremental reroute makes new ones (123 pins on eco1, 107 on eco2, 104 of them new). 77 are diode pins of two 1,100 um nets of the AHB registers, whose wire the second round rerouted to 0.29 pF. This is the next work, ahead of a clean release run.
+- Slew at ss on flow-11 eco2: each ECO round mends the slew pins of the database before it and its incremental reroute makes new ones (123 pins on eco1, 107 on eco2, 104 of them new). 77 are diode pins of two 1,100 um nets of the AHB registers, rerouted to 0.29 pF after the round's legalization moved their diodes, which the rounds did not lock. With unchanged diodes locked (3b5de05), the same second round on eco1 leaves 16 pins on five nets with slack unchanged (eco2d, `runs/flow-11.rst`). Those 16 and a whole run with the change are the next work, ahead of a clean release run.
 - Insertion delay misses 3.5 ns after four attempts (flow-11 eco2: 4.63 ns sys, 5.65 ns HO). The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
 - The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff (flow-11 base: 5,937 ps at the root at ss). The source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. The check now judges each probe against its clock gate, so the gate's stops in resets are no longer counted as errors (`runs/switchover-gated.rst`); no runt or interrupted clock appears, and the RTL simulation passes.
 - The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` (up to 0.76 ns shorter at ss) now come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view).
