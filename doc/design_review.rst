@@ -170,7 +170,7 @@ ODTU slice design review
    * - R32
      - The closure steps ran only in ECO rounds on the routed database, eight of them with steps that changed from round to round, so no committed script was known to rebuild the signed-off database.
      - high
-     - Done in the flow; sign-off not yet passed. The steps moved into the flow stages where their causes arise (1628dff, 613c058): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); a driver session puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets (eco-10a, signoff-8), ahead of the global routing stage's repair; the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` runs two ECO rounds with the same committed steps on sign-off's extraction. In flow-11 the flow left setup at -0.900 ns, the first round met every slack (+0.104 ns) and the second kept it (+0.118 ns), but each round's reroute made new slew pins (123, then 107 at ss, 104 of them new), so sign-off fails on electrical alone.
+     - Done in the flow; sign-off not yet passed. The steps moved into the flow stages where their causes arise (1628dff, 613c058): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); a driver session puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets (eco-10a, signoff-8), ahead of the global routing stage's repair; the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` runs two ECO rounds with the same committed steps on sign-off's extraction. In flow-11 the flow left setup at -0.900 ns, the first round met every slack (+0.104 ns) and the second kept it (+0.118 ns), but each round's reroute made new slew pins (123, then 107 at ss, 104 of them new), so sign-off fails on electrical alone. 77 of them came from diodes that the rounds' legalization moved, as the rounds locked only ``CORE`` masters; with unchanged diodes locked (3b5de05) the second round on eco1 leaves 16 (eco2d).
      - flow-10, flow-11 (``runs/flow-10.rst``, ``runs/flow-11.rst``), signoff-11
    * - R33
      - Detailed routing of route-9 took 2 h 33 min: 34,870 violations after the first pass, then antenna rounds on 719, 84, 22, 6 and 5 nets.
