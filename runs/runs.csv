@@ -164,3 +164,4 @@ handoff-flow11-eco2,2026-12-22,05cef12,eco,,,,,,,,"make handoff and make handoff
 ci-19,2026-12-22,5235c21,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after flow-11's records, the pending slew row and the hand-off early views: 9 passed, 0 failed"
 eco2d-flow11,2026-12-22,05cef12,eco,,,,,,,,"trial: flow-11 second ECO round on eco1 with lock_cells locking every CORE* master, diodes included: stopped in the first repair session on DPL-0033, a diode inside the padding of an SRAM tie cell (conb_1) that the legalization had moved aside before; not kept; see flow-11.rst"
 eco2d-flow11-b,2026-12-22,e5dddf8,eco,0.118,,0.066,0,0,,,"trial: flow-11 second ECO round on eco1 with unchanged diodes locked through the legalization, those within one site of a tie cell left free (flow/repair_steps.tcl): 16 slew pins at ss against eco2's 107, slack and antenna as eco2 (signoff run --only parasitics,slack,electrical,antenna); kept"
+ci-20,2026-12-22,982f1da,ci,,,,,,,,".ci/run on a clean clone with an empty HOME after the ECO rounds lock unchanged diodes: 9 passed, 0 failed"
