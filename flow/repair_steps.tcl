@@ -108,13 +108,16 @@ proc read_snapshot {file} {
 # Diodes are CORE_ANTENNACELL and are locked too, as the legalization moved
 # 36 of the 44 on u_ahb_regs/net23098 in flow-11's second round and sent the
 # long net back to the router. A diode within a tie cell's padding stays
-# free, or the placement check stops on it (DPL-0033, trial eco2d).
+# free, or the placement check stops on it (DPL-0033, trial eco2d). The tie
+# cell's padding of one site each side is set in flow/hooks/padding.tcl.
 proc padded_tie_boxes {} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
       set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - 460}] [$box yMin] [expr {[$box xMax] + 460}] [$box yMax]]
+      lappend boxes [list [expr {[$box xMin] - $site}] [$box yMin] [expr {[$box xMax] + $site}] [$box yMax]]
     }
   }
   return $boxes
