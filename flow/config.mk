@@ -65,7 +65,18 @@ export MAX_ROUTING_LAYER = met4
 
 # Placement
 # Scan chains are stitched after global placement.
-export PLACE_DENSITY ?= 0.55
+# The standard cells take about a sixth of the core outside the SRAMs, so
+# the target density sets how crowded each cluster is, not whether the
+# cells fit. At 0.55 (up to flow-13) the AHB registers sat at 40 to 47% of
+# cell area per 100 um tile beside the array, and the ECO rounds' reroute
+# brought their nets back 1.5 to 3.3 times longer (flow-13: 45 of 53 slew
+# pins at ss). Global placement at 0.40 on the same floorplan (trial
+# gpl-40, runs/place-density.rst) keeps them in the same place at up to
+# 33%, takes the densest tile of the die from 5,577 to 4,255 um2 of cells,
+# and cuts the AHB registers' net length by 19% and the whole design's by
+# 3%; a partial blockage over the registers instead pushed half or all of
+# them across the array to the datapath (trials gpl-blk60 and gpl-blk35).
+export PLACE_DENSITY ?= 0.40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
 
