@@ -35,7 +35,7 @@ Sign-off does not pass on the current flow. The table gives each target of the s
 | Antennas | no violation | flow-13 eco2: 0; flow-12 eco2 and eco-17a 0 | signoff-13, signoff-12 | met |
 | Setup and hold at both corners in three modes, extracted | 0 | flow-13 eco2: met in every mode at ss, tt and ff, setup +0.196 ns, hold +0.035 ns; its base before the ECO rounds -0.488 ns and +0.004 ns (as flow-12's), eco1 -0.180 ns; flow-12 eco2 +0.192 and +0.029 ns; eco-17a +0.042 and +0.027 ns | signoff-13 (1a6ad47), signoff-12, signoff-10 | met |
 | Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | flow-13 eco2: every item passes (clock slew 114.4 ps, port skew 0.28 ns); flow-12 eco2 and eco-17a alike | signoff-13, signoff-12, signoff-10 | met |
-| Slew and capacitance | 0.75 ns | flow-13 eco2: 53 pins over at ss (worst 1.175 ns), none at tt, no capacitance pin, on nets that the second ECO round's reroute brought back 1.5 to 3.3 times their earlier length through the crowded AHB registers; flow-12 eco2: 49 pins at ss, 4 at tt, one output at 76.17 fF against 65.01 fF; trial eco2K: 18 pins at ss; eco-17a: none | signoff-13 (1a6ad47), signoff-12, eco2K-flow12, signoff-10 | **missed** after three attempts |
+| Slew and capacitance | 0.75 ns | flow-13 eco2: 53 pins over at ss (worst 1.175 ns), none at tt, no capacitance pin, on nets that the second ECO round's reroute brought back 1.5 to 3.3 times their earlier length through the crowded AHB registers; flow-12 eco2: 49 pins at ss, 4 at tt, one output at 76.17 fF against 65.01 fF; trial eco2K: 18 pins at ss; eco-17a: none | signoff-13 (1a6ad47), signoff-12, eco2K-flow12, signoff-10 | **missed** after three attempts at the ECO rounds; a fourth, at placement (density 0.40 from cc9729a, `runs/place-density.rst`), awaits its run from empty, so the row is out of `signoff/pending` |
 | Static IR drop | 3% per rail | flow-13 eco2: 0.572% (10.3 mV) at 185.5 mW; flow-12 eco2 0.572%, eco-17a 0.570% | signoff-13, signoff-12 | met |
 | LVS, DRC | clean | flow-13 eco2: LVS 10 of 10, DRC 0; equivalence 6 of 6 items, gate-level simulation 24 of 24; flow-12 eco2 and eco-17a alike | signoff-13 (1a6ad47), signoff-12, signoff-10 | met |
 | Hand-off views and their checks | all pass | flow-13 eco2: `make handoff-check` passes: layout, both SPEF line for line as sign-off's extraction, every late arc of the six models and every arc of their early views within 0.02 ns of the routed database (1,911 arcs each), the tops, and OpenSTA reading each early view with `-min` takes its arc for hold and the late one for setup; the early views carry 4 clock-to-output arcs per scene (`ahb_hreadyout`, `ahb_hresp`), up to 0.75 ns at ss and 0.26 ns at ff; flow-12 eco2 alike; eco-17a: all but the early arcs | handoff-flow13-eco2 (1a6ad47), handoff-flow12-eco2, handoff-4 | met on flow-13 eco2, which is no release database |
@@ -48,7 +48,7 @@ eco-17a, the earlier database, passed sign-off (signoff-10 on 5bdab92, **SIGNOFF
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
-- Slew at ss on flow-13 eco2, missed after three attempts at the ECO rounds: cells and diodes locked in place (flow-12: 49 pins), every neighbour's wire kept (trial eco2K: 18 pins), and reroute passes (flow-13: 53 pins). The slow nets come back from the last round's reroute 1.5 to 3.3 times their earlier length for the same pin boxes (`u_ahb_regs/net21832`: 276 um on eco1, 629 um on eco2), since in the crowded AHB registers the router's only room lies round the wires kept. The cure is due ahead of placement, at the AHB registers' density, which is also where the first routing pass has its densest violations; then a new run from empty.
+- Slew at ss on flow-13 eco2, missed after three attempts at the ECO rounds: cells and diodes locked in place (flow-12: 49 pins), every neighbour's wire kept (trial eco2K: 18 pins), and reroute passes (flow-13: 53 pins). The slow nets come back from the last round's reroute 1.5 to 3.3 times their earlier length for the same pin boxes (`u_ahb_regs/net21832`: 276 um on eco1, 629 um on eco2), since in the crowded AHB registers the router's only room lies round the wires kept. The fourth attempt is ahead of placement, at the AHB registers' density: global placement at a target density of 0.40 instead of 0.55 keeps them beside their pins at up to 33% cell area per 100 um tile instead of 43%, and the densest tile of the die falls from 5,577 to 4,255 um2 (trial gpl-40, `runs/place-density.rst`); `PLACE_DENSITY` is 0.40 from cc9729a, whose run from empty is to judge it.
 - Insertion delay misses 3.5 ns after four attempts (flow-13 eco2: 4.53 ns sys, 5.23 ns HO). The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
 - The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff (flow-13 eco2: 5,935 ps at the root at ss). The source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. The check judges each probe against its clock gate, so the gate's stops in resets are not counted as errors (`runs/switchover-gated.rst`); no runt or interrupted clock appears, and the RTL simulation passes.
 - The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` (up to 0.75 ns shorter at ss) come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view). Each view is written in a session with one corner loaded.
