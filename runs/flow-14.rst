@@ -1,0 +1,71 @@
+make signoff at placement density 0.40 (flow-14)
+================================================
+
+flow-14 is ``make signoff`` on a fresh clone of cc9729a with ``build/``
+empty and ``NUM_CORES=14``, the first run with ``PLACE_DENSITY`` 0.40
+(``runs/place-density.rst``), which is to cure the slew misses at ss that
+flow-12 and flow-13 left in the AHB registers.
+
+It stopped in the global routing stage, was mended in c814928 and resumed
+from that stage, the stages before it kept by their keys. So it is no run
+in one piece from empty, and no release is named from it.
+
+The stop in the global routing stage
+------------------------------------
+
+The run started at 12:49:53 and stopped at 13:36:23 in
+``4_4_grt_repair``::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_0_clock_trunk_ho_out
+   [INFO GRT-0102] Start extra iteration 1/30
+   [ERROR GRT-0183] Net net23535: heap underflow during 3D maze routing.
+   Error: global_route.tcl, 17 GRT-0183
+
+Every global route of flow-14 before it, two in the clock stage and one in
+the driver session, had kept overflow through the router's 30 extra
+iterations, then dropped the non-default rule of the HO trunk net
+``clknet_1_0_0_clock_trunk_ho_out`` (its driver at x 1,869 um, y 974 um,
+its two loads east of the transmit store 3, at x 1,828 and 1,978 um) and ended with no overflow. flow-13's routes had kept the rule.
+In the global routing stage the router's restart after the drop stopped on
+GRT-0183, on net23535, a buf_16 net in the channel north of the receive
+store 0 whose loads lie on both sides of that SRAM. The same route in a
+session of its own from the driver session's database, at 7 threads,
+stopped the same way. GRT-0183 is a known fault of this router version's
+3D maze routing (the OpenROAD issue "Underflow error after antenna
+repair"; a recovery was merged upstream later).
+
+c814928 takes the rule off, at the start of the global routing stage, each
+net that the clock stage's or the driver session's route dropped it on, as
+those logs' GRT-0273 lines name them. The same route from the driver
+session's database then ended with no overflow (wirelength 4,154,628 um)
+in 1 min 7 s. The HO trunk net is detailed-routed without its rule from
+this stage on.
+
+Stage times
+-----------
+
+From the keys' and logs' times (wall clock, 15 cores at 2.0 GHz):
+
+================================  ========  =========================================
+Stage                             Time      Result
+================================  ========  =========================================
+synthesis                         2.9 min
+floorplan, power grid             1.5 min
+global placement                  9.2 min
+placement (repair, legalization)  11.0 min
+clock tree                        2.3 min
+modes on the tree (4_2_modes)     2.1 min
+clock stage (4_3_clock)           7.0 min
+driver session (4_4_grt_drivers)  5.8 min
+global routing stage              5.0 min   stopped on GRT-0183
+================================  ========  =========================================
+
+Placement
+---------
+
+On the placed database (``3_place.odb``) the tiles of 100 um that hold
+the AHB registers have at most 3,451 um2 of cells (flow-13: 4,696), the
+densest tile of the die 4,228 um2 (5,597), and the signal nets' half
+perimeters by cell centres add up to 2,882,657 um (2,967,522), 426,096 um
+of them in the AHB registers (525,623). The clock stage's global route ran
+4,134,652 um of wire against flow-13's 4,311,313 um.
