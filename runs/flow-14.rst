@@ -57,8 +57,27 @@ clock tree                        2.3 min
 modes on the tree (4_2_modes)     2.1 min
 clock stage (4_3_clock)           7.0 min
 driver session (4_4_grt_drivers)  5.8 min
-global routing stage              5.0 min   stopped on GRT-0183
+global routing stage              5.0 min   stopped on GRT-0183 at 13:36:23
+(resumed at 15:21:50 on c814928)
+global routing stage              6.7 min   no overflow
+modes on the global route         8.2 min   setup +0.44 ns, hold +0.05 ns on estimates
+antenna plan (5_1_grt)            5.0 min
+detailed routing                  22.8 min  0 violations
+final report and GDS              4.6 min
+sign-off extraction and slack     4.3 min   setup +0.199 ns, hold +0.001 ns
 ================================  ========  =========================================
+
+The global routing stage took the rule off ``clknet_1_0_0_clock_trunk_ho_out``
+and routed with no overflow; after its repair the global-route estimates
+gave setup +0.44 ns in mode10g, where flow-13 had +0.03 ns.
+
+Detailed routing had 28,876 violations after its first pass (flow-13:
+35,607) and none after the seventh (flow-13: after the 28th); the antenna
+repair round's reroute went from 2,581 to none in seven passes (flow-13:
+3,386, eight), and the antenna check after it found 6 nets over, as in
+flow-13. The stage took 22.8 min against 39.6 min. Sign-off's extraction of the base
+database gives setup +0.199 ns and hold +0.001 ns (flow-13: -0.488 and
++0.004 ns), so the ECO rounds start with every setup path met.
 
 Placement
 ---------
