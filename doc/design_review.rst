@@ -170,18 +170,18 @@ ODTU slice design review
    * - R32
      - The closure steps ran only in ECO rounds on the routed database, eight of them with steps that changed from round to round, so no committed script was known to rebuild the signed-off database.
      - high
-     - Done in the flow; sign-off not yet passed. The steps moved into the flow stages where their causes arise (1628dff, 613c058): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); a driver session puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets (eco-10a, signoff-8), ahead of the global routing stage's repair; the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` runs two ECO rounds with the same committed steps on sign-off's extraction. In flow-11 the flow left setup at -0.900 ns, the first round met every slack (+0.104 ns) and the second kept it (+0.118 ns), but each round's reroute made new slew pins (123, then 107 at ss, 104 of them new), so sign-off fails on electrical alone. 77 of them came from diodes that the rounds' legalization moved, as the rounds locked only ``CORE`` masters; with unchanged diodes locked (3b5de05) the second round on eco1 leaves 16 (eco2d). Trials on flow-11's base then found three more causes, each answered in d1e80d7 and 7c9f6ff: a buf_16 isolating a driver too weak for its 14 fF input (now sized to the driver), rewired cells that moved from under their new buffers (now locked), and a path that the reroute took 0.18 ns from (setup repair now aims at +0.25 ns); with them round 2 on flow-11's eco1 leaves no slew pin (eco2M). flow-12, a whole ``make signoff`` at 7c9f6ff, meets every slack (+0.192 and +0.029 ns) and fails on electrical alone: 49 pins at ss, 4 at tt and one capacitance pin, on ten nets that the second round's reroute sent jogging through the crowded AHB registers (trial eco2K, with every neighbour's wire kept: 18). flow-13, a whole ``make signoff`` at 1a6ad47 with two reroute passes in each ECO routing session for the session's nets that came back round a detour or longer than before, meets every slack (+0.196 and +0.035 ns) and fails on electrical alone with 53 pins at ss, none at tt: the passes took round 2's such nets only from 169 to 157, and the slow nets in the AHB registers still run 1.5 to 3.3 times their eco1 wire, so the passes are off by default since. The slew target stays in ``signoff/pending`` after these three attempts at the rounds; the cure at the crowding, ahead of placement, is open.
-     - flow-10, flow-11, flow-12, flow-13 (``runs/flow-10.rst``, ``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``), signoff-11, signoff-12, signoff-13
+     - Done in the flow; sign-off not yet passed. The steps moved into the flow stages where their causes arise (1628dff, 613c058): the steps' procedures are one library shared by the stages and the ECO round; the clock stage on a global route splits gate clones, sizes leaves and clones slow trunk drivers before the leaf balance (eco-9c, eco-13a); a driver session puts weak drivers on failing paths behind a buf_16 and sizes weak drivers of slow nets (eco-10a, signoff-8), ahead of the global routing stage's repair; the sign-off modes are repaired on the tree's estimates and again on the global route; an antenna plan buffers SRAM inputs over the limit and plans diodes with a 30% ratio margin before detailed routing (route-8, route-9). ``make signoff`` runs two ECO rounds with the same committed steps on sign-off's extraction. In flow-11 the flow left setup at -0.900 ns, the first round met every slack (+0.104 ns) and the second kept it (+0.118 ns), but each round's reroute made new slew pins (123, then 107 at ss, 104 of them new), so sign-off fails on electrical alone. 77 of them came from diodes that the rounds' legalization moved, as the rounds locked only ``CORE`` masters; with unchanged diodes locked (3b5de05) the second round on eco1 leaves 16 (eco2d). Trials on flow-11's base then found three more causes, each answered in d1e80d7 and 7c9f6ff: a buf_16 isolating a driver too weak for its 14 fF input (now sized to the driver), rewired cells that moved from under their new buffers (now locked), and a path that the reroute took 0.18 ns from (setup repair now aims at +0.25 ns); with them round 2 on flow-11's eco1 leaves no slew pin (eco2M). flow-12, a whole ``make signoff`` at 7c9f6ff, meets every slack (+0.192 and +0.029 ns) and fails on electrical alone: 49 pins at ss, 4 at tt and one capacitance pin, on ten nets that the second round's reroute sent jogging through the crowded AHB registers (trial eco2K, with every neighbour's wire kept: 18). flow-13, a whole ``make signoff`` at 1a6ad47 with two reroute passes in each ECO routing session for the session's nets that came back round a detour or longer than before, meets every slack (+0.196 and +0.035 ns) and fails on electrical alone with 53 pins at ss, none at tt: the passes took round 2's such nets only from 169 to 157, and the slow nets in the AHB registers still run 1.5 to 3.3 times their eco1 wire, so the passes are off by default since. After these three attempts at the rounds, the fourth went at the crowding ahead of placement: global placement at a target density of 0.40 instead of 0.55 keeps the AHB registers beside their pins at up to 33% cell area per 100 um tile instead of 43% (trials gpl-40 and others, ``runs/place-density.rst``; cc9729a). flow-14 at that density met setup already on its base database (+0.199 ns), its rounds routed 1,018 and 241 nets again, and sign-off of its eco2 gives SIGNOFF PASS (signoff-14) with no slew or capacitance pin over. flow-14 was resumed after a stop in the global routing stage (R34), so the run in one piece that the release needs is still open.
+     - flow-10, flow-11, flow-12, flow-13, flow-14 (``runs/flow-10.rst``, ``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``), signoff-11, signoff-12, signoff-13, signoff-14
    * - R33
      - Detailed routing of route-9 took 2 h 33 min: 34,870 violations after the first pass, then antenna rounds on 719, 84, 22, 6 and 5 nets.
      - high
-     - Done for run time. flow-12 ran ``make signoff`` from an empty ``build/`` to the end of the own scripts in 2 h 24 min on 14 threads (detailed routing 21.0 min, one antenna round), and flow-11 in 2 h 46 min, every stage and sign-off's ``-j`` pinned at 14, each stage's time in ``runs/flow-11.rst``. Detailed routing took 21 min with one antenna round (127 nets, 12 left for the ECO round) where route-9 took 2 h 33 min with five. The first pass's 35,992 violations were read by rule and layer (met1 shorts 17,503, half of them) and, from the pass run again alone, by place: 65% east of the array, 20% west of it, 13% in the channels and at SRAM pins, with the densest tiles at the AHB registers west of the array, where the slew pins of the ECO rounds also gather. Global-route adjustments of 0.45 and 0.35 on met1 and met2 kept overflow through 20 of 30 extra iterations (flow-10) and were taken back. flow-13 ran on a slower machine, where every stage took 1.5 to 2 times flow-12's time: the base database in 1 h 56 min (detailed routing 39.6 min), the whole run in 5 h 36 min with the two reroute passes in each ECO round (about 30 min a round, now off), inside the 6 hour budget.
-     - flow-10, flow-11, flow-12, flow-13 (``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``)
+     - Done for run time. flow-12 ran ``make signoff`` from an empty ``build/`` to the end of the own scripts in 2 h 24 min on 14 threads (detailed routing 21.0 min, one antenna round), and flow-11 in 2 h 46 min, every stage and sign-off's ``-j`` pinned at 14, each stage's time in ``runs/flow-11.rst``. Detailed routing took 21 min with one antenna round (127 nets, 12 left for the ECO round) where route-9 took 2 h 33 min with five. The first pass's 35,992 violations were read by rule and layer (met1 shorts 17,503, half of them) and, from the pass run again alone, by place: 65% east of the array, 20% west of it, 13% in the channels and at SRAM pins, with the densest tiles at the AHB registers west of the array, where the slew pins of the ECO rounds also gather. Global-route adjustments of 0.45 and 0.35 on met1 and met2 kept overflow through 20 of 30 extra iterations (flow-10) and were taken back. flow-13 ran on a slower machine, where every stage took 1.5 to 2 times flow-12's time: the base database in 1 h 56 min (detailed routing 39.6 min), the whole run in 5 h 36 min with the two reroute passes in each ECO round (about 30 min a round, now off), inside the 6 hour budget. flow-14, at placement density 0.40, routed in 22.8 min on the same machine (28,876 violations after the first pass against flow-13's 35,607, none after the seventh), and its two ECO rounds took 36.9 and 26.3 min; its stages up to the driver session took 41 min, and from the global routing stage to the end of sign-off 2 h 53 min.
+     - flow-10, flow-11, flow-12, flow-13, flow-14 (``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``)
    * - R34
      - A stopped ``make signoff`` could not resume: the mode pass and the leaf balance wrote the tree's database in place.
      - medium
-     - Done. Every stage, each session from the tree to the guides, the sign-off extraction before each ECO round and each round are make targets keyed by the SHA-256 of their inputs' content, their expanded commands and settings and the key before them (2c63622); a stage whose key is unchanged is not run again whatever the file dates, and one that runs drops its own and every later key. ``make stages`` lists each as done, stale or not run. On synthesis the keyed stage gives the files of the old target byte for byte, and CI ran the keyed stages through placement (ci-18). flow-12 ran them all in one ``make signoff`` from an empty ``build/``, each once and in order, and ``make stages`` then lists every one as done. A stop and resume in the middle of a whole run has not been tried.
-     - stage key tests (``make synth`` twice, after ``touch``, after a content change, with an input missing), ``make -n signoff``, flow-12
+     - Done. Every stage, each session from the tree to the guides, the sign-off extraction before each ECO round and each round are make targets keyed by the SHA-256 of their inputs' content, their expanded commands and settings and the key before them (2c63622); a stage whose key is unchanged is not run again whatever the file dates, and one that runs drops its own and every later key. ``make stages`` lists each as done, stale or not run. On synthesis the keyed stage gives the files of the old target byte for byte, and CI ran the keyed stages through placement (ci-18). flow-12 ran them all in one ``make signoff`` from an empty ``build/``, each once and in order, and ``make stages`` then lists every one as done. flow-14 stopped in the global routing stage on a router fault; after c814928 changed that stage's script, ``make signoff`` in the same clone kept the eight stages before it ("key unchanged, not run again") and ran on from that stage to SIGNOFF PASS. Whether a resumed run reaches the same result as an unbroken one has not been compared.
+     - stage key tests (``make synth`` twice, after ``touch``, after a content change, with an input missing), ``make -n signoff``, flow-12, flow-14
    * - R35
      - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.
      - medium

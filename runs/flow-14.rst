@@ -7,8 +7,10 @@ empty and ``NUM_CORES=14``, the first run with ``PLACE_DENSITY`` 0.40
 flow-12 and flow-13 left in the AHB registers.
 
 It stopped in the global routing stage, was mended in c814928 and resumed
-from that stage, the stages before it kept by their keys. So it is no run
-in one piece from empty, and no release is named from it.
+from that stage, the stages before it kept by their keys. Its last
+database, eco2, gives **SIGNOFF PASS** (signoff-14): 28 checks pass,
+electrical among them, with no pin over the slew or capacitance limit. As
+the run is not one piece from empty, no release is named from it.
 
 The stop in the global routing stage
 ------------------------------------
@@ -65,7 +67,16 @@ antenna plan (5_1_grt)            5.0 min
 detailed routing                  22.8 min  0 violations
 final report and GDS              4.6 min
 sign-off extraction and slack     4.3 min   setup +0.199 ns, hold +0.001 ns
+ECO round 1                       36.9 min
+sign-off extraction and slack     4.9 min   setup +0.218 ns, hold +0.041 ns
+ECO round 2                       26.3 min
+sign-off                          53 min    PASS (signoff-14)
 ================================  ========  =========================================
+
+The sign-off ran beside ``make handoff``, ``make handoff-check`` and the
+layout picture, all at the lowest priority; two preview sign-offs
+(``--only parasitics,electrical``, ``-j 2``) ran beside round 1 on the
+base database and beside round 2 on eco1.
 
 The global routing stage took the rule off ``clknet_1_0_0_clock_trunk_ho_out``
 and routed with no overflow; after its repair the global-route estimates
@@ -88,3 +99,58 @@ densest tile of the die 4,228 um2 (5,597), and the signal nets' half
 perimeters by cell centres add up to 2,882,657 um (2,967,522), 426,096 um
 of them in the AHB registers (525,623). The clock stage's global route ran
 4,134,652 um of wire against flow-13's 4,311,313 um.
+
+ECO rounds
+----------
+
+==========  ========  ========  ===========  ===================================
+Database    Setup ns  Hold ns   Slew pins    Routing session
+                                over at ss
+==========  ========  ========  ===========  ===================================
+base        +0.199    +0.001    88
+eco1        +0.218    +0.041    0            169 cells changed, 588 with their
+                                             neighbours, 1,018 nets routed again
+eco2        +0.193    +0.050    0            26 cells changed, 81 with their
+                                             neighbours, 241 nets routed again
+==========  ========  ========  ===========  ===================================
+
+Slack of base and eco1 is sign-off's from the extraction before each
+round, eco2's from the whole sign-off. The slew pins of base and eco1 come
+from the preview sign-offs, eco2's from signoff-14. Of the base database's
+88 pins over at ss, one lies in the AHB registers; the worst is an SRAM
+data input (``u_rx_path/gen_store[2].u_ram/macro/din0[2]``, 1.129 ns),
+and 50 of the 84 cell pins are diode pins; the first round leaves none. flow-13's rounds had routed 1,977 and 654 nets again and left
+14 and 53 pins.
+
+Sign-off (signoff-14)
+---------------------
+
+``signoff run signoff/odtu_slice.toml -D variant=eco2 -j 14 --record`` on
+eco2::
+
+   PASS  electrical   28 of 28 items passed, 562 s
+   PASS  slack        69 of 69 items passed, 564 s
+   PASS  clocks       21 of 21 items passed, 854 s
+   PASS  lvs          10 of 10 items passed, 1840 s
+   PASS  drc          3 of 3 items passed, 3183 s
+   SIGNOFF PASS odtu_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.193 ns and hold +0.050 ns, met in every mode at ss, tt and ff;
+39,797 placed cells, 509,958 um2 of cells, utilization 47.1%; routed wire
+3,416,520 um (flow-13: 3,595,360 um), DRC 0; IR drop 0.592% (10.7 mV) at
+190.0 mW; clock slew 116.0 ps, port skew 0.318 ns; mutants 90% of all and
+95% of control.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` with ``HANDOFF_RESULTS`` on
+eco2 and ``HANDOFF_SIGNOFF`` on signoff-14's folder: PASS. Both SPEF files
+are sign-off's extraction line for line, every arc of the models and their
+early views is within 0.02 ns of the routed database (1,911 arcs each),
+and the late models are later than the earliest path on 4 clock-to-output
+arcs per scene in the two operating modes, up to 0.679 ns at ss and
+0.237 ns at ff, which the early views carry (590 arcs in shift, up to
+0.694 ns at ss).
+
+Picture: ``runs/flow-14.png`` (``make image-route VARIANT=eco2``).

@@ -1,17 +1,17 @@
 name,figure,value
 odtu_slice,bench_channels,4
 odtu_slice,bench_payload_bytes_per_kcycle,15933.1
-odtu_slice,cell_area_um2,511353
+odtu_slice,cell_area_um2,509958
 odtu_slice,core_area_um2,6.04235e+06
 odtu_slice,die_area_um2,6.07734e+06
-odtu_slice,excepted_endpoints,1474
+odtu_slice,excepted_endpoints,1492
 odtu_slice,exceptions,22
-odtu_slice,hold_slack_ns,0.035293
+odtu_slice,hold_slack_ns,0.050404
 odtu_slice,max_delays_ns,12
 odtu_slice,payload_bytes_per_kcycle_per_channel,3983.28
 odtu_slice,period_ns,12
-odtu_slice,power_mw,185.496
-odtu_slice,setup_slack_ns,0.195511
+odtu_slice,power_mw,189.953
+odtu_slice,setup_slack_ns,0.192653
 odtu_slice,synth_cells,24772
-odtu_slice,timed_endpoints,45608
-odtu_slice,wire_length_um,3.59536e+06
+odtu_slice,timed_endpoints,45764
+odtu_slice,wire_length_um,3.41652e+06

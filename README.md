@@ -2,26 +2,26 @@
 
 `odtu_slice` is the line-side ODTU multiplexer and demultiplexer of one line port of our OTN switch chip. On transmit it takes four 32-bit fabric channels on `sys_clk`, buffers each in an elastic store and maps it by asynchronous mapping into the tributary slots of a 128-bit OPU stream for the line framer. On receive it extracts each channel's slot bytes, removes justification and hands the bytes back to the fabric through four more stores. In 10G mode the HO is ODU2 carrying up to four ODU1, and in 2.5G mode it is ODU1 carrying two ODU0 on ganged store pairs. The block is sky130hd at 83.33 MHz with eight 512x32 SRAMs, behind a glitch-free mux of the two HO clocks, and it is signed off in `mode10g`, `mode2g5` and `shift` on one routed database.
 
-![Routed layout](runs/flow-13.png)
+![Routed layout](runs/flow-14.png)
 
-The picture shows flow-13's last database, eco2 (commit 1a6ad47, `runs/flow-13.rst`): the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. flow-13's stages up to the base database repeat flow-12's, so its clock trees are those drawn in `runs/flow-12-clock.png`, a line from each clock driver to each of its loads, sys blue and HO red. flow-12's eco2 is in `runs/flow-12.png`, flow-11's in `runs/flow-11.png` and `runs/flow-11-clock.png`, the earlier signed-off database eco-17a in `runs/eco-17a.png` and `runs/eco-17a-clock.png`, and earlier databases in `runs/eco-13a.png`, `runs/eco-10c.png`, `runs/route-8.png` and `runs/eco-8f.png`.
+The picture shows flow-14's last database, eco2 (commit c814928, `runs/flow-14.rst`), which passes sign-off: the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. flow-13's eco2 is in `runs/flow-13.png`, flow-12's in `runs/flow-12.png` with its clock trees in `runs/flow-12-clock.png` (a line from each clock driver to each of its loads, sys blue and HO red), flow-11's in `runs/flow-11.png` and `runs/flow-11-clock.png`, the earlier signed-off database eco-17a in `runs/eco-17a.png` and `runs/eco-17a-clock.png`, and earlier databases in `runs/eco-13a.png`, `runs/eco-10c.png`, `runs/route-8.png` and `runs/eco-8f.png`.
 
 ## Status
 
-Sign-off does not pass on the current flow. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`.
+The current flow's last run, flow-14, gives **SIGNOFF PASS** on its last database, but it was resumed after a stop, so release 1.0, which needs one `make signoff` in one piece from an empty `build/`, is not named yet. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of flow-13 eco2, 24 of 24 from four starts each (flow-12 eco2, flow-11 eco2 and eco-17a alike) | signoff-13 (1a6ad47), signoff-12, signoff-10; CI ci-22 (a5749ae), ci-21 (1a6ad47) | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL 78b5786; on the synthesized and final netlists of flow-14 eco2, 24 of 24 from four starts each (flow-13 eco2, flow-12 eco2 and eco-17a alike) | signoff-14 (c814928), signoff-13, signoff-10; CI ci-23 (8426ff5) | met |
 | Function from a random initial state | all pass | 12 runs from seed 8 in CI, 60 of 60 on seeds 1, 2, 3, 7 and 8 | bench-random-init, 99bbaa0; ci-21 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
-| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 | function-3, 0c2e69c; signoff-13 | met, survivors answered in `runs/bench-mutants.rst` |
-| Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3; signoff-13 | met |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95% in signoff-14) | function-3, 0c2e69c; signoff-14 | met, survivors answered in `runs/bench-mutants.rst` |
+| Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3; signoff-14 | met |
 | HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | owncheck-flow13 (1a6ad47), switchover-rtl-8 | met |
 | HO clock switchover on the routed netlist | 6.000 ns | flow-13 eco2, 26 scenarios at ss and ff, each probe judged against its clock gate: no runt, no interrupted clock, no error, 10 gated stops of the gated flop probe in resets at each corner; every 10G scenario has steady phases under 6.0 ns, shortest 5,935 ps at the root, 5,718 ps at the gated flop and 5,866 ps at the ungated flop at ss (5,992, 5,949 and 5,977 ps at ff); flow-12 eco2 alike | owncheck-flow13 (1a6ad47, `make own-checks` in `make signoff`), owncheck-flow12, switchover-gated | **missed** |
 | Framing back after channel reset | two frames | within its limit in every scenario, on the RTL and on the flow-13 eco2 netlist at ss and ff (26 of 26 each); flow-12 eco2 and eco-17a alike | switchover-rtl-8, owncheck-flow13 | met |
 | No unknown control output after reset | none | none (22,250 checks) | owncheck-flow13, xcheck-9 (`scripts/run_xcheck.sh`), ci-21 | met |
-| Placed instances | about 35,000 (ceiling 70,000) | flow-13 eco2: 40,103 placed cells by sign-off, diodes included, 22,811 cells without buffers and ties; 8 SRAMs; flow-12 eco2 40,087, eco-17a 39,007 | signoff-13, signoff-12 | met |
+| Placed instances | about 35,000 (ceiling 70,000) | flow-14 eco2: 39,797 placed cells by sign-off, diodes included, 22,811 cells without buffers and ties; 8 SRAMs; flow-13 eco2 40,103, eco-17a 39,007 | signoff-14, signoff-13 | met |
 | Utilization, cells and macros over core less keep-out | 45% | 46.8% at placement (flow-13, as flow-12); 47.1% on flow-13 eco2 by sign-off (flow-12 eco2 and eco-17a 47.1%) | owncheck-flow13 (`make check-floorplan`), signoff-13 | met |
 | Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r9, signoff-13 | met |
 | Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow13, handoff-flow13-eco2, floorplan-r8 | met |
@@ -30,31 +30,30 @@ Sign-off does not pass on the current flow. The table gives each target of the s
 | Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors on flow-13 eco2; flow-12 eco2, flow-11 eco2, eco-17a and earlier databases alike | owncheck-flow13 (1a6ad47), owncheck-flow12, scan-eco17a | met |
 | Insertion delay, every flop and SRAM clock pin | 3.5 ns | flow-13 eco2: 4.53 ns sys, 5.23 ns HO in `mode10g` and 5.25 ns in `mode2g5`, on sign-off's extraction at ss; flow-12 eco2 4.52 and 5.23 ns; eco-17a 4.66 and 5.29 ns; route-8 4.50 and 5.57 ns (route-7: 5.47 and 6.72 ns) | clock-flow13 (1a6ad47), clock-flow12, clock-eco17a; `runs/cts-regions.rst` | **missed** after four attempts |
 | Skew per domain | 0.6 ns | flow-13 eco2: 0.450 ns sys, 0.438 ns HO; flow-12 eco2 0.453 and 0.444 ns; eco-17a 0.48 and 0.70 ns | clock-flow13 (1a6ad47; `runs/flow-13.rst`), clock-flow12, clock-eco17a | met |
-| Global route | no overflow | none in flow-13's global routes (clock stage, driver session, global routing stage, modes, antenna plan); flow-12 and flow-11 alike | flow-13 (1a6ad47), flow-12 | met |
-| Detailed routing | no violation | flow-13: 0 after 39.6 min, 0 after each ECO round, sign-off's routing and parasitics checks pass on eco2; flow-12 and eco-17a alike | flow-13, signoff-13 | met |
-| Antennas | no violation | flow-13 eco2: 0; flow-12 eco2 and eco-17a 0 | signoff-13, signoff-12 | met |
-| Setup and hold at both corners in three modes, extracted | 0 | flow-13 eco2: met in every mode at ss, tt and ff, setup +0.196 ns, hold +0.035 ns; its base before the ECO rounds -0.488 ns and +0.004 ns (as flow-12's), eco1 -0.180 ns; flow-12 eco2 +0.192 and +0.029 ns; eco-17a +0.042 and +0.027 ns | signoff-13 (1a6ad47), signoff-12, signoff-10 | met |
-| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | flow-13 eco2: every item passes (clock slew 114.4 ps, port skew 0.28 ns); flow-12 eco2 and eco-17a alike | signoff-13, signoff-12, signoff-10 | met |
-| Slew and capacitance | 0.75 ns | flow-13 eco2: 53 pins over at ss (worst 1.175 ns), none at tt, no capacitance pin, on nets that the second ECO round's reroute brought back 1.5 to 3.3 times their earlier length through the crowded AHB registers; flow-12 eco2: 49 pins at ss, 4 at tt, one output at 76.17 fF against 65.01 fF; trial eco2K: 18 pins at ss; eco-17a: none | signoff-13 (1a6ad47), signoff-12, eco2K-flow12, signoff-10 | **missed** after three attempts at the ECO rounds; a fourth, at placement (density 0.40 from cc9729a, `runs/place-density.rst`), awaits its run from empty, so the row is out of `signoff/pending` |
-| Static IR drop | 3% per rail | flow-13 eco2: 0.572% (10.3 mV) at 185.5 mW; flow-12 eco2 0.572%, eco-17a 0.570% | signoff-13, signoff-12 | met |
-| LVS, DRC | clean | flow-13 eco2: LVS 10 of 10, DRC 0; equivalence 6 of 6 items, gate-level simulation 24 of 24; flow-12 eco2 and eco-17a alike | signoff-13 (1a6ad47), signoff-12, signoff-10 | met |
-| Hand-off views and their checks | all pass | flow-13 eco2: `make handoff-check` passes: layout, both SPEF line for line as sign-off's extraction, every late arc of the six models and every arc of their early views within 0.02 ns of the routed database (1,911 arcs each), the tops, and OpenSTA reading each early view with `-min` takes its arc for hold and the late one for setup; the early views carry 4 clock-to-output arcs per scene (`ahb_hreadyout`, `ahb_hresp`), up to 0.75 ns at ss and 0.26 ns at ff; flow-12 eco2 alike; eco-17a: all but the early arcs | handoff-flow13-eco2 (1a6ad47), handoff-flow12-eco2, handoff-4 | met on flow-13 eco2, which is no release database |
+| Global route | no overflow | none in flow-14's global routes (clock stage, driver session, global routing stage, modes, antenna plan), each with the HO trunk net's non-default rule dropped, by the router in the first two and by the flow from the global routing stage on (c814928); flow-13 and flow-12 none | flow-14 (c814928), flow-13 | met |
+| Detailed routing | no violation | flow-14: 0 after 22.8 min (28,876 after the first pass), 0 after each ECO round; sign-off's routing and parasitics checks pass on eco2; flow-13 and eco-17a alike | flow-14, signoff-14 | met |
+| Antennas | no violation | flow-14 eco2: 0; flow-13 eco2 and eco-17a 0 | signoff-14, signoff-13 | met |
+| Setup and hold at both corners in three modes, extracted | 0 | flow-14 eco2: met in every mode at ss, tt and ff, setup +0.193 ns, hold +0.050 ns; its base before the ECO rounds +0.199 ns and +0.001 ns (flow-13's -0.488 ns and +0.004 ns), eco1 +0.218 and +0.041 ns; flow-13 eco2 +0.196 and +0.035 ns; eco-17a +0.042 and +0.027 ns | signoff-14 (c814928), signoff-13, signoff-10 | met |
+| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | flow-14 eco2: every item passes (clock slew 116.0 ps, port skew 0.32 ns); flow-13 eco2 and eco-17a alike | signoff-14, signoff-13, signoff-10 | met |
+| Slew and capacitance | 0.75 ns | flow-14 eco2: no pin over at ss, tt or ff, no capacitance pin, with placement density 0.40 (base database 88 pins at ss, eco1 none); flow-13 eco2 at density 0.55: 53 pins at ss (worst 1.175 ns), 45 of them in the AHB registers; flow-12 eco2 49; eco-17a none | signoff-14 (c814928), flow-14 previews, signoff-13, signoff-12, signoff-10 | met, after three attempts at the ECO rounds and a fourth at placement (`runs/place-density.rst`) |
+| Static IR drop | 3% per rail | flow-14 eco2: 0.592% (10.7 mV) at 190.0 mW; flow-13 eco2 0.572%, eco-17a 0.570% | signoff-14, signoff-13 | met |
+| LVS, DRC | clean | flow-14 eco2: LVS 10 of 10, DRC 0; equivalence, gate-level simulation 24 of 24; flow-13 eco2 and eco-17a alike | signoff-14 (c814928), signoff-13, signoff-10 | met |
+| Hand-off views and their checks | all pass | flow-14 eco2: `make handoff-check` passes: layout, both SPEF line for line as sign-off's extraction, every late arc of the six models and every arc of their early views within 0.02 ns of the routed database (1,911 arcs each), the tops, and OpenSTA reading each early view with `-min`; the early views carry 4 clock-to-output arcs per scene in the two operating modes (`ahb_hreadyout`, `ahb_hresp`), up to 0.68 ns at ss and 0.24 ns at ff; flow-13 eco2 alike | handoff-flow14-eco2 (c814928), handoff-flow13-eco2 | met on flow-14 eco2, which is no release database |
 
-flow-13 is the latest `make signoff` in one piece: a fresh clone of 1a6ad47 with an empty `build/`, 14 threads for every stage and for sign-off, 5 h 36 min from synthesis through two ECO rounds, the whole sign-off with `--record` (signoff-13, `runs/signoff.csv`) and the project's own scripts (`runs/flow-13.rst`), on a machine on which every stage took 1.5 to 2 times flow-12's time. Its stages up to the base database gave flow-12's results. Sign-off of its last database, eco2, gives **SIGNOFF FAIL** on one check, electrical: 53 pins over the 0.75 ns slew limit at ss, all on nets that the second ECO round's routing session routed again, 45 of them in the AHB registers. Setup and hold are met in every mode at ss, tt and ff (+0.196 and +0.035 ns), and the clock checks, DRC (0), LVS, antenna, routing, parasitics, IR drop, equivalence, gate-level simulation and mutants pass, 27 checks in all. No release is named from it.
+flow-14 is the latest `make signoff`: a fresh clone of cc9729a with an empty `build/`, 14 threads for every stage and for sign-off, and the first run at a placement density of 0.40 instead of 0.55 (`runs/place-density.rst`). It stopped in the global routing stage on a fault of the router (GRT-0183, heap underflow in 3D maze routing, in its restart after dropping the HO trunk net's non-default rule). c814928 takes that rule off before the stage's routes, and the run resumed from that stage with the earlier stages kept by their keys; from there it took 2 h 53 min to the end of sign-off. The base database met setup at sign-off's extraction (+0.199 ns, where flow-13's had -0.488 ns), detailed routing took 22.8 min, and the two ECO rounds routed 1,018 and 241 nets again (flow-13: 1,977 and 654). Sign-off of its eco2 (signoff-14, `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks: setup +0.193 ns and hold +0.050 ns in every mode at ss, tt and ff, and no pin over the slew or capacitance limit.
 
-flow-13 tried, in each ECO routing session, two reroute passes of the session's nets that came back round a detour or longer than 1.25 times their wire before the round. Routed again alone against the wires in place, they came back nearly as long (round 2: 169 nets, then 157), and the passes cost about half an hour a round, so they are off by default since (`ECO_REROUTE_PASSES`). flow-12 (7c9f6ff, 2 h 24 min on a faster machine, `runs/flow-12.rst`) had failed the same check with 49 pins at ss, 4 at tt and one capacitance pin, and flow-11 (16a235b) with 107.
+flow-13 (1a6ad47, 5 h 36 min in one piece, `runs/flow-13.rst`) and flow-12 (7c9f6ff) had failed sign-off on slew at ss alone, with 53 and 49 pins on nets that the second ECO round's reroute brought back 1.5 to 3.3 times longer through the crowded AHB registers. At 0.40 the AHB registers stay beside their pins at up to 33% cell area per 100 um tile instead of 43% after global placement, and the densest tile of the die falls from 5,577 to 4,255 um2.
 
 eco-17a, the earlier database, passed sign-off (signoff-10 on 5bdab92, **SIGNOFF PASS**), but it was made by eight ECO rounds whose steps changed from round to round, and its database went with the machine that held it. Its figures stay in the table and the records as the earlier database, and its hand-off views in the release candidate record `runs/release-1.0-rc1.rst`. Rows marked route-8 or eco-8f come from databases lost earlier.
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
-- Slew at ss on flow-13 eco2, missed after three attempts at the ECO rounds: cells and diodes locked in place (flow-12: 49 pins), every neighbour's wire kept (trial eco2K: 18 pins), and reroute passes (flow-13: 53 pins). The slow nets come back from the last round's reroute 1.5 to 3.3 times their earlier length for the same pin boxes (`u_ahb_regs/net21832`: 276 um on eco1, 629 um on eco2), since in the crowded AHB registers the router's only room lies round the wires kept. The fourth attempt is ahead of placement, at the AHB registers' density: global placement at a target density of 0.40 instead of 0.55 keeps them beside their pins at up to 33% cell area per 100 um tile instead of 43%, and the densest tile of the die falls from 5,577 to 4,255 um2 (trial gpl-40, `runs/place-density.rst`); `PLACE_DENSITY` is 0.40 from cc9729a, whose run from empty is to judge it.
 - Insertion delay misses 3.5 ns after four attempts (flow-13 eco2: 4.53 ns sys, 5.23 ns HO). The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
 - The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff (flow-13 eco2: 5,935 ps at the root at ss). The source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. The check judges each probe against its clock gate, so the gate's stops in resets are not counted as errors (`runs/switchover-gated.rst`); no runt or interrupted clock appears, and the RTL simulation passes.
 - The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` (up to 0.75 ns shorter at ss) come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view). Each view is written in a session with one corner loaded.
-- Release 1.0 needs one `make signoff` from an empty `build/` at the release commit with SIGNOFF PASS. `runs/release-1.0-rc1.rst` names eco-17a's views as a release candidate only.
+- Release 1.0 needs one `make signoff` in one piece from an empty `build/` at the release commit with SIGNOFF PASS. flow-14 passes but was resumed; the next run from empty at c814928 or later is to be the release run. `runs/release-1.0-rc1.rst` names eco-17a's views as a release candidate only.
 
-The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed. flow-13 ran them all in one piece, each once.
+The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed. flow-13 ran them all in one piece, each once; flow-14 resumed at the global routing stage, whose script had changed, and kept the eight stages before it.
 
 ## RTL freeze
 
