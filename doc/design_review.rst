@@ -185,12 +185,12 @@ ODTU slice design review
    * - R35
      - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.
      - medium
-     - Met on flow-13 (0.438 ns HO, 0.450 ns sys on eco2), flow-12 (0.444 ns HO, 0.453 ns sys on eco2) and flow-11 (0.550 ns HO, 0.575 ns sys on eco2), both on sign-off's extraction at ss. On flow-11's routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row leaves ``signoff/pending``; the placement of the trunk clone stays the next lever if a later database misses.
-     - clock-flow11, clock-flow12, clock-flow13 (``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``scripts/check_clock_tree.tcl``)
+     - Missed on flow-14 by less than 0.5 ps (below). Met on flow-13 (0.438 ns HO, 0.450 ns sys on eco2), flow-12 (0.444 ns HO, 0.453 ns sys on eco2) and flow-11 (0.550 ns HO, 0.575 ns sys on eco2), both on sign-off's extraction at ss. On flow-11's routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row left ``signoff/pending`` then. On flow-14 (placement density 0.40, the HO trunk net routed without its non-default rule) the HO skew is 0.600 ns, which the check fails in mode10g and shift by less than 0.5 ps (earliest the transmit store 2's ``clk1`` at 4.837 ns, latest ``u_rx_path/gen_channel[3].u_pack/words[3]`` at 5.437 ns), so it is back in ``signoff/pending``; its cause has not been read, and the placement of the trunk clone stays the next lever.
+     - clock-flow11, clock-flow12, clock-flow13, clock-flow14 (``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``, ``scripts/check_clock_tree.tcl``)
    * - R36
      - The switchover check counts the stop of the deepest-flop probe's store clock gate during each reset as an interrupted clock (10 errors at each corner), mixing a legal gated stop with a fault.
      - medium
-     - Done for the gated stops; the 6.0 ns miss stays. Each probe is judged against its clock gate's latched enable, a fifth probe watches the latest ungated HO flop, and short phases outside steady running have an error of their own (4879242). On flow-11's base netlist: 0 interrupted clocks and 10 gated stops at each corner; a fault netlist with an AND in place of the flop probe's gate fails on two short phases (1,426 and 3,217 ps). Steady 10G phases stay under 6.0 ns (ss 5,744 to 5,937 ps, ff 5,900 to 5,992 ps) from the clock path's duty-cycle distortion, beside the RTL simulation's pass (27 of 27). On flow-12's eco2 netlist alike: 0 interrupted clocks, 10 gated stops at each corner, steady phases down to 5,718 ps at ss and 5,951 ps at ff; on flow-13's eco2 netlist 5,718 ps at ss and 5,949 ps at ff, with 0 interrupted clocks and 10 gated stops at each corner.
-     - switchover-gated (``runs/switchover-gated.rst``), owncheck-flow12, owncheck-flow13
+     - Done for the gated stops; the 6.0 ns miss stays. Each probe is judged against its clock gate's latched enable, a fifth probe watches the latest ungated HO flop, and short phases outside steady running have an error of their own (4879242). On flow-11's base netlist: 0 interrupted clocks and 10 gated stops at each corner; a fault netlist with an AND in place of the flop probe's gate fails on two short phases (1,426 and 3,217 ps). Steady 10G phases stay under 6.0 ns (ss 5,744 to 5,937 ps, ff 5,900 to 5,992 ps) from the clock path's duty-cycle distortion, beside the RTL simulation's pass (27 of 27). On flow-12's eco2 netlist alike: 0 interrupted clocks, 10 gated stops at each corner, steady phases down to 5,718 ps at ss and 5,951 ps at ff; on flow-13's eco2 netlist 5,718 ps at ss and 5,949 ps at ff, with 0 interrupted clocks and 10 gated stops at each corner. On flow-14's eco2 netlist 5,724 ps at ss and 5,939 ps at ff, 0 interrupted clocks; at ss the gated flop probe, which the check takes as the latest HO sink, lies in channel 3, which 2.5G mode does not use, and the six 2.5G scenarios with a reset report that no phase was measured there, an error where the gate is held closed: the probe choice needs a flop whose gate the scenario's mode opens, which is open.
+     - switchover-gated (``runs/switchover-gated.rst``), owncheck-flow12, owncheck-flow13, owncheck-flow14
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.

@@ -71,6 +71,7 @@ ECO round 1                       36.9 min
 sign-off extraction and slack     4.9 min   setup +0.218 ns, hold +0.041 ns
 ECO round 2                       26.3 min
 sign-off                          53 min    PASS (signoff-14)
+own scripts                       45.7 min  clock check and netlist switchover fail
 ================================  ========  =========================================
 
 The sign-off ran beside ``make handoff``, ``make handoff-check`` and the
@@ -154,3 +155,47 @@ arcs per scene in the two operating modes, up to 0.679 ns at ss and
 0.694 ns at ss).
 
 Picture: ``runs/flow-14.png`` (``make image-route VARIANT=eco2``).
+
+Own scripts (make own-checks)
+-----------------------------
+
+``make own-checks`` ran after sign-off in the same ``make signoff``, from
+18:14:58 to 19:00:14, beside CI (ci-24) at the lowest priority, and
+failed, so ``make signoff`` ended with an error:
+
+- Scan shift: 8 of 8 chains (566, 566, 565, 793, 793, 793, 793, 792
+  flops), 0 errors. X check: 22,250 checks, 0 unknown outputs. Floorplan
+  check: 14 of 14, utilization 46.7% at placement. RTL switchover: 27 of
+  27 scenarios pass.
+- Clock check on sign-off's extraction at ss, 24 items, 8 failed:
+
+  =========  ======================  =======================  ===================
+  Mode       sys insertion (skew)    HO insertion (skew)      flow-13 HO (skew)
+  =========  ======================  =======================  ===================
+  mode10g    4.472 ns (0.508 ns)     5.437 ns (0.600 ns)      5.226 ns (0.438 ns)
+  mode2g5    4.472 ns (0.508 ns)     5.470 ns (0.600 ns)      5.250 ns (0.438 ns)
+  shift      6.806 ns (0.509 ns)     6.658 ns (0.600 ns)      6.463 ns (0.438 ns)
+  =========  ======================  =======================  ===================
+
+  Insertion misses 3.5 ns in every mode, as before. The HO skew, printed
+  as 0.600 ns, fails against 0.60 ns in mode10g and shift and passes in
+  mode2g5: the latest HO sink is ``u_rx_path/gen_channel[3].u_pack/words[3]``
+  (5.437 ns in mode10g), the earliest the clock pin ``clk1`` of the
+  transmit store 2 (4.837 ns). Which of the run's changes moved them (the
+  wider spread of the HO logic at the lower density, or the HO trunk net
+  routed without its non-default rule) has not been read.
+- Netlist switchover on eco2, 26 scenarios at each corner: no interrupted
+  clock, no runt. Steady 10G phases under 6.0 ns, as before: at ss down
+  to 5,936 ps at the root, 5,866 ps at the gated flop, 5,952 ps at the
+  ungated flop, 5,724 ps at a receive SRAM and 5,926 ps at a transmit
+  SRAM clock pin; at ff 5,990, 5,993, 5,999, 5,939 and 5,997 ps. At ff 19
+  of 26 scenarios fail, with no error. At ss all 26 fail, with 6 errors
+  of a new kind: ``no HO clock phase measured at flop
+  u_rx_path/gen_channel[3].u_pack/words[3]`` in the six 2.5G scenarios
+  with a reset. The gated flop probe is the latest HO sink, which on this
+  database lies in channel 3, which 2.5G mode does not use, so its clock
+  gate is expected to stay closed for the whole measurement (the gate's
+  enable was not read from the waveforms); the check then reports an
+  error, where a gate held closed by its enable is the gate working (4
+  gated stops at ss, 0 at ff; flow-13: 10 at each). This is a weakness of
+  the check's probe choice and is listed; the check was not changed.

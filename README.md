@@ -17,19 +17,19 @@ The current flow's last run, flow-14, gives **SIGNOFF PASS** on its last databas
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | function-3, 0c2e69c | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95% in signoff-14) | function-3, 0c2e69c; signoff-14 | met, survivors answered in `runs/bench-mutants.rst` |
 | Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, function-3; signoff-14 | met |
-| HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | owncheck-flow13 (1a6ad47), switchover-rtl-8 | met |
-| HO clock switchover on the routed netlist | 6.000 ns | flow-13 eco2, 26 scenarios at ss and ff, each probe judged against its clock gate: no runt, no interrupted clock, no error, 10 gated stops of the gated flop probe in resets at each corner; every 10G scenario has steady phases under 6.0 ns, shortest 5,935 ps at the root, 5,718 ps at the gated flop and 5,866 ps at the ungated flop at ss (5,992, 5,949 and 5,977 ps at ff); flow-12 eco2 alike | owncheck-flow13 (1a6ad47, `make own-checks` in `make signoff`), owncheck-flow12, switchover-gated | **missed** |
-| Framing back after channel reset | two frames | within its limit in every scenario, on the RTL and on the flow-13 eco2 netlist at ss and ff (26 of 26 each); flow-12 eco2 and eco-17a alike | switchover-rtl-8, owncheck-flow13 | met |
-| No unknown control output after reset | none | none (22,250 checks) | owncheck-flow13, xcheck-9 (`scripts/run_xcheck.sh`), ci-21 | met |
+| HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 27 scenarios | owncheck-flow14 (c814928), switchover-rtl-8 | met |
+| HO clock switchover on the routed netlist | 6.000 ns | flow-14 eco2, 26 scenarios at ss and ff: no runt, no interrupted clock; every 10G scenario has steady phases under 6.0 ns, shortest at ss 5,936 ps at the root, 5,866 ps at the gated flop, 5,952 ps at the ungated flop and 5,724 ps at a receive SRAM (at ff 5,990, 5,993, 5,999 and 5,939 ps); at ss the six 2.5G scenarios with a reset also report an error, as the gated flop probe, the latest HO sink, lies in channel 3, which 2.5G mode does not use (a weakness of the check's probe choice); flow-13 eco2 alike without those errors | owncheck-flow14 (c814928, `make own-checks` in `make signoff`), owncheck-flow13, switchover-gated | **missed** |
+| Framing back after channel reset | two frames | within its limit in every scenario, on the RTL and on the flow-14 eco2 netlist at ss and ff (26 of 26 each); flow-13 eco2 and eco-17a alike | switchover-rtl-8, owncheck-flow14 | met |
+| No unknown control output after reset | none | none (22,250 checks) | owncheck-flow14, xcheck-9 (`scripts/run_xcheck.sh`), ci-24 | met |
 | Placed instances | about 35,000 (ceiling 70,000) | flow-14 eco2: 39,797 placed cells by sign-off, diodes included, 22,811 cells without buffers and ties; 8 SRAMs; flow-13 eco2 40,103, eco-17a 39,007 | signoff-14, signoff-13 | met |
-| Utilization, cells and macros over core less keep-out | 45% | 46.8% at placement (flow-13, as flow-12); 47.1% on flow-13 eco2 by sign-off (flow-12 eco2 and eco-17a 47.1%) | owncheck-flow13 (`make check-floorplan`), signoff-13 | met |
+| Utilization, cells and macros over core less keep-out | 45% | 46.7% at placement (flow-14; flow-13 46.8%); 47.1% on flow-14 eco2 by sign-off (flow-13 eco2 and eco-17a 47.1%) | owncheck-flow14 (`make check-floorplan`), signoff-14 | met |
 | Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r9, signoff-13 | met |
-| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow13, handoff-flow13-eco2, floorplan-r8 | met |
-| Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | owncheck-flow13, floorplan-r8 | met |
-| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | owncheck-flow13, floorplan-r8 | met |
-| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors on flow-13 eco2; flow-12 eco2, flow-11 eco2, eco-17a and earlier databases alike | owncheck-flow13 (1a6ad47), owncheck-flow12, scan-eco17a | met |
-| Insertion delay, every flop and SRAM clock pin | 3.5 ns | flow-13 eco2: 4.53 ns sys, 5.23 ns HO in `mode10g` and 5.25 ns in `mode2g5`, on sign-off's extraction at ss; flow-12 eco2 4.52 and 5.23 ns; eco-17a 4.66 and 5.29 ns; route-8 4.50 and 5.57 ns (route-7: 5.47 and 6.72 ns) | clock-flow13 (1a6ad47), clock-flow12, clock-eco17a; `runs/cts-regions.rst` | **missed** after four attempts |
-| Skew per domain | 0.6 ns | flow-13 eco2: 0.450 ns sys, 0.438 ns HO; flow-12 eco2 0.453 and 0.444 ns; eco-17a 0.48 and 0.70 ns | clock-flow13 (1a6ad47; `runs/flow-13.rst`), clock-flow12, clock-eco17a | met |
+| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow14, owncheck-flow13, handoff-flow13-eco2, floorplan-r8 | met |
+| Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | owncheck-flow14, owncheck-flow13, floorplan-r8 | met |
+| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | owncheck-flow14, owncheck-flow13, floorplan-r8 | met |
+| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors on flow-14 eco2; flow-13 eco2, flow-12 eco2, eco-17a and earlier databases alike | owncheck-flow14 (c814928), owncheck-flow13, scan-eco17a | met |
+| Insertion delay, every flop and SRAM clock pin | 3.5 ns | flow-14 eco2: 4.47 ns sys, 5.44 ns HO in `mode10g` and 5.47 ns in `mode2g5`, on sign-off's extraction at ss; flow-13 eco2 4.53 and 5.23 ns; eco-17a 4.66 and 5.29 ns; route-8 4.50 and 5.57 ns (route-7: 5.47 and 6.72 ns) | clock-flow14 (c814928), clock-flow13, clock-eco17a; `runs/cts-regions.rst` | **missed** after four attempts |
+| Skew per domain | 0.6 ns | flow-14 eco2: 0.508 ns sys; HO 0.600 ns, over the limit in `mode10g` and `shift` and within it in `mode2g5` by the check's reading; flow-13 eco2 0.450 and 0.438 ns; eco-17a 0.48 and 0.70 ns | clock-flow14 (c814928; `runs/flow-14.rst`), clock-flow13, clock-eco17a | **missed** (HO, by less than 0.5 ps, as printed to the picosecond) |
 | Global route | no overflow | none in flow-14's global routes (clock stage, driver session, global routing stage, modes, antenna plan), each with the HO trunk net's non-default rule dropped, by the router in the first two and by the flow from the global routing stage on (c814928); flow-13 and flow-12 none | flow-14 (c814928), flow-13 | met |
 | Detailed routing | no violation | flow-14: 0 after 22.8 min (28,876 after the first pass), 0 after each ECO round; sign-off's routing and parasitics checks pass on eco2; flow-13 and eco-17a alike | flow-14, signoff-14 | met |
 | Antennas | no violation | flow-14 eco2: 0; flow-13 eco2 and eco-17a 0 | signoff-14, signoff-13 | met |
@@ -40,7 +40,7 @@ The current flow's last run, flow-14, gives **SIGNOFF PASS** on its last databas
 | LVS, DRC | clean | flow-14 eco2: LVS 10 of 10, DRC 0; equivalence, gate-level simulation 24 of 24; flow-13 eco2 and eco-17a alike | signoff-14 (c814928), signoff-13, signoff-10 | met |
 | Hand-off views and their checks | all pass | flow-14 eco2: `make handoff-check` passes: layout, both SPEF line for line as sign-off's extraction, every late arc of the six models and every arc of their early views within 0.02 ns of the routed database (1,911 arcs each), the tops, and OpenSTA reading each early view with `-min`; the early views carry 4 clock-to-output arcs per scene in the two operating modes (`ahb_hreadyout`, `ahb_hresp`), up to 0.68 ns at ss and 0.24 ns at ff; flow-13 eco2 alike | handoff-flow14-eco2 (c814928), handoff-flow13-eco2 | met on flow-14 eco2, which is no release database |
 
-flow-14 is the latest `make signoff`: a fresh clone of cc9729a with an empty `build/`, 14 threads for every stage and for sign-off, and the first run at a placement density of 0.40 instead of 0.55 (`runs/place-density.rst`). It stopped in the global routing stage on a fault of the router (GRT-0183, heap underflow in 3D maze routing, in its restart after dropping the HO trunk net's non-default rule). c814928 takes that rule off before the stage's routes, and the run resumed from that stage with the earlier stages kept by their keys; from there it took 2 h 53 min to the end of sign-off. The base database met setup at sign-off's extraction (+0.199 ns, where flow-13's had -0.488 ns), detailed routing took 22.8 min, and the two ECO rounds routed 1,018 and 241 nets again (flow-13: 1,977 and 654). Sign-off of its eco2 (signoff-14, `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks: setup +0.193 ns and hold +0.050 ns in every mode at ss, tt and ff, and no pin over the slew or capacitance limit.
+flow-14 is the latest `make signoff`: a fresh clone of cc9729a with an empty `build/`, 14 threads for every stage and for sign-off, and the first run at a placement density of 0.40 instead of 0.55 (`runs/place-density.rst`). It stopped in the global routing stage on a fault of the router (GRT-0183, heap underflow in 3D maze routing, in its restart after dropping the HO trunk net's non-default rule). c814928 takes that rule off before the stage's routes, and the run resumed from that stage with the earlier stages kept by their keys; from there it took 2 h 53 min to the end of sign-off. The base database met setup at sign-off's extraction (+0.199 ns, where flow-13's had -0.488 ns), detailed routing took 22.8 min, and the two ECO rounds routed 1,018 and 241 nets again (flow-13: 1,977 and 654). Sign-off of its eco2 (signoff-14, `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks: setup +0.193 ns and hold +0.050 ns in every mode at ss, tt and ff, and no pin over the slew or capacitance limit. The project's own scripts on it (`make own-checks`, 45.7 min) pass the scan shift, the X check, the floorplan check and the RTL switchover, and miss insertion delay, HO skew (0.600 ns against 0.6 ns) and the netlist switchover's 6.0 ns phase, so `make signoff` ends with an error from them.
 
 flow-13 (1a6ad47, 5 h 36 min in one piece, `runs/flow-13.rst`) and flow-12 (7c9f6ff) had failed sign-off on slew at ss alone, with 53 and 49 pins on nets that the second ECO round's reroute brought back 1.5 to 3.3 times longer through the crowded AHB registers. At 0.40 the AHB registers stay beside their pins at up to 33% cell area per 100 um tile instead of 43% after global placement, and the densest tile of the die falls from 5,577 to 4,255 um2.
 
@@ -48,9 +48,10 @@ eco-17a, the earlier database, passed sign-off (signoff-10 on 5bdab92, **SIGNOFF
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
-- Insertion delay misses 3.5 ns after four attempts (flow-13 eco2: 4.53 ns sys, 5.23 ns HO). The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
-- The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff (flow-13 eco2: 5,935 ps at the root at ss). The source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. The check judges each probe against its clock gate, so the gate's stops in resets are not counted as errors (`runs/switchover-gated.rst`); no runt or interrupted clock appears, and the RTL simulation passes.
-- The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` (up to 0.75 ns shorter at ss) come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view). Each view is written in a session with one corner loaded.
+- HO skew on flow-14 eco2 is 0.600 ns against 0.6 ns, which the clock check fails in `mode10g` and `shift` (flow-13 eco2: 0.438 ns). The latest HO sink is `u_rx_path/gen_channel[3].u_pack/words[3]` (5.437 ns), the earliest the transmit store 2's `clk1` (4.837 ns); which of flow-14's changes moved them, the lower placement density or the HO trunk net routed without its non-default rule, has not been read.
+- Insertion delay misses 3.5 ns after four attempts (flow-14 eco2: 4.47 ns sys, 5.44 ns HO). The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
+- The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff (flow-14 eco2: 5,936 ps at the root at ss). On flow-14 its gated flop probe, the latest HO sink, lies in a channel that 2.5G mode does not use, and the check reports an error where that gate stays closed (six 2.5G scenarios at ss); the probe choice is to be mended. The source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. The check judges each probe against its clock gate, so the gate's stops in resets are not counted as errors (`runs/switchover-gated.rst`); no runt or interrupted clock appears, and the RTL simulation passes.
+- The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` (up to 0.68 ns shorter at ss on flow-14 eco2) come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view). Each view is written in a session with one corner loaded.
 - Release 1.0 needs one `make signoff` in one piece from an empty `build/` at the release commit with SIGNOFF PASS. flow-14 passes but was resumed; the next run from empty at c814928 or later is to be the release run. `runs/release-1.0-rc1.rst` names eco-17a's views as a release candidate only.
 
 The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed. flow-13 ran them all in one piece, each once; flow-14 resumed at the global routing stage, whose script had changed, and kept the eight stages before it.
