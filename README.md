@@ -8,7 +8,7 @@ The picture shows flow-14's last database, eco2 (commit c814928, `runs/flow-14.r
 
 ## Status
 
-The current flow's last run, flow-14, gives **SIGNOFF PASS** on its last database, but it was resumed after a stop, so release 1.0, which needs one `make signoff` in one piece from an empty `build/`, is not named yet. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`.
+The current flow's last run, flow-14, gives **SIGNOFF PASS** on its last database, but it was resumed after a stop, so release 1.0, which needs one `make signoff` in one piece from an empty `build/`, is not named yet; and the design is not signed off, since the project's own scripts miss three targets on it (below). The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
