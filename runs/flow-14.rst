@@ -61,8 +61,10 @@ clock stage (4_3_clock)           7.0 min
 driver session (4_4_grt_drivers)  5.8 min
 global routing stage              5.0 min   stopped on GRT-0183 at 13:36:23
 (resumed at 15:21:50 on c814928)
-global routing stage              6.7 min   no overflow
-modes on the global route         8.2 min   setup +0.44 ns, hold +0.05 ns on estimates
+global routing stage              6.7 min   no overflow; setup +0.44 ns, hold +0.05 ns
+                                            on global-route estimates after repair
+modes on the global route         8.2 min   mode10g session's last report: setup
+                                            +0.154 ns, hold +0.051 ns
 antenna plan (5_1_grt)            5.0 min
 detailed routing                  22.8 min  0 violations
 final report and GDS              4.6 min

@@ -23,8 +23,8 @@ The current flow's last run, flow-14, gives **SIGNOFF PASS** on its last databas
 | No unknown control output after reset | none | none (22,250 checks) | owncheck-flow14, xcheck-9 (`scripts/run_xcheck.sh`), ci-24 | met |
 | Placed instances | about 35,000 (ceiling 70,000) | flow-14 eco2: 39,797 placed cells by sign-off, diodes included, 22,811 cells without buffers and ties; 8 SRAMs; flow-13 eco2 40,103, eco-17a 39,007 | signoff-14, signoff-13 | met |
 | Utilization, cells and macros over core less keep-out | 45% | 46.7% at placement (flow-14; flow-13 46.8%); 47.1% on flow-14 eco2 by sign-off (flow-13 eco2 and eco-17a 47.1%) | owncheck-flow14 (`make check-floorplan`), signoff-14 | met |
-| Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r9, signoff-13 | met |
-| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow14, owncheck-flow13, handoff-flow13-eco2, floorplan-r8 | met |
+| Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r9, signoff-14 | met |
+| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow14, handoff-flow14-eco2, owncheck-flow13, floorplan-r8 | met |
 | Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | owncheck-flow14, owncheck-flow13, floorplan-r8 | met |
 | Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 565 to 793 flops, 14 mux leg registers left out | owncheck-flow14, owncheck-flow13, floorplan-r8 | met |
 | Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains (566, 566, 565, 793, 793, 793, 793, 792 flops), 0 errors on flow-14 eco2; flow-13 eco2, flow-12 eco2, eco-17a and earlier databases alike | owncheck-flow14 (c814928), owncheck-flow13, scan-eco17a | met |
