@@ -81,6 +81,7 @@ module ahb_regs #(
   logic                   counter_space;
   logic [WORDS-1:0]       address_select;
 
+  logic                   phase_new;
   logic                   data_phase;
   logic                   data_write;
   logic [WORDS-1:0]       data_select;
@@ -126,24 +127,31 @@ module ahb_regs #(
   end
 
   // Address phase state
-  // Only the reset of both domains clears a pending transfer at once. The
-  // sys reset alone lets the data phase wait, so it is performed afterwards.
-  always_ff @(posedge clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
-      data_phase <= 1'b0;
-      data_write <= 1'b0;
-      data_select <= '0;
-      error_first <= 1'b0;
-      error_second <= 1'b0;
-    end else if (ahb_hready) begin
+  // An address phase is taken on every edge with hready high, also in a
+  // reset, so one on the first edge after the reset pins rise is kept and
+  // its data phase waits while the slave is in reset. The synchronized
+  // reset of both domains, seen at the second edge after a phase, tells
+  // whether both pins were low at the phase's own edge. Such a phase, and
+  // any state from power-up, is then dropped and ends without effect.
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
+      phase_new <= 1'b1;
       data_phase <= address_taken & size_ok;
       data_write <= ahb_hwrite;
       data_select <= address_select & {WORDS{address_taken & size_ok}};
       error_first <= address_taken & ~size_ok;
       error_second <= 1'b0;
-    end else if (error_first) begin
-      error_first <= 1'b0;
-      error_second <= 1'b1;
+    end else begin
+      phase_new <= 1'b0;
+      if (!both_rst_n && !phase_new) begin
+        data_phase <= 1'b0;
+        data_select <= '0;
+        error_first <= 1'b0;
+        error_second <= 1'b0;
+      end else if (error_first) begin
+        error_first <= 1'b0;
+        error_second <= 1'b1;
+      end
     end
   end
 

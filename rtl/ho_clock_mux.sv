@@ -2,9 +2,12 @@
 // A sequencer on sys_clk raises one leg's select only after the other leg
 // has been seen off or dead, and each leg synchronizes its select into its
 // own clock and changes its enable on that clock's falling edge. A leg whose
-// clock shows no change for 16 sys_clk cycles is dead, is cleared at once
-// and counts as off. The output stage also takes scan_clk in scan_mode, so
-// the HO tree's root is two cells from its pins.
+// activity monitor has been quiet for 7 sys_clk cycles opens a probe, and
+// an edge flag on the leg's own clock records any rising edge from then on.
+// If none has come 5 cycles later, the clock has stopped: the leg's enable
+// and request are cleared without an edge, and 4 cycles after that the leg
+// is dead and counts as off. The output stage also takes scan_clk in
+// scan_mode, so the HO tree's root is two cells from its pins.
 module ho_clock_mux (
   input  logic       clk_a,
   input  logic       clk_b,
@@ -46,6 +49,13 @@ module ho_clock_mux (
     logic       monitor_sync;
     logic       monitor_seen;
     logic [3:0] quiet_count;
+    logic       activity;
+    logic       probe;
+    logic       probe_clear_n;
+    logic       edge_seen;
+    logic       edge_sync;
+    logic       stop_request;
+    logic       stop;
     logic       dead;
 
     // Leg reset on its own clock
@@ -56,8 +66,10 @@ module ho_clock_mux (
       .rst_n       (rst_n)
     );
 
-    // Clear a dead leg without an edge, as its clock may have stopped high
-    assign clear_n = rst_n & (~dead | scan_mode);
+    // Clear a stopped leg without an edge, as its clock may have stopped
+    // high. The clear holds while the leg is dead, so a clock that runs
+    // again is let back in only by the sequencer.
+    assign clear_n = rst_n & (~(stop | dead) | scan_mode);
 
     assign request = leg_select[leg] & ~leg_live[1 - leg];
 
@@ -101,25 +113,73 @@ module ho_clock_mux (
       .sync_out (monitor_sync)
     );
 
-    // Dead detection on sys_clk
-    // A leg that is being deselected stays dead for that cycle, so it can't
-    // come back to life while its select still stands.
+    // Edge flag on the leg clock
+    // Held clear until the probe opens, then set by the first rising edge.
+    // It can't be set once the stop is requested, so a stop that has
+    // started to clear the leg holds until the sys side ends it.
+    assign probe_clear_n = probe | scan_mode;
+
+    always_ff @(posedge leg_clk[leg] or negedge probe_clear_n) begin
+      if (!probe_clear_n) begin
+        edge_seen <= 1'b0;
+      end else begin
+        edge_seen <= edge_seen | ~stop_request;
+      end
+    end
+
+    sync_2ff u_edge_sync (
+      .clk      (sys_clk),
+      .rst_n    (sys_both_rst_n),
+      .async_in (edge_seen),
+      .sync_out (edge_sync)
+    );
+
+    // A rising edge since the probe opened blocks the stop at once. A clock
+    // that has had none for the 5 cycles of the probe, longer than a period
+    // of either HO clock, has stopped, and a high phase that the stop ends
+    // began before the probe opened.
+    assign stop = stop_request & ~edge_seen;
+
+    // Stop and dead detection on sys_clk
+    // The probe closes only after the stop request has fallen, so the edge
+    // flag's clear can't open a stop. The dead flag follows the stop
+    // request by 4 cycles, after the edge flag's synchronizer, so a dead
+    // leg has been cleared. A leg that is being deselected stays dead for
+    // that cycle, so it can't come back to life while its select still
+    // stands.
+    assign activity = (monitor_sync != monitor_seen) | edge_sync;
+
     always_ff @(posedge sys_clk or negedge sys_both_rst_n) begin
       if (!sys_both_rst_n) begin
         monitor_seen <= 1'b0;
         quiet_count <= '0;
+        probe <= 1'b0;
+        stop_request <= 1'b0;
         dead <= 1'b0;
       end else begin
         monitor_seen <= monitor_sync;
-        if (monitor_sync != monitor_seen) begin
+        if (activity) begin
           quiet_count <= '0;
+          stop_request <= 1'b0;
+          if (!stop_request) begin
+            probe <= 1'b0;
+          end
           if (!deselect[leg]) begin
             dead <= 1'b0;
           end
-        end else if (quiet_count == 4'd15) begin
-          dead <= 1'b1;
         end else begin
-          quiet_count <= quiet_count + 4'd1;
+          if (quiet_count != 4'd15) begin
+            quiet_count <= quiet_count + 4'd1;
+          end
+          if (quiet_count == 4'd6) begin
+            probe <= 1'b1;
+          end
+          if (quiet_count == 4'd11) begin
+            stop_request <= 1'b1;
+          end
+          if (quiet_count == 4'd15) begin
+            dead <= 1'b1;
+          end
         end
       end
     end

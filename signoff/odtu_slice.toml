@@ -175,7 +175,7 @@ reason = "HO status levels, the frame locks and the started flags, each from its
 scheme = "synchroniser"
 from = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead"]
 to = ["u_ho_clock_mux.gen_leg[*].u_request_sync.stage1"]
-gated_by = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].enable"]
+gated_by = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen", "u_ho_clock_mux.gen_leg[*].enable"]
 reason = "a leg's select, held back while the other leg is live, reaches the leg through a two-flop synchronizer"
 
 # The leg enables are held by case analysis in the functional modes, so their
@@ -185,10 +185,10 @@ reason = "a leg's select, held back while the other leg is live, reaches the leg
 scheme = "synchroniser"
 from = ["u_ho_clock_mux.gen_leg[*].*"]
 to = ["u_ho_clock_mux.gen_leg[*].u_*_sync.stage1"]
-gated_by = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead"]
-reason = "a leg's activity toggle and its enable reach the select sequencer, and the enable the other leg's request, each through a two-flop synchronizer"
+gated_by = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen"]
+reason = "a leg's activity toggle, its edge flag and its enable reach the select sequencer, and the enable the other leg's request, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ho_clock_mux.gen_leg[*].dead"]
-reason = "a dead leg's clock has stopped, so its enable and request registers are cleared without an edge"
+from = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].probe"]
+reason = "a leg's enable and request registers are cleared without an edge only when its clock has had no rising edge in the 5 sys_clk cycles since the probe opened, so the clock has stopped and a high phase that the clear ends began before that. The edge flag is cleared by the probe, which closes only after the stop request has fallen, and can't be set once the stop is requested, so the clear then holds until the sequencer ends it"
