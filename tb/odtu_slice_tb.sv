@@ -1735,6 +1735,131 @@ module odtu_slice_tb;
     end
   endtask
 
+  // Transfers on the first edges after both reset pins rise together
+  // Asserts both pins, holds them low for 10 cycles and raises them together between two sys_clk
+  // rising edges (edge 0 and edge 1). Returns at the falling edge before edge 1.
+  task automatic both_pins_pulse();
+    @(negedge sys_clk);
+    #2.9 sys_rst_n = 1'b0;
+    ho_rst_n = 1'b0;
+    demap_position[0] = -1;
+    sys_wait(10);
+    @(posedge sys_clk);
+    #1.3 sys_rst_n = 1'b1;
+    ho_rst_n = 1'b1;
+    @(negedge sys_clk);
+  endtask
+
+  // One transfer with its address phase on rising edge `at_edge` after both pins rose, driven on the
+  // bus directly. Every data-phase cycle is read at the falling edge: w waits (hreadyout low, OKAY),
+  // e is the first ERROR cycle (hreadyout low, hresp high), o ends OKAY and E ends ERROR. An OKAY
+  // transfer must read w...wo and an ERROR one w...weE.
+  task automatic transfer_after_release(int at_edge, logic write, logic [11:0] address, logic [31:0] wdata,
+                                        logic [2:0] size, output string cycles, output logic [31:0] rdata);
+    logic taken;
+
+    both_pins_pulse();
+    repeat (at_edge - 1)
+      @(negedge sys_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    ahb_hsize = size;
+    ahb_hburst = 3'b000;
+    ahb_hprot = 4'b0011;
+    @(posedge sys_clk);
+    taken = ahb_hready;
+
+    cycles = "";
+    rdata = 'x;
+    @(negedge sys_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = write ? wdata : 32'hDEAD_BEEF;
+    if (!taken) begin
+      report_error($sformatf("edge %0d after both resets: hready low, the address phase could not be placed", at_edge));
+      return;
+    end
+    forever begin
+      if (ahb_hreadyout) begin
+        cycles = {cycles, ahb_hresp ? "E" : "o"};
+        rdata = ahb_hrdata;
+        break;
+      end
+      cycles = {cycles, ahb_hresp ? "e" : "w"};
+      if (cycles.len() > 20) begin
+        report_error($sformatf("edge %0d after both resets: data phase still open after 20 cycles", at_edge));
+        break;
+      end
+      @(negedge sys_clk);
+    end
+    @(negedge sys_clk);
+    ahb_hwdata = 32'hDEAD_BEEF;
+  endtask
+
+  // True if the data phase read w...w followed by `tail`
+  function automatic logic response_is(string cycles, string tail);
+    int waits = cycles.len() - tail.len();
+    if (waits < 0 || cycles.substr(waits, cycles.len() - 1) != tail)
+      return 1'b0;
+    for (int index = 0; index < waits; index++)
+      if (cycles[index] != "w")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // For each of edges 1 to 4 after both pins rise together, each from a fresh reset of both
+  // domains: a write is performed, reads return the reset value, and a transfer of another size
+  // gets the two-cycle ERROR response and has no effect. A data phase in the first cycle after the
+  // pins rise finds the slave in reset, so it must wait.
+  task automatic transfers_after_both_resets();
+    logic [2:0] wrong_size [4] = '{3'b000, 3'b001, 3'b011, 3'b100};
+    logic [11:0] read_address [2] = '{REG_ID, REG_TX_THRESHOLD};
+    logic [31:0] read_expected [2] = '{ID_VALUE, THRESHOLD_RESET};
+    string cycles;
+    logic [31:0] value;
+    logic [31:0] wvalue;
+
+    for (int at_edge = 1; at_edge <= 4; at_edge++) begin
+      // Write to SLOT_MAP, read back afterwards
+      wvalue = 32'h8C9D_0000 | 32'(at_edge << 8) | 32'(at_edge);
+      transfer_after_release(at_edge, 1'b1, REG_SLOT_MAP, wvalue, 3'b010, cycles, value);
+      note($sformatf("both resets released, write of SLOT_MAP on edge %0d: data phase %s", at_edge, cycles));
+      if (!response_is(cycles, "o"))
+        report_error($sformatf("write of SLOT_MAP on edge %0d after both resets: data phase %s, expected wait states and OKAY",
+                               at_edge, cycles));
+      if (at_edge == 1 && cycles.len() < 2)
+        report_error("write of SLOT_MAP on edge 1 after both resets ended without a wait state while the slave was in reset");
+      reg_expect(REG_SLOT_MAP, wvalue, 32'hFFFF_FFFF, $sformatf("SLOT_MAP written on edge %0d after both resets", at_edge));
+
+      // Reads of registers whose reset value is known and non-zero
+      for (int index = 0; index < 2; index++) begin
+        transfer_after_release(at_edge, 1'b0, read_address[index], '0, 3'b010, cycles, value);
+        note($sformatf("both resets released, read of %03h on edge %0d: data phase %s, %08h",
+                       read_address[index], at_edge, cycles, value));
+        if (!response_is(cycles, "o") || cycles.len() < 2)
+          report_error($sformatf("read of %03h on edge %0d after both resets: data phase %s, expected wait states and OKAY",
+                                 read_address[index], at_edge, cycles));
+        if (value !== read_expected[index])
+          report_error($sformatf("read of %03h on edge %0d after both resets returned %08h, expected %08h",
+                                 read_address[index], at_edge, value, read_expected[index]));
+      end
+
+      // A write of another size to SLOT_MAP: ERROR and no effect
+      transfer_after_release(at_edge, 1'b1, REG_SLOT_MAP, 32'h5A5A_5A5A, wrong_size[at_edge - 1], cycles, value);
+      note($sformatf("both resets released, write of size %03b on edge %0d: data phase %s", wrong_size[at_edge - 1], at_edge, cycles));
+      if (!response_is(cycles, "eE"))
+        report_error($sformatf("write of size %03b on edge %0d after both resets: data phase %s, expected the two-cycle ERROR",
+                               wrong_size[at_edge - 1], at_edge, cycles));
+      reg_expect(REG_SLOT_MAP, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("SLOT_MAP after a write of size %03b on edge %0d after both resets", wrong_size[at_edge - 1], at_edge));
+    end
+    wait_status(32'h0000_0F0F, 32'h0000_0001, 200, "leg A on and no channel after the last reset of both domains");
+  endtask
+
   task automatic test_resets();
     longint sent_before [CHANNELS];
     longint sent_in_reset [CHANNELS];
@@ -1895,6 +2020,10 @@ module odtu_slice_tb;
     reg_expect(REG_TX_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF, "TX_THRESHOLD after both resets");
     wait_status(32'h0000_0F0F, 32'h0000_0001, 200, "leg A on and no channel after both resets");
     sticky_expect('0, 32'h0000_FFFF, "STICKY after both resets");
+
+    // Both pins released together, a transfer on each of edges 1 to 4 after them
+    note("transfers on the first edges after both resets");
+    transfers_after_both_resets();
   endtask
 
   // Store overflow, underflow and a late source
