@@ -83,16 +83,28 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4``, clock ports included. Outpu
      - ``ho_clk_b``
      - 19.2 ns (40%)
      - 21.6 ns (45%)
-   * - ``scan_*`` in functional modes
-     - ``sys_clk`` and the HO clock
-     - 40% of each
-     - 40% of each
+   * - ``scan_in[2:0]``, ``scan_out[2:0]`` in functional modes
+     - ``sys_clk``
+     - 4.8 ns (40%)
+     - 4.8 ns (40%)
+   * - ``scan_en``, ``scan_mode`` in functional modes
+     - ``sys_clk``
+     - 4.8 ns (40%)
+     -
+   * - ``scan_in[7:3]``, ``scan_out[7:3]`` in ``mode10g``
+     - ``ho_clk_a``
+     - 4.8 ns (40%)
+     - 4.8 ns (40%)
+   * - ``scan_in[7:3]``, ``scan_out[7:3]`` in ``mode2g5``
+     - ``ho_clk_b``
+     - 19.2 ns (40%)
+     - 19.2 ns (40%)
    * - every port in ``shift``
      - ``scan_clk``
      - 16.0 ns (40%)
      - 16.0 ns (40%)
 
-Every minimum delay is 0.0 ns, so each port keeps its hold check. A scan chain runs on either tree, and a scan port is budgeted against both clocks in the functional modes. The reset pins have no port delay, as they are asynchronous (see below).
+Every minimum delay is 0.0 ns, so each port keeps its hold check. Chains 0 to 2 run on the sys tree and chains 3 to 7 on the HO tree, so in the functional modes the ports of each chain are budgeted against the clock of its own tree. Only sign-off times the scan ports in the functional modes, and it holds ``scan_en`` and ``scan_mode`` by case analysis. The layout flow drops the paths from ``scan_en``, ``scan_mode`` and ``scan_in`` and those to ``scan_out``. The reset pins have no port delay, as they are asynchronous (see below).
 
 Limits and variation
 --------------------
@@ -109,11 +121,8 @@ Each exception in the files has its reason in a comment right above it. This sec
 HO clock mux leg enables (``mode10g``, ``mode2g5``)
   Case analysis on the enable input (``B``) of the two AND gates in ``u_ho_clock_mux``. In ``mode10g`` leg A's gate is held at 1 and leg B's at 0, and in ``mode2g5`` the reverse. Only one clock then reaches the OR gate and the HO tree, and the HO registers are timed by ``ho_clk_a`` or ``ho_clk_b`` directly. The leg registers keep their own clocks. A software switch between the modes resets the channels, as *Interface of the ODTU slice*, section HO clock mux, requires, so no functional path spans a switch.
 
-``scan_mode`` held at 0 (``mode10g``, ``mode2g5``)
-  Selects the functional clock at both scan clock muxes and lets every internal reset act, as in functional use.
-
-``scan_en`` held at 0 (``mode10g``, ``mode2g5``, sign-off only)
-  Functional use keeps it low. The hold is applied only when sign-off reads the file (it sets ``SIGNOFF_MODE``). The layout flow leaves ``scan_en`` free with its port budget, so that the scan inputs and the test enables of the clock gates are repaired against the functional clocks, which are tighter than ``scan_clk``.
+``scan_mode`` and ``scan_en`` held at 0 (``mode10g``, ``mode2g5``, sign-off only)
+  ``scan_mode`` low selects the functional clock at both scan clock muxes and lets every internal reset act, and functional use keeps ``scan_en`` low. The holds are applied only when sign-off reads the file (it sets ``SIGNOFF_MODE``). The layout flow leaves both free. With ``scan_en`` free, the scan paths between flops get their hold repair against the functional clocks. With ``scan_mode`` free, design repair buffers its fan-out into the reset hold-offs and the clock muxes, whereas a constant net would be left unbuffered.
 
 ``scan_mode`` and ``scan_en`` held at 1 (``shift``)
   ``scan_mode`` selects ``scan_clk`` at both roots and holds every internal reset inactive behind its synchronizer. ``scan_en`` opens every clock gate and selects the scan input of every scan flop.

@@ -3,7 +3,7 @@ Integration notes for the ODTU slice
 
 The chip carries four copies of ``odtu_slice``, one per line port. Each copy is a hardened block of 2916.86 x 2083.52 um (*ODTU slice*, section Status, from the floorplan check of route-9's placement) with eight SRAMs, its own clock roots and a keep-out for the chip's process monitor in its south-east corner. It faces its line framer on the east edge, the switch fabric on the west edge and the AHB bus and the test controller on the north edge. The port behaviour is specified in *Interface of the ODTU slice*, the structure in *ODTU slice design plan* and the constraints in *ODTU slice timing constraints*.
 
-The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The views in hand now are those of eco-17a, eight ECO rounds on route-9, built from RTL 78b5786. Sign-off passes on eco-17a (SIGNOFF PASS, run signoff-10); the targets that the project's own checks miss, and the open items that concern the chip, are listed at the end.
+The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The current database is flow-14's second ECO round, eco2, on which sign-off passes. Its figures are given under Current database, and the targets that the project's own checks miss and the open items that concern the chip are listed under Open items.
 
 Clocks and modes
 ----------------
@@ -40,14 +40,14 @@ Clocks and modes
 
 The block has three modes. ``mode10g`` and ``mode2g5`` are functional and are chosen by software through ``CONTROL.MODE``, which passes ``ho_clk_a`` or ``ho_clk_b`` to the HO tree. ``shift`` is scan shift, with ``scan_mode`` and ``scan_en`` high and ``scan_clk`` at both roots. The periods and the setup uncertainties (2.5% of each period) are those of *ODTU slice timing constraints*, section Clocks. The SDCs declare every clock with a 50% waveform.
 
-Each root is two NAND levels in the current RTL. The sys root is a ``nand2b_4`` for ``sys_clk`` and a ``nand2_4`` for ``scan_clk`` into a ``nand2_8`` (``u_sys_clock_root/u_cell``). The HO root is the mux's own output stage. Each leg is a ``nand3b_4`` of its clock and its enable, blocked by ``scan_mode``, a ``nand2_4`` takes ``scan_clk`` in ``scan_mode``, and a ``nand3_4`` merges the three (``u_ho_clock_mux/u_merge``). The mode constraints hold the legs by case analysis on the enable pins ``u_gate_a/B`` and ``u_gate_b/B``. Route-7 and its views predate this RTL. There the HO root was an ``and2_4`` and ``or2_4`` mux followed by a ``mux2_8`` scan mux (``u_ho_clock_root``), so cell names in the delivered netlist differ from the RTL.
+Each root is two NAND levels in the current RTL. The sys root is a ``nand2b_4`` for ``sys_clk`` and a ``nand2_4`` for ``scan_clk`` into a ``nand2_8`` (``u_sys_clock_root/u_cell``). The HO root is the mux's own output stage. Each leg is a ``nand3b_4`` of its clock and its enable, blocked by ``scan_mode``, a ``nand2_4`` takes ``scan_clk`` in ``scan_mode``, and a ``nand3_4`` merges the three (``u_ho_clock_mux/u_merge``). The mode constraints hold the legs by case analysis on the enable pins ``u_gate_a/B`` and ``u_gate_b/B``.
 
 The chip must provide the following (*Interface of the ODTU slice*, sections Ports and HO clock mux).
 
-- ``sys_clk`` at 83.33 MHz, asynchronous to both HO clocks. It must run whenever ``CONTROL.MODE`` changes, because the mux's sequencer and its dead-leg detection run on it.
+- ``sys_clk`` at 83.33 MHz, asynchronous to both HO clocks. It must run whenever ``CONTROL.MODE`` changes, because the mux's sequencer and its dead-leg detection run on it. It may stop only while low, and while it is stopped the counters and ``STICKY`` may miss HO events (*Interface of the ODTU slice*, section Registers).
 - ``ho_clk_a`` at 83.33 MHz and ``ho_clk_b`` at 20.83 MHz from the framer. Both may run at once, and either may stop, high or low. The block selects one with its own glitch-free mux, so the chip needs no clock mux of its own for them.
 - ``scan_clk`` at 25 MHz in test. In functional use ``scan_mode`` is held low, which blocks ``scan_clk`` at both roots, and ``scan_en`` is held low.
-- Clock phases as close to 50% as the source allows. *Interface of the ODTU slice*, section HO clock mux, asks that no HO clock phase inside the block be shorter than 6.0 ns, the high phase of ``ho_clk_a``. The run *HO clock switchover on the routed netlist with sign-off delays* found that the HO clock path of route-7 delays the falling edge more than the rising one (456 ps more at ss), so a 6.0 ns low phase at the pin becomes 5,544 ps at the root at ss and 5,888 ps at ff. Any duty-cycle error of the chip's ``ho_clk_a`` adds to that. The NAND roots of the current RTL have not been simulated with delays.
+- Clock phases as close to 50% as the source allows. *Interface of the ODTU slice*, section HO clock mux, asks that no HO clock phase inside the block be shorter than 6.0 ns, the high phase of ``ho_clk_a``. The HO clock path delays one edge more than the other, so the switchover simulation of the current database's netlist with sign-off delays finds steady 10G phases shorter than that at the root and at every clock pin probed (see Current database). Any duty-cycle error of the chip's ``ho_clk_a`` adds to that.
 
 The block's port budgets count from the mean clock arrival at its own registers, not from the clock pin (*ODTU slice timing constraints*, section Ports). The chip tree that clocks the framer and the fabric must therefore be balanced against the block's insertion delay, which the timing models carry as clock latency (see Hand-off views for their limits). The insertion delay is above the 3.5 ns that the plan set as target, and it is one of the open items.
 
@@ -85,9 +85,7 @@ Both reset pins are active low, asserted asynchronously and released through syn
 
 The reset of both domains is asserted only while both pins are low, and it ends when either pin rises. At power-on the chip therefore asserts both pins together, and so does any chip reset that must return the block to its reset state. The interface sets no order for their release. ``sys_clk`` and ``ho_clk_a`` must run for the block to leave reset, since after both resets the mux turns on leg A (``CONTROL.MODE`` is 0).
 
-An AHB access in the first cycle after ``sys_rst_n`` alone rises waits with ``hreadyout`` low and is then performed. After a reset of both domains this does not hold. The slave's address-phase state stays cleared until the block leaves that reset, two ``sys_clk`` edges after the pins rise. The bench of *HO clock switchover on the routed netlist with sign-off delays* (section Bench changes) lost its first read that way and now waits two edges, and the chip's boot code should do the same.
-
-In ``scan_mode`` every internal reset is held inactive, so the reset pins have no effect in test.
+In ``scan_mode`` every internal reset is held inactive. A reset pin pulsed in ``scan_mode`` acts when ``scan_mode`` falls, unless ``scan_clk`` has run two cycles since the pin rose. For the legs of the HO clock mux after a pulse of both pins, the cycles that count are those of ``ho_clk_a`` and ``ho_clk_b`` (*Interface of the ODTU slice*, section Ports).
 
 Framer side and the PSI
 -----------------------
@@ -110,13 +108,13 @@ Supply pins and IR drop
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``, and the SRAMs' ``vccd1`` and ``vssd1`` join them. The grid has met1 rails on the cell rows, met4 stripes running north and met5 stripes running east. The met5 stripes are 1.6 um wide every 27.2 um per net (*ODTU slice design plan*, section Power grid). The met5 stripes reach the die edge and are the block's supply pins in the LEF. Signals use met1 to met4 only.
 
-The chip grid feeds the block at the ends of the met5 stripes, and sign-off places each feed point 0.8 um inside the die. Every stripe is fed at its west end, and the stripes above the keep-out also at their east end. The feed points in the sign-off configuration (``[power]``) are 76 west and 57 east for ``VDD``, 77 west and 58 east for ``VSS``. They follow the floorplan and are written again by ``make power-sources`` from the final database.
+The chip grid feeds the block at the ends of the met5 stripes, and sign-off places each feed point 0.8 um inside the die. Every stripe is fed at its west end, and the stripes above the keep-out also at their east end. The feed points in the sign-off configuration (``[power]``) are 76 west and 57 east for each net. They follow the floorplan and are written again by ``make power-sources`` from the final database.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 35
 
-   * - Assumption or result
+   * - Assumption
      - Value
      - Source
    * - Static IR drop limit per rail, inside the block
@@ -125,11 +123,8 @@ The chip grid feeds the block at the ends of the met5 stripes, and sign-off plac
    * - Power assumed for each SRAM
      - 6 mW
      - same, under ``power``
-   * - Worst drop on ``VDD``
-     - 0.57% at 187 mW, 133 feed points
-     - *Whole sign-off run of route-7*, section Tool report
 
-Sign-off feeds each net at these points and measures the drop from them, so the block's 3% counts from the stripe ends. The chip's own grid drop up to those ends comes on top, since the drops of the levels add (*ODTU slice design plan*, section Power grid). The chip's budget for the rails at the block's edges is therefore its total limit less the block's 3%. The chip's total is not given in this repository. The 6 mW per SRAM rests on the typical view alone, which has no slow-corner data.
+Sign-off feeds each net at these points and measures the drop from them, so the block's 3% counts from the stripe ends. The chip's own grid drop up to those ends comes on top, since the drops of the levels add (*ODTU slice design plan*, section Power grid). The chip's budget for the rails at the block's edges is therefore its total limit less the block's 3%. The chip's total is not given in this repository. The worst drop that sign-off measures is given under Current database. The 6 mW per SRAM rests on the typical view alone, which has no slow-corner data.
 
 Scan chains
 -----------
@@ -138,32 +133,27 @@ The flow swaps every flop on the two trees for a scan flop and stitches eight ch
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 24 18
+   :widths: 12 12 24
 
    * - Chain
      - Tree
      - Ports
-     - Flops
    * - 0
      - sys
      - ``scan_in[0]``, ``scan_out[0]``
-     - 565
    * - 1
      - sys
      - ``scan_in[1]``, ``scan_out[1]``
-     - 566
    * - 2
      - sys
      - ``scan_in[2]``, ``scan_out[2]``
-     - 565
    * - 3 to 7
      - HO
      - ``scan_in[7:3]``, ``scan_out[7:3]``
-     - 797, 797, 797, 798, 797
 
-The lengths are those of *Placement after the AHB read wait state* (RTL efa56b8), the last run record that lists each chain. For RTL 604ea9b the floorplan check of place-9 gives 565 to 798 flops a chain (*ODTU slice*, section Status), and the scan shift simulation of route-7 passed through all eight chains with no error (*Routed database of RTL 604ea9b*, section Tool report). The flow writes the chain order beside its database as ``scan_chains.txt``, one flop a line with chain, position, instance and tree. ``make handoff`` does not copy it, and the test team needs it.
+The chain lengths are given under Current database. The flow writes the chain order beside its database as ``scan_chains.txt``, one flop a line with chain, position, instance and tree. ``make handoff`` does not copy it, and the test team needs it.
 
-In shift, ``scan_mode`` and ``scan_en`` are held high, ``scan_clk`` drives both roots and every clock gate is open. ``scan_mode`` is static. The flow delays the earlier of the two ``scan_clk`` feeds so that both trees arrive together in shift, yet on route-7 the HO tree still arrives about 1 ns after the sys tree (*Routed database of RTL 604ea9b*, section What was learned). Every port is budgeted at 40% of the ``scan_clk`` period in ``shift``. The constraints time shift only, and no mode times capture with ``scan_en`` low in ``scan_mode``.
+In shift, ``scan_mode`` and ``scan_en`` are held high, ``scan_clk`` drives both roots and every clock gate is open. ``scan_mode`` is static. The flow delays the earlier of the two ``scan_clk`` feeds so that both trees arrive together in shift. The insertion delay that remains on each tree is given under Current database. Every port is budgeted at 40% of the ``scan_clk`` period in ``shift``. The constraints time shift only, and no mode times capture with ``scan_en`` low in ``scan_mode``.
 
 SRAM macros
 -----------
@@ -262,10 +252,10 @@ Hand-off views
    * - ``odtu_slice.pins``, ``odtu_slice_pins.tcl``
      - pin order as a table and as ``place_pin`` commands
 
-On eco-17a the layout check and the top check pass, the SPEFs equal sign-off's extraction and every late arc of the models lies within 0.011 ns of the routed database (run handoff-4 in ``runs/runs.csv``; the method is in *Hand-off views of route-7*, section Checks). The views of eco-17a are listed with their SHA-256 sums in the release candidate record ``runs/release-1.0-rc1.rst``. The chip top must allow for the following.
+On the current database ``make handoff-check`` passes. The layout check and the top checks pass, both SPEFs equal sign-off's extraction line for line, every late arc of the models and every arc of the early views lies within 0.02 ns of the routed database, and OpenSTA reads each early view with ``-min`` (the method is in *Hand-off views of route-7*, section Checks). The views of the earlier database eco-17a, which also passed sign-off, are listed with their SHA-256 sums in *Release 1.0-rc1*. The chip top must allow for the following.
 
-- Each model has one clock-to-output arc per pin, the latest path. On eco-17a the earliest paths to ``ahb_hreadyout`` and ``ahb_hresp`` were up to 0.749 ns (ss) and 0.258 ns (ff) shorter, and in ``shift`` at ss those to ``ho_tx_data`` and ``scan_out`` up to 0.021 ns. The chip must therefore time hold on the early views, as described under Early timing view. The views of eco-17a have none.
-- The models carry clock latency as ``max_clock_tree_path`` of 4.92 ns and ``min_clock_tree_path`` of 0.64 ns on ``ho_clk_a`` in ``mode10g`` at ss (4.37 and 3.90 ns on ``sys_clk``). The minimum on ``ho_clk_a`` is taken to be the leg registers of the HO clock mux beside the pin, but the latencies were not checked, and a chip tree balanced on the minimum would be wrong.
+- Each model has one clock-to-output arc per pin, the latest path. Where the earliest path is shorter, the early view carries it (see Current database), so the chip must time hold on the early views, as described under Early timing view.
+- The models carry clock latency as ``max_clock_tree_path`` and ``min_clock_tree_path``. The minimum on ``ho_clk_a`` is taken to be that of the leg registers of the HO clock mux beside the pin (0.64 ns against a maximum of 4.92 ns in ``mode10g`` at ss on eco-17a). The latencies were not checked, and a chip tree balanced on the minimum would be wrong.
 - The setup and hold arcs are single values with no slew axis, so a slow input edge at the chip top is not seen.
 - The models leave the driving cells and the derates to the chip top, and the chip top's own derates on the models were not compared with sign-off's derated slacks.
 - There is no model at the typical corner.
@@ -290,7 +280,7 @@ Setup then takes the late arc and hold the early one. Two mistakes go unnoticed 
 
 ``make handoff-check-timing`` compares each early view with the earliest paths of the routed database, within the same 0.02 ns, as it compares each model with the latest ones. ``make handoff-check-early-read`` reads the views as above into OpenROAD's OpenSTA and checks that setup takes the late arc and hold the early one. It does this first on a small top whose block has views of its own, and then for each mode and corner on a top that captures every moved pin of ``odtu_slice`` in a register.
 
-The figures below come from ``make handoff`` on the routed database of flow-11 before its ECO rounds (``base``, in ``runs/runs.csv``), and will be replaced by those of the release run. In every mode and corner the early views moved the arcs of ``ahb_hreadyout`` and ``ahb_hresp`` and no other, 4 of 604 clock-to-output arcs each. The times count from the clock's edge at the block's pin (``sys_clk`` in the functional modes and ``scan_clk`` in ``shift``) at the SDC's load of 15 fF and the pin's own capacitance, so they hold the block's insertion delay. ``mode10g`` and ``mode2g5`` gave the same figures.
+As an example, the table gives the arcs that ``make handoff`` wrote on an earlier database, flow-11 before its ECO rounds (``base`` in ``runs/runs.csv``). There the early views moved the arcs of ``ahb_hreadyout`` and ``ahb_hresp`` and no other in every mode and corner, 4 of 604 clock-to-output arcs each. The times count from the clock's edge at the block's pin (``sys_clk`` in the functional modes and ``scan_clk`` in ``shift``) at the SDC's load of 15 fF and the pin's own capacitance, so they hold the block's insertion delay. ``mode10g`` and ``mode2g5`` gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -346,12 +336,51 @@ On the same database every late arc of the models lies within 0.011 ns of the ro
 
 The early view has limits of its own. A moved table keeps the late path's slope along the load, and its output transitions are those of the late path, so away from the SDC's load (15 fF on the AHB outputs) the early delay is an estimate. The chip's hold margin on these pins should allow for that.
 
+Current database
+----------------
+
+The views and figures in these notes are those of eco2, the second ECO round of *make signoff at placement density 0.40 (flow-14)*, at commit c814928. Sign-off passes on it (SIGNOFF PASS, run signoff-14). Setup and hold are met in every mode at ss, tt and ff, and no pin is over the slew or capacitance limit. The runs are listed in ``runs/runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Result
+     - Value
+     - Run
+   * - Worst setup and hold slack
+     - +0.193 ns and +0.050 ns
+     - signoff-14
+   * - Static IR drop, worst rail
+     - 0.592% at 190.0 mW
+     - signoff-14
+   * - Insertion delay at ss, ``mode10g``
+     - 4.47 ns sys, 5.44 ns HO
+     - clock-flow14
+   * - Insertion delay at ss, ``shift``
+     - 6.81 ns sys, 6.66 ns HO
+     - clock-flow14
+   * - Skew at ss
+     - 0.508 ns sys, 0.600 ns HO
+     - clock-flow14
+   * - Shortest steady 10G phase of the HO clock, netlist switchover
+     - 5,936 ps at the root and 5,724 ps at a receive SRAM at ss, 5,990 ps at the root at ff
+     - owncheck-flow14
+   * - Early arcs shorter than the model's late arc
+     - ``ahb_hreadyout`` and ``ahb_hresp`` in ``mode10g`` and ``mode2g5``, up to 0.68 ns at ss and 0.24 ns at ff, and 590 arcs in ``shift``, up to 0.69 ns at ss
+     - handoff-flow14-eco2
+   * - Scan chain lengths, chains 0 to 7
+     - 566, 566, 565, 793, 793, 793, 793 and 792 flops, shifted with no error
+     - owncheck-flow14
+
 Open items
 ----------
 
-The current figures stand in the status table of *ODTU slice*, section Status, with their runs, and in ``signoff/pending``. On eco-17a sign-off passes: setup and hold are met in every mode at ss, tt and ff, the ``lo_rx_data`` outputs within their 6.0 ns budget, and no pin is over the slew or capacitance limit. The items that concern integration are these, with eco-17a's figures.
+Every target stands with its run in the status table of *ODTU slice*, section Status, and in ``signoff/pending``. The items that concern integration are these.
 
-- Insertion delay on both trees is above the 3.5 ns target (4.66 ns sys and 5.29 ns HO on eco-17a), so the chip tree has more latency to match than the plan assumed.
-- The HO tree's skew (0.70 ns) misses the plan's 0.6 ns; the sys tree (0.48 ns), the port skew and the clock slew at tt pass.
-- The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path (5,937 ps at the root at ss on eco-17a), with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
+- The views are built from RTL 78b5786. The AHB slave's address-phase handling and the HO clock mux of the current RTL are not in them.
+- Insertion delay on both trees is above the 3.5 ns target, so the chip tree has more latency to match than the plan assumed.
+- The HO tree's skew misses the plan's 0.6 ns in ``mode10g`` and ``shift`` as the check reads it. The sys tree's skew, the port skew and the clock slew pass.
+- The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path, with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
+- The switchover run's gated flop probe lies in channel 3, which 2.5G mode does not use, so the six 2.5G scenarios with a reset report an error for it at ss.
 - The chain order file is not among the hand-off views, and capture in ``scan_mode`` is not constrained.

@@ -94,7 +94,7 @@ Ports
    * - ``scan_mode``
      - in
      - static
-     - Test mode. Selects ``scan_clk`` at both clock roots and holds every internal reset inactive.
+     - Test mode. Selects ``scan_clk`` at both clock roots and holds every internal reset inactive. A reset pin pulsed in ``scan_mode`` acts when ``scan_mode`` falls, unless ``scan_clk`` has run two cycles since the pin rose. For the legs of the HO clock mux after a pulse of both pins, the cycles that count are those of ``ho_clk_a`` and ``ho_clk_b``.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - ``scan_clk``
@@ -125,14 +125,14 @@ The slot multiframe is 8 frames in 10G mode and 2 in 2.5G mode. A frame's number
      - a data byte when JC is 01, else 0x00
    * - PJO1
      - word 1 of row 4, the slot's lowest lane
-     - a data byte unless JC is 11 or (2.5G) 10
+     - a data byte unless JC is 11 or (2.5G) 10, else 0x00
    * - PJO2
      - word 1 of row 4, the slot's second-lowest lane
-     - a data byte unless JC is 10 in 2.5G mode
+     - a data byte unless JC is 10 in 2.5G mode, else 0x00
 
 In word 0 every other lane, and lane 15 in the frames of a slot that has no active channel, is sent as 0x00. Columns 1 to 14 are the framer's. Column 15 (lane 14) is also sent as 0x00: the payload structure identifier in it, whose multiplex structure must match the slot map, is inserted by the framer.
 
-The mapper sends JC 00 (no justification), 01 (negative: NJO carries data) or 11 (positive: PJO1 carries none), never 10. The demapper votes each JC bit two of three over JC1 to JC3:
+The mapper sends JC 00 (no justification), 01 (negative: NJO carries data) or 11 (positive: PJO1 carries none), never 10. On receive, bits 7:2 of JC are ignored, and the demapper votes each of bits 1:0 two of three over JC1 to JC3:
 
 .. list-table::
    :header-rows: 1
@@ -167,16 +167,18 @@ Transmit
 
 A word on ``lo_tx_data`` with its ``lo_tx_valid`` bit high is written to the channel's transmit store when the channel is active, out of reset on both sides of the store and the store is not full. Otherwise it is dropped. A drop of an active channel's word is counted in ``LO_TX_DROP`` and sets ``STICKY.TX_DROP``. The word of an inactive channel is ignored and not counted.
 
-The fill of a channel is the number of bytes in its transmit store (both stores of a gang), as seen on the HO side. A channel starts when its fill reaches the start level, (``LOW`` + ``HIGH``) / 2 rounded down, and from then on its data lanes carry its byte stream. Until it starts, and after an underflow, the data lanes carry 0x00 and the channel's justification decisions are 00. An underflow is a data lane that the store cannot serve. It sets ``STICKY.TX_UNDERFLOW`` and returns the channel to the waiting state, so it starts again at the start level.
+The fill of a channel is the number of bytes in its transmit store (both stores of a gang), as seen on the HO side. The mapper also holds up to 32 bytes (channels 0 and 2, ganged or not) or 16 bytes (channels 1 and 3) read ahead of the channel's data lanes. They are in neither the store nor the fill, so a waiting channel takes up to 520, 516 or, as a gang, 1,032 LO words before it drops one.
 
-For each frame that belongs to a slot of a started channel, the mapper takes the fill once before row 1 of that frame and decides the JC sent in it: 11 if the fill is below ``LOW``, 01 if it is above ``HIGH``, else 00. ``TX_PJ`` and ``TX_NJ`` count the decisions 11 and 01. A channel on two slots therefore has two opportunities in each multiframe of 8 frames, about 65.7 ppm of range.
+A channel starts when its fill reaches the start level, (``LOW`` + ``HIGH``) / 2 rounded down, and from then on its data lanes carry its byte stream. Until it starts, and after an underflow, the data lanes carry 0x00 and the channel's justification decisions are 00. An underflow is a data lane that the store cannot serve, and every data lane of that word is 0x00. It sets ``STICKY.TX_UNDERFLOW`` and returns the channel to the waiting state, so it starts again at the start level. The bytes already read for that word go out first when the channel starts again.
 
-The framer gives ``ho_tx_fs`` for one cycle per frame with ``ho_tx_mfas``. If ``ho_tx_fs`` is sampled high at HO edge *n*, word 0 of row 1 is on ``ho_tx_data`` when it is sampled at edge *n* + 8. Between frame starts the block runs on with 956-cycle frames and counts the frame number on. An ``ho_tx_fs`` that comes on a frame boundary of the running count (a whole number of frames after the last one, so a missing frame start changes nothing) sets ``STATUS.TX_LOCK``. One that comes elsewhere re-aligns the frame at once, clears ``TX_LOCK`` and, if it was set, sets ``STICKY.TX_FRAME``. The first frame start after an HO reset aligns the frame without setting ``TX_LOCK``, which the second one sets. Before the first frame start after an HO reset, ``ho_tx_data`` is zero.
+For each frame that belongs to a slot of a started channel, the mapper takes the fill once before row 1 of that frame and decides the JC sent in it: 11 if the fill is below ``LOW``, else 01 if it is above ``HIGH``, else 00. ``TX_PJ`` and ``TX_NJ`` count the decisions 11 and 01. A channel on two slots therefore has two opportunities in each multiframe of 8 frames, about 65.7 ppm of range.
+
+The framer gives ``ho_tx_fs`` for one cycle per frame with ``ho_tx_mfas``. If ``ho_tx_fs`` is sampled high at HO edge *n*, word 0 of row 1 is on ``ho_tx_data`` when it is sampled at edge *n* + 8. Between frame starts the block runs on with 956-cycle frames and counts the frame number on. An ``ho_tx_fs`` that comes on a frame boundary of the running count (a whole number of frames after the last one, so a missing frame start changes nothing) sets ``STATUS.TX_LOCK``. One that comes elsewhere re-aligns the frame at once, clears ``TX_LOCK`` and, if it was set, sets ``STICKY.TX_FRAME``. A frame start is taken from the third HO edge after ``ho_rst_n`` rises, counting only edges that the HO clock mux passes. The first one after an HO reset aligns the frame without setting ``TX_LOCK``, which the second one sets. Before the first frame start after an HO reset, ``ho_tx_data`` is zero.
 
 Receive
 -------
 
-``ho_rx_fs`` marks word 0 of row 1 on ``ho_rx_data`` in the same cycle, with ``ho_rx_mfas``. The receive frame counter and ``STATUS.RX_LOCK`` follow the same rules as on transmit (``STICKY.RX_FRAME``). Nothing is extracted before the first ``ho_rx_fs`` after an HO reset.
+``ho_rx_fs`` marks word 0 of row 1 on ``ho_rx_data`` in the same cycle, with ``ho_rx_mfas``. The receive frame counter and ``STATUS.RX_LOCK`` follow the same rules as on transmit (``STICKY.RX_FRAME``), and ``ho_rx_fs`` too is taken from the third HO edge after ``ho_rst_n`` rises. Nothing is extracted before the first ``ho_rx_fs`` after an HO reset.
 
 For each active channel the demultiplexer takes the bytes of its data lanes, in order, and packs them into words: 32-bit words in 10G mode and pairs of words in 2.5G mode, the first byte in bits 31:24 of the first word. Each complete word is written to the receive store, or dropped with ``STICKY.RX_OVERFLOW`` if the store is full. The voted JC is counted as in the table of registers.
 
@@ -196,7 +198,7 @@ To change the mode, software sets ``CH_RESET`` for every channel, writes ``CONTR
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers, so the logic leaves reset two clock edges after the pin rises. The AHB slave is the exception: its reset follows the pin two edges late in both directions, as described under AHB-Lite slave. ``CH_RESET`` and the reset pins reach both sides of each store through synchronizers in both domains, and a side accepts nothing until the other side is also out of reset.
+Both resets are asserted asynchronously and released through synchronizers, so the logic leaves reset two clock edges after the pin rises. The AHB slave's reset is timed differently, as described under AHB-Lite slave. ``CH_RESET`` and the reset pins reach both sides of each store through synchronizers in both domains, and a side accepts nothing until the other side is also out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,7 @@ Both resets are asserted asynchronously and released through synchronizers, so t
    * - both
      - Resets everything, the configuration and the HO clock mux too.
    * - ``CH_RESET[c]``
-     - While set, resets channel *c*'s logic and both sides of the stores it uses. Its lanes on ``ho_tx_data`` are 0x00 with JC 00, ``lo_rx_valid[c]`` is low, and its LO transmit words are dropped and counted.
+     - While set, resets channel *c*'s logic and both sides of the stores it uses. Its lanes on ``ho_tx_data`` are 0x00 with JC 00, ``lo_rx_valid[c]`` is low, and its LO transmit words are dropped and counted. It acts when it is set for one ``sys_clk`` cycle or longer. The receive justification counts of an opportunity (JC1 to row 4) that the reset overlaps, or that begins less than one row after the reset ends, are not defined.
 
 When a channel becomes inactive (``CH_ENABLE`` cleared or a mode in which it is unused), ``lo_rx_valid`` goes low and its stores are deselected within two cycles of each domain. Only then are its clocks gated. Software enables a channel with its ``CH_RESET`` bit set and then clears the bit.
 
@@ -220,7 +222,11 @@ AHB-Lite slave
 
 Transfers are 32 bits wide (``hsize`` = 010). A write takes no wait state. A read takes exactly one: in the first cycle of its data phase ``hreadyout`` is low while the register word is taken, and the data is on ``hrdata`` in the second, so ``hrdata`` comes straight from a register. A read returns its register as it stands at the end of that first cycle, after any write before it, and a counter is cleared at that edge. ``haddr[1:0]``, ``hburst`` and ``hprot`` are ignored. A transfer of another size gets a two-cycle ERROR response and has no effect. An unmapped address reads as zero and ignores writes. ``htrans`` BUSY is treated as IDLE.
 
-An address phase is taken whenever ``hsel``, ``hready`` and ``htrans[1]`` are high, also while the slave's reset is still asserted inside the block. If the slave is in reset in the data phase, ``hreadyout`` stays low until the reset ends, and the transfer is then performed. The synchronizer of ``sys_rst_n`` asserts the slave's reset two edges after the pin falls, so a transfer whose data phase is open then completes normally. Writes to ``CONTROL``, ``SLOT_MAP`` and ``TX_THRESHOLD`` are only ever performed on a clock edge, so a reset that arrives during a write can't corrupt them.
+An address phase is taken at every edge at which ``hsel``, ``hready`` and ``htrans[1]`` are high, also while the slave is in reset. If the slave is in reset in the data phase, ``hreadyout`` stays low until the reset ends, and the transfer is then performed. This holds for an address phase at any edge after the reset pins rise, the first included, after ``sys_rst_n`` alone and after a reset of both domains.
+
+A 32-bit transfer whose address phase comes while both reset pins are low ends after two wait states with an OKAY response and has no effect, and a read returns 0. A transfer still open when both pins fall ends the same way, after at most two wait states.
+
+After ``sys_rst_n`` alone, the slave's reset follows the pin two ``sys_clk`` edges late in both directions, so a transfer whose data phase is open when the pin falls completes normally. Writes to ``CONTROL``, ``SLOT_MAP`` and ``TX_THRESHOLD`` are only ever performed on a clock edge, so ``sys_rst_n`` falling during a write can't corrupt them. After a reset of both domains, the slave's reset is asserted at once and ends four edges after ``sys_rst_n`` rises, or fewer if ``ho_rst_n`` rose earlier.
 
 Registers
 ---------
@@ -280,13 +286,15 @@ Registers
    * - 0x114 + 0x20 *c*
      - ``RX_JC_CORRECTED``
      - RC
-     - Opportunities whose three JC copies were not all equal
+     - Opportunities whose three JC copies differ in bits 1:0
    * - 0x118 + 0x20 *c*
      - ``LO_TX_DROP``
      - RC
      - Dropped LO transmit words of an active channel
 
-Counters are 16 bits, saturate at 0xFFFF and clear when read. Events from the HO domain reach them a few ``sys_clk`` cycles after they happen. ``STATUS`` bits from the HO domain are synchronized to ``sys_clk``. ``CONTROL``, ``SLOT_MAP`` and ``TX_THRESHOLD`` reach the HO domain through a handshake, as a whole, within 4 ``sys_clk`` and 4 HO cycles.
+Bits outside the fields read as 0 and are ignored, except bit 2 of each ``SLOT_MAP`` entry, which reads back as written and has no effect.
+
+Counters are 16 bits, saturate at 0xFFFF and clear when read. Events from the HO domain reach them a few ``sys_clk`` cycles after they happen. ``sys_clk`` may stop only while low. While it is stopped, the counters and ``STICKY`` may miss HO events. ``STATUS`` bits from the HO domain are synchronized to ``sys_clk``. ``CONTROL``, ``SLOT_MAP`` and ``TX_THRESHOLD`` reach the HO domain through a handshake, as a whole, within 4 ``sys_clk`` and 4 HO cycles.
 
 Requests that meet
 ------------------
@@ -311,7 +319,7 @@ Requests that meet
      - The write side sees the read pointer a few cycles late, so the word is dropped and counted. No word is ever overwritten.
    * - A transmit store is read empty
      - Underflow as described under Transmit.
-   * - An AHB address phase in the first cycle after ``sys_rst_n`` rises
+   * - An AHB address phase in the first cycle after ``sys_rst_n`` rises, alone or with ``ho_rst_n``
      - The transfer waits with ``hreadyout`` low and is performed when the slave leaves reset.
    * - ``ho_rst_n`` falls in the cycle after a misplaced frame start
      - The frame event may be lost, so ``STICKY.RX_FRAME`` or ``TX_FRAME`` may stay clear. The HO reset restarts the framing anyway.

@@ -173,9 +173,10 @@ Resets
 
 ``sys_rst_n`` and ``ho_rst_n`` are asserted asynchronously and released through a reset synchronizer in each domain, so the logic leaves reset two edges after the pin rises. What a reset of each domain alone does is specified in *ODTU slice interface*, section Resets. The following structure gives that behaviour.
 
-- Mode, slot map, channel enables and resets, and thresholds are cleared only when both resets are asserted. So are the HO clock mux's leg registers and the AHB slave's address-phase registers. A reset of one domain alone therefore leaves the HO clock and the slot map unchanged under live traffic.
-- The AHB slave's own reset is a plain two-flop synchronized copy of ``sys_rst_n``. It asserts two edges after the pin falls, so a configuration write happens only on a clock edge and a reset during a write cannot corrupt the configuration that must survive it.
-- The slave takes an address phase even while its synchronized reset is still asserted. It holds ``hreadyout`` low until the reset ends and then performs the transfer, so an access in the first cycle after ``sys_rst_n`` rises is not lost.
+- Mode, slot map, channel enables and resets, and thresholds are cleared only when both resets are asserted. So are the HO clock mux's leg registers. A reset of one domain alone therefore leaves the HO clock and the slot map unchanged under live traffic.
+- The AHB slave's own reset is a two-flop synchronized copy of ``sys_rst_n``, cleared at once by the reset of both domains. After ``sys_rst_n`` alone it asserts two edges after the pin falls, so a configuration write happens only on a clock edge and a reset during a write cannot corrupt the configuration that must survive it.
+- The slave's address-phase registers have no reset, and the slave takes every address phase, also during a reset. It holds ``hreadyout`` low until its reset ends and then performs the transfer, so an access in the first cycle after the pins rise is not lost, whether ``sys_rst_n`` alone or both were low.
+- Two edges after an address phase, the synchronized reset of both domains shows whether both pins were low at that phase's edge. If it is asserted then, the slave drops the data phase, which ends with OKAY and no effect.
 - ``CH_RESET[c]`` reaches both sides of channel *c*'s stores through synchronizers in both domains, together with the domain resets. Its transmit lanes are 0x00 with JC 00 while it is set.
 - In ``scan_mode`` every internal asynchronous reset is held inactive.
 
