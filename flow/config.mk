@@ -45,6 +45,10 @@ export SYNTH_ARGS ?=
 # ran 21 minutes on unplaced cells; placement repairs the design instead.
 export REMOVE_ABC_BUFFERS ?= 1
 
+# scan_replace has no scan twin for the enable flop, so an enable is built
+# as a mux ahead of a plain flop
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfx*
+
 # Floorplan
 # PRE_FLOORPLAN swaps in the scan flops, then sizes the die from the cell
 # area and sets DIE_AREA and CORE_AREA, so no utilization is given here.
