@@ -117,6 +117,7 @@ module switchover_tb;
 
   // Bench state
   integer  errors = 0;
+  integer  enable_cuts = 0;
   integer  scenario_errors;
   string   scenario = "start";
   reg      software_mode = 1'b0;
@@ -141,11 +142,24 @@ module switchover_tb;
   reg stop_level_a = 1'b0;
   reg stop_level_b = 1'b0;
 
+  // sys_clk runs at its nominal half period except in the pause sweeps,
+  // which set it a few ps off so that it drifts against the HO clocks.
+  integer sys_half = SYS_HALF;
+
+  // Pause of a running HO clock for a gap of any length
+  // A requested pause begins at the next edge to the paused level, and the
+  // clock resumes with the opposite edge the gap after it, then runs on at
+  // its half period.
+  reg [1:0] pause_request = 2'b00;
+  reg [1:0] pausing = 2'b00;
+  reg [1:0] pause_level = 2'b00;
+  integer   pause_gap [2];
+
   initial begin
     sys_clk_pin = 1'b0;
     #3137;
     forever begin
-      #SYS_HALF;
+      #(sys_half);
       sys_clk_pin = ~sys_clk_pin;
     end
   end
@@ -169,6 +183,13 @@ module switchover_tb;
       #A_HALF;
       if (run_a || ho_clk_a !== stop_level_a)
         ho_clk_a = ~ho_clk_a;
+      if (pausing[0]) begin
+        pausing[0] = 1'b0;
+      end else if (pause_request[0] && ho_clk_a === pause_level[0]) begin
+        pause_request[0] = 1'b0;
+        pausing[0] = 1'b1;
+        #(pause_gap[0] - A_HALF);
+      end
     end
   end
 
@@ -179,6 +200,13 @@ module switchover_tb;
       #B_HALF;
       if (run_b || ho_clk_b !== stop_level_b)
         ho_clk_b = ~ho_clk_b;
+      if (pausing[1]) begin
+        pausing[1] = 1'b0;
+      end else if (pause_request[1] && ho_clk_b === pause_level[1]) begin
+        pause_request[1] = 1'b0;
+        pausing[1] = 1'b1;
+        #(pause_gap[1] - B_HALF);
+      end
     end
   end
 
@@ -767,6 +795,7 @@ module switchover_tb;
   integer scenario_count = 0;
   integer failed_scenarios = 0;
   integer scenario_short_phases;
+  integer scenario_enable_cuts;
 
   task automatic begin_scenario(input string name);
     begin
@@ -774,6 +803,7 @@ module switchover_tb;
       scenario_errors = errors;
       scenario_rx_words = rx_words;
       scenario_short_phases = short_phases;
+      scenario_enable_cuts = enable_cuts;
       leg_on_time = -1.0;
       lock_time = -1.0;
       clear_phase_stats;
@@ -793,7 +823,8 @@ module switchover_tb;
         if (short_count[index] > SHORT_SHOWN)
           $display("ERROR [%s] %0d more phases under %0d ps at %s", scenario, short_count[index] - SHORT_SHOWN, min_phase, probe_name(index));
       end
-      result = (errors == scenario_errors && short_phases == scenario_short_phases) ? "PASS" : "FAIL";
+      result = (errors == scenario_errors && short_phases == scenario_short_phases
+                && enable_cuts == scenario_enable_cuts) ? "PASS" : "FAIL";
       if (result == "FAIL")
         failed_scenarios = failed_scenarios + 1;
       if (leg_on_time < 0.0)
@@ -912,6 +943,378 @@ module switchover_tb;
         fail($sformatf("STATUS 0x%08h shows a dead leg after its clock restarted", status));
       check_lock(start);
       end_scenario;
+    end
+  endtask
+
+  // Pause of the selected clock swept across the stop and dead thresholds
+  // The gap steps by 1 ns with sys_clk a few ps off its half period, so the
+  // restart meets many phases of it. On the RTL an enable cleared after the
+  // restarted clock's first rising edge turns off a running clock other than
+  // at its falling edge, and is an error. The gap that lost the most edges
+  // is run again from framing in lock, which must lock again within two
+  // frames. Lines GAP in the log give each gap.
+  localparam integer SWEEP_RUN = 1500000;
+  localparam integer SWEEP_STEP = 1000;
+
+  integer sys_cycles = 0;
+  integer leg_rises [2];
+
+  initial begin
+    leg_rises[0] = 0;
+    leg_rises[1] = 0;
+  end
+
+  always @(posedge sys_clk)
+    sys_cycles = sys_cycles + 1;
+
+  always @(posedge ho_clk_a)
+    leg_rises[0] = leg_rises[0] + 1;
+
+  always @(posedge ho_clk_b)
+    leg_rises[1] = leg_rises[1] + 1;
+
+  // First rising edge at the root after a stop, and the leg clock's rising
+  // edges until then. The root follows its leg's pin by the mux's delay.
+  reg      watch_root = 1'b0;
+  integer  watch_leg = 0;
+  integer  root_rise_leg_rises;
+  realtime root_rise_time;
+
+  always @(posedge ho_root)
+    if (watch_root) begin
+      watch_root = 1'b0;
+      root_rise_time = $realtime;
+      root_rise_leg_rises = leg_rises[watch_leg];
+    end
+
+  // The mux's enables and dead flags, on the RTL only
+`ifdef NETLIST
+  localparam bit MUX_SEEN = 1'b0;
+  wire [1:0] mux_enable = 2'b00;
+  wire [1:0] mux_dead = 2'b00;
+`else
+  localparam bit MUX_SEEN = 1'b1;
+  wire [1:0] mux_enable = dut.u_ho_clock_mux.leg_enable;
+  wire [1:0] mux_dead = dut.u_ho_clock_mux.leg_dead;
+`endif
+  reg      watch_mux = 1'b0;
+  realtime dead_rise_time;
+  realtime enable_fall_time;
+  realtime enable_rise_time;
+  integer  dead_rise_cycle;
+  integer  enable_fall_cycle;
+
+  always @(mux_enable or mux_dead)
+    if (watch_mux) begin
+      if (mux_dead[watch_leg] === 1'b1 && dead_rise_time < 0.0) begin
+        dead_rise_time = $realtime;
+        dead_rise_cycle = sys_cycles;
+      end
+      if (mux_enable[watch_leg] === 1'b0 && enable_fall_time < 0.0) begin
+        enable_fall_time = $realtime;
+        enable_fall_cycle = sys_cycles;
+      end
+      if (mux_enable[watch_leg] === 1'b1 && enable_fall_time >= 0.0 && enable_rise_time < 0.0)
+        enable_rise_time = $realtime;
+    end
+
+  localparam integer GAP_RUNNING = 0;
+  localparam integer GAP_STOPPED = 1;
+  localparam integer GAP_DEAD = 2;
+  localparam integer GAP_CUT = 3;
+
+  function automatic string gap_class_name(input integer kind);
+    begin
+      case (kind)
+        GAP_RUNNING: gap_class_name = "running";
+        GAP_STOPPED: gap_class_name = "stopped";
+        GAP_DEAD: gap_class_name = "dead";
+        default: gap_class_name = "cut_after_restart";
+      endcase
+    end
+  endfunction
+
+  // One pause of the selected clock. stop_cycles and dead_cycles count the
+  // sys_clk rising edges from the stopped clock's last edge to the enable's
+  // clear and to the dead flag's rise, -1 if none came before the next gap.
+  task automatic pause_selected(input leg, input level, input integer gap, input integer run,
+                                output integer kind, output integer lost, output integer stop_cycles,
+                                output integer dead_cycles, output reg dead_after, output realtime restart_time);
+    realtime stop_time;
+    realtime rise_time;
+    string   after_text;
+    integer  stop_cycle;
+    integer  rises_at_stop;
+    reg [31:0] status;
+    begin
+      pause_gap[leg] = gap;
+      pause_level[leg] = level;
+      pause_request[leg] = 1'b1;
+      wait (pausing[leg] === 1'b1);
+      stop_time = $realtime;
+      stop_cycle = sys_cycles;
+      dead_rise_time = -1.0;
+      enable_fall_time = -1.0;
+      enable_rise_time = -1.0;
+      watch_leg = leg;
+      watch_mux = 1'b1;
+      #1;
+      rises_at_stop = leg_rises[leg];
+      watch_root = 1'b1;
+      wait (pausing[leg] === 1'b0);
+      restart_time = $realtime;
+      #(run);
+      watch_mux = 1'b0;
+      if (watch_root) begin
+        watch_root = 1'b0;
+        lost = -1;
+        fail($sformatf("no rising edge at the root within %0.0f ns of the restart after a gap of %0.0f ns",
+                       run / 1000.0, gap / 1000.0));
+      end else begin
+        lost = root_rise_leg_rises - rises_at_stop - 1;
+      end
+      rise_time = restart_time + (level ? (leg ? B_HALF : A_HALF) : 0);
+      if (dead_rise_time >= 0.0 && dead_rise_time <= rise_time)
+        kind = GAP_DEAD;
+      else if (enable_fall_time >= 0.0 && enable_fall_time <= rise_time)
+        kind = GAP_STOPPED;
+      else if (enable_fall_time >= 0.0)
+        kind = GAP_CUT;
+      else
+        kind = GAP_RUNNING;
+      // Counted apart from the other errors, like the short phases, so that
+      // every sweep still runs
+      if (kind == GAP_CUT) begin
+        enable_cuts = enable_cuts + 1;
+        $display("ERROR %0.0f ps [%s] leg %s enable cleared %0.3f ns after the first rising edge of its restarted clock, gap %0.0f ns",
+                 enable_fall_time, scenario, leg ? "B" : "A", (enable_fall_time - rise_time) / 1000.0, gap / 1000.0);
+      end
+      stop_cycles = (enable_fall_time >= 0.0) ? enable_fall_cycle - stop_cycle : -1;
+      dead_cycles = (dead_rise_time >= 0.0) ? dead_rise_cycle - stop_cycle : -1;
+      dead_after = dead_rise_time > rise_time;
+      if (MUX_SEEN && enable_fall_time >= 0.0 && enable_rise_time < 0.0)
+        fail($sformatf("leg %s enable not set again within %0.0f ns of the restart after a gap of %0.0f ns",
+                       leg ? "B" : "A", run / 1000.0, gap / 1000.0));
+      read_status(status);
+      if (status[3:0] !== (leg ? 4'b0010 : 4'b0001))
+        fail($sformatf("STATUS 0x%08h %0.0f ns after the restart from a gap of %0.0f ns, expected leg %s on alone and no leg dead",
+                       status, run / 1000.0, gap / 1000.0, leg ? "B" : "A"));
+      after_text = dead_after ? " dead_after_restart" : "";
+      if (MUX_SEEN)
+        $display("GAP [%s] %0.0f ps gap %0.3f ns %s lost_edges %0d stop_cycles %0d (%0.3f ns) dead_cycles %0d (%0.3f ns)%s",
+                 scenario, stop_time, gap / 1000.0, gap_class_name(kind), lost, stop_cycles,
+                 (enable_fall_time >= 0.0) ? (enable_fall_time - stop_time) / 1000.0 : -1.0, dead_cycles,
+                 (dead_rise_time >= 0.0) ? (dead_rise_time - stop_time) / 1000.0 : -1.0,
+                 after_text);
+      else
+        $display("GAP [%s] %0.0f ps gap %0.3f ns lost_edges %0d", scenario, stop_time, gap / 1000.0, lost);
+    end
+  endtask
+
+  // A gap run again from framing in lock, then framing must lock again
+  // within the limit of check_lock from the restart.
+  localparam integer REALIGN_TRIES = 20;
+
+  task automatic pause_realign(input leg, input level, input integer gap, input integer want);
+    realtime   frame;
+    integer    tries;
+    string     framing;
+    realtime   start;
+    realtime   deadline;
+    realtime   restart_time;
+    realtime   relock;
+    reg [31:0] status;
+    reg        locked;
+    reg        dropped;
+    integer    kind;
+    integer    lost;
+    integer    stop_cycles;
+    integer    dead_cycles;
+    reg        dead_after;
+    begin
+      frame = FRAME_CYCLES * 2.0 * (leg ? B_HALF : A_HALF);
+      lock_limit = 2.0 * frame + 12.0 * 2.0 * (leg ? B_HALF : A_HALF) + 6.0 * 2.0 * SYS_HALF;
+      tries = 0;
+      kind = -1;
+      while (tries < REALIGN_TRIES && kind != want) begin
+        tries = tries + 1;
+        start = $realtime;
+        read_status(status);
+        while (status[5:4] !== 2'b11 && $realtime < start + 3.0 * frame)
+          read_status(status);
+        if (status[5:4] !== 2'b11)
+          fail($sformatf("framing not in lock before the %s gap is run again, STATUS 0x%08h", gap_class_name(want), status));
+        pause_selected(leg, level, gap, SWEEP_RUN, kind, lost, stop_cycles, dead_cycles, dead_after, restart_time);
+        // A netlist's gaps are not sorted, so any gap that loses edges will do
+        if (!MUX_SEEN)
+          kind = (lost > 0) ? want : GAP_RUNNING;
+      end
+      if (kind != want) begin
+        $display("NOTE [%s] %s gap %0.0f ns run again %0d times, never %s, framing not checked",
+                 scenario, MUX_SEEN ? gap_class_name(want) : "most edges lost", gap / 1000.0, tries,
+                 MUX_SEEN ? gap_class_name(want) : "with edges lost");
+        return;
+      end
+      deadline = restart_time + lock_limit;
+      relock = -1.0;
+      locked = 1'b0;
+      dropped = 1'b0;
+      while ($realtime < deadline) begin
+        read_status(status);
+        if (status[5:4] === 2'b11) begin
+          if (!locked)
+            relock = $realtime - restart_time;
+          locked = 1'b1;
+        end else begin
+          locked = 1'b0;
+          dropped = 1'b1;
+        end
+      end
+      lock_time = relock;
+      framing = dropped ? "lost lock and locked again" : "kept lock";
+      if (!locked)
+        fail($sformatf("TX_LOCK and RX_LOCK not both set %0.0f ns after the restart from the %s gap of %0.0f ns, STATUS 0x%08h",
+                       lock_limit / 1000.0, gap_class_name(want), gap / 1000.0, status));
+      else
+        $display("NOTE [%s] %s gap %0.0f ns run again from framing in lock (%0d tries to fall %s): %0d edges not passed, framing %s, locked %0.1f ns after the restart (limit %0.1f ns)",
+                 scenario, MUX_SEEN ? gap_class_name(kind) : "most edges lost", gap / 1000.0, tries, MUX_SEEN ? gap_class_name(want) : "with edges lost",
+                 lost, framing, relock / 1000.0, lock_limit / 1000.0);
+    end
+  endtask
+
+  function automatic string range_text(input integer low, input integer high, input string unit);
+    begin
+      if (low > high)
+        range_text = "none";
+      else if (low == high)
+        range_text = $sformatf("%0d %s", low, unit);
+      else
+        range_text = $sformatf("%0d to %0d %s", low, high, unit);
+    end
+  endfunction
+
+  function automatic string gaps_text(input integer count, input integer low, input integer high);
+    begin
+      if (count == 0)
+        gaps_text = "0 gaps";
+      else
+        gaps_text = $sformatf("%0d gaps (%0d to %0d ns)", count, low / 1000, high / 1000);
+    end
+  endfunction
+
+  task automatic pause_sweep(input level, input integer first_gap, input integer last_gap, input integer half);
+    reg        leg;
+    integer    gap;
+    integer    kind;
+    integer    lost;
+    integer    stop_cycles;
+    integer    dead_cycles;
+    reg        dead_after;
+    realtime   restart_time;
+    integer    count [4];
+    integer    first [4];
+    integer    last [4];
+    integer    lost_min [4];
+    integer    lost_max [4];
+    integer    worst_gap [4];
+    integer    stop_min;
+    integer    stop_max;
+    integer    dead_min;
+    integer    dead_max;
+    integer    dead_after_count;
+    integer    sweep_short;
+    begin
+      leg = software_mode;
+      begin_scenario({"selected_pause_sweep_", mode_name(leg), "_", level_name(level)});
+      sweep_short = short_phases;
+      for (int index = 0; index < 4; index++) begin
+        count[index] = 0;
+        first[index] = 0;
+        last[index] = 0;
+        lost_min[index] = 1000000;
+        lost_max[index] = -1;
+        worst_gap[index] = -1;
+      end
+      stop_min = 1000000;
+      stop_max = -1;
+      dead_min = 1000000;
+      dead_max = -1;
+      dead_after_count = 0;
+      sys_half = half;
+      wait_sys(4);
+      for (gap = first_gap; gap <= last_gap; gap = gap + SWEEP_STEP) begin
+        pause_selected(leg, level, gap, SWEEP_RUN, kind, lost, stop_cycles, dead_cycles, dead_after, restart_time);
+        if (!MUX_SEEN)
+          kind = GAP_RUNNING;
+        if (count[kind] == 0)
+          first[kind] = gap;
+        last[kind] = gap;
+        count[kind] = count[kind] + 1;
+        if (lost < lost_min[kind])
+          lost_min[kind] = lost;
+        if (lost > lost_max[kind]) begin
+          lost_max[kind] = lost;
+          worst_gap[kind] = gap;
+        end
+        if (kind == GAP_DEAD || kind == GAP_STOPPED) begin
+          if (stop_cycles < stop_min)
+            stop_min = stop_cycles;
+          if (stop_cycles > stop_max)
+            stop_max = stop_cycles;
+        end
+        if (kind == GAP_DEAD) begin
+          if (dead_cycles < dead_min)
+            dead_min = dead_cycles;
+          if (dead_cycles > dead_max)
+            dead_max = dead_cycles;
+        end
+        if (kind == GAP_STOPPED && dead_after)
+          dead_after_count = dead_after_count + 1;
+      end
+      $display("NOTE [%s] gaps %0d to %0d ns by %0d ns, sys_clk half period %0d ps: %0d short phases at the root",
+               scenario, first_gap / 1000, last_gap / 1000, SWEEP_STEP / 1000, half, short_phases - sweep_short);
+      if (MUX_SEEN) begin
+        $display("NOTE [%s] running %s, stopped %s, dead %s, cut after restart %s",
+                 scenario, gaps_text(count[GAP_RUNNING], first[GAP_RUNNING], last[GAP_RUNNING]),
+                 gaps_text(count[GAP_STOPPED], first[GAP_STOPPED], last[GAP_STOPPED]),
+                 gaps_text(count[GAP_DEAD], first[GAP_DEAD], last[GAP_DEAD]),
+                 gaps_text(count[GAP_CUT], first[GAP_CUT], last[GAP_CUT]));
+        $display("NOTE [%s] from the last edge of ho_clk_%s: enable cleared after %s, leg_dead[%0d] rose after %s",
+                 scenario, leg ? "b" : "a", range_text(stop_min, stop_max, "sys_clk cycles"), leg,
+                 range_text(dead_min, dead_max, "sys_clk cycles"));
+        $display("NOTE [%s] rising edges of the restarted clock not passed to the root: running %s, stopped %s (leg_dead rose after the restart in %0d), dead %s, cut after restart %s",
+                 scenario, range_text(lost_min[GAP_RUNNING], lost_max[GAP_RUNNING], "edges"),
+                 range_text(lost_min[GAP_STOPPED], lost_max[GAP_STOPPED], "edges"), dead_after_count,
+                 range_text(lost_min[GAP_DEAD], lost_max[GAP_DEAD], "edges"),
+                 range_text(lost_min[GAP_CUT], lost_max[GAP_CUT], "edges"));
+        if (count[GAP_DEAD] > 0)
+          pause_realign(leg, level, worst_gap[GAP_DEAD], GAP_DEAD);
+        if (count[GAP_STOPPED] > 0)
+          pause_realign(leg, level, worst_gap[GAP_STOPPED], GAP_STOPPED);
+      end else begin
+        $display("NOTE [%s] rising edges of the restarted clock not passed to the root: %s",
+                 scenario, range_text(lost_min[GAP_RUNNING], lost_max[GAP_RUNNING], "edges"));
+        pause_realign(leg, level, worst_gap[GAP_RUNNING], GAP_DEAD);
+      end
+      sys_half = SYS_HALF;
+      wait_sys(4);
+      end_scenario;
+    end
+  endtask
+
+  // The sweeps of each mode. They run in part all, the RTL run, and on a
+  // netlist only when their part is named.
+  task automatic pause_sweeps_10g;
+    begin
+      pause_sweep(1'b0, 60000, 360000, 6003);
+      pause_sweep(1'b1, 60000, 360000, 5997);
+    end
+  endtask
+
+  task automatic pause_sweeps_2g5;
+    begin
+      pause_sweep(1'b0, 60000, 400000, 6003);
+      pause_sweep(1'b1, 60000, 400000, 5997);
     end
   endtask
 
@@ -1101,6 +1504,15 @@ module switchover_tb;
       both_resets(1'b0);
       switch_running(1'b1);
       both_resets(1'b1);
+
+      pause_sweeps_10g;
+      switch_running(1'b1);
+      pause_sweeps_2g5;
+    end else if (part == "pause_sweep_10g") begin
+      pause_sweeps_10g;
+    end else if (part == "pause_sweep_2g5") begin
+      switch_running(1'b1);
+      pause_sweeps_2g5;
     end else if (part == "switch_running") begin
       switch_running(1'b1);
       switch_running(1'b0);
@@ -1140,9 +1552,9 @@ module switchover_tb;
       $display("MINIMUM %s  high %0.0f ps  low %0.0f ps  phases under %0d ps %0d  irregular %0d  gated stops %0d",
                probe_name(index), run_min_high[index], run_min_low[index], min_phase, run_short_count[index],
                run_irregular_count[index], run_stop_count[index]);
-    $display("SUMMARY %0d scenarios, %0d failed, %0d errors, %0d short phases (%0d irregular), %0d interrupted clocks, %0d gated stops",
-             scenario_count, failed_scenarios, errors, short_phases, irregular_phases, interrupted_clocks, gated_stops);
-    if (errors == 0 && short_phases == 0)
+    $display("SUMMARY %0d scenarios, %0d failed, %0d errors, %0d short phases (%0d irregular), %0d interrupted clocks, %0d gated stops, %0d enables cut on a running clock",
+             scenario_count, failed_scenarios, errors, short_phases, irregular_phases, interrupted_clocks, gated_stops, enable_cuts);
+    if (errors == 0 && short_phases == 0 && enable_cuts == 0)
       $display("SWITCHOVER PASS");
     else
       $display("SWITCHOVER FAIL");
@@ -1151,7 +1563,7 @@ module switchover_tb;
 
   // Simulated time limit
   initial begin
-    #(5.0e9);
+    #(1.2e10);
     $display("ERROR simulated time limit reached in scenario %s", scenario);
     $display("SWITCHOVER FAIL");
     $finish;
