@@ -119,7 +119,7 @@ Exceptions
 Each exception in the files has its reason in a comment right above it. This section gives the reasons in full.
 
 HO clock mux leg enables (``mode10g``, ``mode2g5``)
-  Case analysis on the enable input (``B``) of the two AND gates in ``u_ho_clock_mux``. In ``mode10g`` leg A's gate is held at 1 and leg B's at 0, and in ``mode2g5`` the reverse. Only one clock then reaches the OR gate and the HO tree, and the HO registers are timed by ``ho_clk_a`` or ``ho_clk_b`` directly. The leg registers keep their own clocks. A software switch between the modes resets the channels, as *Interface of the ODTU slice*, section HO clock mux, requires, so no functional path spans a switch.
+  Case analysis on the enable input (``B``) of the two leg NAND gates in ``u_ho_clock_mux``. In ``mode10g`` leg A's gate is held at 1 and leg B's at 0, and in ``mode2g5`` the reverse. Only one clock then reaches the merging NAND gate and the HO tree, and the HO registers are timed by ``ho_clk_a`` or ``ho_clk_b`` directly. The leg registers keep their own clocks. A software switch between the modes resets the channels, as *Interface of the ODTU slice*, section HO clock mux, requires, so no functional path spans a switch.
 
 ``scan_mode`` and ``scan_en`` held at 0 (``mode10g``, ``mode2g5``, sign-off only)
   ``scan_mode`` low selects the functional clock at both scan clock muxes and lets every internal reset act, and functional use keeps ``scan_en`` low. The holds are applied only when sign-off reads the file (it sets ``SIGNOFF_MODE``). The layout flow leaves both free. With ``scan_en`` free, the scan paths between flops get their hold repair against the functional clocks. With ``scan_mode`` free, design repair buffers its fan-out into the reset hold-offs and the clock muxes, whereas a constant net would be left unbuffered.
@@ -136,7 +136,7 @@ Clock domain crossings (every mode)
 Crossings
 ---------
 
-The sign-off configuration lists each crossing with its scheme. The Gray pointers, event toggles, handshake toggles, store open levels, status levels and the mux's activity toggles are two-flop synchronizers. The configuration word is qualified by the synchronized request. The reset pins and the registered channel resets reach only reset synchronizers. A leg's select reaches its request synchronizer through logic that also takes the other leg's enable and the dead flag, and these are listed as the gating of that synchronizer. The asynchronous clear of a dead leg is listed as a scheme of its own, since its clock has stopped and no synchronizer can take it.
+The sign-off configuration lists each crossing with its scheme. The Gray pointers, event toggles, handshake toggles, store open levels, status levels and the mux's activity toggles and edge flags are two-flop synchronizers. The configuration word is qualified by the synchronized request. The reset pins and the registered channel resets reach only reset synchronizers. A leg's select reaches its request synchronizer through logic that also takes the other leg's enable, and the synchronizer is cleared by the leg's stop and dead flags. These are listed as the gating of that synchronizer. The asynchronous clear of a stopped leg, and the probe and stop request that reach its edge flag, are listed as a scheme of their own, since the clock has stopped when the clear acts and no synchronizer can take it.
 
 In the functional modes the case analysis holds both leg enables, so the paths from a leg's enable to the sequencer and to the other leg's request are seen only in ``shift``. The crossings check does not search ``shift`` once the scan flops are in. The entry for the leg registers therefore names them by pattern, so that it matches the activity toggles in the functional modes, and the enables too in a netlist whose scan flops are not yet stitched.
 

@@ -51,7 +51,7 @@ The chip must provide the following (*Interface of the ODTU slice*, sections Por
 
 The block's port budgets count from the mean clock arrival at its own registers, not from the clock pin (*ODTU slice timing constraints*, section Ports). The chip tree that clocks the framer and the fabric must therefore be balanced against the block's insertion delay, which the timing models carry as clock latency (see Hand-off views for their limits). The insertion delay is above the 3.5 ns that the plan set as target, and it is one of the open items.
 
-The 14 leg registers of the HO clock mux, seven on each HO clock, sit on ``ho_clk_a`` and ``ho_clk_b`` ahead of any tree (*Whole sign-off run of route-7*, section Tool report).
+The 16 leg registers of the HO clock mux, eight on each HO clock, sit on ``ho_clk_a`` and ``ho_clk_b`` ahead of any tree.
 
 Mode switchover
 ---------------
@@ -63,7 +63,7 @@ The software sequence is that of *Interface of the ODTU slice*, section HO clock
 3. Wait until ``STATUS`` shows the new leg on, bit 0 for leg A (``ho_clk_a``) or bit 1 for leg B (``ho_clk_b``). Bits 2 and 3 show a leg dead.
 4. Clear ``CH_RESET``. Receive framing and transmit alignment return within two frames.
 
-The old leg is turned off at a falling edge of its own clock before the new leg is turned on at a falling edge of its clock. A leg whose clock shows no edge for 16 ``sys_clk`` cycles is dead, is turned off at once and counts as off, so the switch completes when the old clock has stopped. The new leg turns on only at edges of its own clock, so if the new clock does not run, ``STATUS`` never shows it on and the software's wait in step 3 needs a time-out of its own. In 2.5G mode only channels 0 and 2 carry traffic, each on a ganged store pair.
+The old leg is turned off at a falling edge of its own clock before the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 9 to 15 ``sys_clk`` cycles after the clock's last edge and counts as off once it is dead, 4 cycles later, so the switch completes when the old clock has stopped. The new leg turns on only at edges of its own clock, so if the new clock does not run, ``STATUS`` never shows it on and the software's wait in step 3 needs a time-out of its own. In 2.5G mode only channels 0 and 2 carry traffic, each on a ganged store pair.
 
 Resets
 ------
@@ -129,7 +129,7 @@ Sign-off feeds each net at these points and measures the drop from them, so the 
 Scan chains
 -----------
 
-The flow swaps every flop on the two trees for a scan flop and stitches eight chains after global placement. No chain mixes the sys and HO trees. The 14 leg registers of the HO clock mux run on ``ho_clk_a`` and ``ho_clk_b`` and stay plain flops out of the chains, so scan does not test them.
+The flow swaps every flop on the two trees for a scan flop and stitches eight chains after global placement. No chain mixes the sys and HO trees. The 16 leg registers of the HO clock mux run on ``ho_clk_a`` and ``ho_clk_b`` and stay plain flops out of the chains, so scan does not test them.
 
 .. list-table::
    :header-rows: 1

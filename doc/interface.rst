@@ -189,7 +189,7 @@ After a channel's logic leaves reset the first packed word starts at an arbitrar
 HO clock mux
 ------------
 
-``CONTROL.MODE`` selects the HO clock: ``ho_clk_a`` when 0 and ``ho_clk_b`` when 1. On a change, the running leg is turned off at a falling edge of its own clock, then the new leg is turned on at a falling edge of its clock. A leg whose clock has shown no edge for 16 ``sys_clk`` cycles is dead. A dead leg is turned off at once and counts as off, so a switch completes whether the old clock runs, has stopped high or has stopped low. A leg comes back to life at its clock's next edge. ``STATUS`` shows each leg as on and as dead.
+``CONTROL.MODE`` selects the HO clock: ``ho_clk_a`` when 0 and ``ho_clk_b`` when 1. On a change, the running leg is turned off at a falling edge of its own clock, then the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 9 to 15 ``sys_clk`` cycles after the clock's last edge (13 to 15 for ``ho_clk_a``) and is dead 4 cycles later. A dead leg counts as off, so a switch completes whether the old clock runs, has stopped high or has stopped low. A leg is turned off this way only when its clock has had no rising edge for at least 5 ``sys_clk`` cycles, so a clock that runs is never cut in its high phase. If the selected clock runs again after its leg was turned off, the mux does not pass its first 5 or 6 rising edges (``ho_clk_a``) or 3 or 4 (``ho_clk_b``) and then turns the leg on again, and the framing realigns at the next frame starts. A shorter pause loses no edge. ``STATUS`` shows each leg as on and as dead.
 
 No high or low phase of the HO clock is shorter than 6.0 ns, the high phase of ``ho_clk_a``, in any switch or reset of one domain alone. Only when both ``sys_rst_n`` and ``ho_rst_n`` are asserted are the legs turned off at once, and then every HO register is in reset. After both resets end, the leg that ``CONTROL.MODE`` selects (``ho_clk_a``) is turned on.
 
