@@ -1758,9 +1758,18 @@ module odtu_slice_tb;
                                         logic [2:0] size, output string cycles, output logic [31:0] rdata);
     logic taken;
 
-    both_pins_pulse();
-    repeat (at_edge - 1)
+    // Edge 0 stands for an address phase while both pins are still low
+    if (at_edge == 0) begin
       @(negedge sys_clk);
+      #2.9 sys_rst_n = 1'b0;
+      ho_rst_n = 1'b0;
+      demap_position[0] = -1;
+      sys_wait(5);
+    end else begin
+      both_pins_pulse();
+      repeat (at_edge - 1)
+        @(negedge sys_clk);
+    end
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_hwrite = write;
@@ -1798,6 +1807,13 @@ module odtu_slice_tb;
     end
     @(negedge sys_clk);
     ahb_hwdata = 32'hDEAD_BEEF;
+    if (at_edge == 0) begin
+      sys_wait(4);
+      @(posedge sys_clk);
+      #1.3 sys_rst_n = 1'b1;
+      ho_rst_n = 1'b1;
+      @(negedge sys_clk);
+    end
   endtask
 
   // True if the data phase read w...w followed by `tail`
@@ -1822,6 +1838,18 @@ module odtu_slice_tb;
     string cycles;
     logic [31:0] value;
     logic [31:0] wvalue;
+
+    // While both pins are low a transfer ends OKAY after two wait states
+    // and has no effect, and a read returns 0
+    transfer_after_release(0, 1'b1, REG_SLOT_MAP, 32'h8C9D_0000, 3'b010, cycles, value);
+    note($sformatf("write of SLOT_MAP while both pins are low: data phase %s", cycles));
+    if (cycles != "wwo")
+      report_error($sformatf("write of SLOT_MAP while both pins are low: data phase %s, expected wwo", cycles));
+    reg_expect(REG_SLOT_MAP, 32'h0, 32'hFFFF_FFFF, "SLOT_MAP after a write while both pins were low");
+    transfer_after_release(0, 1'b0, REG_ID, '0, 3'b010, cycles, value);
+    note($sformatf("read of ID while both pins are low: data phase %s, %08h", cycles, value));
+    if (cycles != "wwo" || value !== 32'h0)
+      report_error($sformatf("read of ID while both pins are low: data phase %s, %08h, expected wwo and 0", cycles, value));
 
     for (int at_edge = 1; at_edge <= 4; at_edge++) begin
       // Write to SLOT_MAP, read back afterwards
