@@ -263,8 +263,14 @@ OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floo
 # eco-14b, eco-15a, eco-16a, eco-17a) made the signed-off database eco-17a,
 # each with the steps of its time (runs/eco-11.rst, runs/eco-14.rst). Their
 # steps now run in the flow's stages before detailed routing, and the
-# rounds here mend only the last violations, in two rounds at most.
-ECO_ROUNDS ?= 2
+# rounds here mend only the last violations.
+ECO_ROUNDS ?= 4
+# From the third round on, slow nets with 0.2 ns of setup slack or more get
+# repeaters, where the first two rounds keep REPAIR_SLEW_MIN_SLACK. On
+# flow-15 a gate clone of round 1 left its 1,966 um input net at 1.59 ns of
+# slew at ss with 0.25 ns of slack, which round 2 passed over
+# (runs/flow-15.rst).
+ECO_LATE_SETTINGS ?= REPAIR_SLEW_MIN_SLACK=0.2
 SIGNOFF_ECO = eco$(ECO_ROUNDS)
 SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(SIGNOFF_ECO)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
@@ -499,7 +505,8 @@ eco$(1).after = spef-$(2)
 eco$(1).inputs = $(GRT_INPUTS) $(ECO_SCRIPT)
 eco$(1).settings = $(ECO_SETTINGS)
 eco$(1).steps = $(MAKE) --no-print-directory eco ECO_VARIANT=eco$(1) \
-  ECO_FROM=$(BUILD)/results/sky130hd/odtu_slice/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(2)/parasitics
+  ECO_FROM=$(BUILD)/results/sky130hd/odtu_slice/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(2)/parasitics \
+  $(if $(filter 1 2,$(1)),,$(ECO_LATE_SETTINGS))
 endef
 $(foreach round,$(ECO_ROUND_NUMBERS),$(eval $(call eco_round,$(round),$(word $(round),$(ECO_SOURCES)),$(if \
   $(filter 1,$(round)),final,$(word $(round),$(ECO_SOURCES))))))
