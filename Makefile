@@ -271,6 +271,11 @@ ECO_ROUNDS ?= 4
 # slew at ss with 0.25 ns of slack, which round 2 passed over
 # (runs/flow-15.rst).
 ECO_LATE_SETTINGS ?= REPAIR_SLEW_MIN_SLACK=0.2
+# The fourth round repairs no setup. On flow-15 its setup repair stopped
+# OpenROAD (signal 11 in makeBufferedNetGroute, from UnbufferMove) on the
+# path through the third round's repeaters, which the session sees at
+# +0.047 ns and sign-off at -0.010 ns.
+ECO_ROUND4_SETTINGS ?= ECO_SETUP_MARGIN=0
 SIGNOFF_ECO = eco$(ECO_ROUNDS)
 SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(SIGNOFF_ECO)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
@@ -506,7 +511,7 @@ eco$(1).inputs = $(GRT_INPUTS) $(ECO_SCRIPT)
 eco$(1).settings = $(ECO_SETTINGS)
 eco$(1).steps = $(MAKE) --no-print-directory eco ECO_VARIANT=eco$(1) \
   ECO_FROM=$(BUILD)/results/sky130hd/odtu_slice/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(2)/parasitics \
-  $(if $(filter 1 2,$(1)),,$(ECO_LATE_SETTINGS))
+  $(if $(filter 1 2,$(1)),,$(ECO_LATE_SETTINGS)) $(ECO_ROUND$(1)_SETTINGS)
 endef
 $(foreach round,$(ECO_ROUND_NUMBERS),$(eval $(call eco_round,$(round),$(word $(round),$(ECO_SOURCES)),$(if \
   $(filter 1,$(round)),final,$(word $(round),$(ECO_SOURCES))))))
