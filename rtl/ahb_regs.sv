@@ -134,15 +134,14 @@ module ahb_regs #(
   // whether both pins were low at the phase's own edge. Such a phase, and
   // any state from power-up, is then dropped and ends without effect.
   always_ff @(posedge clk) begin
+    phase_new <= address_taken;
     if (ahb_hready) begin
-      phase_new <= 1'b1;
       data_phase <= address_taken & size_ok;
       data_write <= ahb_hwrite;
       data_select <= address_select & {WORDS{address_taken & size_ok}};
       error_first <= address_taken & ~size_ok;
       error_second <= 1'b0;
     end else begin
-      phase_new <= 1'b0;
       if (!both_rst_n && !phase_new) begin
         data_phase <= 1'b0;
         data_select <= '0;
