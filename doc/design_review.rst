@@ -185,12 +185,22 @@ ODTU slice design review
    * - R35
      - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.
      - medium
-     - Missed on flow-14 by less than 0.5 ps (below). Met on flow-13 (0.438 ns HO, 0.450 ns sys on eco2), flow-12 (0.444 ns HO, 0.453 ns sys on eco2) and flow-11 (0.550 ns HO, 0.575 ns sys on eco2), both on sign-off's extraction at ss. On flow-11's routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row left ``signoff/pending`` then. On flow-14 (placement density 0.40, the HO trunk net routed without its non-default rule) the HO skew is 0.600 ns, which the check fails in mode10g and shift by less than 0.5 ps (earliest the transmit store 2's ``clk1`` at 4.837 ns, latest ``u_rx_path/gen_channel[3].u_pack/words[3]`` at 5.437 ns), so it is back in ``signoff/pending``; its cause has not been read, and the placement of the trunk clone stays the next lever.
-     - clock-flow11, clock-flow12, clock-flow13, clock-flow14 (``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``, ``scripts/check_clock_tree.tcl``)
+     - Met on flow-15 (0.517 ns HO, 0.528 ns sys on eco4). Missed on flow-14 by less than 0.5 ps (below). Met on flow-13 (0.438 ns HO, 0.450 ns sys on eco2), flow-12 (0.444 ns HO, 0.453 ns sys on eco2) and flow-11 (0.550 ns HO, 0.575 ns sys on eco2), both on sign-off's extraction at ss. On flow-11's routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row left ``signoff/pending`` then. On flow-14 (placement density 0.40, the HO trunk net routed without its non-default rule) the HO skew is 0.600 ns, which the check fails in mode10g and shift by less than 0.5 ps (earliest the transmit store 2's ``clk1`` at 4.837 ns, latest ``u_rx_path/gen_channel[3].u_pack/words[3]`` at 5.437 ns), so it is back in ``signoff/pending``; its cause has not been read, and the placement of the trunk clone stays the next lever.
+     - clock-flow11, clock-flow12, clock-flow13, clock-flow14, clock-flow15 (``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``, ``scripts/check_clock_tree.tcl``)
    * - R36
      - The switchover check counts the stop of the deepest-flop probe's store clock gate during each reset as an interrupted clock (10 errors at each corner), mixing a legal gated stop with a fault.
      - medium
      - Done for the gated stops; the 6.0 ns miss stays. Each probe is judged against its clock gate's latched enable, a fifth probe watches the latest ungated HO flop, and short phases outside steady running have an error of their own (4879242). On flow-11's base netlist: 0 interrupted clocks and 10 gated stops at each corner; a fault netlist with an AND in place of the flop probe's gate fails on two short phases (1,426 and 3,217 ps). Steady 10G phases stay under 6.0 ns (ss 5,744 to 5,937 ps, ff 5,900 to 5,992 ps) from the clock path's duty-cycle distortion, beside the RTL simulation's pass (27 of 27). On flow-12's eco2 netlist alike: 0 interrupted clocks, 10 gated stops at each corner, steady phases down to 5,718 ps at ss and 5,951 ps at ff; on flow-13's eco2 netlist 5,718 ps at ss and 5,949 ps at ff, with 0 interrupted clocks and 10 gated stops at each corner. On flow-14's eco2 netlist 5,724 ps at ss and 5,939 ps at ff, 0 interrupted clocks; at ss the gated flop probe, which the check takes as the latest HO sink, lies in channel 3, which 2.5G mode does not use, and the six 2.5G scenarios with a reset report that no phase was measured there, an error where the gate is held closed: the probe choice needs a flop whose gate the scenario's mode opens, which is open.
      - switchover-gated (``runs/switchover-gated.rst``), owncheck-flow12, owncheck-flow13, owncheck-flow14
+   * - R37
+     - The HO clock mux set a leg dead up to two leg periods and three ``sys_clk`` cycles after its clock's last edge, and the asynchronous clear then cut a clock that had run again inside that lag, down to a 16 ps high phase at the root.
+     - high
+     - Done (6dbbc9e). A leg is cleared only when an edge flag on its own clock has seen no rising edge for the 5 ``sys_clk`` cycles of a probe window, and the clear then holds until the sequencer ends it. The switchover bench sweeps the selected clock's pause across the stop and dead thresholds in both modes, stopped low and high, and fails on the earlier RTL with 49 short phases. A rising edge that lands on the stop request itself still races with the clear.
+     - switchover-rtl-9, owncheck-flow15 (``runs/mux-stop-probe.rst``, ``runs/flow-15.rst``)
+   * - R38
+     - An AHB write whose address phase came on the first or second edge after both reset pins rose ended OKAY and was lost, as the address-phase registers were held by the synchronized reset of both domains.
+     - high
+     - Done in the RTL, laid out for the first step only. The address-phase registers take every address phase, and a phase taken while both pins were low is dropped two edges later (6dbbc9e). The resets test places transfers on edges 1 to 4 after the release and while both pins are low, and fails on the earlier RTL with 13 errors. In the four-state netlist simulation of flow-15 eco4 the phase flag, then loaded from ``hready``, kept ``hreadyout`` unknown with ``hready`` fed back from it. The current RTL loads it from the taken address phase, and a gate-level simulation of the synthesized slave then leaves reset with ``hreadyout`` known. That RTL has not been laid out.
+     - bench-both-resets, function-4, owncheck-flow15 (``runs/mux-stop-probe.rst``, ``runs/flow-15.rst``)
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.

@@ -3,7 +3,7 @@ Integration notes for the ODTU slice
 
 The chip carries four copies of ``odtu_slice``, one per line port. Each copy is a hardened block of 2916.86 x 2083.52 um (*ODTU slice*, section Status, from the floorplan check of route-9's placement) with eight SRAMs, its own clock roots and a keep-out for the chip's process monitor in its south-east corner. It faces its line framer on the east edge, the switch fabric on the west edge and the AHB bus and the test controller on the north edge. The port behaviour is specified in *Interface of the ODTU slice*, the structure in *ODTU slice design plan* and the constraints in *ODTU slice timing constraints*.
 
-The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The current database is flow-14's second ECO round, eco2, on which sign-off passes. Its figures are given under Current database, and the targets that the project's own checks miss and the open items that concern the chip are listed under Open items.
+The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The current database is flow-15's fourth ECO round, eco4, on which sign-off passes. Its figures are given under Current database, and the targets that the project's own checks miss and the open items that concern the chip are listed under Open items.
 
 Clocks and modes
 ----------------
@@ -339,7 +339,7 @@ The early view has limits of its own. A moved table keeps the late path's slope 
 Current database
 ----------------
 
-The views and figures in these notes are those of eco2, the second ECO round of *make signoff at placement density 0.40 (flow-14)*, at commit c814928. Sign-off passes on it (SIGNOFF PASS, run signoff-14). Setup and hold are met in every mode at ss, tt and ff, and no pin is over the slew or capacitance limit. The runs are listed in ``runs/runs.csv``.
+The views and figures in these notes are those of eco4, the fourth ECO round of *make signoff of the mended mux and AHB slave (flow-15)*, at commit c9cb1a4 with the RTL of 6dbbc9e. Sign-off passes on it (SIGNOFF PASS, run signoff-15). Setup and hold are met in every mode at ss, tt and ff, and no pin is over the slew or capacitance limit. Paths that touch an SRAM are estimates, as the kit's only SRAM timing view is typical. The runs are listed in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -349,38 +349,36 @@ The views and figures in these notes are those of eco2, the second ECO round of 
      - Value
      - Run
    * - Worst setup and hold slack
-     - +0.193 ns and +0.050 ns
-     - signoff-14
+     - +0.093 ns and +0.052 ns
+     - signoff-15
    * - Static IR drop, worst rail
-     - 0.592% at 190.0 mW
-     - signoff-14
+     - 0.563% at 184.7 mW
+     - signoff-15
    * - Insertion delay at ss, ``mode10g``
-     - 4.47 ns sys, 5.44 ns HO
-     - clock-flow14
+     - 4.60 ns sys, 5.44 ns HO
+     - clock-flow15
    * - Insertion delay at ss, ``shift``
-     - 6.81 ns sys, 6.66 ns HO
-     - clock-flow14
+     - 6.67 ns sys, 6.69 ns HO
+     - clock-flow15
    * - Skew at ss
-     - 0.508 ns sys, 0.600 ns HO
-     - clock-flow14
-   * - Shortest steady 10G phase of the HO clock, netlist switchover
-     - 5,936 ps at the root and 5,724 ps at a receive SRAM at ss, 5,990 ps at the root at ff
-     - owncheck-flow14
+     - 0.528 ns sys, 0.517 ns HO
+     - clock-flow15
+   * - Netlist switchover
+     - steady 10G phases of 5,931 ps at the root and 5,723 ps at an ungated flop at ss, 5,989 ps at the root at ff; the runs stopped on ``hreadyout`` unknown after reset (see Open items)
+     - owncheck-flow15
    * - Early arcs shorter than the model's late arc
-     - ``ahb_hreadyout`` and ``ahb_hresp`` in ``mode10g`` and ``mode2g5``, up to 0.68 ns at ss and 0.24 ns at ff, and 590 arcs in ``shift``, up to 0.69 ns at ss
-     - handoff-flow14-eco2
+     - ``ahb_hreadyout`` and ``ahb_hresp`` in every mode, up to 1.12 ns at ss and 0.36 ns at ff, and in ``mode2g5`` at ss also ``ho_tx_data`` (270 arcs on 135 pins)
+     - handoff-flow15-eco4
    * - Scan chain lengths, chains 0 to 7
-     - 566, 566, 565, 793, 793, 793, 793 and 792 flops, shifted with no error
-     - owncheck-flow14
+     - 569, 569, 568, 793, 793, 793, 793 and 792 flops, shifted with no error
+     - owncheck-flow15
 
 Open items
 ----------
 
 Every target stands with its run in the status table of *ODTU slice*, section Status, and in ``signoff/pending``. The items that concern integration are these.
 
-- The views are built from RTL 78b5786. The AHB slave's address-phase handling and the HO clock mux of the current RTL are not in them.
+- The views are built from RTL 6dbbc9e. The AHB slave of the current RTL takes its phase flag from a taken address phase rather than from ``hready``, so that a four-state netlist simulation leaves reset with ``hreadyout`` known. In the views' netlist, ``hreadyout`` and ``hresp`` stay unknown in such a simulation when ``hready`` is fed back from ``hreadyout`` with no default on the bus. Silicon and two-state simulation are not affected.
 - Insertion delay on both trees is above the 3.5 ns target, so the chip tree has more latency to match than the plan assumed.
-- The HO tree's skew misses the plan's 0.6 ns in ``mode10g`` and ``shift`` as the check reads it. The sys tree's skew, the port skew and the clock slew pass.
 - The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path, with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
-- The switchover run's gated flop probe lies in channel 3, which 2.5G mode does not use, so the six 2.5G scenarios with a reset report an error for it at ss.
-- The chain order file is not among the hand-off views, and capture in ``scan_mode`` is not constrained.
+- The switchover run's gated flop probe can lie in a channel that 2.5G mode does not use, and the 2.5G scenarios with a reset then report an error for it.
