@@ -382,3 +382,4 @@ Every target stands with its run in the status table of *ODTU slice*, section St
 - Insertion delay on both trees is above the 3.5 ns target, so the chip tree has more latency to match than the plan assumed.
 - The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path, with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
 - The switchover run's gated flop probe can lie in a channel that 2.5G mode does not use, and the 2.5G scenarios with a reset then report an error for it.
+- The chain order file is not among the hand-off views, and capture in ``scan_mode`` is not constrained.

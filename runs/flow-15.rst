@@ -146,7 +146,7 @@ RTL switchover               32 of 32
 clock tree                   skew 0.528 ns sys and 0.517 ns HO, met; insertion
                              4.596 ns sys and 5.444 ns HO, missed
 netlist switchover           stopped at the 100-error limit in the first
-                             scenario of six of seven parts per corner
+                             scenario of all seven parts per corner
 ===========================  ==================================================
 
 In the netlist switchover at both corners ``hreadyout`` and ``hresp``

@@ -27,7 +27,7 @@ Timing figures of paths that start or end at an SRAM are estimates. The kit has 
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95%) | signoff-15, function-4 | met, survivors answered in `runs/bench-mutants.rst` |
 | Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, signoff-15 | met |
 | HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 32 scenarios, the selected clock's pause swept across the stop and dead thresholds in both modes among them | switchover-rtl-9 (0665ef1), owncheck-flow15 (c9cb1a4) | met |
-| HO clock switchover on the routed netlist | 6.000 ns | flow-15 eco4 at ss and ff: in six of the seven parts at each corner the bench stopped at its limit of 100 errors in the first scenario, 99 of them `hreadyout` or `hresp` unknown after reset with `hready` fed back from `hreadyout` (mended in the RTL by eba2696, not laid out), the rest steady 10G phases under 6.0 ns (ss 5,931 ps at the root, 5,723 ps at the ungated flop, 5,785 ps at a receive SRAM; ff 5,989, 5,929 and 5,954 ps); no runt and no interrupted clock before the stop; flow-14 eco2: 26 scenarios, no runt, steady phases from 5,724 ps at ss | owncheck-flow15 (c9cb1a4), owncheck-flow14 | **missed** |
+| HO clock switchover on the routed netlist | 6.000 ns | flow-15 eco4 at ss and ff: in all seven parts at each corner the bench stopped at its limit of 100 errors in the first scenario, 99 of them `hreadyout` or `hresp` unknown after reset with `hready` fed back from `hreadyout` (mended in the RTL by eba2696, not laid out), the rest steady 10G phases under 6.0 ns (ss 5,931 ps at the root, 5,723 ps at the ungated flop, 5,785 ps at a receive SRAM; ff 5,989, 5,929 and 5,954 ps); no runt and no interrupted clock before the stop; flow-14 eco2: 26 scenarios, no runt, steady phases from 5,724 ps at ss | owncheck-flow15 (c9cb1a4), owncheck-flow14 | **missed** |
 | Framing back after channel reset | two frames | within its limit in every scenario on the RTL (32 of 32); on the flow-14 eco2 netlist at ss and ff, 26 of 26; the flow-15 eco4 netlist runs stopped before it was judged | switchover-rtl-9, owncheck-flow15, owncheck-flow14 | met on the RTL and flow-14's netlist |
 | No unknown control output after reset | none | none (22,250 checks) | owncheck-flow15, ci-26 | met |
 | Placed instances | about 35,000 (ceiling 70,000) | flow-15 eco4: 40,026 cells with the 8 SRAMs, tap, fill and decap cells aside; 22,875 cells without buffers and ties by sign-off; flow-14 eco2 39,797 | flow-15, signoff-15 | met |
