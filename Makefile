@@ -265,17 +265,17 @@ OWN_CHECKS := scripts/run_switchover.sh scripts/run_xcheck.sh scripts/check_floo
 # steps now run in the flow's stages before detailed routing, and the
 # rounds here mend only the last violations.
 ECO_ROUNDS ?= 4
-# From the third round on, slow nets with 0.2 ns of setup slack or more get
-# repeaters, where the first two rounds keep REPAIR_SLEW_MIN_SLACK. On
-# flow-15 a gate clone of round 1 left its 1,966 um input net at 1.59 ns of
-# slew at ss with 0.25 ns of slack, which round 2 passed over
-# (runs/flow-15.rst).
-ECO_LATE_SETTINGS ?= REPAIR_SLEW_MIN_SLACK=0.2
+# ECO_ROUNDN_SETTINGS go to round N's make eco. In rounds 3 and 4, slow
+# nets with 0.2 ns of setup slack or more get repeaters, where the first two
+# rounds keep REPAIR_SLEW_MIN_SLACK. On flow-15 a gate clone of round 1 left
+# its 1,966 um input net at 1.59 ns of slew at ss with 0.25 ns of slack,
+# which round 2 passed over (runs/flow-15.rst).
+ECO_ROUND3_SETTINGS ?= REPAIR_SLEW_MIN_SLACK=0.2
 # The fourth round repairs no setup. On flow-15 its setup repair stopped
 # OpenROAD (signal 11 in makeBufferedNetGroute, from UnbufferMove) on the
 # path through the third round's repeaters, which the session sees at
 # +0.047 ns and sign-off at -0.010 ns.
-ECO_ROUND4_SETTINGS ?= ECO_SETUP_MARGIN=0
+ECO_ROUND4_SETTINGS ?= $(ECO_ROUND3_SETTINGS) ECO_SETUP_MARGIN=0
 SIGNOFF_ECO = eco$(ECO_ROUNDS)
 SIGNOFF_RESULTS = $(BUILD)/results/sky130hd/odtu_slice/$(SIGNOFF_ECO)
 FINAL_ODB = $(SIGNOFF_RESULTS)/6_final.odb
@@ -511,7 +511,7 @@ eco$(1).inputs = $(GRT_INPUTS) $(ECO_SCRIPT)
 eco$(1).settings = $(ECO_SETTINGS)
 eco$(1).steps = $(MAKE) --no-print-directory eco ECO_VARIANT=eco$(1) \
   ECO_FROM=$(BUILD)/results/sky130hd/odtu_slice/$(2)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(2)/parasitics \
-  $(if $(filter 1 2,$(1)),,$(ECO_LATE_SETTINGS)) $(ECO_ROUND$(1)_SETTINGS)
+  $(ECO_ROUND$(1)_SETTINGS)
 endef
 $(foreach round,$(ECO_ROUND_NUMBERS),$(eval $(call eco_round,$(round),$(word $(round),$(ECO_SOURCES)),$(if \
   $(filter 1,$(round)),final,$(word $(round),$(ECO_SOURCES))))))

@@ -103,7 +103,7 @@ Other targets:
 | `make modes` | each sign-off mode read as sign-off reads it: repair of `mode2g5` and `shift`, then a report of all three (run by `make grt` on the tree's database) |
 | `make grt` | from the tree to the guides, each session a stage with a database of its own: the mode pass on the tree's estimates (`4_2_modes`), the clock stage's leaf and trunk steps and leaf balance on a global route (`4_3_clock`), the driver steps (`4_4_grt_drivers`), the flow's own global routing stage with its repair (`4_4_grt_repair`), the mode pass on the global route (`4_5_grt_modes`) and the antenna plan (`5_1_grt`), ahead of `make route` |
 | `make eco` | an ECO round on the routed database in the variant `eco` (`flow/eco.tcl`), reading sign-off's SPEF of that database from `build/signoff/VARIANT`: repair sessions route nothing (in `mode10g`, in the order given by `ECO_FIRST_REPAIR`: weak drivers of slow nets sized up or buffered, long slow nets split by repeaters along their routed wire where setup allows, slow clock nets split by a clone of their clock buffer, clock gate clones and leaf drivers for clock slew, a buffer at each SRAM pin over the antenna limit, a buf_16 behind weak drivers of long nets on failing paths, setup repair, buffer runs laid straight along failing paths, and hold; hold in `shift` and `mode2g5`), then one routing session, incremental (the changed nets, their neighbours' short nets and every gross detour, with no layer adjustment) or with `ECO_ROUTING=full` every signal net, run again from the same repaired database with the cells' nets that its log names when it stops on a pin without access point (DRT-1231); `signoff run ... -D variant=eco` judges it; `ECO_FROM` and `ECO_SPEF_DIR` start a round on another round's database |
-| `make signoff` | every result from a clean checkout to GDS, then `ECO_ROUNDS` (4) ECO rounds in the variants eco1 to eco4, each on sign-off's extraction of the database before it (from the third round on with `ECO_LATE_SETTINGS`, repeaters down to 0.2 ns of setup slack, and the fourth with `ECO_ROUND4_SETTINGS`, no setup repair), then `signoff run --record` on the last round's database and `make own-checks`; every stage and round is a make target keyed by the content of its inputs, so a stopped run resumes where it stopped (`NUM_CORES`, 14, for every stage and for sign-off) |
+| `make signoff` | every result from a clean checkout to GDS, then `ECO_ROUNDS` (4) ECO rounds in the variants eco1 to eco4, each on sign-off's extraction of the database before it (`ECO_ROUNDN_SETTINGS` for round N: in rounds 3 and 4 repeaters down to 0.2 ns of setup slack, and in round 4 no setup repair), then `signoff run --record` on the last round's database and `make own-checks`; every stage and round is a make target keyed by the content of its inputs, so a stopped run resumes where it stopped (`NUM_CORES`, 14, for every stage and for sign-off) |
 | `make stages` | each stage of `make signoff` as done, stale (an input changed) or not run |
 | `make own-checks` | the project's own scripts on the last ECO round's database, side by side, logs under `build/own_checks` |
 | `make handoff`, `make handoff-check`, `make handoff-check-fault` | GDS, abstract LEF, netlist, a timing model and an early view per mode and corner, SPEF per corner, SDCs and pin order for the chip top in `build/handoff`, and the checks of those views with their bad inputs |
