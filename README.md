@@ -21,7 +21,7 @@ Timing figures of paths that start or end at an SRAM are estimates. The kit has 
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL eba2696 and 6dbbc9e with the bench of 2ca4dcd; on the synthesized and final netlists of flow-15 eco4, 24 of 24 from four starts each | signoff-15 (c9cb1a4), function-4; CI ci-26 (2ca4dcd), ci-27 (eba2696), ci-28 (8743936) | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL eba2696 and 6dbbc9e with the bench of 2ca4dcd; on the synthesized and final netlists of flow-15 eco4, 24 of 24 from four starts each | signoff-15 (c9cb1a4), function-4; CI ci-26 (2ca4dcd), ci-27 (eba2696), ci-28 (8743936), ci-29 (c945f36) | met |
 | Function from a random initial state | all pass | 12 runs from seed 8 in CI | ci-26, ci-27; bench-random-init (99bbaa0) for seeds 1, 2, 3, 7 and 8 on the earlier RTL | met |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff-15 | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95%) | signoff-15, function-4 | met, survivors answered in `runs/bench-mutants.rst` |
