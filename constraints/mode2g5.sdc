@@ -112,9 +112,10 @@ set_false_path -hold -from $reset_inputs
 
 # Clock domain crossings
 # sys_clk, ho_clk_a and ho_clk_b are unrelated. Every path between them is a
-# Gray pointer, a two-flop synchronizer, a handshake, an event toggle or the
-# clear of a stopped leg of the HO clock mux. Bound each by the shorter period
-# and drop its hold check.
+# Gray pointer, a two-flop synchronizer, a handshake, an event toggle, or the
+# stop of a leg of the HO clock mux (the stop request's sample of the leg's
+# edge flag and the clear of the stopped leg). Bound each by the shorter
+# period and drop its hold check.
 foreach launch {sys_clk ho_clk_a ho_clk_b} {
   foreach capture {sys_clk ho_clk_a ho_clk_b} {
     if {$launch ne $capture} {

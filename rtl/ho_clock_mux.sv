@@ -1,13 +1,17 @@
 // Glitch-free select between the two HO clocks, driven by CONTROL.MODE.
 // A sequencer on sys_clk raises one leg's select only after the other leg
 // has been seen off or dead, and each leg synchronizes its select into its
-// own clock and changes its enable on that clock's falling edge. A leg whose
-// activity monitor has been quiet for 7 sys_clk cycles opens a probe, and
-// an edge flag on the leg's own clock records any rising edge from then on.
-// If none has come 5 cycles later, the clock has stopped: the leg's enable
-// and request are cleared without an edge, and 4 cycles after that the leg
-// is dead and counts as off. The output stage also takes scan_clk in
-// scan_mode, so the HO tree's root is two cells from its pins.
+// own clock and changes its enable on that clock's falling edge. The enable
+// reaches the leg's gate only through a clock gate cell, whose latch is
+// transparent while the leg clock is low, so each rising edge is passed
+// whole or not at all. A leg whose activity monitor has been quiet for 7
+// sys_clk cycles opens a probe, and an edge flag on the leg's own clock
+// records any rising edge from then on. If none has come 5 cycles later,
+// the clock has stopped: the leg's enable and request are cleared without
+// an edge, and 4 cycles after that the leg is dead, its gate is blocked
+// (ending the high level of a clock stopped high) and it counts as off. The
+// output stage also takes scan_clk in scan_mode, so the HO tree's root is
+// three cells from its pins.
 module ho_clock_mux (
   input  logic       clk_a,
   input  logic       clk_b,
@@ -26,17 +30,21 @@ module ho_clock_mux (
   logic [1:0] leg_enable;
   logic [1:0] leg_live;
   logic [1:0] leg_select;
+  logic [1:0] leg_stopping;
   logic [1:0] leg_settled;
   logic [1:0] target;
   logic [1:0] deselect;
+  logic       gclk_a;
+  logic       gclk_b;
   logic       gated_a_n;
   logic       gated_b_n;
   logic       gated_scan_n;
 
   assign leg_clk = {clk_b, clk_a};
 
-  // A dead leg counts as off for the other leg
-  assign leg_live = leg_enable & ~leg_dead;
+  // A leg counts as live while its enable is on or its stop is under way,
+  // as its clock gate may still hold a high level until it is dead
+  assign leg_live = (leg_enable | leg_stopping) & ~leg_dead;
 
   for (genvar leg = 0; leg < 2; leg++) begin : gen_leg
     logic       rst_n;
@@ -55,7 +63,6 @@ module ho_clock_mux (
     logic       edge_seen;
     logic       edge_sync;
     logic       stop_request;
-    logic       stop;
     logic       dead;
 
     // Leg reset on its own clock
@@ -66,10 +73,11 @@ module ho_clock_mux (
       .rst_n       (rst_n)
     );
 
-    // Clear a stopped leg without an edge, as its clock may have stopped
-    // high. The clear holds while the leg is dead, so a clock that runs
-    // again is let back in only by the sequencer.
-    assign clear_n = rst_n & (~(stop | dead) | scan_mode);
+    // Clear a stopped leg's enable and request without an edge, as its
+    // clock may have stopped. The clock gate takes the cleared enable only
+    // while the clock is low. The clear holds while the leg is dead, so a
+    // clock that runs again is let back in only by the sequencer.
+    assign clear_n = rst_n & (~(stop_request | dead) | scan_mode);
 
     assign request = leg_select[leg] & ~leg_live[1 - leg];
 
@@ -114,9 +122,8 @@ module ho_clock_mux (
     );
 
     // Edge flag on the leg clock
-    // Held clear until the probe opens, then set by the first rising edge.
-    // It can't be set once the stop is requested, so a stop that has
-    // started to clear the leg holds until the sys side ends it.
+    // Held clear until the probe opens, then set by the first rising edge
+    // before the stop is requested.
     assign probe_clear_n = probe | scan_mode;
 
     always_ff @(posedge leg_clk[leg] or negedge probe_clear_n) begin
@@ -134,19 +141,18 @@ module ho_clock_mux (
       .sync_out (edge_sync)
     );
 
-    // A rising edge since the probe opened blocks the stop at once. A clock
-    // that has had none for the 5 cycles of the probe, longer than a period
-    // of either HO clock, has stopped, and a high phase that the stop ends
-    // began before the probe opened.
-    assign stop = stop_request & ~edge_seen;
-
     // Stop and dead detection on sys_clk
-    // The probe closes only after the stop request has fallen, so the edge
-    // flag's clear can't open a stop. The dead flag follows the stop
-    // request by 4 cycles, after the edge flag's synchronizer, so a dead
-    // leg has been cleared. A leg that is being deselected stays dead for
-    // that cycle, so it can't come back to life while its select still
-    // stands.
+    // The stop request is one register, which takes the edge flag itself:
+    // a rising edge since the probe opened withholds the stop, and a clock
+    // that has had none for the 5 cycles of the probe, longer than a period
+    // of either HO clock, has stopped. An edge that comes after that sample
+    // is seen through the edge flag's synchronizer or the activity monitor,
+    // and the stop request falls again. The probe closes only after the stop
+    // request has fallen. The dead flag follows the stop request by 4
+    // cycles, after the edge flag's synchronizer, so a dead leg's clock gate
+    // has had any low phase of its clock to take the cleared enable. A leg
+    // that is being deselected stays dead for that cycle, so it can't come
+    // back to life while its select still stands.
     assign activity = (monitor_sync != monitor_seen) | edge_sync;
 
     always_ff @(posedge sys_clk or negedge sys_both_rst_n) begin
@@ -174,7 +180,7 @@ module ho_clock_mux (
           if (quiet_count == 4'd6) begin
             probe <= 1'b1;
           end
-          if (quiet_count == 4'd11) begin
+          if (quiet_count == 4'd11 && !edge_seen) begin
             stop_request <= 1'b1;
           end
           if (quiet_count == 4'd15) begin
@@ -185,6 +191,7 @@ module ho_clock_mux (
     end
 
     assign leg_dead[leg] = dead;
+    assign leg_stopping[leg] = stop_request;
 
     sync_2ff u_on_sync (
       .clk      (sys_clk),
@@ -218,20 +225,36 @@ module ho_clock_mux (
   end
 
   // Clock path from fixed cells
-  // Each leg is a NAND of its clock and enable, blocked in scan_mode, and a
-  // NAND of the three legs forms the root. The enable pins (B) of u_gate_a
-  // and u_gate_b are where the mode constraints hold each leg.
+  // Each leg's clock gate takes its enable while the clock is low. A NAND of
+  // the gated clock and the leg's live flag (not dead), blocked in
+  // scan_mode, follows, and a NAND of the three legs forms the root. The
+  // dead flag blocks a leg whose clock stopped high, whose clock gate still
+  // holds the enable; a clock that runs has had a low phase with the enable
+  // cleared by then. The pins B of u_gate_a and u_gate_b are where the mode
+  // constraints hold each leg.
+  sky130_fd_sc_hd__dlclkp_4 u_clock_gate_a (
+    .CLK  (clk_a),
+    .GATE (leg_enable[0]),
+    .GCLK (gclk_a)
+  );
+
+  sky130_fd_sc_hd__dlclkp_4 u_clock_gate_b (
+    .CLK  (clk_b),
+    .GATE (leg_enable[1]),
+    .GCLK (gclk_b)
+  );
+
   sky130_fd_sc_hd__nand3b_4 u_gate_a (
     .A_N (scan_mode),
-    .B   (leg_enable[0]),
-    .C   (clk_a),
+    .B   (~leg_dead[0]),
+    .C   (gclk_a),
     .Y   (gated_a_n)
   );
 
   sky130_fd_sc_hd__nand3b_4 u_gate_b (
     .A_N (scan_mode),
-    .B   (leg_enable[1]),
-    .C   (clk_b),
+    .B   (~leg_dead[1]),
+    .C   (gclk_b),
     .Y   (gated_b_n)
   );
 

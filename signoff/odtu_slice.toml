@@ -190,5 +190,11 @@ reason = "a leg's activity toggle, its edge flag and its enable reach the select
 
 [[crossing]]
 scheme = "other"
+from = ["u_ho_clock_mux.gen_leg[*].edge_seen"]
+to = ["u_ho_clock_mux.gen_leg[*].stop_request"]
+reason = "the stop request register takes the edge flag itself, so the stop is decided in one register, which resolves either way. A flag seen set withholds the stop, and a flag set after that sample reaches the sequencer through its synchronizer and ends the stop again"
+
+[[crossing]]
+scheme = "other"
 from = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].probe"]
-reason = "a leg's enable and request registers are cleared without an edge only when its clock has had no rising edge in the 5 sys_clk cycles since the probe opened, so the clock has stopped and a high phase that the clear ends began before that. The edge flag is cleared by the probe, which closes only after the stop request has fallen, and can't be set once the stop is requested, so the clear then holds until the sequencer ends it"
+reason = "a leg's enable and request registers are cleared without an edge only when its clock has had no rising edge in the 5 sys_clk cycles since the probe opened. The leg's clock gate cell takes the cleared enable only while the clock is low, so a rising edge is passed whole or not at all. The edge flag is cleared by the probe, which closes only after the stop request has fallen, and can't be set once the stop is requested"
