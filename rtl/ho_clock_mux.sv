@@ -30,7 +30,6 @@ module ho_clock_mux (
   logic [1:0] leg_enable;
   logic [1:0] leg_live;
   logic [1:0] leg_select;
-  logic [1:0] leg_stopping;
   logic [1:0] leg_settled;
   logic [1:0] target;
   logic [1:0] deselect;
@@ -42,9 +41,12 @@ module ho_clock_mux (
 
   assign leg_clk = {clk_b, clk_a};
 
-  // A leg counts as live while its enable is on or its stop is under way,
-  // as its clock gate may still hold a high level until it is dead
-  assign leg_live = (leg_enable | leg_stopping) & ~leg_dead;
+  // A dead leg counts as off for the other leg. A leg whose clock stopped
+  // high counts as off once its enable is cleared, while its clock gate still
+  // holds the high level, but the other leg passes no edge before it is dead:
+  // the sequencer takes 3 sys_clk cycles to select it, and its request then
+  // takes two rising edges and a falling edge of its own clock.
+  assign leg_live = leg_enable & ~leg_dead;
 
   for (genvar leg = 0; leg < 2; leg++) begin : gen_leg
     logic       rst_n;
@@ -191,7 +193,6 @@ module ho_clock_mux (
     end
 
     assign leg_dead[leg] = dead;
-    assign leg_stopping[leg] = stop_request;
 
     sync_2ff u_on_sync (
       .clk      (sys_clk),
