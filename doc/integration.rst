@@ -40,7 +40,7 @@ Clocks and modes
 
 The block has three modes. ``mode10g`` and ``mode2g5`` are functional and are chosen by software through ``CONTROL.MODE``, which passes ``ho_clk_a`` or ``ho_clk_b`` to the HO tree. ``shift`` is scan shift, with ``scan_mode`` and ``scan_en`` high and ``scan_clk`` at both roots. The periods and the setup uncertainties (2.5% of each period) are those of *ODTU slice timing constraints*, section Clocks. The SDCs declare every clock with a 50% waveform.
 
-Each root is two NAND levels in the current RTL. The sys root is a ``nand2b_4`` for ``sys_clk`` and a ``nand2_4`` for ``scan_clk`` into a ``nand2_8`` (``u_sys_clock_root/u_cell``). The HO root is the mux's own output stage. Each leg is a ``nand3b_4`` of its clock and its enable, blocked by ``scan_mode``, a ``nand2_4`` takes ``scan_clk`` in ``scan_mode``, and a ``nand3_4`` merges the three (``u_ho_clock_mux/u_merge``). The mode constraints hold the legs by case analysis on the enable pins ``u_gate_a/B`` and ``u_gate_b/B``.
+The sys root is two NAND levels, a ``nand2b_4`` for ``sys_clk`` and a ``nand2_4`` for ``scan_clk`` into a ``nand2_8`` (``u_sys_clock_root/u_cell``). The HO root is the mux's own output stage. Each leg is a ``dlclkp_4`` clock gate that takes the leg's enable (``u_clock_gate_a``, ``u_clock_gate_b``) and a ``nand3b_4`` of the gated clock and the leg's live flag, blocked by ``scan_mode``. A ``nand2_4`` takes ``scan_clk`` in ``scan_mode``, and a ``nand3_4`` merges the three (``u_ho_clock_mux/u_merge``). The mode constraints hold the legs by case analysis on the pins ``u_gate_a/B`` and ``u_gate_b/B``.
 
 The chip must provide the following (*Interface of the ODTU slice*, sections Ports and HO clock mux).
 
@@ -51,7 +51,7 @@ The chip must provide the following (*Interface of the ODTU slice*, sections Por
 
 The block's port budgets count from the mean clock arrival at its own registers, not from the clock pin (*ODTU slice timing constraints*, section Ports). The chip tree that clocks the framer and the fabric must therefore be balanced against the block's insertion delay, which the timing models carry as clock latency (see Hand-off views for their limits). The insertion delay is above the 3.5 ns that the plan set as target, and it is one of the open items.
 
-The 16 leg registers of the HO clock mux, eight on each HO clock, sit on ``ho_clk_a`` and ``ho_clk_b`` ahead of any tree.
+The 16 leg registers of the HO clock mux, eight on each HO clock, and its two clock gate cells sit on ``ho_clk_a`` and ``ho_clk_b`` ahead of any tree.
 
 Mode switchover
 ---------------
@@ -63,7 +63,7 @@ The software sequence is that of *Interface of the ODTU slice*, section HO clock
 3. Wait until ``STATUS`` shows the new leg on, bit 0 for leg A (``ho_clk_a``) or bit 1 for leg B (``ho_clk_b``). Bits 2 and 3 show a leg dead.
 4. Clear ``CH_RESET``. Receive framing and transmit alignment return within two frames.
 
-The old leg is turned off at a falling edge of its own clock before the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 9 to 15 ``sys_clk`` cycles after the clock's last edge and counts as off once it is dead, 4 cycles later, so the switch completes when the old clock has stopped. The new leg turns on only at edges of its own clock, so if the new clock does not run, ``STATUS`` never shows it on and the software's wait in step 3 needs a time-out of its own. In 2.5G mode only channels 0 and 2 carry traffic, each on a ganged store pair.
+The old leg is turned off at a falling edge of its own clock before the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 8 to 17 ``sys_clk`` cycles after the clock's last edge (12 to 15 for ``ho_clk_a``) and counts as off once it is dead, 4 cycles later, so the switch completes when the old clock has stopped. The new leg turns on only at edges of its own clock, so if the new clock does not run, ``STATUS`` never shows it on and the software's wait in step 3 needs a time-out of its own. In 2.5G mode only channels 0 and 2 carry traffic, each on a ganged store pair.
 
 Resets
 ------

@@ -178,7 +178,7 @@ The framer gives ``ho_tx_fs`` for one cycle per frame with ``ho_tx_mfas``. If ``
 Receive
 -------
 
-``ho_rx_fs`` marks word 0 of row 1 on ``ho_rx_data`` in the same cycle, with ``ho_rx_mfas``. The receive frame counter and ``STATUS.RX_LOCK`` follow the same rules as on transmit (``STICKY.RX_FRAME``), and ``ho_rx_fs`` too is taken from the third HO edge after ``ho_rst_n`` rises. Nothing is extracted before the first ``ho_rx_fs`` after an HO reset.
+``ho_rx_fs`` marks word 0 of row 1 on ``ho_rx_data`` in the same cycle, with ``ho_rx_mfas``. The receive frame counter and ``STATUS.RX_LOCK`` follow the same rules as on transmit (``STICKY.RX_FRAME``), and ``ho_rx_fs`` is taken from the second HO edge after ``ho_rst_n`` rises. Nothing is extracted before the first ``ho_rx_fs`` after an HO reset.
 
 For each active channel the demultiplexer takes the bytes of its data lanes, in order, and packs them into words: 32-bit words in 10G mode and pairs of words in 2.5G mode, the first byte in bits 31:24 of the first word. Each complete word is written to the receive store, or dropped with ``STICKY.RX_OVERFLOW`` if the store is full. The voted JC is counted as in the table of registers.
 
@@ -189,9 +189,9 @@ After a channel's logic leaves reset the first packed word starts at an arbitrar
 HO clock mux
 ------------
 
-``CONTROL.MODE`` selects the HO clock: ``ho_clk_a`` when 0 and ``ho_clk_b`` when 1. On a change, the running leg is turned off at a falling edge of its own clock, then the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 9 to 15 ``sys_clk`` cycles after the clock's last edge (13 to 15 for ``ho_clk_a``) and is dead 4 cycles later. A dead leg counts as off, so a switch completes whether the old clock runs, has stopped high or has stopped low. A leg is turned off this way only when its clock has had no rising edge for at least 5 ``sys_clk`` cycles, so a clock that runs is never cut in its high phase. If the selected clock runs again after its leg was turned off, the mux does not pass its first 5 or 6 rising edges (``ho_clk_a``) or 3 or 4 (``ho_clk_b``) and then turns the leg on again, and the framing realigns at the next frame starts. A shorter pause loses no edge. ``STATUS`` shows each leg as on and as dead.
+``CONTROL.MODE`` selects the HO clock: ``ho_clk_a`` when 0 and ``ho_clk_b`` when 1. On a change, the running leg is turned off at a falling edge of its own clock, then the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 8 to 17 ``sys_clk`` cycles after the clock's last edge (12 to 15 for ``ho_clk_a``) and is dead 4 cycles later. A dead leg counts as off, so a switch completes whether the old clock runs, has stopped high or has stopped low. A leg is turned off this way only when its clock has had no rising edge for at least 5 ``sys_clk`` cycles. Each rising edge of a leg's clock is passed whole or not at all, wherever it comes relative to the turn-off, so a clock that runs is never cut in its high phase. The only exception is an edge within the setup and hold window of the leg's clock gate cell, 0.05 ns at ss and 0.01 ns at ff, which that cell's latch resolves. A clock that has stopped high holds the HO clock high until its leg is dead. If the selected clock runs again after its leg was turned off, the mux does not pass its first 5 or 6 rising edges (``ho_clk_a``) or 3 or 4 (``ho_clk_b``) and then turns the leg on again, and the framing realigns at the next frame starts. A shorter pause loses no edge. ``STATUS`` shows each leg as on and as dead.
 
-No high or low phase of the HO clock is shorter than 6.0 ns, the high phase of ``ho_clk_a``, in any switch or reset of one domain alone. Only when both ``sys_rst_n`` and ``ho_rst_n`` are asserted are the legs turned off at once, and then every HO register is in reset. After both resets end, the leg that ``CONTROL.MODE`` selects (``ho_clk_a``) is turned on.
+No high or low phase of the HO clock is shorter than 6.0 ns, the high phase of ``ho_clk_a``, in any switch or reset of one domain alone. Only when both ``sys_rst_n`` and ``ho_rst_n`` are asserted are the legs turned off without the sequencer, each at its clock's next low phase, and then every HO register is in reset. After both resets end, the leg that ``CONTROL.MODE`` selects (``ho_clk_a``) is turned on.
 
 To change the mode, software sets ``CH_RESET`` for every channel, writes ``CONTROL.MODE``, waits until ``STATUS`` shows the new leg on, and clears ``CH_RESET``. Framing returns within two frames of that.
 
