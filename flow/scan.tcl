@@ -15,8 +15,12 @@ proc clock_cell_kind {master} {
   if {[$master getType] eq "BLOCK"} {
     return macro
   }
-  if {[regexp {__(s?dlclkp)_} $name]} {
+  if {[regexp {__sdlclkp_} $name]} {
     return gate
+  }
+  # The HO clock mux's dlclkp cells are stops, like its NAND gates
+  if {[regexp {__dlclkp_} $name]} {
+    return other
   }
   if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf|dlymetal)} $name]} {
     return repeater
