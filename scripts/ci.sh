@@ -66,6 +66,31 @@ record check_floorplan_fault $?
 make --no-print-directory ci-checks-fault STAGE_ODB=$placed_gp > "$logs/ci_checks_fault.log" 2>&1
 record ci_checks_fault $?
 
+# Gate-level restart sweep of the HO clock mux, and its two faults, which
+# must end with short phases and with a clock held past the dead flag
+scripts/run_mux_restart.sh > "$logs/mux_restart.log" 2>&1
+record mux_restart $?
+
+scripts/run_mux_restart.sh --fault mux_async_gate_clear > "$logs/mux_restart_fault.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -Eq '^MUXRESTART FAIL: [0-9]+ runs, [1-9][0-9]* with short phases' "$logs/mux_restart_fault.log"; then
+  status=0
+else
+  echo "the fault mux_async_gate_clear gave exit $status without short phases" >> "$logs/mux_restart_fault.log"
+  status=1
+fi
+record mux_restart_fault $status
+
+scripts/run_mux_restart.sh --fault mux_no_dead_block > "$logs/mux_restart_dead_fault.log" 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -Eq '^MUXRESTART FAIL: .*, [1-9][0-9]* held high past the dead flag' "$logs/mux_restart_dead_fault.log"; then
+  status=0
+else
+  echo "the fault mux_no_dead_block gave exit $status without a clock held past the dead flag" >> "$logs/mux_restart_dead_fault.log"
+  status=1
+fi
+record mux_restart_dead_fault $status
+
 wait $function_pid
 status=$?
 if [ $status -eq 0 ] && ! tail -1 "$logs/function.log" | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)'; then
