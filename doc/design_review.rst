@@ -193,10 +193,10 @@ ODTU slice design review
      - Done for the gated stops; the 6.0 ns miss stays. Each probe is judged against its clock gate's latched enable, a fifth probe watches the latest ungated HO flop, and short phases outside steady running have an error of their own (4879242). On flow-11's base netlist: 0 interrupted clocks and 10 gated stops at each corner; a fault netlist with an AND in place of the flop probe's gate fails on two short phases (1,426 and 3,217 ps). Steady 10G phases stay under 6.0 ns (ss 5,744 to 5,937 ps, ff 5,900 to 5,992 ps) from the clock path's duty-cycle distortion, beside the RTL simulation's pass (27 of 27). On flow-12's eco2 netlist alike: 0 interrupted clocks, 10 gated stops at each corner, steady phases down to 5,718 ps at ss and 5,951 ps at ff; on flow-13's eco2 netlist 5,718 ps at ss and 5,949 ps at ff, with 0 interrupted clocks and 10 gated stops at each corner. On flow-14's eco2 netlist 5,724 ps at ss and 5,939 ps at ff, 0 interrupted clocks; at ss the gated flop probe, which the check takes as the latest HO sink, lies in channel 3, which 2.5G mode does not use, and the six 2.5G scenarios with a reset report that no phase was measured there, an error where the gate is held closed: the probe choice needs a flop whose gate the scenario's mode opens, which is open.
      - switchover-gated (``runs/switchover-gated.rst``), owncheck-flow12, owncheck-flow13, owncheck-flow14
    * - R37
-     - The HO clock mux set a leg dead up to two leg periods and three ``sys_clk`` cycles after its clock's last edge, and the asynchronous clear then cut a clock that had run again inside that lag, down to a 16 ps high phase at the root.
+     - The HO clock mux set a leg dead up to two leg periods and three ``sys_clk`` cycles after its clock's last edge, and the asynchronous clear then cut a clock that had run again inside that lag, down to a 16 ps high phase at the root. After that mend, a restarted clock whose first rising edge met the stop request still got a high phase of 343 to 1,393 ps at ss, as the clear reached the leg's NAND through a chain of gates.
      - high
-     - Done (6dbbc9e). A leg is cleared only when an edge flag on its own clock has seen no rising edge for the 5 ``sys_clk`` cycles of a probe window, and the clear then holds until the sequencer ends it. The switchover bench sweeps the selected clock's pause across the stop and dead thresholds in both modes, stopped low and high, and fails on the earlier RTL with 49 short phases. A rising edge that lands on the stop request itself still races with the clear.
-     - switchover-rtl-9, owncheck-flow15 (``runs/mux-stop-probe.rst``, ``runs/flow-15.rst``)
+     - Done in the RTL (6dbbc9e, 8f87ac1, e942913). A leg is cleared only when an edge flag on its own clock has seen no rising edge for the 5 ``sys_clk`` cycles of a probe window, sampled by the stop request register itself, and the enable reaches the leg's NAND only through a ``dlclkp_4`` clock gate, whose latch takes it while the clock is low. The dead flag blocks a clock stopped high. The RTL switchover bench sweeps the selected clock's pause across the stop and dead thresholds, and the gate-level restart sweep (``scripts/run_mux_restart.sh``) places the restarted clock's edges across the stop request and the dead flag at ss and ff in 25 and 20 ps steps, 2,524 runs: no short phase and no clock held past the dead flag on the current RTL, 252 runs with short phases on f20305e's RTL. The window left is the clock gate's setup and hold, 0.05 ns at ss from the library, which the simulation does not model.
+     - switchover-rtl-10, mux-restart-1, mux-restart-f20305e (``runs/mux-clock-gate.rst``)
    * - R38
      - An AHB write whose address phase came on the first or second edge after both reset pins rose ended OKAY and was lost, as the address-phase registers were held by the synchronized reset of both domains.
      - high

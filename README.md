@@ -90,7 +90,7 @@ The test command, which CI runs through `.ci/run`:
 
     scripts/ci.sh
 
-It runs `signoff run signoff/odtu_slice.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the CI checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies) and `signoff run --early` on that database, detailed placement with the floorplan check on it, the fault cases that each of these checks must fail, the switchover and X simulations, and every bench run from a random initial state. It ends with a line `N passed, N failed` and takes about 30 minutes.
+It runs `signoff run signoff/odtu_slice.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the CI checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected supplies) and `signoff run --early` on that database, detailed placement with the floorplan check on it, the fault cases that each of these checks must fail, the switchover and X simulations, the gate-level restart sweep of the HO clock mux with its two faults, and every bench run from a random initial state. It ends with a line `N passed, N failed` and takes about 30 minutes.
 
 Other targets:
 
@@ -109,6 +109,7 @@ Other targets:
 | `make handoff`, `make handoff-check`, `make handoff-check-fault` | GDS, abstract LEF, netlist, a timing model and an early view per mode and corner, SPEF per corner, SDCs and pin order for the chip top in `build/handoff`, and the checks of those views with their bad inputs |
 | `make image`, `make image-clock`, `make image-route` | pictures of the placement, the clock trees over the floorplan and the routed GDS |
 | `scripts/run_switchover.sh` | four-state HO clock switchover and single-reset simulation on the RTL, with the selected clock's pause swept across the stop and dead thresholds in both modes, or with `--netlist DIR --corner ss\|ff` on a routed netlist with SDF delays (shares `scripts/icarus_common.sh` with the X check) |
+| `scripts/run_mux_restart.sh [--fault NAME]` | gate-level sweep of the HO clock mux, synthesized alone with SDF cell delays at ss and ff: the selected clock stops low or high and restarts with an edge swept across the stop request and the dead flag, and every phase of its output is judged |
 | `scripts/run_xcheck.sh` | four-state check that no control output is unknown after reset |
 | `scripts/check_clock_tree.tcl` | insertion delay and skew per mode and tree |
 | `scripts/run_scan_shift.sh` | scan shift simulation of the stitched netlist through every chain |
