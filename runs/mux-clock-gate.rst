@@ -120,6 +120,11 @@ Other runs on e942913
   99.7% branches, mutants 90% and 95% with the survivors of
   ``runs/bench-mutants.rst``.
 - X check: pass.
+- RTL switchover with the mux fault patches: ``mux_dead_wait``,
+  ``mux_leg_reset_ho_only`` and ``mux_sys_reset_only`` still fail (running
+  clocks interrupted). ``mux_rising_edge_enable``, which moves the enable
+  register to the rising edge, now passes 32 of 32: the clock gate takes the
+  enable only while the clock is low, so that change no longer cuts a phase.
 
 Weaknesses
 ----------
