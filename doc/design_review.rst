@@ -185,8 +185,8 @@ ODTU slice design review
    * - R35
      - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.
      - medium
-     - Met on flow-15 (0.517 ns HO, 0.528 ns sys on eco4). Missed on flow-14 by less than 0.5 ps (below). Met on flow-13 (0.438 ns HO, 0.450 ns sys on eco2), flow-12 (0.444 ns HO, 0.453 ns sys on eco2) and flow-11 (0.550 ns HO, 0.575 ns sys on eco2), both on sign-off's extraction at ss. On flow-11's routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row left ``signoff/pending`` then. On flow-14 (placement density 0.40, the HO trunk net routed without its non-default rule) the HO skew is 0.600 ns, which the check fails in mode10g and shift by less than 0.5 ps (earliest the transmit store 2's ``clk1`` at 4.837 ns, latest ``u_rx_path/gen_channel[3].u_pack/words[3]`` at 5.437 ns), so it is back in ``signoff/pending``; its cause has not been read, and the placement of the trunk clone stays the next lever.
-     - clock-flow11, clock-flow12, clock-flow13, clock-flow14, clock-flow15 (``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``, ``scripts/check_clock_tree.tcl``)
+     - Missed on flow-16 on the sys tree (0.698 ns sys, 0.571 ns HO on eco4), where the routed leaves spread from the transmit store write gates west of the array (3.984 ns) to the receive store read gates north of it (4.682 ns), after a balance on global-route estimates with a 0.4 ns window; back in ``signoff/pending``, with a balance on sign-off's extraction as the next step. Met on flow-15 (0.517 ns HO, 0.528 ns sys on eco4). Missed on flow-14 by less than 0.5 ps (below). Met on flow-13 (0.438 ns HO, 0.450 ns sys on eco2), flow-12 (0.444 ns HO, 0.453 ns sys on eco2) and flow-11 (0.550 ns HO, 0.575 ns sys on eco2), both on sign-off's extraction at ss. On flow-11's routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row left ``signoff/pending`` then. On flow-14 (placement density 0.40, the HO trunk net routed without its non-default rule) the HO skew is 0.600 ns, which the check fails in mode10g and shift by less than 0.5 ps (earliest the transmit store 2's ``clk1`` at 4.837 ns, latest ``u_rx_path/gen_channel[3].u_pack/words[3]`` at 5.437 ns), so it is back in ``signoff/pending``; its cause has not been read, and the placement of the trunk clone stays the next lever.
+     - clock-flow11 to clock-flow16 (``runs/flow-16.rst``, ``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``, ``scripts/check_clock_tree.tcl``)
    * - R36
      - The switchover check counts the stop of the deepest-flop probe's store clock gate during each reset as an interrupted clock (10 errors at each corner), mixing a legal gated stop with a fault.
      - medium
@@ -195,12 +195,12 @@ ODTU slice design review
    * - R37
      - The HO clock mux set a leg dead up to two leg periods and three ``sys_clk`` cycles after its clock's last edge, and the asynchronous clear then cut a clock that had run again inside that lag, down to a 16 ps high phase at the root. After that mend, a restarted clock whose first rising edge met the stop request still got a high phase of 343 to 1,393 ps at ss, as the clear reached the leg's NAND through a chain of gates.
      - high
-     - Done in the RTL (6dbbc9e, 8f87ac1, e942913). A leg is cleared only when an edge flag on its own clock has seen no rising edge for the 5 ``sys_clk`` cycles of a probe window, sampled by the stop request register itself, and the enable reaches the leg's NAND only through a ``dlclkp_4`` clock gate, whose latch takes it while the clock is low. The dead flag blocks a clock stopped high. The RTL switchover bench sweeps the selected clock's pause across the stop and dead thresholds, and the gate-level restart sweep (``scripts/run_mux_restart.sh``) places the restarted clock's edges across the stop request and the dead flag at ss and ff in 25 and 20 ps steps, 2,524 runs: no short phase and no clock held past the dead flag on the current RTL, 252 runs with short phases on f20305e's RTL. The window left is the clock gate's setup and hold, 0.05 ns at ss from the library, which the simulation does not model.
-     - switchover-rtl-10, mux-restart-1, mux-restart-f20305e (``runs/mux-clock-gate.rst``)
+     - Done (6dbbc9e, 8f87ac1, e942913), laid out in flow-16. A leg is cleared only when an edge flag on its own clock has seen no rising edge for the 5 ``sys_clk`` cycles of a probe window, sampled by the stop request register itself, and the enable reaches the leg's NAND only through a ``dlclkp_4`` clock gate, whose latch takes it while the clock is low. The dead flag blocks a clock stopped high. The RTL switchover bench sweeps the selected clock's pause across the stop and dead thresholds, and the gate-level restart sweep (``scripts/run_mux_restart.sh``) places the restarted clock's edges across the stop request and the dead flag at ss and ff in 25 and 20 ps steps, 2,524 runs: no short phase and no clock held past the dead flag on the current RTL, 252 runs with short phases on f20305e's RTL. The window left is the clock gate's setup and hold, 0.05 ns at ss from the library, which the simulation does not model.
+     - switchover-rtl-10, mux-restart-1, mux-restart-f20305e, owncheck-flow16 (``runs/mux-clock-gate.rst``, ``runs/flow-16.rst``)
    * - R38
      - An AHB write whose address phase came on the first or second edge after both reset pins rose ended OKAY and was lost, as the address-phase registers were held by the synchronized reset of both domains.
      - high
-     - Done in the RTL, laid out for the first step only. The address-phase registers take every address phase, and a phase taken while both pins were low is dropped two edges later (6dbbc9e). The resets test places transfers on edges 1 to 4 after the release and while both pins are low, and fails on the earlier RTL with 13 errors. In the four-state netlist simulation of flow-15 eco4 the phase flag, then loaded from ``hready``, kept ``hreadyout`` unknown with ``hready`` fed back from it. The current RTL loads it from the taken address phase, and a gate-level simulation of the synthesized slave then leaves reset with ``hreadyout`` known. That RTL has not been laid out.
-     - bench-both-resets, function-4, owncheck-flow15 (``runs/mux-stop-probe.rst``, ``runs/flow-15.rst``)
+     - Done (6dbbc9e, eba2696), laid out in flow-16. The address-phase registers take every address phase, and a phase taken while both pins were low is dropped two edges later. The phase flag is loaded from the taken address phase, so a four-state netlist leaves reset with ``hreadyout`` known. The resets test places transfers on edges 1 to 4 after the release and while both pins are low, and fails on the earlier RTL with 13 errors. The four-state netlist switchover of flow-16 eco4 runs all 26 scenarios per corner past reset, where flow-15's stopped on ``hreadyout`` unknown.
+     - bench-both-resets, function-5, owncheck-flow16 (``runs/mux-stop-probe.rst``, ``runs/flow-16.rst``)
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.

@@ -3,7 +3,7 @@ Integration notes for the ODTU slice
 
 The chip carries four copies of ``odtu_slice``, one per line port. Each copy is a hardened block of 2916.86 x 2083.52 um (*ODTU slice*, section Status, from the floorplan check of route-9's placement) with eight SRAMs, its own clock roots and a keep-out for the chip's process monitor in its south-east corner. It faces its line framer on the east edge, the switch fabric on the west edge and the AHB bus and the test controller on the north edge. The port behaviour is specified in *Interface of the ODTU slice*, the structure in *ODTU slice design plan* and the constraints in *ODTU slice timing constraints*.
 
-The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The current database is flow-15's fourth ECO round, eco4, on which sign-off passes. Its figures are given under Current database, and the targets that the project's own checks miss and the open items that concern the chip are listed under Open items.
+The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The current database is flow-16's fourth ECO round, eco4, on which sign-off passes. Its figures are given under Current database, and the targets that the project's own checks miss and the open items that concern the chip are listed under Open items.
 
 Clocks and modes
 ----------------
@@ -339,7 +339,7 @@ The early view has limits of its own. A moved table keeps the late path's slope 
 Current database
 ----------------
 
-The views and figures in these notes are those of eco4, the fourth ECO round of *make signoff of the mended mux and AHB slave (flow-15)*, at commit c9cb1a4 with the RTL of 6dbbc9e. Sign-off passes on it (SIGNOFF PASS, run signoff-15). Setup and hold are met in every mode at ss, tt and ff, and no pin is over the slew or capacitance limit. Paths that touch an SRAM are estimates, as the kit's only SRAM timing view is typical. The runs are listed in ``runs/runs.csv``.
+The views and figures in these notes are those of eco4, the fourth ECO round of *make signoff of the mux with clock gates (flow-16)*, one ``make signoff`` from an empty ``build/`` at commit 880cd92 with the RTL of e942913. Sign-off passes on it (SIGNOFF PASS, run signoff-16). Setup and hold are met in every mode at ss, tt and ff, and no pin is over the slew or capacitance limit. Paths that touch an SRAM are estimates, as the kit's only SRAM timing view is typical. The runs are listed in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -349,37 +349,36 @@ The views and figures in these notes are those of eco4, the fourth ECO round of 
      - Value
      - Run
    * - Worst setup and hold slack
-     - +0.093 ns and +0.052 ns
-     - signoff-15
+     - +0.154 ns and +0.036 ns
+     - signoff-16
    * - Static IR drop, worst rail
-     - 0.563% at 184.7 mW
-     - signoff-15
+     - 0.573% at 185.7 mW
+     - signoff-16
    * - Insertion delay at ss, ``mode10g``
-     - 4.60 ns sys, 5.44 ns HO
-     - clock-flow15
+     - 4.68 ns sys, 5.86 ns HO
+     - clock-flow16
    * - Insertion delay at ss, ``shift``
-     - 6.67 ns sys, 6.69 ns HO
-     - clock-flow15
+     - 6.84 ns sys, 6.74 ns HO
+     - clock-flow16
    * - Skew at ss
-     - 0.528 ns sys, 0.517 ns HO
-     - clock-flow15
+     - 0.698 ns sys, 0.571 ns HO
+     - clock-flow16
    * - Netlist switchover
-     - steady 10G phases of 5,931 ps at the root and 5,723 ps at an ungated flop at ss, 5,989 ps at the root at ff; the runs stopped on ``hreadyout`` unknown after reset (see Open items)
-     - owncheck-flow15
+     - 26 scenarios per corner with no runt and framing in time; steady 10G phases of 5,915 ps at the root and 5,763 ps at a gated flop at ss, 5,996 ps at the root at ff
+     - owncheck-flow16
    * - Early arcs shorter than the model's late arc
-     - ``ahb_hreadyout`` and ``ahb_hresp`` in every mode, up to 1.12 ns at ss and 0.36 ns at ff, and in ``mode2g5`` at ss also ``ho_tx_data`` (270 arcs on 135 pins)
-     - handoff-flow15-eco4
+     - ``ahb_hreadyout`` and ``ahb_hresp`` in every mode, up to 1.15 ns at ss and 0.37 ns at ff
+     - handoff-flow16-eco4
    * - Scan chain lengths, chains 0 to 7
      - 569, 569, 568, 793, 793, 793, 793 and 792 flops, shifted with no error
-     - owncheck-flow15
+     - owncheck-flow16
 
 Open items
 ----------
 
 Every target stands with its run in the status table of *ODTU slice*, section Status, and in ``signoff/pending``. The items that concern integration are these.
 
-- The views are built from RTL 6dbbc9e. The AHB slave of the current RTL takes its phase flag from a taken address phase rather than from ``hready``, so that a four-state netlist simulation leaves reset with ``hreadyout`` known. In the views' netlist, ``hreadyout`` and ``hresp`` stay unknown in such a simulation when ``hready`` is fed back from ``hreadyout`` with no default on the bus. Silicon and two-state simulation are not affected.
 - Insertion delay on both trees is above the 3.5 ns target, so the chip tree has more latency to match than the plan assumed.
+- Skew on the sys tree is 0.698 ns, above the 0.6 ns target. Sign-off times every path on the propagated tree, and setup, hold and its port skew check pass, so the miss is against the plan's target alone.
 - The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path, with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
-- The switchover run's gated flop probe can lie in a channel that 2.5G mode does not use, and the 2.5G scenarios with a reset then report an error for it.
 - The chain order file is not among the hand-off views, and capture in ``scan_mode`` is not constrained.

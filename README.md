@@ -2,71 +2,70 @@
 
 `odtu_slice` is the line-side ODTU multiplexer and demultiplexer of one line port of our OTN switch chip. On transmit it takes four 32-bit fabric channels on `sys_clk`, buffers each in an elastic store and maps it by asynchronous mapping into the tributary slots of a 128-bit OPU stream for the line framer. On receive it extracts each channel's slot bytes, removes justification and hands the bytes back to the fabric through four more stores. In 10G mode the HO is ODU2 carrying up to four ODU1, and in 2.5G mode it is ODU1 carrying two ODU0 on ganged store pairs. The block is sky130hd at 83.33 MHz with eight 512x32 SRAMs, behind a glitch-free mux of the two HO clocks, and it is signed off in `mode10g`, `mode2g5` and `shift` on one routed database.
 
-![Routed layout](runs/flow-15.png)
+![Routed layout](runs/flow-16.png)
 
-The picture shows flow-15's last database, eco4 (commit c9cb1a4, `runs/flow-15.rst`), which passes sign-off: the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. flow-14's eco2 is in `runs/flow-14.png`, flow-13's in `runs/flow-13.png`, flow-12's in `runs/flow-12.png` with its clock trees in `runs/flow-12-clock.png` (a line from each clock driver to each of its loads, sys blue and HO red), flow-11's in `runs/flow-11.png` and `runs/flow-11-clock.png`, the earlier signed-off database eco-17a in `runs/eco-17a.png` and `runs/eco-17a-clock.png`, and earlier databases in `runs/eco-13a.png`, `runs/eco-10c.png`, `runs/route-8.png` and `runs/eco-8f.png`.
+The picture shows flow-16's last database, eco4 (commit 880cd92, `runs/flow-16.rst`), which passes sign-off: the SRAM array in two columns of four, the sys logic west of it and in the column gap, the HO logic east of it, and the keep-out for the chip's process monitor in the south-east corner. Pictures of earlier databases stay in `runs/` (flow-15 to flow-11, eco-17a with its clock trees, eco-13a, eco-10c, route-8 and eco-8f).
 
 ## Status
 
-flow-15, the layout of the RTL of 6dbbc9e, gives **SIGNOFF PASS** on its last database, eco4. The design is not signed off, since the project's own scripts miss two targets on it (below), and no release is named from it, as its ECO rounds were added while it ran. Its netlist switchover simulation also found `hreadyout` unknown after reset in four-state simulation with `hready` fed back from it. eba2696 mends that in the RTL, and eba2696 has not been laid out. The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`.
+flow-16 is one `make signoff` in one piece from an empty `build/` at 880cd92, the layout of the RTL of e942913, and it gives **SIGNOFF PASS** on its last database, eco4. The design is not signed off, since the project's own scripts miss three targets on it (below). The table gives each target of the specification against its latest measured figure, with the run and commit it comes from. Runs are listed in `runs/runs.csv` with a record of each in `runs/`.
 
-Timing figures of paths that start or end at an SRAM are estimates. The kit has one SRAM timing view, typical with flat setup and hold tables, and sign-off uses it at every corner with a 10% derate. On flow-15 eco4 (signoff-15), worst in `mode10g` and `mode2g5`:
+Timing figures of paths that start or end at an SRAM are estimates. The kit has one SRAM timing view, typical with flat setup and hold tables, and sign-off uses it at every corner with a 10% derate. On flow-16 eco4 (signoff-16), worst in `mode10g` and `mode2g5`:
 
 | SRAM paths (estimates) | Setup at ss | Hold at ff |
 |---|---|---|
-| Write address (`addr0`) and data (`din0`) into the macro | +8.614 ns | +0.094 ns |
-| Read address (`addr1`) into the macro | +7.574 ns | +0.122 ns |
-| Chip selects (`csb0`, `csb1`) into the macro | +0.140 ns | +0.170 ns |
-| Read data (`dout1`) into the capture registers, half a period | +4.461 ns | +6.177 ns |
+| Write address (`addr0`) and data (`din0`) into the macro | +8.507 ns | +0.130 ns |
+| Read address (`addr1`) into the macro | +7.426 ns | +0.090 ns |
+| Chip selects (`csb0`, `csb1`) into the macro | +1.152 ns | +0.169 ns |
+| Read data (`dout1`) into the capture registers, half a period | +4.372 ns | +6.143 ns |
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL eba2696 and 6dbbc9e with the bench of 2ca4dcd; on the synthesized and final netlists of flow-15 eco4, 24 of 24 from four starts each | signoff-15 (c9cb1a4), function-4; CI ci-26 (2ca4dcd), ci-27 (eba2696), ci-28 (8743936), ci-29 (c945f36) | met |
-| Function from a random initial state | all pass | 12 runs from seed 8 in CI | ci-26, ci-27; bench-random-init (99bbaa0) for seeds 1, 2, 3, 7 and 8 on the earlier RTL | met |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff-15 | met |
-| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95%) | signoff-15, function-4 | met, survivors answered in `runs/bench-mutants.rst` |
-| Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, signoff-15 | met |
-| HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 32 scenarios, the selected clock's pause swept across the stop and dead thresholds in both modes among them | switchover-rtl-9 (0665ef1), owncheck-flow15 (c9cb1a4) | met |
-| HO clock switchover on the routed netlist | 6.000 ns | flow-15 eco4 at ss and ff: in all seven parts at each corner the bench stopped at its limit of 100 errors in the first scenario, 99 of them `hreadyout` or `hresp` unknown after reset with `hready` fed back from `hreadyout` (mended in the RTL by eba2696, not laid out), the rest steady 10G phases under 6.0 ns (ss 5,931 ps at the root, 5,723 ps at the ungated flop, 5,785 ps at a receive SRAM; ff 5,989, 5,929 and 5,954 ps); no runt and no interrupted clock before the stop; flow-14 eco2: 26 scenarios, no runt, steady phases from 5,724 ps at ss | owncheck-flow15 (c9cb1a4), owncheck-flow14 | **missed** |
-| Framing back after channel reset | two frames | within its limit in every scenario on the RTL (32 of 32); on the flow-14 eco2 netlist at ss and ff, 26 of 26; the flow-15 eco4 netlist runs stopped before it was judged | switchover-rtl-9, owncheck-flow15, owncheck-flow14 | met on the RTL and flow-14's netlist |
-| No unknown control output after reset | none | none (22,250 checks) | owncheck-flow15, ci-26 | met |
-| Placed instances | about 35,000 (ceiling 70,000) | flow-15 eco4: 40,026 cells with the 8 SRAMs, tap, fill and decap cells aside; 22,875 cells without buffers and ties by sign-off; flow-14 eco2 39,797 | flow-15, signoff-15 | met |
-| Utilization, cells and macros over core less keep-out | 45% | 46.7% at placement (flow-15 and flow-14) | owncheck-flow15 (`make check-floorplan`) | met |
-| Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r9, signoff-15 | met |
-| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow15, handoff-flow15-eco4 | met |
-| Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | owncheck-flow15 | met |
-| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 568 to 793 flops, the 16 leg registers of the HO clock mux left out | owncheck-flow15 | met |
-| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains (569, 569, 568, 793, 793, 793, 793, 792 flops), 0 errors on flow-15 eco4 | owncheck-flow15 (c9cb1a4), owncheck-flow14 | met |
-| Insertion delay, every flop and SRAM clock pin | 3.5 ns | flow-15 eco4: 4.60 ns sys, 5.44 ns HO in `mode10g` and 5.48 ns in `mode2g5`, on sign-off's extraction at ss; flow-14 eco2 4.47 and 5.44 ns; eco-17a 4.66 and 5.29 ns; route-8 4.50 and 5.57 ns (route-7: 5.47 and 6.72 ns) | clock-flow15 (c9cb1a4), clock-flow14, clock-eco17a; `runs/cts-regions.rst` | **missed** after four attempts |
-| Skew per domain | 0.6 ns | flow-15 eco4: 0.528 ns sys, 0.517 ns HO; flow-14 eco2 0.508 and 0.600 ns (HO over the limit in `mode10g` and `shift`); flow-13 eco2 0.450 and 0.438 ns | clock-flow15 (c9cb1a4), clock-flow14 | met |
-| Global route | no overflow | none in flow-15's global routes, with no non-default rule dropped | flow-15 | met |
-| Detailed routing | no violation | flow-15: 0 after 24.0 min (34,393 after the first pass), 0 after each ECO round; sign-off's routing and parasitics checks pass on eco4 | flow-15, signoff-15 | met |
-| Antennas | no violation | flow-15 eco4: 0 | signoff-15 | met |
-| Setup and hold at both corners in three modes, extracted | 0 | flow-15 eco4: met in every mode at ss, tt and ff, setup +0.093 ns (`ahb_hwdata[2]` into `u_ahb_regs/tx_low[2]`), hold +0.052 ns; estimates where a path touches an SRAM (above); flow-14 eco2 +0.193 and +0.050 ns | signoff-15 (c9cb1a4), signoff-14 | met |
-| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | flow-15 eco4: every item passes (clock slew 114.6 ps, port skew 0.25 ns) | signoff-15 | met |
-| Slew and capacitance | 0.75 ns | flow-15 eco4: no pin over at ss, tt or ff, no capacitance pin; eco2 had 6 pins at ss (worst 1.59 ns) and eco3 17 (worst 0.80 ns), mended by the third and fourth rounds | signoff-15, flow-15 | met |
-| Static IR drop | 3% per rail | flow-15 eco4: 0.563% (10.1 mV) at 184.7 mW; flow-14 eco2 0.592% | signoff-15, signoff-14 | met |
-| LVS, DRC | clean | flow-15 eco4: LVS 10 of 10, DRC 0; equivalence, gate-level simulation 24 of 24 | signoff-15 (c9cb1a4) | met |
-| Hand-off views and their checks | all pass | flow-15 eco4: `make handoff-check` passes: layout, both SPEF line for line as sign-off's extraction, every late arc of the six models and every arc of their early views within 0.02 ns of the routed database (1,911 arcs each), the tops, and OpenSTA reading each early view with `-min`; the early views carry the clock-to-output arcs of `ahb_hreadyout` and `ahb_hresp` in every mode, up to 1.12 ns shorter at ss and 0.36 ns at ff, and in `mode2g5` at ss 270 arcs on 135 pins, `ho_tx_data` among them | handoff-flow15-eco4 (c9cb1a4), handoff-flow14-eco2 | met on flow-15 eco4, which is no release database |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL e942913; on the synthesized and final netlists of flow-16 eco4, 24 of 24 from four starts each | signoff-16 (880cd92), function-5 (e942913); CI ci-30 (bf30213) | met |
+| Function from a random initial state | all pass | 12 runs from seed 8 in CI | ci-30; bench-random-init (99bbaa0) for seeds 1, 2, 3, 7 and 8 on an earlier RTL | met |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff-16, function-5 | met |
+| Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95%) | signoff-16, function-5 | met, survivors answered in `runs/bench-mutants.rst` |
+| Throughput, 10G, four channels loaded | 3,970 bytes per 1000 HO cycles per channel | 3,983.3 | `+test=workload`, signoff-16 | met |
+| HO clock switchover on the RTL, no phase under 6 ns | 6.000 ns | 6.000 ns at least, 32 scenarios, the selected clock's pause swept across the stop and dead thresholds in both modes among them | switchover-rtl-10 (e942913), owncheck-flow16 (880cd92) | met |
+| HO clock mux restart, gate level, no phase cut | no phase under the steady phases, edges passed whole | 2,524 runs at ss and ff, the restarted clock's edges swept across the stop request and the dead flag in 25 and 20 ps steps: no short phase, no clock held past the dead flag; the clock gate's own window of 0.05 ns at ss is not simulated | mux-restart-1 (7830e7a), ci-30 | met |
+| HO clock switchover on the routed netlist | 6.000 ns | flow-16 eco4 at ss and ff: 26 scenarios per corner run to the end, no runt, no interrupted clock, no unknown output; every 10G scenario has steady phases under 6.0 ns (ss 5,915 ps at the root, 5,763 ps at the gated flop; ff 5,985 to 5,996 ps); the 2.5G scenarios pass | owncheck-flow16 (880cd92) | **missed** |
+| Framing back after channel reset | two frames | within its limit in every scenario on the RTL (32 of 32) and on the flow-16 eco4 netlist at ss and ff (26 of 26 each) | switchover-rtl-10, owncheck-flow16 | met |
+| No unknown control output after reset | none | none (22,250 checks) | owncheck-flow16, ci-30 | met |
+| Placed instances | about 35,000 (ceiling 70,000) | flow-16 eco4: 40,253 cells with the 8 SRAMs, tap, fill and decap cells aside; 23,020 cells without buffers and ties by sign-off | flow-16, signoff-16 | met |
+| Utilization, cells and macros over core less keep-out | 45% | 46.7% at placement | owncheck-flow16 (`make check-floorplan`) | met |
+| Die outline | at most 6,320,000 um2, 1.4:1 | 6,077,377 um2, 1.4000 (2916.86 x 2083.52 um) | floorplan-r9, owncheck-flow16 | met |
+| Keep-out, south-east, quarter of the core height | no cells, macros, pins or routing | 519.52 um square, empty, met1 to met4 obstructed | owncheck-flow16, handoff-flow16-eco4 | met |
+| Pin edges | HO east, LO west, AHB and scan north | 277 east, 266 west, 112 north, none misplaced | owncheck-flow16 | met |
+| Scan chains | every flop on a chain, no chain across trees | 8 chains (3 sys, 5 HO), 568 to 793 flops, the 16 leg registers of the HO clock mux left out | owncheck-flow16 | met |
+| Scan shift through every chain | every bit at `scan_out` after the chain length | 8 of 8 chains (569, 569, 568, 793, 793, 793, 793, 792 flops), 0 errors on flow-16 eco4 | owncheck-flow16 (880cd92) | met |
+| Insertion delay, every flop and SRAM clock pin | 3.5 ns | flow-16 eco4: 4.68 ns sys, 5.86 ns HO in `mode10g` and 5.84 ns in `mode2g5`, on sign-off's extraction at ss; flow-15 eco4 4.60 and 5.44 ns; flow-14 eco2 4.47 and 5.44 ns | clock-flow16 (880cd92), clock-flow15, clock-flow14; `runs/cts-regions.rst` | **missed** after four attempts |
+| Skew per domain | 0.6 ns | flow-16 eco4: 0.698 ns sys, 0.571 ns HO; flow-15 eco4 0.528 and 0.517 ns | clock-flow16 (880cd92), clock-flow15 | **missed** (sys) |
+| Global route | no overflow | none in flow-16's global routes | flow-16 | met |
+| Detailed routing | no violation | flow-16: 0 after 13.5 min (31,812 after the first pass), 0 after each ECO round; sign-off's routing and parasitics checks pass on eco4 | flow-16, signoff-16 | met |
+| Antennas | no violation | flow-16 eco4: 0 | signoff-16 | met |
+| Setup and hold at both corners in three modes, extracted | 0 | flow-16 eco4: met in every mode at ss, tt and ff, setup +0.154 ns, hold +0.036 ns; estimates where a path touches an SRAM (above) | signoff-16 (880cd92) | met |
+| Clock checks of sign-off | tree, port skew 0.5 ns, clock slew 150 ps | flow-16 eco4: every item passes (clock slew 114.7 ps) | signoff-16 | met |
+| Slew and capacitance | 0.75 ns | flow-16 eco4: no pin over at ss, tt or ff, no capacitance pin | signoff-16 | met |
+| Clock-domain crossings | every crossing listed and of its scheme | 15 of 15, with the stop request's sample of each leg's edge flag listed | signoff-16 | met |
+| Static IR drop | 3% per rail | flow-16 eco4: 0.573% (10.3 mV) at 185.7 mW | signoff-16 | met |
+| LVS, DRC | clean | flow-16 eco4: LVS 10 of 10, DRC 0; equivalence, gate-level simulation 24 of 24 | signoff-16 (880cd92) | met |
+| Hand-off views and their checks | all pass | flow-16 eco4: `make handoff-check` passes: layout, both SPEF line for line as sign-off's extraction, every late arc of the six models and every arc of their early views within 0.02 ns of the routed database (1,911 arcs each), the tops, and OpenSTA reading each early view with `-min`; the early views carry the clock-to-output arcs of `ahb_hreadyout` and `ahb_hresp` in every mode, up to 1.15 ns shorter at ss and 0.37 ns at ff | handoff-flow16-eco4 (880cd92) | met |
 
-flow-15 is `make signoff` on a fresh clone of a0117ee with an empty `build/` and 14 threads for every stage and for sign-off, the first layout of the RTL of 6dbbc9e. It reached the routed base database in 55 min. Round 1's setup repair cloned a gate on the AHB write-data path 1.9 mm from its driver, and the reroute left that net at 1.59 ns of slew at ss, which round 2 passed over for its setup slack. Rounds 3 and 4 were added to the Makefile while the run went on (3e5b86d, c9cb1a4), with the earlier stages kept by their keys: from round 3 on, slow nets with 0.2 ns of setup slack get repeaters, and round 4 repairs no setup, as OpenROAD's setup repair stopped on signal 11 on that path. The keyed round 3 repeated a trial round byte for byte. Sign-off of eco4 (signoff-15, `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks. The project's own scripts on it pass the scan shift, the X check, the floorplan check, the clock skew and the RTL switchover, and miss insertion delay and the netlist switchover's 6.0 ns phase.
-
-The rounds after two fix the last violations of this database, but they are not yet the flow's settled steps. A run from an empty `build/` at c9cb1a4 would repeat flow-15 stage by stage at 14 threads, which the keys and the byte-equal third round support, but has not been run in one piece.
-
-flow-14 (c814928, resumed once) passed sign-off on the RTL before 6dbbc9e, and its figures stay in the table and `runs/flow-14.rst`. eco-17a, the earlier database, passed sign-off (signoff-10 on 5bdab92) and its hand-off views stand in the release candidate record `runs/release-1.0-rc1.rst`. Rows marked route-8 or eco-8f come from databases lost earlier.
+flow-16 is `make signoff` on a fresh clone of 880cd92 with an empty `build/` and 14 threads for every stage and for sign-off. It reached the routed base database in 42 min, and four ECO rounds took it to eco4 at setup +0.154 ns and hold +0.036 ns, with the rounds' settings as the Makefile gives them. Sign-off of eco4 (signoff-16, `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks. The project's own scripts on it pass the scan shift, the X check, the floorplan check, the HO skew and the RTL switchover, and miss insertion delay, sys skew and the netlist switchover's 6.0 ns phase. No ECO script or patch outside `make signoff` is needed for this database. Earlier databases and their figures stay in `runs/` (flow-15 in `runs/flow-15.rst`, flow-14 in `runs/flow-14.rst`, eco-17a with the release candidate record `runs/release-1.0-rc1.rst`).
 
 Open items stand in `signoff/pending`, one row each with its figure and reason. The main ones:
 
-- Insertion delay misses 3.5 ns after four attempts (flow-15 eco4: 4.60 ns sys, 5.44 ns HO). The fourth (`runs/cts-regions.rst`) made the roots two NAND levels at their pins and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other.
-- The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff. The source has exactly 6.0 ns phases, and any rise-to-fall difference of the clock path shortens one of them. The check judges each probe against its clock gate, so the gate's stops in resets are not counted as errors (`runs/switchover-gated.rst`); no runt or interrupted clock appears, and the RTL simulation passes. Its gated flop probe, the latest HO sink, can lie in a channel that 2.5G mode does not use, and then the check reports an error where that gate stays closed; the probe choice is to be mended.
+- Insertion delay misses 3.5 ns after four attempts (flow-16 eco4: 4.68 ns sys, 5.86 ns HO). The fourth (`runs/cts-regions.rst`) made the sys root two NAND levels and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other. The HO clock mux's clock gate cells add 0.33 ns ahead of the HO root, which is why the HO figure is worse than flow-15's 5.44 ns.
+- Sys skew misses 0.6 ns on flow-16 (0.698 ns). The leaves are balanced on global-route estimates with a 0.4 ns window, and the routed tree spread wider than on flow-15 (0.528 ns), from the transmit store write gates west of the array to the receive store read gates north of it. A balance of the leaves on sign-off's extraction in an ECO round, or a tighter window, is the next step.
+- The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff. The source has exactly 6.0 ns phases, and the HO clock path's rising edge takes 85 ps longer than its falling edge to the root at ss, which shortens every high phase to 5,915 ps (flow-15: 69 ps, 5,931 ps). The leg's clock gate cell adds 16 ps of that. No runt or interrupted clock appears, and the RTL simulation and the gate-level restart sweep pass.
 - The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view). Each view is written in a session with one corner loaded.
-- Release 1.0 needs one `make signoff` in one piece from an empty `build/` at the release commit with SIGNOFF PASS.
+- No release is named. flow-16 gives SIGNOFF PASS in one piece from an empty `build/` at one commit, but the project's own scripts still miss three targets on it.
 
-The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed. flow-15 kept its stages through the second ECO round by their keys when the third and fourth rounds were added.
+The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed.
 
 ## RTL freeze
 
-The RTL under `rtl/` was frozen at 604ea9b, and 78b5786 changed it for two reports, as the freeze allows. The clock tree check of route-7 measured 1.77 ns from `ho_clk_a` to the scan mux output and 1.33 ns for `sys_clk`, so the clock roots became two NAND levels and the HO mux's output NAND takes `scan_clk` itself. Sign-off of route-7 measured -1.70 ns on `u_ahb_regs/tx_high` into `u_config_sync/transfer`, where a 63-bit compare and the load enable of the transfer register shared one cycle, so the compare is registered. The bench, the switchover simulation and the X check passed on the new RTL before the flow ran. Later RTL changes need a reason from a report, a review or a failing test. 6dbbc9e mended two defects, each with a test that fails on the RTL before it (`runs/mux-stop-probe.rst`). The HO clock mux could cut a high phase of the selected clock to 16 ps when that clock ran again just before its leg was declared dead, and now turns a leg off without an edge only after 5 `sys_clk` cycles with no rising edge. The AHB slave lost a write whose address phase came on the first or second edge after both reset pins rose, and now keeps it until the slave leaves reset. eba2696 loads the slave's phase flag from a taken address phase instead of `hready`, as the four-state netlist simulation of flow-15 left `hreadyout` unknown after reset. Coverage runs in CI with the rest of the functional sign-off.
+The RTL under `rtl/` was frozen at 604ea9b, and 78b5786 changed it for two reports, as the freeze allows. The clock tree check of route-7 measured 1.77 ns from `ho_clk_a` to the scan mux output and 1.33 ns for `sys_clk`, so the clock roots became two NAND levels and the HO mux's output NAND takes `scan_clk` itself. Sign-off of route-7 measured -1.70 ns on `u_ahb_regs/tx_high` into `u_config_sync/transfer`, where a 63-bit compare and the load enable of the transfer register shared one cycle, so the compare is registered. The bench, the switchover simulation and the X check passed on the new RTL before the flow ran. Later RTL changes need a reason from a report, a review or a failing test. 6dbbc9e mended two defects, each with a test that fails on the RTL before it (`runs/mux-stop-probe.rst`). The HO clock mux could cut a high phase of the selected clock to 16 ps when that clock ran again just before its leg was declared dead, and now turns a leg off without an edge only after 5 `sys_clk` cycles with no rising edge. The AHB slave lost a write whose address phase came on the first or second edge after both reset pins rose, and now keeps it until the slave leaves reset. eba2696 loads the slave's phase flag from a taken address phase instead of `hready`, as the four-state netlist simulation of flow-15 left `hreadyout` unknown after reset. 8f87ac1 and e942913 pass each leg's enable of the HO clock mux to its NAND through a clock gate cell and let the stop request register sample the edge flag, as a gate-level simulation cut a restarted clock's first high phase to 343 ps when its edge met the stop request (`runs/mux-clock-gate.rst`). flow-16 is the layout of that RTL. Coverage runs in CI with the rest of the functional sign-off.
 
 ## Layout of the repository
 
