@@ -21,7 +21,7 @@ Timing figures of paths that start or end at an SRAM are estimates. The kit has 
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL e942913; on the synthesized and final netlists of flow-16 eco4, 24 of 24 from four starts each | signoff-16 (880cd92), function-5 (e942913); CI ci-30 (bf30213) | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL e942913; on the synthesized and final netlists of flow-16 eco4, 24 of 24 from four starts each | signoff-16 (880cd92), function-5 (e942913); CI ci-30 (bf30213), ci-31 (792bb27) | met |
 | Function from a random initial state | all pass | 12 runs from seed 8 in CI | ci-30; bench-random-init (99bbaa0) for seeds 1, 2, 3, 7 and 8 on an earlier RTL | met |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff-16, function-5 | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95%) | signoff-16, function-5 | met, survivors answered in `runs/bench-mutants.rst` |
