@@ -17,7 +17,7 @@ over the slew or capacitance limit, crossings 15 of 15, IR 0.573% at
 Two earlier starts
 ------------------
 
-A start at 8f87ac1 was stopped at placement, when the bench found that
+A start at 8f87ac1 was stopped by hand during global placement, when the bench found that
 the RTL counted a leg as live during its stop (e942913 takes that back). A
 start at e942913 stopped in the clock stage's leaf step::
 

@@ -58,8 +58,9 @@ Open items stand in `signoff/pending`, one row each with its figure and reason. 
 - Insertion delay misses 3.5 ns after four attempts (flow-16 eco4: 4.68 ns sys, 5.86 ns HO). The fourth (`runs/cts-regions.rst`) made the sys root two NAND levels and put every clock pin one leaf below the tree with the clock gates cloned per region, which leaves about 4 ns (sys) and 5 ns (HO) in the trees themselves. Both trees span the die, since each SRAM has its write port on one edge and its read port on the other. The HO clock mux's clock gate cells add 0.33 ns ahead of the HO root, which is why the HO figure is worse than flow-15's 5.44 ns. The sys figure is worse than flow-14's 4.47 ns with no change to the sys clock path: on this placement the latest sys sink, a receive store read register north of the array, arrives 0.09 ns later than flow-15's latest and 0.21 ns later than flow-14's, from the same spread of the routed leaves that misses the sys skew.
 - Sys skew misses 0.6 ns on flow-16 (0.698 ns). The leaves are balanced on global-route estimates with a 0.4 ns window, and the routed tree spread wider than on flow-15 (0.528 ns), from the transmit store write gates west of the array to the receive store read gates north of it. A balance of the leaves on sign-off's extraction in an ECO round, or a tighter window, is the next step.
 - The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff. The source has exactly 6.0 ns phases, and the HO clock path's rising edge takes 85 ps longer than its falling edge to the root at ss, which shortens every high phase to 5,915 ps (flow-15: 69 ps, 5,931 ps). The leg's clock gate cell adds 16 ps of that. No runt or interrupted clock appears, and the RTL simulation and the gate-level restart sweep pass.
-- The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. The early arcs of `ahb_hreadyout` and `ahb_hresp` come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view). Each view is written in a session with one corner loaded.
 - No release is named. flow-16 gives SIGNOFF PASS in one piece from an empty `build/` at one commit, but the project's own scripts still miss three targets on it.
+
+The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. This is a limit of the views rather than a miss: the early arcs of `ahb_hreadyout` and `ahb_hresp` come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view), and `make handoff-check` passes on them. Each view is written in a session with one corner loaded.
 
 The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed.
 
