@@ -29,6 +29,7 @@ module ho_clock_mux (
   logic [1:0] leg_clk;
   logic [1:0] leg_enable;
   logic [1:0] leg_live;
+  logic [1:0] leg_held;
   logic [1:0] leg_select;
   logic [1:0] leg_settled;
   logic [1:0] target;
@@ -41,12 +42,12 @@ module ho_clock_mux (
 
   assign leg_clk = {clk_b, clk_a};
 
-  // A dead leg counts as off for the other leg. A leg whose clock stopped
-  // high counts as off once its enable is cleared, while its clock gate still
-  // holds the high level, but the other leg passes no edge before it is dead:
-  // the sequencer takes 3 sys_clk cycles to select it, and its request then
-  // takes two rising edges and a falling edge of its own clock.
-  assign leg_live = leg_enable & ~leg_dead;
+  // A leg is live while its enable is set or its clock gate may still hold
+  // a high level, and off once it is dead. The gate's latch keeps the enable
+  // it had when the clock last went high, so an enable cleared without an
+  // edge, by a stop or by the reset of both domains, leaves it open on a
+  // clock that stopped high.
+  assign leg_live = (leg_enable | leg_held) & ~leg_dead;
 
   for (genvar leg = 0; leg < 2; leg++) begin : gen_leg
     logic       rst_n;
@@ -66,6 +67,7 @@ module ho_clock_mux (
     logic       edge_sync;
     logic       stop_request;
     logic       dead;
+    logic       gate_held;
 
     // Leg reset on its own clock
     reset_sync u_reset_sync (
@@ -193,6 +195,25 @@ module ho_clock_mux (
     end
 
     assign leg_dead[leg] = dead;
+
+    // Clock gate held open
+    // Set by the reset of both domains, as the gate's latch is unknown then,
+    // and in the cycle after the stop of a leg that was on, while the
+    // synchronized enable still shows it on. The sequencer can't select the
+    // other leg before it sees this leg off, a cycle later. A clock seen
+    // running has had a low phase with its enable cleared, and a dead leg's
+    // gate is blocked, so either ends it.
+    always_ff @(posedge sys_clk or negedge sys_both_rst_n) begin
+      if (!sys_both_rst_n) begin
+        gate_held <= 1'b1;
+      end else if (activity || dead) begin
+        gate_held <= 1'b0;
+      end else if (stop_request && leg_on[leg]) begin
+        gate_held <= 1'b1;
+      end
+    end
+
+    assign leg_held[leg] = gate_held;
 
     sync_2ff u_on_sync (
       .clk      (sys_clk),

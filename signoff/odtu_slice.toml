@@ -173,10 +173,10 @@ reason = "HO status levels, the frame locks and the started flags, each from its
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead"]
+from = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].gate_held"]
 to = ["u_ho_clock_mux.gen_leg[*].u_request_sync.stage1"]
-gated_by = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen", "u_ho_clock_mux.gen_leg[*].enable"]
-reason = "a leg's select, held back while the other leg is live, reaches the leg through a two-flop synchronizer"
+gated_by = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen", "u_ho_clock_mux.gen_leg[*].enable", "u_ho_clock_mux.gen_leg[*].gate_held"]
+reason = "a leg's select, held back while the other leg is on or its clock gate may hold a high level, and that leg is not dead, reaches the leg through a two-flop synchronizer"
 
 # The leg enables are held by case analysis in the functional modes, so their
 # crossings show only in shift, which the search skips once the scan flops are
