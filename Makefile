@@ -379,8 +379,13 @@ ECO_ROUTING ?= incremental
 # straight line ran round the SRAM array, 2,000 um for 500 to 1,070 um),
 # and the drive step leaves buf_8 and stronger to it. trunk clones a
 # clkbuf_16 beside itself for the far loads of a clock net over the goal
-# (eco-13a: an HO trunk net of 2,340 um at 0.88 ns)
-ECO_FIRST_REPAIR ?= drive slew trunk clock antenna isolate setup straighten hold
+# (eco-13a: an HO trunk net of 2,340 um at 0.88 ns). balance takes balance
+# cells off the leaves later than the latest leaf without them and pads the
+# leaves more than 0.4 ns ahead of it, on sign-off's SPEF (on flow-16's eco4
+# it took 233 cells off HO leaves, the HO tree from 5.858 to 5.522 ns, and
+# padded 168 sys leaves, the sys skew from 0.698 to 0.503 ns, with the new
+# nets unextracted).
+ECO_FIRST_REPAIR ?= drive slew trunk clock balance antenna isolate setup straighten hold
 # Setup repair in the rounds aims this many ns above zero, where the flow's
 # stages aim at SETUP_SLACK_MARGIN (0): the round's reroute takes slack
 # that its repair cannot see. A second round on flow-11's eco1 took

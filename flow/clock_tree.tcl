@@ -477,6 +477,38 @@ proc drive_clock_trunk {domain root root_net} {
   return [$net getName]
 }
 
+# Trunk relay
+# Once the tree is built, the trunk's centre buffer drives only the
+# builder's first buffer beside it, a stage of about 0.35 ns at ss on every
+# sink (flow-16). The wire buffer at the root then drives that first buffer
+# itself, and the relay goes.
+proc bypass_trunk_relays {} {
+  set block [db_block]
+  foreach {domain root} $::clock_roots {
+    set relay [$block findInst "clock_trunk_$domain"]
+    if {$relay eq "NULL"} {
+      error "bypass_trunk_relays: no clock_trunk_$domain"
+    }
+    set input [[$relay findITerm A] getNet]
+    set output [[$relay findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [clock_cell_kind [[[lindex $loads 0] getInst] getMaster]] ne "repeater"} {
+      error "bypass_trunk_relays: clock_trunk_$domain drives [llength $loads] pins, expected one clock buffer"
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $relay
+    odb::dbNet_destroy $output
+    puts "bypass_trunk_relays: [$input getName] drives [iterm_name $load]"
+  }
+}
+
 # Heavy clock nets
 # The builder's upper levels can drive up to 0.6 pF of wide-spread loads,
 # which breaks the 150 ps clock slew at tt. A net whose wire, estimated as
@@ -722,6 +754,147 @@ proc balance_clock_leaves {{parasitics placement} {step 0.25} {window 0.4} {limi
       puts [format "balance_clock_leaves: pass %d, %s tree, latest leaf pin %.3f ns, %d of %d leaf drivers padded with %d clkbuf_8" \
         $pass $domain $target $padded [llength $drivers] $cells]
     }
+  }
+  unset_case_analysis [get_ports scan_mode]
+}
+
+# Leaf balance on routed parasitics
+# The balance above pads leaves on estimates, and the routed tree then
+# spreads (flow-16: sys leaves 3.984 to 4.682 ns at ss on sign-off's
+# extraction, the latest HO leaf behind three balance cells). An ECO round
+# measures each leaf driver's latest clock pin on the parasitics loaded and
+# takes as target the latest leaf with its balance cells taken out. A leaf
+# later than the target loses the balance cells nearest its driver until it
+# is not, and a leaf more than the window ahead of it gets clkbuf_8 cells as
+# above.
+proc pin_latest_arrival {pin} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set arrival [[$paths next] arrival]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    $paths finish
+  }
+  if {$latest eq ""} {
+    error "pin_latest_arrival: no arrival at [get_full_name $pin]"
+  }
+  return [expr {$latest * 1e9}]
+}
+
+proc iterm_arrival {iterm} {
+  set pin [get_pins -quiet [iterm_name $iterm]]
+  if {[llength $pin] != 1} {
+    error "iterm_arrival: no pin [iterm_name $iterm]"
+  }
+  return [pin_latest_arrival $pin]
+}
+
+# Balance cells ahead of a leaf driver's clock input, nearest first. A gate
+# clone made after the balance shares its gate's chain.
+proc balance_chain {driver} {
+  set chain {}
+  set input [clock_input_iterm $driver]
+  while {1} {
+    set source ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "" || ![string match *_balance_* [$source getName]]} {
+      return $chain
+    }
+    lappend chain $source
+    set input [$source findITerm A]
+  }
+}
+
+proc remove_clock_delay {delay} {
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+}
+
+proc rebalance_clock_leaves {{step 0.25} {window 0.4} {limit 3}} {
+  set block [db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set_case_analysis 0 [get_ports scan_mode]
+  sta::find_timing
+  find_clock_leaves
+  set pins [clock_pin_map]
+  dict for {domain drivers} $::clock_leaves {
+    set leaves {}
+    set target 0.0
+    set latest_any 0.0
+    foreach driver $drivers {
+      set sinks [leaf_sink_pins $driver $pins]
+      if {[llength $sinks] == 0} {
+        error "rebalance_clock_leaves: [$driver getName] drives no register clock pin"
+      }
+      lassign [clock_arrival_span $sinks $pins] earliest latest
+      set chain {}
+      set bare $latest
+      set output [iterm_arrival [clock_input_iterm $driver]]
+      foreach delay [balance_chain $driver] {
+        set input [iterm_arrival [$delay findITerm A]]
+        lappend chain [$delay getName] [expr {$output - $input}]
+        set bare [expr {$bare - ($output - $input)}]
+        set output $input
+      }
+      lappend leaves [list [$driver getName] $latest $chain]
+      set target [expr {max($target, $bare)}]
+      set latest_any [expr {max($latest_any, $latest)}]
+    }
+
+    # Latest first, so that a chain shared by gate clones goes once
+    set removed {}
+    set unpadded 0
+    set padded 0
+    set added 0
+    foreach leaf [lsort -real -decreasing -index 1 $leaves] {
+      lassign $leaf name latest chain
+      foreach {delay cell_delay} $chain {
+        if {[dict exists $removed $delay]} {
+          set latest [expr {$latest - $cell_delay}]
+        }
+      }
+      if {$latest > $target + 0.001} {
+        foreach {delay cell_delay} $chain {
+          if {$latest <= $target + 0.001} {
+            break
+          }
+          if {[dict exists $removed $delay]} {
+            continue
+          }
+          remove_clock_delay [$block findInst $delay]
+          dict set removed $delay $cell_delay
+          set latest [expr {$latest - $cell_delay}]
+        }
+        incr unpadded
+      } elseif {$target - $window - $latest > 0} {
+        set driver [$block findInst $name]
+        set count [expr {min($limit, int(ceil(($target - $window - $latest) / $step)))}]
+        set input [clock_input_iterm $driver]
+        for {set index 0} {$index < $count} {incr index} {
+          set input [insert_clock_delay $input $master [unique_inst_name "${name}_balance_routed"]]
+        }
+        incr padded
+        incr added $count
+      }
+    }
+    puts [format "rebalance_clock_leaves: %s tree, latest leaf pin %.3f ns, target %.3f ns, %d leaves lose %d balance cells, %d of %d leaves padded with %d clkbuf_8" \
+      $domain $latest_any $target $unpadded [dict size $removed] $padded [llength $drivers] $added]
   }
   unset_case_analysis [get_ports scan_mode]
 }

@@ -1,8 +1,8 @@
 # ECO round on the routed database, one session per step
 #
 # A repair session reads one sign-off mode's SDC, repairs what ECO_REPAIR
-# names (clock, antenna, dontuse, drive, isolate, straighten, slew, trunk,
-# design, setup, hold), in that list's order, and
+# names (clock, balance, antenna, dontuse, drive, isolate, straighten, slew,
+# trunk, design, setup, hold), in that list's order, and
 # legalizes the changed cells. It
 # routes nothing: the round's last session (ECO_ROUTE incremental or full)
 # routes once for all of them. ECO_SNAPSHOT keeps the place, master,
@@ -73,6 +73,7 @@ if {$eco_repair ne ""} {
   foreach step $eco_repair {
     switch -exact -- $step {
       clock { eco_clock_leaves }
+      balance { rebalance_clock_leaves }
       antenna { eco_antenna_buffers }
       dontuse { eco_dont_use }
       straighten { eco_straighten }

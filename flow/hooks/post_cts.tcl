@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+bypass_trunk_relays
 split_heavy_clock_nets
 balance_clock_leaves
 align_scan_feeds
