@@ -10,7 +10,9 @@
 // the clock has stopped: the leg's enable and request are cleared without
 // an edge, and 4 cycles after that the leg is dead, its gate is blocked
 // (ending the high level of a clock stopped high) and it counts as off. The
-// output stage also takes scan_clk in scan_mode, so the HO tree's root is
+// block holds through the reset of both domains until the clock is seen
+// running, and while the other leg's gate may still hold a high level a
+// leg is not turned on. The output stage also takes scan_clk in scan_mode, so the HO tree's root is
 // three cells from its pins.
 module ho_clock_mux (
   input  logic       clk_a,
@@ -30,6 +32,7 @@ module ho_clock_mux (
   logic [1:0] leg_enable;
   logic [1:0] leg_live;
   logic [1:0] leg_held;
+  logic [1:0] leg_blocked;
   logic [1:0] leg_select;
   logic [1:0] leg_settled;
   logic [1:0] target;
@@ -68,6 +71,7 @@ module ho_clock_mux (
     logic       stop_request;
     logic       dead;
     logic       gate_held;
+    logic       blocked;
 
     // Leg reset on its own clock
     reset_sync u_reset_sync (
@@ -79,9 +83,10 @@ module ho_clock_mux (
 
     // Clear a stopped leg's enable and request without an edge, as its
     // clock may have stopped. The clock gate takes the cleared enable only
-    // while the clock is low. The clear holds while the leg is dead, so a
-    // clock that runs again is let back in only by the sequencer.
-    assign clear_n = rst_n & (~(stop_request | dead) | scan_mode);
+    // while the clock is low. The clear holds while the leg is dead or
+    // blocked, so a clock that runs again is let back in only by the
+    // sequencer, and never while its gate is blocked.
+    assign clear_n = rst_n & (~(stop_request | dead | blocked) | scan_mode);
 
     assign request = leg_select[leg] & ~leg_live[1 - leg];
 
@@ -215,6 +220,24 @@ module ho_clock_mux (
 
     assign leg_held[leg] = gate_held;
 
+    // Gate block
+    // Follows the dead flag but has no reset, so a dead leg's gate stays
+    // blocked through the reset of both domains: its latch may still hold
+    // the high level of a clock that stopped high. It opens only when the
+    // clock is seen running. At power-up it resolves within 16 cycles
+    // after the reset, while the leg is held off by its clear.
+    always_ff @(posedge sys_clk) begin
+      if (activity) begin
+        if (!deselect[leg]) begin
+          blocked <= 1'b0;
+        end
+      end else if (quiet_count == 4'd15) begin
+        blocked <= 1'b1;
+      end
+    end
+
+    assign leg_blocked[leg] = blocked;
+
     sync_2ff u_on_sync (
       .clk      (sys_clk),
       .rst_n    (sys_both_rst_n),
@@ -248,9 +271,9 @@ module ho_clock_mux (
 
   // Clock path from fixed cells
   // Each leg's clock gate takes its enable while the clock is low. A NAND of
-  // the gated clock and the leg's live flag (not dead), blocked in
-  // scan_mode, follows, and a NAND of the three legs forms the root. The
-  // dead flag blocks a leg whose clock stopped high, whose clock gate still
+  // the gated clock and the leg's gate block, blocked in scan_mode,
+  // follows, and a NAND of the three legs forms the root. The block ends the
+  // high level of a dead leg whose clock stopped high, whose clock gate still
   // holds the enable; a clock that runs has had a low phase with the enable
   // cleared by then. The pins B of u_gate_a and u_gate_b are where the mode
   // constraints hold each leg.
@@ -268,14 +291,14 @@ module ho_clock_mux (
 
   sky130_fd_sc_hd__nand3b_4 u_gate_a (
     .A_N (scan_mode),
-    .B   (~leg_dead[0]),
+    .B   (~leg_blocked[0]),
     .C   (gclk_a),
     .Y   (gated_a_n)
   );
 
   sky130_fd_sc_hd__nand3b_4 u_gate_b (
     .A_N (scan_mode),
-    .B   (~leg_dead[1]),
+    .B   (~leg_blocked[1]),
     .C   (gclk_b),
     .Y   (gated_b_n)
   );

@@ -175,7 +175,7 @@ reason = "HO status levels, the frame locks and the started flags, each from its
 scheme = "synchroniser"
 from = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].gate_held"]
 to = ["u_ho_clock_mux.gen_leg[*].u_request_sync.stage1"]
-gated_by = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen", "u_ho_clock_mux.gen_leg[*].enable", "u_ho_clock_mux.gen_leg[*].gate_held"]
+gated_by = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].blocked", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen", "u_ho_clock_mux.gen_leg[*].enable", "u_ho_clock_mux.gen_leg[*].gate_held"]
 reason = "a leg's select, held back while the other leg is on or its clock gate may hold a high level, and that leg is not dead, reaches the leg through a two-flop synchronizer"
 
 # The leg enables are held by case analysis in the functional modes, so their
@@ -185,7 +185,7 @@ reason = "a leg's select, held back while the other leg is on or its clock gate 
 scheme = "synchroniser"
 from = ["u_ho_clock_mux.gen_leg[*].*"]
 to = ["u_ho_clock_mux.gen_leg[*].u_*_sync.stage1"]
-gated_by = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen"]
+gated_by = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].blocked", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen"]
 reason = "a leg's activity toggle, its edge flag and its enable reach the select sequencer, and the enable the other leg's request, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -196,5 +196,5 @@ reason = "the stop request register takes the edge flag itself, so the stop is d
 
 [[crossing]]
 scheme = "other"
-from = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].probe"]
-reason = "a leg's enable and request registers are cleared without an edge only when its clock has had no rising edge in the 5 sys_clk cycles since the probe opened. The leg's clock gate cell takes the cleared enable only while the clock is low, so a rising edge is passed whole or not at all. The edge flag is cleared by the probe, which closes only after the stop request has fallen, and can't be set once the stop is requested"
+from = ["u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].blocked", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].probe"]
+reason = "a leg's enable and request registers are cleared without an edge only when its clock has had no rising edge in the 5 sys_clk cycles since the probe opened, and stay clear while the leg is dead or its gate blocked, which ends only when the clock is seen running. The leg's clock gate cell takes the cleared enable only while the clock is low, so a rising edge is passed whole or not at all. The edge flag is cleared by the probe, which closes only after the stop request has fallen, and can't be set once the stop is requested"
