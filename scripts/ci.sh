@@ -66,30 +66,34 @@ record check_floorplan_fault $?
 make --no-print-directory ci-checks-fault STAGE_ODB=$placed_gp > "$logs/ci_checks_fault.log" 2>&1
 record ci_checks_fault $?
 
-# Gate-level restart sweep of the HO clock mux, and its two faults, which
-# must end with short phases and with a clock held past the dead flag
+# Gate-level restart sweep of the HO clock mux, and its faults, each of
+# which must fail the sweep in its own way
 scripts/run_mux_restart.sh > "$logs/mux_restart.log" 2>&1
 record mux_restart $?
 
-scripts/run_mux_restart.sh --fault mux_async_gate_clear > "$logs/mux_restart_fault.log" 2>&1
-status=$?
-if [ $status -eq 1 ] && grep -Eq '^MUXRESTART FAIL: [0-9]+ runs, [1-9][0-9]* with short phases' "$logs/mux_restart_fault.log"; then
-  status=0
-else
-  echo "the fault mux_async_gate_clear gave exit $status without short phases" >> "$logs/mux_restart_fault.log"
-  status=1
-fi
-record mux_restart_fault $status
+short_phases='^MUXRESTART FAIL: [0-9]+ runs, [1-9][0-9]* with short phases'
+held_past_dead='^MUXRESTART FAIL: .*, [1-9][0-9]* held high past the dead flag'
 
-scripts/run_mux_restart.sh --fault mux_no_dead_block > "$logs/mux_restart_dead_fault.log" 2>&1
-status=$?
-if [ $status -eq 1 ] && grep -Eq '^MUXRESTART FAIL: .*, [1-9][0-9]* held high past the dead flag' "$logs/mux_restart_dead_fault.log"; then
-  status=0
-else
-  echo "the fault mux_no_dead_block gave exit $status without a clock held past the dead flag" >> "$logs/mux_restart_dead_fault.log"
-  status=1
-fi
-record mux_restart_dead_fault $status
+restart_fault() {
+  local name=$1
+  local fault=$2
+  local pattern=$3
+  local status
+  scripts/run_mux_restart.sh --fault "$fault" > "$logs/$name.log" 2>&1
+  status=$?
+  if [ $status -eq 1 ] && grep -Eq "$pattern" "$logs/$name.log"; then
+    status=0
+  else
+    echo "the fault $fault gave exit $status without a line matching $pattern" >> "$logs/$name.log"
+    status=1
+  fi
+  record "$name" $status
+}
+
+restart_fault mux_restart_fault mux_async_gate_clear "$short_phases"
+restart_fault mux_restart_dead_fault mux_no_dead_block "$held_past_dead"
+restart_fault mux_restart_held_fault mux_no_gate_held "$short_phases"
+restart_fault mux_restart_block_fault mux_block_reset "$short_phases"
 
 wait $function_pid
 status=$?

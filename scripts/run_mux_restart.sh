@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Gate-level sweep of a selected HO clock that restarts around its leg's stop request and dead flag, at ss and ff
+# Gate-level sweep of a selected HO clock that restarts around its leg's stop request and dead flag, or stops high
+# before a reset of both domains, at ss and ff
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -172,6 +173,36 @@ for corner in ss ff; do
   done
 done
 
+# Reset sweeps
+# The selected clock stops high and both resets come after its stop request
+# or its dead flag. The other clock's phase against sys_clk is swept over its
+# period, 120 steps for ho_clk_a and 480 for ho_clk_b.
+declare -A other_mode=([10G]=2.5G [2.5G]=10G)
+declare -A phase_range=([10G]="0 100 47900" [2.5G]="0 100 11900")
+reset_sweeps=()
+for corner in ss ff; do
+  for mode in 2.5G 10G; do
+    for event in dead stop_request; do
+      reset_sweeps+=("$corner $mode high reset $event")
+    done
+  done
+done
+
+# Reset timing sweeps
+# The selected clock stops high and both resets are asserted at an offset
+# from its dead flag in the reference run, the earliest between its stop
+# request and the dead flag. The other clock keeps the phase of the reference
+# run. The swept reset meets it at every phase, and its phase against the
+# release is swept by the reset sweeps above.
+reset_offset_range="-20000 100 20000"
+reset_phase=0
+timed_reset_sweeps=()
+for corner in ss ff; do
+  for mode in 2.5G 10G; do
+    timed_reset_sweeps+=("$corner $mode high reset timed")
+  done
+done
+
 # Reference runs
 # Without a restart, each set's run gives the times at which the probe opens
 # and the stop request rises, which are the same in every run of the set up
@@ -195,6 +226,20 @@ for entry in "${sets[@]}"; do
   else
     cannot_run "no stop request or dead flag in the reference run, see $work/runs/${corner}_${mode}_${level}_reference.log"
   fi
+done
+
+# Steady phases of each clock at clk_out, from the reference run of its mode
+declare -A steady_minimum=()
+for corner in ss ff; do
+  for mode in 10G 2.5G; do
+    log="$work/runs/${corner}_${mode}_low_reference.log"
+    line=$(grep -E '^STEADY ' "$log")
+    if [[ "$line" =~ ^STEADY\ high\ ([0-9]+)\ ps\ low\ ([0-9]+)\ ps ]]; then
+      steady_minimum[$corner $mode]=$((BASH_REMATCH[1] < BASH_REMATCH[2] ? BASH_REMATCH[1] : BASH_REMATCH[2]))
+    else
+      cannot_run "no steady phases in the reference run, see $log"
+    fi
+  done
 done
 
 # Offset sweeps
@@ -233,6 +278,33 @@ for sweep in "${sweeps[@]}"; do
       "+probe=${probe_time[$entry]}" $dead_option
   done
 done
+for sweep in "${reset_sweeps[@]}"; do
+  read -r corner mode level edge event <<< "$sweep"
+  range=${phase_range[$mode]}
+  read -r first step last <<< "$range"
+  count=$(((last - first) / step + 1))
+  echo "$sweep $count" >> "$expected_list"
+  for phase in $(seq $range); do
+    name="${corner}_${mode}_${level}_${edge}_${event}_$phase"
+    echo "$sweep $phase $name" >> "$jobs_list"
+    launch "$name" "$work/$corner.vvp" "+mode=${mode_number[$mode]}" ${level_option[$level]} "+reset=$event" \
+      "+phase=$phase" "+other_steady=${steady_minimum[$corner ${other_mode[$mode]}]}"
+  done
+done
+for sweep in "${timed_reset_sweeps[@]}"; do
+  read -r corner mode level edge event <<< "$sweep"
+  entry="$corner $mode $level"
+  read -r first step last <<< "$reset_offset_range"
+  count=$(((last - first) / step + 1))
+  echo "$sweep $count" >> "$expected_list"
+  for offset in $(seq $reset_offset_range); do
+    name="${corner}_${mode}_${level}_${edge}_${event}_$offset"
+    echo "$sweep $offset $name" >> "$jobs_list"
+    launch "$name" "$work/$corner.vvp" "+mode=${mode_number[$mode]}" ${level_option[$level]} "+reset=$event" \
+      "+offset=$offset" "+around=${event_time[$entry dead]}" "+stop_request=${event_time[$entry stop_request]}" \
+      "+phase=$reset_phase" "+other_steady=${steady_minimum[$corner ${other_mode[$mode]}]}"
+  done
+done
 finish_runs
 
 # Verdict
@@ -243,19 +315,30 @@ import sys
 
 jobs_list, expected_list, runs, verdict, run_limit = sys.argv[1:6]
 
-result = re.compile(r'^OFFSET (-?\d+) ps shortest high (-?\d+) ps at (-?\d+) ps low (-?\d+) ps at (-?\d+) ps '
-                    r'threshold (-?\d+) ps short (\d+)$', re.M)
+result = re.compile(r'^(?:OFFSET|PHASE) (-?\d+) ps shortest high (-?\d+) ps at (-?\d+) ps '
+                    r'low (-?\d+) ps at (-?\d+) ps threshold (-?\d+) ps short (\d+)$', re.M)
 steady = re.compile(r'^STEADY high (-?\d+) ps low (-?\d+) ps insertion (-?\d+) ps$', re.M)
 dead_flag = re.compile(r'^DEAD at (-?\d+) ps clock (-?\d+) clk_out low at (-?\d+) ps bound (\d+) ps$', re.M)
 reference = re.compile(r'^REFERENCE stop at (\d+) ps probe (\d+) ps stop_request (\d+) ps sys_clk (\d+) ps '
                        r'dead (-?\d+) ps$', re.M)
+reset_line = re.compile(r'^RESET at (-?\d+) ps release (-?\d+) ps mode (-?\d+) ps held to (-?\d+) ps '
+                        r'clk_out low at (-?\d+) ps$', re.M)
+follow_line = re.compile(r'^FOLLOW from (-?\d+) ps due (-?\d+) ps bound (\d+) ps phases (\d+) '
+                         r'shortest before (-?\d+) ps$', re.M)
+timed_line = re.compile(r'^TIMED reset (-?\d+) ps from (-?\d+) ps phase (-?\d+) ps dead before ([01]) '
+                        r'held to (-?\d+) ps high again at (-?\d+) ps$', re.M)
 
 edge_names = {'rise': 'first rising edge', 'fall': 'falling edge'}
 event_names = {'stop_request': 'stop request', 'dead': 'dead flag'}
+swept_clock = {'10G': 'ho_clk_b', '2.5G': 'ho_clk_a'}
 
 
 def set_label(key):
     corner, mode, level, edge, event = key
+    if (edge, event) == ('reset', 'timed'):
+        return '%s %s stopped %s, reset of both domains timed from the dead flag' % (corner, mode, level)
+    if edge == 'reset':
+        return '%s %s stopped %s, reset of both domains after the %s' % (corner, mode, level, event_names[event])
     return '%s %s stopped %s, %s around the %s' % (corner, mode, level, edge_names[edge], event_names[event])
 
 
@@ -283,7 +366,12 @@ for line in open(jobs_list):
     found = result.search(log)
     base = steady.search(log)
     dead = dead_flag.search(log)
-    if status != 0 or not verdicts or not found or not base or not dead or re.search(r'^SDF', log, re.M):
+    reset = reset_line.search(log)
+    follow = follow_line.search(log)
+    timed = timed_line.search(log)
+    reset_missing = edge == 'reset' and not (reset and follow) or event == 'timed' and not timed
+    if status != 0 or not verdicts or not found or not base or not dead or reset_missing \
+            or re.search(r'^SDF', log, re.M):
         reason = 'time-out after %s s' % run_limit if status == 124 else 'exit status %d' % status
         unjudged.append('%s: %s, no result or an SDF message, see %s' % (name, reason, path))
         continue
@@ -301,10 +389,21 @@ for line in open(jobs_list):
         'other': [error for error in errors if 'phase of' not in error and 'after the dead flag' not in error],
         'pass': verdicts[-1] == 'PASS' and not errors,
     }
+    if edge == 'reset':
+        run.update({
+            'release': int(reset.group(2)), 'held_end': int(reset.group(4)), 'held_low': int(reset.group(5)),
+            'follow_from': int(follow.group(1)), 'follow_due': int(follow.group(2)),
+            'follow_bound': int(follow.group(3)), 'follow_phases': int(follow.group(4)),
+            'before': int(follow.group(5)),
+        })
+    if event == 'timed':
+        run['phase'] = int(timed.group(3))
+        run['dead_before'] = timed.group(4) == '1'
 
-    # A clock stopped high must be high at the dead flag in its reference run
-    # and wherever its fall is placed after the dead flag.
-    if level == 'high' and (offset == 'reference' or (edge, event) == ('fall', 'dead') and int(offset) > 0) \
+    # A clock stopped high must be high at the dead flag in its reference run,
+    # wherever its fall is placed after the dead flag and around a reset.
+    if level == 'high' and (offset == 'reference' or edge == 'reset'
+                            or (edge, event) == ('fall', 'dead') and int(offset) > 0) \
             and not run['dead_high']:
         unjudged.append('%s: selected clock not high at the dead flag, see %s' % (name, path))
         continue
@@ -332,6 +431,23 @@ for line in open(jobs_list):
             notes = (', stop at %s ps, probe at %s ps, stop request at %s ps (sys_clk edge at %s ps), dead at %s ps'
                      % times.group(1, 2, 3, 4, 5) + notes)
         print('%s reference: %s%s' % (label, shortest, notes))
+    elif event == 'timed':
+        if run['held_end'] >= 0:
+            notes += ', dead again %d ps after the release' % (run['held_end'] - run['release'])
+        if run['follow_from'] >= 0:
+            notes += ', %s at clk_out %d ps after that' % (swept_clock[mode], run['follow_from'] - run['follow_due'])
+        print('%s, reset at the dead flag %+d ps, %s phase %d ps, dead flag %s the reset: %s%s'
+              % (label, run['offset'], swept_clock[mode], run['phase'],
+                 'before' if run['dead_before'] else 'not before', shortest, notes))
+    elif edge == 'reset':
+        if run['held_end'] >= 0:
+            notes += ', dead again %d ps after the release' % (run['held_end'] - run['release'])
+        if run['follow_from'] >= 0:
+            notes += ', %s at clk_out %d ps after that' % (swept_clock[mode], run['follow_from'] - run['follow_due'])
+        if run['before'] >= 0:
+            notes += ', shortest phase from the reset to it %d ps' % run['before']
+        print('%s, reset after the %s, %s phase %+d ps: %s%s'
+              % (label, event_names[event], swept_clock[mode], run['offset'], shortest, notes))
     else:
         print('%s, %s at %s %+d ps: %s%s'
               % (label, edge_names[edge], event_names[event], run['offset'], shortest, notes))
@@ -344,8 +460,9 @@ other_runs = 0
 for key, results in sets.items():
     label = set_label(key)
     offsets = [run['offset'] for run in results if run['offset'] is not None]
+    swept = 'phase' if key[3] == 'reset' and key[4] != 'timed' else 'offset'
     if len(offsets) != expected[key]:
-        unjudged.append('%s: %d of %d offsets judged' % (label, len(offsets), expected[key]))
+        unjudged.append('%s: %d of %d %ss judged' % (label, len(offsets), expected[key], swept))
     if not offsets:
         continue
     total += len(results)
@@ -357,7 +474,7 @@ for key, results in sets.items():
             if run[level] >= 0:
                 candidates.append((run[level], level, run['offset']))
     shortest = min(candidates, key=lambda candidate: candidate[0])
-    where = 'reference' if shortest[2] is None else 'offset %+d ps' % shortest[2]
+    where = 'reference' if shortest[2] is None else '%s %+d ps' % (swept, shortest[2])
     failing = [run for run in results if run['short']]
     checked = [run for run in results if run['dead_high']]
     held = [run for run in results if run['held']]
@@ -365,14 +482,37 @@ for key, results in sets.items():
     short_runs += len(failing)
     held_runs += len(held)
     other_runs += len(others)
-    line = ('SET %s: %d offsets from %+d to %+d ps, steady minimum %d ps (high %d, low %d), '
+    swept_runs = '%ss' % swept
+    if key[4] == 'timed':
+        swept_runs = 'reset offsets'
+    elif key[3] == 'reset':
+        swept_runs += ' of ' + swept_clock[key[1]]
+    line = ('SET %s: %d %s from %+d to %+d ps, steady minimum %d ps (high %d, low %d), '
             'shortest after the stop %d ps (%s, %s), %d runs with short phases'
-            % (label, len(offsets), min(offsets), max(offsets), min(steady_high, steady_low), steady_high, steady_low,
-               shortest[0], shortest[1], where, len(failing)))
+            % (label, len(offsets), swept_runs, min(offsets), max(offsets), min(steady_high, steady_low), steady_high,
+               steady_low, shortest[0], shortest[1], where, len(failing)))
     if failing:
         failing_offsets = [run['offset'] for run in failing if run['offset'] is not None]
         if failing_offsets:
-            line += ' (offsets %+d to %+d ps)' % (min(failing_offsets), max(failing_offsets))
+            line += ' (%ss %+d to %+d ps)' % (swept, min(failing_offsets), max(failing_offsets))
+    if key[4] == 'timed':
+        phases = sorted(set(run['phase'] for run in results if run['offset'] is not None))
+        line += ', %s phase %s ps, dead flag before the reset in %d runs' % (
+            swept_clock[key[1]], ', '.join('%d' % phase for phase in phases),
+            sum(1 for run in results if run['dead_before']))
+    if key[3] == 'reset':
+        line += ', threshold %d ps' % min(run['threshold'] for run in results)
+        before = [(run['before'], run['offset']) for run in results if run['before'] >= 0]
+        if before:
+            line += ', shortest from the reset to %s at clk_out %d ps (%s %+d ps)' % (
+                swept_clock[key[1]], min(before)[0], swept, min(before)[1])
+        ends = [run['held_end'] - run['release'] for run in results if run['held_end'] >= 0]
+        follows = [run['follow_from'] - run['follow_due'] for run in results if run['follow_from'] >= 0]
+        if ends:
+            line += ', dead again %d to %d ps after the release' % (min(ends), max(ends))
+        if follows:
+            line += ', %s at clk_out %d to %d ps after that (bound %d ps)' % (
+                swept_clock[key[1]], min(follows), max(follows), results[0]['follow_bound'])
     if checked:
         delays = [run['dead_low_at'] - run['dead_at'] for run in checked if run['dead_low_at'] >= 0]
         line += ', %d runs with the clock high at the dead flag' % len(checked)
