@@ -73,7 +73,16 @@ if {$eco_repair ne ""} {
   foreach step $eco_repair {
     switch -exact -- $step {
       clock { eco_clock_leaves }
-      balance { rebalance_clock_leaves }
+      balance {
+        # The step holds scan_mode low for its measure and then releases it,
+        # as the flow's stages leave it free. The round's constraints are read
+        # again, so that scan_mode is held as sign-off holds it (without this,
+        # scan_clk paths into the sys root's NAND came back at -6.7 ns, and
+        # setup repair resized and cloned cells for them in eco1 of flow-17).
+        rebalance_clock_leaves
+        source $::env(ECO_SDC)
+        set_propagated_clock [all_clocks]
+      }
       antenna { eco_antenna_buffers }
       dontuse { eco_dont_use }
       straighten { eco_straighten }
