@@ -2454,10 +2454,63 @@ module odtu_slice_tb;
     reg_expect(REG_STICKY, 32'h0, 32'hFFFF_FFFF, "STICKY after the resets");
   endtask
 
+  // HO clock root phases
+  // Every edge of the root is timed, and a phase that ends while mux_phase_watch is set is held to
+  // the 6.0 ns high phase of ho_clk_a. The cells have no delay in this build, so a phase is cut
+  // short only where the mux logic itself moves the root between two edges of a leg clock.
+  localparam real MUX_PHASE_MIN_NS = 6.0;
+  logic mux_phase_watch = 1'b0;
+  real  mux_edge_ns = 0.0;
+  int   mux_phases_judged = 0;
+
+`ifdef RTL_PROBES
+  always @(dut.u_ho_clock_mux.clk_out) begin
+    string level;
+    level = dut.u_ho_clock_mux.clk_out ? "low" : "high";
+    if (mux_phase_watch) begin
+      mux_phases_judged++;
+      if ($realtime - mux_edge_ns < MUX_PHASE_MIN_NS)
+        report_error($sformatf("HO clock root %s phase of %.2f ns", level, $realtime - mux_edge_ns));
+    end
+    mux_edge_ns = $realtime;
+  end
+`endif
+
+  // STATUS after a reset of both domains, in sys_clk cycles from the first pin's rise to a read's end
+  // The reset ends 2 edges after the pin and leg B is found dead at most 17 cycles later. Leg A then
+  // needs up to 2.5 cycles of ho_clk_a to turn on and 2 more to show in STATUS. A read ends 1.5
+  // cycles after the edge whose STATUS it returns, and each bound has a cycle to spare.
+  localparam int DEAD_BY_CYCLE = 22;
+  localparam int ON_BY_CYCLE = 26;
+
+  // Turn-off of leg B after its clock stopped high at a rising edge
+  // The probe build waits for the leg's stop request. Without probes we wait 10 sys_clk cycles,
+  // which is before the earliest dead flag (12 cycles after the last edge), so the leg is either
+  // just turned off or still on. Both leave its clock gate holding the high level.
+  task automatic leg_b_turn_off_wait();
+`ifdef RTL_PROBES
+    int cycles = 0;
+    while (!dut.u_ho_clock_mux.gen_leg[1].stop_request && cycles < 18) begin
+      @(negedge sys_clk);
+      cycles++;
+    end
+    if (!dut.u_ho_clock_mux.gen_leg[1].stop_request)
+      report_error("leg B not turned off within 18 sys_clk cycles of its clock's stop");
+    else
+      note($sformatf("leg B turned off %0d sys_clk cycles after its clock's stop", cycles));
+`else
+    sys_wait(10);
+`endif
+  endtask
+
   // Mode switch 10G, 2.5G, 10G under the software sequence
   task automatic test_mode();
     logic [31:0] slot_map_2g5 = slot_map_entry(1, 0) | slot_map_entry(2, 2);
     longint released;
+    longint reset_end_cycle;
+    longint dead_cycle = -1;
+    longint on_cycle = -1;
+    int status_reads = 20;
     logic [31:0] value;
 
     bring_up();
@@ -2533,6 +2586,62 @@ module odtu_slice_tb;
     ho_clk_b_stopped = 1'b0;
     sys_wait(40);
     reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000F, "leg B alive and off");
+
+    // Both resets between the turn-off of leg B, stopped high, and its dead flag
+    note("both resets while leg B holds the HO clock high");
+    sw_control[0] = 1'b1;
+    reg_write(REG_CONTROL, sw_control);
+    wait_status(32'h0000_000F, 32'h0000_0002, 400, "leg B on before its stop");
+    @(posedge ho_clk_b);
+    ho_clk_b_stopped = 1'b1;
+    mux_phase_watch = 1'b1;
+    leg_b_turn_off_wait();
+    #2.9 sys_rst_n = 1'b0;
+    #4.1 ho_rst_n = 1'b0;
+    demap_position[0] = -1;
+    sys_wait(20);
+    ho_rst_n = 1'b1;
+    reset_end_cycle = sys_cycles;
+    sys_wait(3);
+    sys_rst_n = 1'b1;
+    sw_control = '0;
+    sw_slot_map = '0;
+    sw_threshold = THRESHOLD_RESET;
+    monitor_load();
+
+    // STATUS every second cycle from the release on
+    queue_clear();
+    for (int read = 0; read < status_reads; read++)
+      queue_transfer(1'b0, REG_STATUS, '0);
+    queue_run();
+    for (int read = 0; read < status_reads; read++) begin
+      logic [3:0] legs = transfer_rdata[read][3:0];
+      longint cycle = transfer_done_cycle[read] - reset_end_cycle;
+      if (legs[0] && !legs[3])
+        report_error($sformatf("leg A on while leg B is neither on nor dead, %0d cycles after the reset: STATUS %08h",
+                               cycle, transfer_rdata[read]));
+      else if (legs[1] || legs[2])
+        report_error($sformatf("leg B on or leg A dead after the reset: STATUS %08h", transfer_rdata[read]));
+      else if (cycle >= DEAD_BY_CYCLE && !legs[3])
+        report_error($sformatf("leg B not dead %0d cycles after the reset: STATUS %08h", cycle, transfer_rdata[read]));
+      else if (cycle >= ON_BY_CYCLE && !legs[0])
+        report_error($sformatf("leg A not on %0d cycles after the reset: STATUS %08h", cycle, transfer_rdata[read]));
+      if (legs[3] && dead_cycle < 0)
+        dead_cycle = cycle;
+      if (legs[0] && on_cycle < 0)
+        on_cycle = cycle;
+    end
+    note($sformatf("after the reset STATUS shows leg B dead from cycle %0d and leg A on from cycle %0d", dead_cycle, on_cycle));
+
+    ho_clk_b_stopped = 1'b0;
+    sys_wait(40);
+    mux_phase_watch = 1'b0;
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_000F, "leg B alive and off after the reset");
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the reset");
+    if (PROBES)
+      note($sformatf("HO clock root: %0d phases judged from the stop of leg B", mux_phases_judged));
+    else
+      note("HO clock root phases not judged: this build has no probes inside the design");
   endtask
 
   // A channel disabled under traffic
