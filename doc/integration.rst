@@ -40,7 +40,7 @@ Clocks and modes
 
 The block has three modes. ``mode10g`` and ``mode2g5`` are functional and are chosen by software through ``CONTROL.MODE``, which passes ``ho_clk_a`` or ``ho_clk_b`` to the HO tree. ``shift`` is scan shift, with ``scan_mode`` and ``scan_en`` high and ``scan_clk`` at both roots. The periods and the setup uncertainties (2.5% of each period) are those of *ODTU slice timing constraints*, section Clocks. The SDCs declare every clock with a 50% waveform.
 
-The sys root is two NAND levels, a ``nand2b_4`` for ``sys_clk`` and a ``nand2_4`` for ``scan_clk`` into a ``nand2_8`` (``u_sys_clock_root/u_cell``). The HO root is the mux's own output stage. Each leg is a ``dlclkp_4`` clock gate that takes the leg's enable (``u_clock_gate_a``, ``u_clock_gate_b``) and a ``nand3b_4`` of the gated clock and the leg's live flag, blocked by ``scan_mode``. A ``nand2_4`` takes ``scan_clk`` in ``scan_mode``, and a ``nand3_4`` merges the three (``u_ho_clock_mux/u_merge``). The mode constraints hold the legs by case analysis on the pins ``u_gate_a/B`` and ``u_gate_b/B``.
+The sys root is two NAND levels, a ``nand2b_4`` for ``sys_clk`` and a ``nand2_4`` for ``scan_clk`` into a ``nand2_8`` (``u_sys_clock_root/u_cell``). The HO root is the mux's own output stage. Each leg is a ``dlclkp_4`` clock gate that takes the leg's enable (``u_clock_gate_a``, ``u_clock_gate_b``) and a ``nand3b_4`` of the gated clock and the inverse of the leg's gate block, blocked by ``scan_mode``. A ``nand2_4`` takes ``scan_clk`` in ``scan_mode``, and a ``nand3_4`` merges the three (``u_ho_clock_mux/u_merge``). The mode constraints hold the legs by case analysis on the pins ``u_gate_a/B`` and ``u_gate_b/B``.
 
 The chip must provide the following (*Interface of the ODTU slice*, sections Ports and HO clock mux).
 
@@ -63,7 +63,7 @@ The software sequence is that of *Interface of the ODTU slice*, section HO clock
 3. Wait until ``STATUS`` shows the new leg on, bit 0 for leg A (``ho_clk_a``) or bit 1 for leg B (``ho_clk_b``). Bits 2 and 3 show a leg dead.
 4. Clear ``CH_RESET``. Receive framing and transmit alignment return within two frames.
 
-The old leg is turned off at a falling edge of its own clock before the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 8 to 17 ``sys_clk`` cycles after the clock's last edge (12 to 15 for ``ho_clk_a``) and counts as off once it is dead, 4 cycles later, so the switch completes when the old clock has stopped. The new leg turns on only at edges of its own clock, so if the new clock does not run, ``STATUS`` never shows it on and the software's wait in step 3 needs a time-out of its own. In 2.5G mode only channels 0 and 2 carry traffic, each on a ganged store pair.
+The old leg is turned off at a falling edge of its own clock before the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 8 to 17 ``sys_clk`` cycles after the clock's last edge (12 to 15 for ``ho_clk_a``) and counts as off once it is dead, 4 cycles later, so the switch completes when the old clock has stopped. A clock stopped high holds the HO clock high until then. The new leg turns on only at edges of its own clock, so if the new clock does not run, ``STATUS`` never shows it on and the software's wait in step 3 needs a time-out of its own. In 2.5G mode only channels 0 and 2 carry traffic, each on a ganged store pair.
 
 Resets
 ------
@@ -83,7 +83,7 @@ Both reset pins are active low, asserted asynchronously and released through syn
    * - both
      - Resets everything, the configuration and the HO clock mux included. Only this turns both legs off.
 
-The reset of both domains is asserted only while both pins are low, and it ends when either pin rises. At power-on the chip therefore asserts both pins together, and so does any chip reset that must return the block to its reset state. The interface sets no order for their release. ``sys_clk`` and ``ho_clk_a`` must run for the block to leave reset, since after both resets the mux turns on leg A (``CONTROL.MODE`` is 0).
+The reset of both domains is asserted only while both pins are low, and it ends when either pin rises. At power-on the chip therefore asserts both pins together, and so does any chip reset that must return the block to its reset state. The interface sets no order for their release. ``sys_clk`` and ``ho_clk_a`` must run for the block to leave reset, since after both resets the mux turns on leg A (``CONTROL.MODE`` is 0). It does so within three periods of ``ho_clk_a`` after leg B has been seen running or found dead, which takes up to 17 ``sys_clk`` cycles after the reset ends. If ``ho_clk_b`` stopped high while leg B was on and the reset came before leg B was dead, the HO clock is held high until then. The first edge of ``ho_clk_a`` follows a whole low phase.
 
 In ``scan_mode`` every internal reset is held inactive. A reset pin pulsed in ``scan_mode`` acts when ``scan_mode`` falls, unless ``scan_clk`` has run two cycles since the pin rose. For the legs of the HO clock mux after a pulse of both pins, the cycles that count are those of ``ho_clk_a`` and ``ho_clk_b`` (*Interface of the ODTU slice*, section Ports).
 

@@ -189,9 +189,9 @@ After a channel's logic leaves reset the first packed word starts at an arbitrar
 HO clock mux
 ------------
 
-``CONTROL.MODE`` selects the HO clock: ``ho_clk_a`` when 0 and ``ho_clk_b`` when 1. On a change, the running leg is turned off at a falling edge of its own clock, then the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 8 to 17 ``sys_clk`` cycles after the clock's last edge (12 to 15 for ``ho_clk_a``) and is dead 4 cycles later. A dead leg counts as off, so a switch completes whether the old clock runs, has stopped high or has stopped low. A leg is turned off this way only when its clock has had no rising edge for at least 5 ``sys_clk`` cycles. Each rising edge of a leg's clock is passed whole or not at all, wherever it comes relative to the turn-off, so a clock that runs is never cut in its high phase. The only exception is an edge within the setup and hold window of the leg's clock gate cell, 0.05 ns at ss and 0.01 ns at ff, which that cell's latch resolves. A clock that has stopped high holds the HO clock high until its leg is dead. If the selected clock runs again after its leg was turned off, the mux does not pass its first 5 or 6 rising edges (``ho_clk_a``) or 3 or 4 (``ho_clk_b``) and then turns the leg on again, and the framing realigns at the next frame starts. A shorter pause loses no edge. ``STATUS`` shows each leg as on and as dead.
+``CONTROL.MODE`` selects the HO clock: ``ho_clk_a`` when 0 and ``ho_clk_b`` when 1. On a change, the running leg is turned off at a falling edge of its own clock, then the new leg is turned on at a falling edge of its clock. A leg whose clock has stopped is turned off without an edge 8 to 17 ``sys_clk`` cycles after the clock's last edge (12 to 15 for ``ho_clk_a``) and is dead 4 cycles later. A dead leg counts as off, so a switch completes whether the old clock runs, has stopped high or has stopped low. A leg is turned off this way only when its clock has had no rising edge for at least 5 ``sys_clk`` cycles. Each rising edge of a leg's clock is passed whole or not at all, wherever it comes relative to the turn-off, so a clock that runs is never cut in its high phase. The only exception is an edge within the setup and hold window of the leg's clock gate cell, 0.05 ns at ss and 0.01 ns at ff, which that cell's latch resolves. A clock that has stopped high holds the HO clock high until its leg is dead, and the other leg is turned on only after that. If the selected clock runs again after its leg was turned off, the mux does not pass its first 5 or 6 rising edges (``ho_clk_a``) or 3 or 4 (``ho_clk_b``) and then turns the leg on again, and the framing realigns at the next frame starts. A shorter pause loses no edge. ``STATUS`` shows each leg as on and as dead.
 
-No high or low phase of the HO clock is shorter than 6.0 ns, the high phase of ``ho_clk_a``, in any switch or reset of one domain alone. Only when both ``sys_rst_n`` and ``ho_rst_n`` are asserted are the legs turned off without the sequencer, each at its clock's next low phase, and then every HO register is in reset. After both resets end, the leg that ``CONTROL.MODE`` selects (``ho_clk_a``) is turned on.
+No high or low phase of the HO clock is shorter than 6.0 ns, the high phase of ``ho_clk_a``, in any switch or reset. Only when both ``sys_rst_n`` and ``ho_rst_n`` are asserted are the legs turned off without the sequencer, each at its clock's next low phase, and then every HO register is in reset. A leg whose clock stopped high while the leg was on has no such phase, as its clock gate still holds the enable. If the leg is already dead, its gate stays blocked through the reset until the clock is seen running, and the HO clock stays low. If the reset comes between the leg's turn-off and its dead flag, the HO clock stays high until the leg is found dead, 16 ``sys_clk`` cycles after the reset ends. After both resets end, the other leg is seen running or found dead within 17 ``sys_clk`` cycles. The leg that ``CONTROL.MODE`` selects (``ho_clk_a``) is turned on after that, within three periods of its clock, and the HO clock then carries whole phases of the selected clock.
 
 To change the mode, software sets ``CH_RESET`` for every channel, writes ``CONTROL.MODE``, waits until ``STATUS`` shows the new leg on, and clears ``CH_RESET``. Framing returns within two frames of that.
 

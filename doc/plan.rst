@@ -71,7 +71,7 @@ Clocks
 
 ``sys_clk`` is asynchronous to both HO clocks. ``ho_clk_a`` and ``ho_clk_b`` meet in the glitch-free mux ``ho_clock_mux``, which sits at the east edge between their pins. Its output passes a scan clock mux and becomes the root of the HO tree. ``sys_clk`` passes its own scan clock mux at its root.
 
-The mux select comes from ``CONTROL.MODE``. A sequencer on ``sys_clk`` deselects the running leg first and selects the new leg only when the old one has been seen off or dead. Each leg synchronizes its select into its own clock and changes its enable at a falling edge of that clock, so a leg turns on and off only while its clock is low. The clock path itself is fixed cells. Each leg has a clock gate cell, whose latch takes the enable while the leg clock is low, and a NAND gate, and a NAND gate merges the legs. A stopped leg is cleared without an edge and counts as off once it is dead, because a classic cross-coupled mux would wait for a stopped clock forever. When a leg's activity monitor has been quiet for 7 ``sys_clk`` cycles, an edge flag on the leg's own clock starts to record rising edges. The stop request register samples that flag 5 cycles later, longer than a period of either HO clock. If no edge has come, the clock has stopped, the stop request clears the leg's enable and request registers, and 4 cycles after that the leg is dead and its NAND gate is blocked. The clock gate takes the cleared enable only while the clock is low, so a rising edge is passed whole or not at all. What is left is the clock gate's own setup and hold window (0.05 ns at ss), which its latch resolves. A clock that runs has had a low phase by the time the leg is dead, so the dead flag only ends the high level of a clock stopped high, which has then lasted at least 108 ns. A clock that runs again before the stop request's sample keeps its leg. One that runs again after it loses its first few edges, and the sequencer lets it back in. A switch therefore completes whether the deselected clock runs, has stopped high or has stopped low.
+The mux select comes from ``CONTROL.MODE``. A sequencer on ``sys_clk`` deselects the running leg first and selects the new leg only when the old one has been seen off or dead. Each leg synchronizes its select into its own clock and changes its enable at a falling edge of that clock, so a leg turns on and off only while its clock is low. The clock path itself is fixed cells. Each leg has a clock gate cell, whose latch takes the enable while the leg clock is low, and a NAND gate, and a NAND gate merges the legs. A stopped leg is cleared without an edge and counts as off once it is dead, because a classic cross-coupled mux would wait for a stopped clock forever. When a leg's activity monitor has been quiet for 7 ``sys_clk`` cycles, an edge flag on the leg's own clock starts to record rising edges. The stop request register samples that flag 5 cycles later, longer than a period of either HO clock. If no edge has come, the clock has stopped, the stop request clears the leg's enable and request registers, and 4 cycles after that the leg is dead and its NAND gate is blocked. The block is a register of its own that follows the dead flag without a reset, so it holds through the reset of both domains until the clock is seen running, and it keeps the leg's enable clear. The clock gate takes the cleared enable only while the clock is low, so a rising edge is passed whole or not at all. What is left is the clock gate's own setup and hold window (0.05 ns at ss), which its latch resolves. A clock that runs has had a low phase by the time the leg is dead, so the dead flag only ends the high level of a clock stopped high, which has then lasted at least 108 ns. Until then that level can still reach the root, so a leg also counts as live, and keeps the other leg off, while its clock gate may hold it: from the cycle after the stop of a leg that was on, and from the reset of both domains, which leaves every gate's latch unknown, until the leg's clock is seen running or the leg is dead. A clock that runs again before the stop request's sample keeps its leg. One that runs again after it loses its first few edges, and the sequencer lets it back in. A switch therefore completes whether the deselected clock runs, has stopped high or has stopped low.
 
 No high or low phase at the mux output may be shorter than 6.0 ns, the high phase of ``ho_clk_a``. Because a 10G phase is exactly 6.0 ns, the switchover check compares without rounding. The leg registers are reset only when both ``sys_rst_n`` and ``ho_rst_n`` are asserted, each through a reset synchronizer on its own leg clock and never on the muxed clock, which may not be running. A reset of one domain alone therefore neither moves the HO clock nor cuts a pulse. After a switch, software resets the channels, and receive framing and transmit alignment return within two frames of the end of that reset.
 
