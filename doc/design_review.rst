@@ -202,5 +202,10 @@ ODTU slice design review
      - high
      - Done (6dbbc9e, eba2696), laid out in flow-16. The address-phase registers take every address phase, and a phase taken while both pins were low is dropped two edges later. The phase flag is loaded from the taken address phase, so a four-state netlist leaves reset with ``hreadyout`` known. The resets test places transfers on edges 1 to 4 after the release and while both pins are low, and fails on the earlier RTL with 13 errors. The four-state netlist switchover of flow-16 eco4 runs all 26 scenarios per corner past reset, where flow-15's stopped on ``hreadyout`` unknown.
      - bench-both-resets, function-5, owncheck-flow16 (``runs/mux-stop-probe.rst``, ``runs/flow-16.rst``)
+   * - R39
+     - A leg of the HO clock mux whose clock stopped high while the leg was on held the HO clock high through its clock gate, while the other leg was kept off only by the sequencer's delay after the stop and not at all after a reset of both domains: leg A was turned on at once, and when leg B was found dead again the HO clock fell and rose with ``ho_clk_a``, low phases of 278 ps and up in a gate-level simulation. A reset of both domains asserted after the dead flag also unblocked the gate, so the low phase begun at the dead flag was as short as the time to the reset.
+     - high
+     - Done (1fcc1f8, d6c6ef2), laid out in flow-17. A leg counts as live while its clock gate may hold a high level (``gate_held``, set by the reset of both domains and after the stop of a leg that was on, cleared when the clock is seen running or the leg is dead), and the gate is blocked by a register that follows the dead flag without a reset, so the block holds through the reset. The gate-level restart sweep has three reset sets, 6,528 runs in all: pass on d6c6ef2, 232 runs with short phases on b713160 and 229 on 1fcc1f8, and the faults ``mux_no_gate_held`` and ``mux_block_reset`` fail. ``test=mode`` resets both domains between leg B's turn-off and its dead flag and fails on ``mux_held_b_stuck``, the sign-off mutant that had survived.
+     - mux-restart-2, mux-restart-b713160, mux-restart-1fcc1f8, mux-restart-faults-2, function-7 (``runs/mux-reset-hold.rst``)
 
 The review also worked through the frame and lane arithmetic, the store rates in both modes, the SRAM read after the falling edge with its 10% derate, both six-cycle pipelines, the pin counts per edge, the HO output budget, the mux's pulse widths with the old clock running or stopped, and the IR drop estimate, and found them sound.
