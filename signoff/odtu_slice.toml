@@ -185,8 +185,8 @@ reason = "a leg's select, held back while the other leg is on or its clock gate 
 scheme = "synchroniser"
 from = ["u_ho_clock_mux.gen_leg[*].*"]
 to = ["u_ho_clock_mux.gen_leg[*].u_*_sync.stage1"]
-gated_by = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].blocked", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen"]
-reason = "a leg's activity toggle, its edge flag and its enable reach the select sequencer, and the enable the other leg's request, each through a two-flop synchronizer"
+gated_by = ["u_ho_clock_mux.leg_select", "u_ho_clock_mux.gen_leg[*].dead", "u_ho_clock_mux.gen_leg[*].blocked", "u_ho_clock_mux.gen_leg[*].stop_request", "u_ho_clock_mux.gen_leg[*].edge_seen", "u_ho_clock_mux.gen_leg[*].gate_held"]
+reason = "a leg's activity toggle, its edge flag and its enable reach the select sequencer, and the enable the other leg's request, each through a two-flop synchronizer. The enable and the gate_held flag of a leg join in that request, but gate_held is set only in the cycle after a stop of the leg while it is on, when the other leg's select is still low, and cleared only when the leg is seen running or is dead, when its enable is low"
 
 [[crossing]]
 scheme = "other"
