@@ -100,13 +100,13 @@ ODTU slice design review
    * - R18
      - Three clock attempts balanced one structure and left its causes: 1.77 ns from the HO pin to the scan mux output, and channel gates driving 672 registers across 2.9 mm, five levels below the gate. Insertion was 5.47 ns (sys) and 6.72 ns (HO) against 3.5 ns.
      - high
-     - The roots are two NAND levels at their pins, the HO mux's output NAND taking ``scan_clk`` itself (RTL 78b5786), with a two-buffer trunk. Every gate is cloned over groups of at most 12 of its registers inside one region, free pins go behind clkbuf_8 leaves, and the tree builder runs on the root nets above them. The roots now take 0.33 and 0.44 ns, but the tree still spans the die on both sides of the SRAM array, and insertion misses: see the pending row.
+     - The roots are two NAND levels at their pins, the HO mux's output NAND taking ``scan_clk`` itself (RTL 78b5786), with a buffer at the root that drives the tree builder's first buffer (since flow-17, whose removal of the relay beside that buffer saved about 0.35 ns on every sink). Every gate is cloned over groups of at most 12 of its registers inside one region, free pins go behind clkbuf_8 leaves, and the tree builder runs on the root nets above them. The roots now take 0.33 and 0.44 ns, but the tree still spans the die on both sides of the SRAM array, and insertion misses: see the pending row.
      - ``runs/cts-regions.rst`` (cts-9 to cts-11), ``scripts/check_clock_tree.tcl`` at every stage, ``runs/cts-11-clock.png``
    * - R19
      - Skew met at the tree (0.33 and 0.39 ns) grew to 0.84 and 1.13 ns on routed wires, as the balance ran on placement parasitics.
      - high
-     - The leaf stage is balanced at the tree and again on global-route parasitics in the flow's global routing stage. Routed, route-8 has 0.49 ns (sys, met) and 0.67 ns (HO, missed) against 0.39 and 0.42 ns at global route. A balance in the ECO round on the routed parasitics was tried and dropped: the nets from which the new gate clones take loads keep stale parasitics until rerouted, and it padded 555 of 761 HO leaves. The HO skew stays open (0.71 ns on eco-8c, 0.77 ns on eco-13a, 0.70 ns on eco-17a, whose trunk clones took the HO tree's latest sinks from 5.61 to 5.29 ns; the sys tree has 0.48 ns).
-     - cts-11, grt-8, clock-r8, clock-eco8c, clock-eco13a, clock-eco17a (``scripts/check_clock_tree.tcl``), ``runs/eco-8.rst``
+     - The leaf stage is balanced at the tree and again on global-route parasitics in the flow's global routing stage. Routed, route-8 has 0.49 ns (sys, met) and 0.67 ns (HO, missed) against 0.39 and 0.42 ns at global route. A balance in the ECO round on the routed parasitics was tried and dropped: the nets from which the new gate clones take loads keep stale parasitics until rerouted, and it padded 555 of 761 HO leaves. The HO skew stays open (0.71 ns on eco-8c, 0.77 ns on eco-13a, 0.70 ns on eco-17a, whose trunk clones took the HO tree's latest sinks from 5.61 to 5.29 ns; the sys tree has 0.48 ns). Since flow-17 each ECO round balances the leaves on sign-off's SPEF, taking balance cells off leaves later than the latest leaf without them and padding those more than 0.4 ns ahead, and it reads the round's constraints again afterwards. flow-17 met both: the HO skew went from 0.629 ns on the routed base to 0.350 ns on eco4, the sys skew from 0.376 to 0.333 ns.
+     - cts-11, grt-8, clock-r8, clock-eco8c, clock-eco13a, clock-eco17a, clock-flow17 (``scripts/check_clock_tree.tcl``), ``runs/eco-8.rst``, ``runs/flow-17.rst``
    * - R20
      - 2,156 of 5,696 clock pins were over 150 ps at tt behind clkbuf_4 split buffers, the HO mux leg registers had no tree, and one sys port register lay 0.59 ns from the mean.
      - medium
@@ -185,8 +185,8 @@ ODTU slice design review
    * - R35
      - HO skew: 0.42 ns at global route, 0.70 ns routed on eco-17a, against 0.6 ns.
      - medium
-     - Missed on flow-16 on the sys tree (0.698 ns sys, 0.571 ns HO on eco4), where the routed leaves spread from the transmit store write gates west of the array (3.984 ns) to the receive store read gates north of it (4.682 ns), after a balance on global-route estimates with a 0.4 ns window; back in ``signoff/pending``, with a balance on sign-off's extraction as the next step. Met on flow-15 (0.517 ns HO, 0.528 ns sys on eco4). Missed on flow-14 by less than 0.5 ps (below). Met on flow-13 (0.438 ns HO, 0.450 ns sys on eco2), flow-12 (0.444 ns HO, 0.453 ns sys on eco2) and flow-11 (0.550 ns HO, 0.575 ns sys on eco2), both on sign-off's extraction at ss. On flow-11's routed database the latest sinks are the receive store 2 write registers in the north-west, behind the single far load that the clock stage's trunk clone leaves beside its driver (1,266 um of wire, 0.643 ns slew at the leaf driver) and a balance buffer added on the global route; the earliest are transmit registers on the east edge. Without that branch the spread is about 0.4 ns. The row left ``signoff/pending`` then. On flow-14 (placement density 0.40, the HO trunk net routed without its non-default rule) the HO skew is 0.600 ns, which the check fails in mode10g and shift by less than 0.5 ps (earliest the transmit store 2's ``clk1`` at 4.837 ns, latest ``u_rx_path/gen_channel[3].u_pack/words[3]`` at 5.437 ns), so it is back in ``signoff/pending``; its cause has not been read, and the placement of the trunk clone stays the next lever.
-     - clock-flow11 to clock-flow16 (``runs/flow-16.rst``, ``runs/flow-11.rst``, ``runs/flow-12.rst``, ``runs/flow-13.rst``, ``runs/flow-14.rst``, ``scripts/check_clock_tree.tcl``)
+     - Done in flow-17: 0.333 ns sys and 0.350 ns HO on eco4 at ss on sign-off's extraction, as each ECO round balances the leaves on that extraction (R19). On flow-17's routed base, before the rounds, the HO tree had 0.629 ns. Missed on flow-16 on the sys tree (0.698 ns sys, 0.571 ns HO on eco4), where the routed leaves spread from the transmit store write gates west of the array to the receive store read gates north of it after a balance on global-route estimates. Met on flow-15 (0.517 ns HO, 0.528 ns sys on eco4), flow-13, flow-12 and flow-11; missed on flow-14 by less than 0.5 ps (HO 0.600 ns).
+     - clock-flow11 to clock-flow17 (``runs/flow-17.rst``, ``runs/flow-16.rst``, ``runs/flow-11.rst``, ``runs/flow-14.rst``, ``scripts/check_clock_tree.tcl``)
    * - R36
      - The switchover check counts the stop of the deepest-flop probe's store clock gate during each reset as an interrupted clock (10 errors at each corner), mixing a legal gated stop with a fault.
      - medium
@@ -203,7 +203,7 @@ ODTU slice design review
      - Done (6dbbc9e, eba2696), laid out in flow-16. The address-phase registers take every address phase, and a phase taken while both pins were low is dropped two edges later. The phase flag is loaded from the taken address phase, so a four-state netlist leaves reset with ``hreadyout`` known. The resets test places transfers on edges 1 to 4 after the release and while both pins are low, and fails on the earlier RTL with 13 errors. The four-state netlist switchover of flow-16 eco4 runs all 26 scenarios per corner past reset, where flow-15's stopped on ``hreadyout`` unknown.
      - bench-both-resets, function-5, owncheck-flow16 (``runs/mux-stop-probe.rst``, ``runs/flow-16.rst``)
    * - R39
-     - A leg of the HO clock mux whose clock stopped high while the leg was on held the HO clock high through its clock gate, while the other leg was kept off only by the sequencer's delay after the stop and not at all after a reset of both domains: leg A was turned on at once, and when leg B was found dead again the HO clock fell and rose with ``ho_clk_a``, low phases of 278 ps and up in a gate-level simulation. A reset of both domains asserted after the dead flag also unblocked the gate, so the low phase begun at the dead flag was as short as the time to the reset.
+     - A leg of the HO clock mux whose clock stopped high while the leg was on held the HO clock high through its clock gate, while the other leg was kept off only by the sequencer's delay after the stop and not at all after a reset of both domains: leg A was turned on at once, and when leg B was found dead again the HO clock fell and rose with ``ho_clk_a``, low phases down to 318 ps at ss in the gate-level sweep. A reset of both domains asserted after the dead flag also unblocked the gate, so the low phase begun at the dead flag was as short as the time to the reset.
      - high
      - Done (1fcc1f8, d6c6ef2), laid out in flow-17. A leg counts as live while its clock gate may hold a high level (``gate_held``, set by the reset of both domains and after the stop of a leg that was on, cleared when the clock is seen running or the leg is dead), and the gate is blocked by a register that follows the dead flag without a reset, so the block holds through the reset. The gate-level restart sweep has three reset sets, 6,528 runs in all: pass on d6c6ef2, 232 runs with short phases on b713160 and 229 on 1fcc1f8, and the faults ``mux_no_gate_held`` and ``mux_block_reset`` fail. ``test=mode`` resets both domains between leg B's turn-off and its dead flag and fails on ``mux_held_b_stuck``, the sign-off mutant that had survived.
      - mux-restart-2, mux-restart-b713160, mux-restart-1fcc1f8, mux-restart-faults-2, function-7 (``runs/mux-reset-hold.rst``)

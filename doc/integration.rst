@@ -3,7 +3,7 @@ Integration notes for the ODTU slice
 
 The chip carries four copies of ``odtu_slice``, one per line port. Each copy is a hardened block of 2916.86 x 2083.52 um (*ODTU slice*, section Status, from the floorplan check of route-9's placement) with eight SRAMs, its own clock roots and a keep-out for the chip's process monitor in its south-east corner. It faces its line framer on the east edge, the switch fabric on the west edge and the AHB bus and the test controller on the north edge. The port behaviour is specified in *Interface of the ODTU slice*, the structure in *ODTU slice design plan* and the constraints in *ODTU slice timing constraints*.
 
-The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The current database is flow-16's fourth ECO round, eco4, on which sign-off passes. Its figures are given under Current database, and the targets that the project's own checks miss and the open items that concern the chip are listed under Open items.
+The block is delivered as the views that ``make handoff`` writes from the routed database into ``build/handoff`` (see Hand-off views). The current database is flow-17's fourth ECO round, eco4, on which sign-off passes. Its figures are given under Current database, and the targets that the project's own checks miss and the open items that concern the chip are listed under Open items.
 
 Clocks and modes
 ----------------
@@ -339,7 +339,7 @@ The early view has limits of its own. A moved table keeps the late path's slope 
 Current database
 ----------------
 
-The views and figures in these notes are those of eco4, the fourth ECO round of *make signoff of the mux with clock gates (flow-16)*, one ``make signoff`` from an empty ``build/`` at commit 880cd92 with the RTL of e942913. Sign-off passes on it (SIGNOFF PASS, run signoff-16). Setup and hold are met in every mode at ss, tt and ff, and no pin is over the slew or capacitance limit. Paths that touch an SRAM are estimates, as the kit's only SRAM timing view is typical. The runs are listed in ``runs/runs.csv``.
+The views and figures in these notes are those of eco4, the fourth ECO round of *make signoff with the gate block and the leaf rebalance (flow-17)*, ``make signoff`` from an empty ``build/`` at commit d6c6ef2, resumed at 68f9a6c after its first ECO round was stopped, with the RTL of d6c6ef2. Sign-off passes on it at 6356487 (SIGNOFF PASS, run signoff-17). Setup and hold are met in every mode at ss, tt and ff, and no pin is over the slew or capacitance limit. Paths that touch an SRAM are estimates, as the kit's only SRAM timing view is typical. The runs are listed in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -349,29 +349,29 @@ The views and figures in these notes are those of eco4, the fourth ECO round of 
      - Value
      - Run
    * - Worst setup and hold slack
-     - +0.154 ns and +0.036 ns
-     - signoff-16
+     - +0.396 ns and +0.058 ns
+     - signoff-17
    * - Static IR drop, worst rail
-     - 0.573% at 185.7 mW
-     - signoff-16
+     - 0.588% at 194.2 mW
+     - signoff-17
    * - Insertion delay at ss, ``mode10g``
-     - 4.68 ns sys, 5.86 ns HO
-     - clock-flow16
+     - 4.42 ns sys, 5.22 ns HO
+     - clock-flow17
    * - Insertion delay at ss, ``shift``
-     - 6.84 ns sys, 6.74 ns HO
-     - clock-flow16
+     - 5.97 ns sys, 6.10 ns HO
+     - clock-flow17
    * - Skew at ss
-     - 0.698 ns sys, 0.571 ns HO
-     - clock-flow16
+     - 0.333 ns sys, 0.350 ns HO
+     - clock-flow17
    * - Netlist switchover
-     - 26 scenarios per corner with no runt and framing in time; steady 10G phases of 5,915 ps at the root and 5,763 ps at a gated flop at ss, 5,996 ps at the root at ff
-     - owncheck-flow16
+     - 26 scenarios per corner with no runt and framing in time; steady 10G phases of 5,926 ps at the root and 5,830 ps at a gated flop at ss, 5,994 ps at the root at ff
+     - owncheck-flow17
    * - Early arcs shorter than the model's late arc
-     - ``ahb_hreadyout`` and ``ahb_hresp`` in every mode, up to 1.15 ns at ss and 0.37 ns at ff
-     - handoff-flow16-eco4
+     - ``ahb_hreadyout`` and ``ahb_hresp`` in every mode, up to 1.01 ns at ss and 0.33 ns at ff
+     - handoff-flow17-eco4
    * - Scan chain lengths, chains 0 to 7
-     - 569, 569, 568, 793, 793, 793, 793 and 792 flops, shifted with no error
-     - owncheck-flow16
+     - 570, 570, 570, 793, 793, 793, 793 and 792 flops, shifted with no error
+     - owncheck-flow17
 
 Open items
 ----------
@@ -379,6 +379,5 @@ Open items
 Every target stands with its run in the status table of *ODTU slice*, section Status, and in ``signoff/pending``. The items that concern integration are these.
 
 - Insertion delay on both trees is above the 3.5 ns target, so the chip tree has more latency to match than the plan assumed.
-- Skew on the sys tree is 0.698 ns, above the 0.6 ns target. Sign-off times every path on the propagated tree, and setup, hold and its port skew check pass, so the miss is against the plan's target alone.
-- The HO clock phases miss the 6.0 ns limit in every 10G scenario of the netlist switchover run, from the rise and fall difference of the clock path, with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
+- The HO clock phases miss the 6.0 ns limit in the 10G scenarios of the netlist switchover run, from the rise and fall difference of the clock path, with no runt and framing in time. The limit needs an allowance for duty-cycle distortion or a root with matched edges.
 - The chain order file is not among the hand-off views, and capture in ``scan_mode`` is not constrained.

@@ -141,4 +141,5 @@ Weaknesses
 - A reset asserted while a leg whose clock stopped high is dead clears the
   dead flag, and the held high level reaches the HO root again until the
   clock falls, while every HO register is in reset. This follows from the
-  RTL and is not simulated.
+  RTL and is not simulated. It was simulated later, with worse results,
+  and mended (``runs/mux-reset-hold.rst``).
