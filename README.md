@@ -59,7 +59,7 @@ Open items stand in `signoff/pending`, one row each with its figure and reason. 
 - The netlist switchover misses the 6.0 ns phase in steady 10G running at ss and ff. The source has exactly 6.0 ns phases, and the HO clock path's rising edge takes 74 ps longer than its falling edge to the root at ss, which shortens every high phase to 5,926 ps (flow-16: 85 ps, 5,915 ps). No runt or interrupted clock appears, and the RTL simulation and the gate-level restart sweep pass.
 - No release is named. flow-17 was run in two parts (stopped in ECO round 1, resumed with the earlier stages kept by their keys), and its sign-off passes at a later commit than its layout, with a crossing list that names one more gate.
 
-The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. This is a limit of the views rather than a miss: the early arcs of `ahb_hreadyout` and `ahb_hresp` come in an early view per mode and corner, which the chip reads with `read_liberty -min` (`doc/integration.rst`, Early timing view), and `make handoff-check` passes on them. Each view is written in a session with one corner loaded.
+The timing models hold one clock-to-output arc per pin, the late one, as OpenSTA's model writer fixes its analysis at the late path. This is a limit of the views rather than a miss: the early arcs of `ahb_hreadyout` and `ahb_hresp` come in an early view per mode and corner, which the chip reads with `read_liberty -min` (*Integration notes for the ODTU slice*, section Early timing view), and `make handoff-check` passes on them. Each view is written in a session with one corner loaded.
 
 The stages of `make signoff` are make targets keyed by their inputs' content (`make stages`), so a stopped run resumes at the first stage not finished or whose inputs changed.
 
