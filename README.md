@@ -21,7 +21,7 @@ Timing figures of paths that start or end at an SRAM are estimates. The kit has 
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function: self-checking bench, 12 runs | all pass | all pass on RTL d6c6ef2 with the bench of 68f9a6c; on the synthesized and final netlists of flow-17 eco4, 24 of 24 from four starts each | signoff-17 (6356487), function-7 (68f9a6c); CI ci-33 (ed80fcd) | met |
+| Function: self-checking bench, 12 runs | all pass | all pass on RTL d6c6ef2 with the bench of 68f9a6c; on the synthesized and final netlists of flow-17 eco4, 24 of 24 from four starts each | signoff-17 (6356487), function-7 (68f9a6c); CI ci-33 (ed80fcd), ci-34 (db65633) | met |
 | Function from a random initial state | all pass | 12 runs from seed 8 in CI | ci-33; bench-random-init (99bbaa0) for seeds 1, 2, 3, 7 and 8 on an earlier RTL | met |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | signoff-17, function-7 | met |
 | Mutants | 85% of all, 70% of control | 27 of 30, 19 of 20 (90% and 95%) | signoff-17, function-7 | met, survivors answered in `runs/bench-mutants.rst`; the mux's `leg_held[1]` stuck at 0, which survived on d6c6ef2, is caught by `test=mode` since 68f9a6c |
