@@ -255,6 +255,23 @@ for entry in "${sets[@]}"; do
   read -r corner mode level <<< "$entry"
   echo "$corner $mode $level rise stop_request reference ${corner}_${mode}_${level}_reference" >> "$jobs_list"
 done
+# One sweep: its expected run count, then a run for each value of the
+# range with +OPTION set to it
+sweep_runs() {
+  local sweep=$1
+  local range=$2
+  local option=$3
+  local first step last value name
+  shift 3
+  read -r first step last <<< "$range"
+  echo "$sweep $(((last - first) / step + 1))" >> "$expected_list"
+  for value in $(seq $range); do
+    name="${sweep// /_}_$value"
+    echo "$sweep $value $name" >> "$jobs_list"
+    launch "$name" "$@" "+$option=$value"
+  done
+}
+
 for sweep in "${sweeps[@]}"; do
   read -r corner mode level edge event <<< "$sweep"
   entry="$corner $mode $level"
@@ -265,45 +282,24 @@ for sweep in "${sweeps[@]}"; do
     range=${fall_range[$corner]}
     edge_option=+fall
   fi
-  read -r first step last <<< "$range"
-  count=$(((last - first) / step + 1))
-  echo "$sweep $count" >> "$expected_list"
   dead_option=""
   [ "$event" = dead ] && dead_option="+dead=${event_time[$entry dead]}"
-  for offset in $(seq $range); do
-    name="${corner}_${mode}_${level}_${edge}_${event}_$offset"
-    echo "$sweep $offset $name" >> "$jobs_list"
-    launch "$name" "$work/$corner.vvp" "+mode=${mode_number[$mode]}" ${level_option[$level]} $edge_option \
-      "+offset=$offset" "+around=${event_time[$entry $event]}" "+stop_request=${event_time[$entry stop_request]}" \
-      "+probe=${probe_time[$entry]}" $dead_option
-  done
+  sweep_runs "$sweep" "$range" offset "$work/$corner.vvp" "+mode=${mode_number[$mode]}" ${level_option[$level]} \
+    $edge_option "+around=${event_time[$entry $event]}" "+stop_request=${event_time[$entry stop_request]}" \
+    "+probe=${probe_time[$entry]}" $dead_option
 done
 for sweep in "${reset_sweeps[@]}"; do
   read -r corner mode level edge event <<< "$sweep"
-  range=${phase_range[$mode]}
-  read -r first step last <<< "$range"
-  count=$(((last - first) / step + 1))
-  echo "$sweep $count" >> "$expected_list"
-  for phase in $(seq $range); do
-    name="${corner}_${mode}_${level}_${edge}_${event}_$phase"
-    echo "$sweep $phase $name" >> "$jobs_list"
-    launch "$name" "$work/$corner.vvp" "+mode=${mode_number[$mode]}" ${level_option[$level]} "+reset=$event" \
-      "+phase=$phase" "+other_steady=${steady_minimum[$corner ${other_mode[$mode]}]}"
-  done
+  sweep_runs "$sweep" "${phase_range[$mode]}" phase "$work/$corner.vvp" "+mode=${mode_number[$mode]}" \
+    ${level_option[$level]} "+reset=$event" "+other_steady=${steady_minimum[$corner ${other_mode[$mode]}]}"
 done
 for sweep in "${timed_reset_sweeps[@]}"; do
   read -r corner mode level edge event <<< "$sweep"
   entry="$corner $mode $level"
-  read -r first step last <<< "$reset_offset_range"
-  count=$(((last - first) / step + 1))
-  echo "$sweep $count" >> "$expected_list"
-  for offset in $(seq $reset_offset_range); do
-    name="${corner}_${mode}_${level}_${edge}_${event}_$offset"
-    echo "$sweep $offset $name" >> "$jobs_list"
-    launch "$name" "$work/$corner.vvp" "+mode=${mode_number[$mode]}" ${level_option[$level]} "+reset=$event" \
-      "+offset=$offset" "+around=${event_time[$entry dead]}" "+stop_request=${event_time[$entry stop_request]}" \
-      "+phase=$reset_phase" "+other_steady=${steady_minimum[$corner ${other_mode[$mode]}]}"
-  done
+  sweep_runs "$sweep" "$reset_offset_range" offset "$work/$corner.vvp" "+mode=${mode_number[$mode]}" \
+    ${level_option[$level]} "+reset=$event" "+around=${event_time[$entry dead]}" \
+    "+stop_request=${event_time[$entry stop_request]}" "+phase=$reset_phase" \
+    "+other_steady=${steady_minimum[$corner ${other_mode[$mode]}]}"
 done
 finish_runs
 
